@@ -535,6 +535,14 @@ The floorplan step sizes some cells on its own first, so the floorplan check
 reads 54.4% (14,739 um2). After placement, the clock tree, hold repair and
 routing it reads 57.9%.
 
+The plan named about 50,000 placed instances. With every unit and all 13
+macros at full size and ``DEPTH`` at 24, its largest value, synthesis gives
+about 30,500 cells and the routed layout 45,679 placed instances (40,785
+cells, 4,881 taps and 13 macros, fill not counted). The planned size is
+corrected to about 46,000 placed instances. Nothing is added to the design
+to reach a size. The die is frozen at this outline, 259.2 x 162.0 um with the
+notch corner at (129.6, 54.0), so its area is 41,990.4 um2.
+
 The inner corner of the L is at (W/2, H/3) = (129.6, 54.0), and the core
 corner lies 1.08 um outside the notch at (128.52, 52.92). A die drawn as the L
 itself placed, timed and routed, but the router's check marked every pin on

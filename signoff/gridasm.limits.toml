@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 92000
 
 [limits]
 ir_drop_pct = 3
@@ -94,3 +94,7 @@ min = 1990
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 41990.5
