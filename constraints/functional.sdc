@@ -5,6 +5,7 @@ create_clock -name clk_full -period 1000 [get_ports clk_full]
 create_clock -name clk_eco -period 2034.5 [get_ports clk_eco]
 create_clock -name clk_rf -period 8138 [get_ports clk_rf]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set core_period [expr {$core_clock eq "clk_full" ? 1000 : 2034.5}]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_full]
 set_clock_uncertainty -setup 61.1 [get_clocks clk_eco]
@@ -73,7 +74,7 @@ set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out_valid ring_out*}
 # RESETS
 # Each reset asserts asynchronously and is released through its own synchronizer, so only the path to
 # the synchronizer is bounded, to one period of its domain, and its removal is not timed.
-set_max_delay [expr {$core_clock eq "clk_full" ? 1000 : 2034.5}] -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Removal of the core reset is left to its synchronizer.
 set_false_path -hold -from [get_ports rst_core_n]
 # The rf reset clears the time-base flag at once and the count through its synchronizer, within one rf period.
@@ -128,10 +129,10 @@ set_false_path -hold -from [get_clocks clk_eco] -to [get_clocks clk_ring]
 # SCAN PORTS
 # In the functional modes the scan ports are held still, and a chain can start or end in any clock
 # tree, so they are bounded like asynchronous ports: one core period from or to the pin.
-set_max_delay [expr {$core_clock eq "clk_full" ? 1000 : 2034.5}] -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 # Hold from the held scan inputs is not timed in the functional modes.
 set_false_path -hold -from [get_ports scan_in*]
 # The scan outputs are bounded to one core period from their last flop, as above.
-set_max_delay [expr {$core_clock eq "clk_full" ? 1000 : 2034.5}] -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 # Hold to the scan outputs is not timed in the functional modes.
 set_false_path -hold -to [get_ports scan_out*]

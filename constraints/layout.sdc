@@ -36,9 +36,8 @@ set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
 # DATA PORTS IN SHIFT
 # Shift mode bounds every data port against scan_clk as well. The bounds are added here so that
 # repair sees their hold paths, with the same 10 ps of room on the inputs as the scan inputs.
-set shift_inputs [get_ports {lte_valid lte_data* lte_tag* nr_valid nr_data* nr_tag* ifft_ready rf_frame_start ring_in_valid ring_in*}]
-set shift_outputs [get_ports {lte_ready nr_ready ifft_valid ifft_data* ifft_tag* ring_out_valid ring_out*}]
-set_input_delay {*}$scan_reference -max 4000 -add_delay $shift_inputs
-set_input_delay {*}$scan_reference -min -10 -add_delay $shift_inputs
-set_output_delay {*}$scan_reference -max 4000 -add_delay $shift_outputs
-set_output_delay {*}$scan_reference -min 0 -add_delay $shift_outputs
+source [file join [file dirname [info script]] data_ports.sdc]
+set_input_delay {*}$scan_reference -max 4000 -add_delay $data_inputs
+set_input_delay {*}$scan_reference -min -10 -add_delay $data_inputs
+set_output_delay {*}$scan_reference -max 4000 -add_delay $data_outputs
+set_output_delay {*}$scan_reference -min 0 -add_delay $data_outputs

@@ -48,9 +48,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rf_n rst_ring_n}]
 
 # FUNCTIONAL PORTS
 # During shift the data ports carry nothing, but every port keeps a bound against the scan clock.
-set functional_inputs [get_ports {lte_valid lte_data* lte_tag* nr_valid nr_data* nr_tag* ifft_ready rf_frame_start ring_in_valid ring_in*}]
-set functional_outputs [get_ports {lte_ready nr_ready ifft_valid ifft_data* ifft_tag* ring_out_valid ring_out*}]
-set_input_delay {*}$scan_reference -max 4000 $functional_inputs
-set_input_delay {*}$scan_reference -min 0 $functional_inputs
-set_output_delay {*}$scan_reference -max 4000 $functional_outputs
-set_output_delay {*}$scan_reference -min 0 $functional_outputs
+source [file join [file dirname [info script]] data_ports.sdc]
+set_input_delay {*}$scan_reference -max 4000 $data_inputs
+set_input_delay {*}$scan_reference -min 0 $data_inputs
+set_output_delay {*}$scan_reference -max 4000 $data_outputs
+set_output_delay {*}$scan_reference -min 0 $data_outputs
