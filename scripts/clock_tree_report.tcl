@@ -91,6 +91,17 @@ if {$mode ne "shift"} {
 }
 verdict [expr {$skew <= $skew_limit}] [format "core skew in %s %.1f ps, limit %.0f" $mode $skew $skew_limit]
 
+# FORWARDED CLOCK
+# Latency of the core clock at the clk_core_out pin, for the SoC tree below it.
+set forwarded [get_ports clk_core_out]
+set forwarded_late [get_property $forwarded arrival_max_rise]
+set forwarded_early [get_property $forwarded arrival_min_rise]
+if {![string is double -strict $forwarded_late] || ![string is double -strict $forwarded_early]} {
+    error "clk_core_out has no arrival of $source"
+}
+puts [format "FIGURE core_out_latency_%s_%s_ps %.1f" $source $corner $forwarded_late]
+puts [format "FIGURE core_out_early_latency_%s_%s_ps %.1f" $source $corner $forwarded_early]
+
 # PORT REGISTERS
 # Registers that take or drive a budgeted port, against the mean arrival of their clock's rising
 # edge registers (midway between early and late, macros and clock gates left out).
