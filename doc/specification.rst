@@ -544,12 +544,13 @@ to reach a size. The die is frozen at this outline, 259.2 x 162.0 um with the
 notch corner at (129.6, 54.0), so its area is 41,990.4 um2.
 
 The inner corner of the L is at (W/2, H/3) = (129.6, 54.0), and the core
-corner lies 1.08 um outside the notch at (128.52, 52.92). A die drawn as the L
-itself placed, timed and routed, but the router's check marked every pin on
-the notch faces as a short against the space outside the die. The die is
-therefore the box, and the notch is closed to cells by a placement blockage
-and to wires on every routing layer by obstructions that start 0.1 um past
-the faces, so that the feed pins stand clear of them.
+corner lies 1.08 um outside the notch at (128.52, 52.92). The die is drawn as
+the L itself. The layout database keeps the bounding box and fills the notch
+with an obstruction on every layer, which the router spaces as wide metal
+(0.072 um on M4 and M5). The feed pins therefore end 0.072 um short of the
+notch faces. A first L die with the pins on the faces left a short and an
+end-of-line fault at every feed pin, and a box die with the notch blocked
+served until the pins were moved in.
 
 Macros
 ------
@@ -679,7 +680,7 @@ Pins
 ----
 
 Pins on vertical edges are on M4 and pins on horizontal edges on M5, each on
-a routing track.
+a routing track. The feed pins end 0.072 um inside the notch faces.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -693,10 +694,10 @@ a routing track.
    * - west edge (x = 0)
      - ``lte_*``
      - y 98.5 to 145.1
-   * - notch west face (x = 129.6)
+   * - notch west face (pins end at x = 129.528)
      - ``ifft_data[63:0]``
      - y 55.0 to 79.2
-   * - notch south face (y = 54.0)
+   * - notch south face (pins end at y = 53.928)
      - ``ifft_valid``, ``ifft_ready``, ``ifft_tag[15:0]``
      - x 130.6 to 137.1
    * - south edge (y = 0)

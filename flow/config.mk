@@ -22,23 +22,26 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The box is 1.6 wide to 1 tall and the IFFT engine takes its north-east part above the lower
-# third, so the L holds two thirds of the box. A die drawn as the L itself placed, timed and routed,
-# but the router's check marks every pin on the notch's faces (82 shorts and 82 end-of-line faults
-# against the space outside the die), so the die is the box and the floorplan hook blocks the
-# notch. The core keeps 1.08 um (four rows, twenty sites) inside the die and the notch. Sizes are
+# third, so the die is the L that holds two thirds of the box. The core keeps 1.08 um (four rows,
+# twenty sites) inside every edge of the die, the notch faces included. Sizes are
 # multiples of 0.108 um in x and 0.81 um in y, so that the corner falls on the site and row grid.
 # Synthesis gives 13,790 um2 of cells and macros. The scan swap at the floorplan widens each of the
 # 10,426 flops by 0.0729 um2 (760 um2), so the layout starts from 14,550 um2, and at 54% that asks
 # for 26,944 um2 of L core. The core L is (W - 2.16)(H - 2.16) - W H / 3 with W = 1.6 H, which
 # gives H = 161.57 um. H = 162.0 um (200 times 0.81) and W = 259.2 um give 27,088 um2 (53.7%). The
 # floorplan's own timing repair adds about 190 um2, so the floorplan check reads 54.4%.
-export OUTLINE_SHAPE = box
+export OUTLINE_SHAPE = polygon
 export OUTLINE_WIDTH = 259.2
 export OUTLINE_HEIGHT = 162.0
 export NOTCH_X = 129.6
 export NOTCH_Y = 54.0
-export DIE_AREA = 0 0 259.2 162.0
-export CORE_AREA = 1.08 1.08 258.12 160.92
+export DIE_AREA = 0 0 259.2 0 259.2 54.0 129.6 54.0 129.6 162.0 0 162.0
+export CORE_AREA = 1.08 1.08 258.12 1.08 258.12 52.92 128.52 52.92 128.52 160.92 1.08 160.92
+# The database fills the notch of an L die with an obstruction on every layer, and since the
+# technology sets USEMINSPACING OBS OFF the router spaces it as wide metal: 0.072 um on M4 and M5.
+# The feed pins stop that far short of the notch faces. On a face, each pin shorts the obstruction
+# and breaks its end-of-line rule.
+export FEED_PIN_GAP = 0.072
 export PRE_FLOORPLAN_TCL = $(LAYOUT_HOME)/clock_unit.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_HOME)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_HOME)/macros.tcl

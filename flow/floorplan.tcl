@@ -45,7 +45,7 @@ if {$::env(OUTLINE_SHAPE) eq "box"} {
     }
 } else {
     set points [[$block getDieAreaPolygon] getPoints]
-    if {[$points size] < 6} { error "die outline has [$points size] corners, not the six of the L" }
+    if {[llength $points] < 6} { error "die outline has [llength $points] corners, not the six of the L" }
 }
 
 # SCAN

@@ -49,10 +49,12 @@ place_row $lte M4 0 [expr {0.75 * $height + [llength $lte] * $ingress_step / 2}]
 place_row $nr M4 0 [expr {0.25 * $height + [llength $nr] * $ingress_step / 2}] -$ingress_step
 
 # IFFT FEED (inner edges of the notch, next to the corner)
-# The notch faces lie on the far side of the die, so the pins reach back into it.
+# The notch faces lie on the far side of the die, so the pins reach back into it. On an L die they
+# stand clear of the notch's obstruction.
 set feed_step 0.384
-place_row [ports ifft_data] M4 $corner_x [expr {$corner_y + 1.0}] $feed_step -0.384
-place_row [ports ifft_valid ifft_ready ifft_tag] M5 $corner_y [expr {$corner_x + 1.0}] $feed_step -0.384
+set face_gap [expr {$::env(OUTLINE_SHAPE) eq "box" ? 0 : $::env(FEED_PIN_GAP)}]
+place_row [ports ifft_data] M4 [expr {$corner_x - $face_gap}] [expr {$corner_y + 1.0}] $feed_step -0.384
+place_row [ports ifft_valid ifft_ready ifft_tag] M5 [expr {$corner_y - $face_gap}] [expr {$corner_x + 1.0}] $feed_step -0.384
 
 # CLOCKS, RESETS, RADIO, RING AND TEST (south edge)
 # clk_full stands at the anchor, with clk_eco and the forwarded clock beside it. The anchor is as

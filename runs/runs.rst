@@ -191,3 +191,23 @@ something are linked in the last column.
      - 0
      - n/a
      - ``r06_signoff_runs.rst``
+   * - R23
+     - as R22, die drawn as the L, feed pins on the notch faces
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 164 router markers
+     - n/a
+     - ``r07_rectilinear.rst``
+   * - R24
+     - as R23, feed pins 0.072 um inside the notch faces
+     - final (GDS)
+     - +50.4
+     - 0
+     - +31.2 / +12.6 (FF)
+     - n/a
+     - 0
+     - 6,806.7
+     - ``r07_rectilinear.rst``

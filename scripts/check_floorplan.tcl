@@ -9,7 +9,7 @@ foreach line [split [read $config] \n] {
     if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
 }
 close $config
-foreach name {OUTLINE_SHAPE OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_X NOTCH_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {OUTLINE_SHAPE OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_X NOTCH_Y FEED_PIN_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} { error "flow/config.mk sets no $name" }
     set $name [dict get $settings $name]
 }
@@ -126,8 +126,9 @@ if {$placed} {
     fail [format "start utilization of the L %.1f%%, not %.1f%%" $utilization $start_utilization]
 }
 
-# Pins by side.
+# Pins by side. On an L die the feed pins end the obstruction's spacing short of the notch faces.
 set before [llength $failures]
+set face_gap [expr {$OUTLINE_SHAPE eq "polygon" ? $FEED_PIN_GAP : 0}]
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} continue
     set name [$term getName]
@@ -136,8 +137,8 @@ foreach term [$block getBTerms] {
     set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
     set on_west [expr {[microns [$box xMin]] < 0.001}]
     set on_south [expr {[microns [$box yMin]] < 0.001}]
-    set on_notch_west [expr {[near [microns [$box xMax]] $NOTCH_X 0.001] && $y >= $NOTCH_Y && $y <= $NOTCH_Y + $feed_reach}]
-    set on_notch_south [expr {[near [microns [$box yMax]] $NOTCH_Y 0.001] && $x >= $NOTCH_X && $x <= $NOTCH_X + $feed_reach}]
+    set on_notch_west [expr {[near [microns [$box xMax]] [expr {$NOTCH_X - $face_gap}] 0.001] && $y >= $NOTCH_Y && $y <= $NOTCH_Y + $feed_reach}]
+    set on_notch_south [expr {[near [microns [$box yMax]] [expr {$NOTCH_Y - $face_gap}] 0.001] && $x >= $NOTCH_X && $x <= $NOTCH_X + $feed_reach}]
     if {[string match lte_* $name]} {
         if {!$on_west || $y < $height / 2} { fail "$name at ($x, $y) is not on the north half of the west edge" }
         lappend lte_y $y
