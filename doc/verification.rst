@@ -29,11 +29,16 @@ block only through the ring, and compares every fed beat and tag with the model'
    * - Run
      - What it checks
    * - workload
-     - sustained full-mode traffic with release times past; prints the ingress and feed rates
+     - sustained full-mode traffic with release times past; prints the ingress and feed rates.
+       With ``+eco=1`` it first switches to eco mode through CONTROL while the ports are idle and
+       then runs the same traffic against the same feed, counters and rate goal
    * - latency
      - isolated symbols; prints the worst latency from the last beats to the first feed beat
    * - mode_switch
-     - full to eco to full between bursts with skewed streams; every beat moves once
+     - full to eco to full between bursts with skewed streams; every beat moves once. During each
+       change it times every high and low phase of clk_core_out, prints the shortest as
+       ``FIGURE switch_min_pulse_ps`` and fails under 500 ps, on a pause longer than four periods
+       of the new clock, and on a change that does not show exactly the expected pauses
    * - reset_core
      - core reset in mid-traffic; hunting, ready low, counters cleared, no release before a new
        frame start, ring access during and right after the reset
@@ -60,29 +65,59 @@ block only through the ring, and compares every fed beat and tag with the model'
      - core resets swept across context-table writes and across a pending CONTROL write
 
 Figures from the last run of ``make test-bench``: 2000 REs per 1000 cycles each way, worst
-latency 5 cycles, mode_switch in 21,515 core cycles. All fourteen runs take about 5 s.
+latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase of 500 ps
+during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and 2.9 ns at a
+switch to full (bound 4 ns). All fourteen runs take about 5 s, and the twelve runs of the main
+bench about 3.8 s of the sign-off command's 40 s.
+
+The pulse check was seen to fail in modified copies of the bench outside the repository. A limit
+raised to 501 ps, a 200 ps glitch added to the watched clock, a pause bound of two periods and a
+wrong pause count each gave BENCH FAIL.
+
+The eco workload is not one of the bench's twelve runs. It exists to measure power in eco mode
+(``+test=workload +eco=1``). Its rates count clk_core_out cycles, so the goal of 1990 REs per 1000
+core cycles holds unchanged, while in time the block moves about half as much. Run by hand it feeds
+all 24 symbols with the same counters as in full mode (622 conflicts, 24 late, no drops) at 2000
+REs per 1000 cycles each way. The steady window of 16 symbols takes 9,600 eco cycles (19.5 us,
+about 983 million REs a second), and the run 20,503 core cycles. The workload's contexts are
+0 to 5, so the eco limit drops none of them.
 
 Mutants and coverage
 --------------------
 
-The sign-off command's coverage check reaches 97.9% of lines and 96.9% of branches. Its mutant
-check catches 30 of 30 mutants over all modules and 16 of 20 in control logic. We looked at each
-of the four that survive and found that none can change a port beyond what the specification
-allows:
+The sign-off command's coverage check reaches 97.9% of lines and 96.9% of branches (a run with
+``--only bench,coverage`` on 2026-12-22). Its mutant check (a run with ``--only mutants`` on
+2026-12-22) catches 30 of 30 mutants over all modules, 29 of them with the main bench alone, and 16
+of 20 in control logic. We looked at each of the four that survive. None can change a port or a
+register read beyond what the specification allows, so a test that caught one would also reject a
+design that meets the specification.
 
-* The merge's slot register is loaded with an inverted condition. The buffer's writer takes the
-  slot only with word 0, and the register changes two cycles before word 0 leaves the pipeline
-  and not again for 600 beats, so word 0 still carries the right slot.
-* The register block re-captures a ring request outside its idle state. The ring node changes the
-  request fields while the request is high only at a ring reset, which turns the access into a
-  read of ID with no answer; the specification allows an access pending at a reset to be done once
-  or not at all.
-* The core-reset flag is held 16 cycles instead of 31. The flag still stays high for about 20 ns,
-  so the ring node always samples it, and the CORE_RESET answers end within the specification's
-  bound.
-* The switch status synchronizer's second stage is stuck at 0 in one term of the mode control.
-  The switch raises one side's enable only after the other side's whole chain is clear, so both
-  enables are never seen on together; the proof fails only because it cuts the switch cells out.
+* Mutant 91 loads the merge's slot register (``merged_slot``) in every cycle except the one it
+  should. The buffer's writer reads the slot only with word 0. Without the mutant the register
+  takes the merge's slot three cycles after the symbol starts, and with it the register last takes
+  the slot one cycle earlier. The merge's slot changes only when a symbol starts, and the next start
+  is at least 600 beats away, so word 0 carries the same slot whatever the timing of the symbols.
+  The proof cannot see this, because it needs that distance as an invariant.
+* Mutant 96 lets the register block re-capture a ring request outside its idle state. The ring node
+  changes the request fields while the request is high only at a ring reset, which clears the
+  fields and the request together, and the core still sees the request for two cycles. The pending
+  access then becomes a read of ID or of context row 0 with no answer. The write fields change
+  together, so an access is never done in part, and the specification allows an access pending at
+  a ring reset to be done once or not at all.
+* Mutant 108 holds bit 1 of the core-reset flag's hold counter at 0, so the flag is held 16 cycles
+  instead of 31. We measured it in a probe simulation against the original design, with 600 trials
+  of single and double core resets of 1 ns to 120 ns in full and eco mode, at clk_ring periods of
+  10.0 ns and 10.3 ns (the 3% jitter that *gridasm integration notes* allow). The held flag stays
+  high for at least 18 ns with the mutant and 33 ns without, so the ring node sees every flag, and
+  every answer, context row and register read met the interface rules in both. The only port
+  difference is where the CORE_RESET answers end. After a 120 ns reset, a read whose first byte
+  comes 4 ring cycles before the release (5 at 10.3 ns) is answered OK with the mutant and
+  CORE_RESET without, and from 3 cycles before the release both answer OK. The interface allows
+  CORE_RESET answers for up to 16 cycles after the release and sets no earliest end.
+* Mutant 109 holds the second stage of the switch status synchronizer at 0 in the term
+  ``~full_on_seen``. Both enables are sampled on the same core clock edge, and the switch raises one
+  side's enable only after the other side's whole chain is clear, so an eco enable seen on already
+  means a full enable seen off. The proof fails only because it cuts the switch cells out.
 
 Other benches
 -------------

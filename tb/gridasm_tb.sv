@@ -251,6 +251,98 @@ module gridasm_tb;
       fail($sformatf("core clock period %0.4f ns %s, expected %0.4f", period, where, expected));
   endtask
 
+  // CLOCK SWITCH PHASES
+  // Every high and low phase of clk_core_out is timed while a mode change is watched. A low phase
+  // longer than three quarters of the slower source period is the pause of a switch, and the high
+  // phase after it shows which source took over.
+
+  bit switch_watch = 1'b0;
+  real switch_edge = -1.0;
+  real switch_high = 1.0e9;
+  real switch_low = 1.0e9;
+  real pause_length = 0.0;
+  bit pause_pending = 1'b0;
+  int pauses_to_eco = 0;
+  int pauses_to_full = 0;
+  real longest_to_eco = 0.0;
+  real longest_to_full = 0.0;
+
+  always @(clk_core_out) begin
+    real width;
+    width = $realtime - switch_edge;
+    if (switch_watch && switch_edge >= 0.0) begin
+      if (clk_core_out === 1'b1) begin
+        if (width < switch_low) switch_low = width;
+        pause_pending = width > 0.75 * (full_period > ECO_PERIOD ? full_period : ECO_PERIOD);
+        pause_length = width;
+      end else begin
+        if (width < switch_high) switch_high = width;
+        if (pause_pending) count_pause(width);
+        pause_pending = 1'b0;
+      end
+    end
+    switch_edge = switch_watch ? $realtime : -1.0;
+  end
+
+  task automatic count_pause(input real first_high);
+    real period;
+    string source;
+    if (first_high > (full_period + ECO_PERIOD) / 4.0) begin
+      period = ECO_PERIOD;
+      source = "clk_eco";
+      pauses_to_eco++;
+      if (pause_length > longest_to_eco) longest_to_eco = pause_length;
+    end else begin
+      period = full_period;
+      source = "clk_full";
+      pauses_to_full++;
+      if (pause_length > longest_to_full) longest_to_full = pause_length;
+    end
+    if (pause_length > 4.0 * period + 0.001)
+      fail($sformatf("clk_core_out low for %0.3f ns at a switch to %0s, more than four periods of the new clock",
+                     pause_length, source));
+  endtask
+
+  task automatic watch_switches(input string where);
+    switch_watch = 1'b1;
+    switch_edge = -1.0;
+    pause_pending = 1'b0;
+    note({"switch watch on for ", where});
+  endtask
+
+  task automatic end_switch_watch(input int to_eco_before, input int to_full_before, input int to_eco, input int to_full,
+                                  input string where);
+    switch_watch = 1'b0;
+    $display("switch pauses during %s: %0d to eco, %0d to full", where,
+             pauses_to_eco - to_eco_before, pauses_to_full - to_full_before);
+    if (pauses_to_eco - to_eco_before != to_eco || pauses_to_full - to_full_before != to_full)
+      fail($sformatf("%0d pauses to eco and %0d to full during %s, expected %0d and %0d", pauses_to_eco - to_eco_before,
+                     pauses_to_full - to_full_before, where, to_eco, to_full));
+  endtask
+
+  task automatic report_switch_phases();
+    int high_ps;
+    int low_ps;
+    int shortest_ps;
+    int limit_ps;
+    if (switch_high > 1.0e8 || switch_low > 1.0e8) begin
+      fail("no clk_core_out phase timed during the switches");
+      return;
+    end
+    high_ps = $rtoi(switch_high * 1000.0 + 0.5);
+    low_ps = $rtoi(switch_low * 1000.0 + 0.5);
+    shortest_ps = high_ps < low_ps ? high_ps : low_ps;
+
+    // The shorter phase of the two sources, both with an even duty cycle
+    limit_ps = $rtoi(500.0 * (full_period < ECO_PERIOD ? full_period : ECO_PERIOD) + 0.5);
+
+    $display("clk_core_out during the switches: shortest high %0d ps, shortest low %0d ps, longest pause %0.3f ns to eco and %0.3f ns to full",
+             high_ps, low_ps, longest_to_eco, longest_to_full);
+    $display("FIGURE switch_min_pulse_ps %0d", shortest_ps);
+    if (shortest_ps < limit_ps)
+      fail($sformatf("clk_core_out phase of %0d ps during a switch, limit %0d ps", shortest_ps, limit_ps));
+  endtask
+
   // FEED SINK AND CHECKER
 
   int ready_low_percent = 0;
@@ -704,9 +796,26 @@ module gridasm_tb;
     int last;
     int ingress_rate;
     int feed_rate;
+    int eco;
+    string mode_name;
+    logic [31:0] value;
+    if (!$value$plusargs("eco=%d", eco)) eco = 0;
+    mode_name = "full";
+
+    // eco mode first, with the ports still idle
+    if (eco != 0) begin
+      switch_mode(1'b1, "full to eco before the traffic", 1'b1);
+      mode_name = "eco";
+    end
+
     start_traffic();
     wait_done();
     check_counters(0);
+    if (eco != 0) begin
+      read_status(value);
+      if (value[3:0] != 4'b0101) fail($sformatf("STATUS %h at the end of the eco workload", value));
+      measure_core_period(ECO_PERIOD, "at the end of the eco workload");
+    end
     first = int'(plan[PLAN_PARAM]);
     last = int'(plan[PLAN_PARAM + 1]);
     ingress_start = lte_source.first_accept[first];
@@ -715,8 +824,8 @@ module gridasm_tb;
     feed_end = first_launch[last];
     ingress_rate = int'((longint'(2000) * 600 * longint'(last - first)) / (ingress_end - ingress_start));
     feed_rate = int'((longint'(2000) * 600 * longint'(last - first)) / (feed_end - feed_start));
-    $display("steady window: symbols %0d..%0d, ingress %0d cycles, feed %0d cycles",
-             first, last, ingress_end - ingress_start, feed_end - feed_start);
+    $display("steady window: symbols %0d..%0d, ingress %0d cycles, feed %0d cycles, %0s mode",
+             first, last, ingress_end - ingress_start, feed_end - feed_start, mode_name);
     $display("FIGURE ingress_res_per_kcycle %0d", ingress_rate);
     $display("FIGURE feed_res_per_kcycle %0d", feed_rate);
     if (ingress_rate < 1990) fail($sformatf("ingress rate %0d REs per kcycle, goal 1990", ingress_rate));
@@ -731,20 +840,30 @@ module gridasm_tb;
     if (worst_latency < 0) fail("no latency measured");
   endtask
 
-  task automatic switch_mode(input bit eco, input string where);
+  // With no traffic the change ends before a STATUS read can arrive, so busy and the closed ports
+  // are required only while symbols flow.
+  task automatic switch_mode(input bit eco, input string where, input bit idle = 1'b0);
     bit busy;
     bit closed;
+    int to_eco;
+    int to_full;
+    to_eco = pauses_to_eco;
+    to_full = pauses_to_full;
+    watch_switches(where);
     ring_write(ADDRESS_CONTROL, {31'h0, eco});
     note({"CONTROL written for ", where});
     wait_status(32'hB, {28'h0, 1'b0, 1'b0, 1'b0, eco}, 200, where, busy, closed);
-    if (!busy) fail({"STATUS busy never seen during ", where});
-    if (!closed) fail({"STATUS ports closed never seen during ", where});
+    if (!busy && !idle) fail({"STATUS busy never seen during ", where});
+    if (!closed && !idle) fail({"STATUS ports closed never seen during ", where});
     measure_core_period(eco ? ECO_PERIOD : full_period, {"after ", where});
+    end_switch_watch(to_eco, to_full, eco ? 1 : 0, eco ? 0 : 1, where);
   endtask
 
   task automatic run_mode_switch();
     bit busy;
     bit closed;
+    int to_eco;
+    int to_full;
     logic [31:0] value;
     start_traffic();
     wait_accepted(int'(plan[PLAN_PARAM]), 0);
@@ -752,12 +871,19 @@ module gridasm_tb;
     wait_accepted(int'(plan[PLAN_PARAM + 1]), 0);
     switch_mode(1'b0, "eco to full");
     wait_accepted(int'(plan[PLAN_PARAM + 2]), 0);
+
+    // second write held during the first change, so a change back follows
+    to_eco = pauses_to_eco;
+    to_full = pauses_to_full;
+    watch_switches("full to eco to full by two writes");
     ring_write(ADDRESS_CONTROL, 32'h1);
     ring_write(ADDRESS_CONTROL, 32'h0);
     wait_status(32'hB, 32'h0, 200, "full to eco to full by two writes", busy, closed);
     if (!busy) fail("STATUS busy never seen after two CONTROL writes");
     expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL");
     measure_core_period(full_period, "after two CONTROL writes");
+    end_switch_watch(to_eco, to_full, 1, 1, "full to eco to full by two writes");
+    report_switch_phases();
     wait_done();
     check_counters(0);
     read_status(value);
