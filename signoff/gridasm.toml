@@ -157,3 +157,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# POWER
+# Full mode by default. Eco mode's figure comes from the same workload after a switch to clk_eco:
+# signoff run signoff/gridasm.toml --only power -D power_mode=eco -D "power_workload=test=workload +eco=1"
+[vars]
+power_mode = "full"
+power_workload = "test=workload"
+
+[power]
+mode = "$power_mode"
+workload = "$power_workload"
