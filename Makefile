@@ -141,25 +141,109 @@ endef
 clocks:
 	$(call clock_check,$(or $(CLOCK_STAGE),6_final),$(if $(filter 6_final,$(or $(CLOCK_STAGE),6_final)),$(abspath $(LAYOUT_RESULTS))/6_final.spef))
 
-# Views for the SoC: GDS, abstract, timing views and parasitics per corner, the final netlist and
-# the three modes' constraints. The timing views are written from full mode, one session a corner,
-# from copies of the constraints without the port driving cells, which a view would count twice.
+# Views for the SoC, from the final layout: the GDS, the abstract as the L, the parasitics at each
+# corner that sign-off extracts, a timing view for each mode and corner, the final netlist, each
+# mode's constraints standing alone and the scan chain table. Each mode's constraints are read at
+# both corners in one session, which fixes the port reference pins; the standalone file must then
+# leave the timer with the same constraints, endpoints and slacks, and read without a warning. The
+# timing views are written from copies without the port driving cells, which a view would count
+# twice. The own checks run to the end and fail the rule together.
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_TEST := build/handoff_test
+HANDOFF_SPEF_CORNERS := slow fast typical
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SCRIPTS := flow/handoff.tcl $(addprefix scripts/,handoff_parasitics.tcl sdc_summary.tcl standalone_sdc.tcl \
+    lef_overlap.py liberty_note.py scan_table.py check_scan.py check_notch.py check_abstract.py floorplan_outline.py)
+FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
+.PHONY: check-handoff-notch check-handoff-abstract test-handoff-checks
+
+# $(call same_constraints,mode)
+define same_constraints
+{ cmp -s $(HANDOFF_WORK)/$(1)_original.sdc $(HANDOFF_WORK)/$(1)_standalone.sdc \
+    || { echo "handoff: $(1).sdc leaves other constraints than constraints/$(1).sdc"; exit 1; }; } && \
+{ cmp -s $(HANDOFF_WORK)/$(1)_original.txt $(HANDOFF_WORK)/$(1)_standalone.txt || { echo "handoff: $(1).sdc times \
+    otherwise than constraints/$(1).sdc"; diff $(HANDOFF_WORK)/$(1)_original.txt $(HANDOFF_WORK)/$(1)_standalone.txt; exit 1; }; } && \
+{ ! sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $(HANDOFF_WORK)/$(1)_standalone.log | grep -E 'WARNING|ERROR|Error' \
+    || { echo "handoff: reading $(1).sdc gave the messages above"; exit 1; }; } && \
+sed '/^set_driving_cell/d' $(HANDOFF)/constraints/$(1).sdc > $(HANDOFF_WORK)/$(1)_view.sdc && \
+! grep -q set_driving_cell $(HANDOFF_WORK)/$(1)_view.sdc
+endef
+
 handoff: $(HANDOFF)/passed
-$(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/views $(HANDOFF)/logs
+$(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPTS) flow/config.mk
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(HANDOFF)/logs
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF)/gridasm.gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm.def
 	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/gridasm.v
-	cp constraints/full.sdc constraints/eco.sdc constraints/shift.sdc constraints/functional.sdc $(HANDOFF)/constraints/
-	for file in full.sdc eco.sdc shift.sdc functional.sdc; do \
-	    sed '/^set_driving_cell/d' constraints/$$file > $(HANDOFF)/views/$$file; done
-	! grep -q set_driving_cell $(HANDOFF)/views/*.sdc
-	@$(foreach corner,$(LAYOUT_CORNERS),$(call handoff_views,$(corner)) &&) true
-	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_slow.lib gridasm_fast.lib gridasm_slow.spef gridasm_fast.spef \
-	    constraints/full.sdc constraints/eco.sdc constraints/shift.sdc; do \
+	$(call handoff_parasitics,$(HANDOFF_WORK)/gridasm.spef) || { tail -n 20 $(HANDOFF)/logs/parasitics.log; exit 1; }
+	for corner in $(HANDOFF_SPEF_CORNERS); do cp $(HANDOFF_WORK)/gridasm.spef $(HANDOFF)/gridasm_$$corner.spef; done
+	@$(foreach mode,$(LAYOUT_MODES),\
+	    echo "constraints: $(mode)" && \
+	    { $(call handoff_summary,constraints/$(mode).sdc,$(HANDOFF_WORK)/gridasm.spef,$(HANDOFF_WORK)/$(mode)_original) \
+	        || { tail -n 20 $(HANDOFF_WORK)/$(mode)_original.log; exit 1; }; } && \
+	    tclsh scripts/standalone_sdc.tcl constraints/$(mode).sdc $(HANDOFF_WORK)/$(mode)_original.pins \
+	        > $(HANDOFF)/constraints/$(mode).sdc && \
+	    { $(call handoff_summary,$(HANDOFF)/constraints/$(mode).sdc,$(HANDOFF_WORK)/gridasm.spef,$(HANDOFF_WORK)/$(mode)_standalone) \
+	        || { tail -n 20 $(HANDOFF_WORK)/$(mode)_standalone.log; exit 1; }; } && \
+	    $(call same_constraints,$(mode)) && \
+	    cat $(HANDOFF_WORK)/$(mode)_original.pins $(HANDOFF_WORK)/$(mode)_standalone.txt &&) true
+	@$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
+	    { $(call handoff_views,$(mode),$(corner),$(HANDOFF_WORK)/$(mode)_view.sdc,$(HANDOFF)/gridasm_$(corner).spef) \
+	        || { tail -n 20 $(HANDOFF)/logs/views_$(mode)_$(corner).log; exit 1; }; } && \
+	    python3 scripts/liberty_note.py $(HANDOFF)/gridasm_$(mode)_$(corner).lib --sdc $(HANDOFF)/constraints/$(mode).sdc &&)) true
+	python3 scripts/lef_overlap.py $(HANDOFF_WORK)/gridasm_blocked.lef $(HANDOFF_WORK)/gridasm_shapes.lef flow/config.mk \
+	    $(HANDOFF)/gridasm.lef
+	python3 scripts/scan_table.py $(HANDOFF)/gridasm.v $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF)/gridasm_scan_chains.txt
+	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt \
+	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
+	    $(foreach mode,$(LAYOUT_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(mode)_$(corner).lib)); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	@status=0; for check in check-handoff-notch check-handoff-abstract; do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 	@ls -l $(HANDOFF) $(HANDOFF)/constraints
 	touch $@
+
+# No shape of the GDS may reach into the notch; shapes that only touch its faces are allowed. The L
+# is the floorplan's die, checked against the notch corner of the settings.
+check-handoff-notch:
+	@mkdir -p $(HANDOFF)/checks
+	@$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF)/gridasm.gds --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	    > $(HANDOFF)/checks/notch.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/notch.rpt; exit $$status
+
+# The abstract's OVERLAP outline must be the floorplan's L, with no obstruction in the notch.
+check-handoff-abstract:
+	@mkdir -p $(HANDOFF)/checks
+	@$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF)/gridasm.lef --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	    > $(HANDOFF)/checks/abstract.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/abstract.rpt; exit $$status
+
+# The checks on bad copies of the views: each copy must fail for its own reason, and a GDS whose
+# shapes only touch the notch's faces must pass. Needs the views of make handoff.
+# $(call expect_failure,command,log,message pattern,case)
+define expect_failure
+$(1) > $(2) 2>&1; status=$$?; \
+    if [ $$status -ne 0 ] && grep -q -E '$(3)' $(2); then echo "caught: $(4)"; \
+    else echo "NOT CAUGHT: $(4) (exit $$status, see $(2))"; exit 1; fi
+endef
+test-handoff-checks:
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@$(HANDOFF_PYTHON) scripts/handoff_negatives.py --gds $(HANDOFF)/gridasm.gds --lef $(HANDOFF)/gridasm.lef \
+	    --liberty $(HANDOFF)/gridasm_full_slow.lib --sdc constraints/full.sdc --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk --out $(HANDOFF_TEST)
+	@$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF_TEST)/touching.gds --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	    > $(HANDOFF_TEST)/touching.log 2>&1 && echo "passed: shapes that only touch the notch's faces" \
+	    || { echo "FAIL: shapes that only touch the faces were refused, see $(HANDOFF_TEST)/touching.log"; exit 1; }
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF_TEST)/sliver.gds --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk,$(HANDOFF_TEST)/sliver.log,^FAIL 40/0: 1 pieces,M4 box 1 nm across the notch's south face)
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF_TEST)/placed.gds --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk,$(HANDOFF_TEST)/placed.log,^FAIL 70/0,cell with an M7 box placed in the notch)
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/outline.lef --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk,$(HANDOFF_TEST)/outline.log,^FAIL OVERLAP outline,abstract with the notch corner moved 0.4 um east)
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/obstruction.lef --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk,$(HANDOFF_TEST)/obstruction.log,^FAIL no obstruction in the notch; M8,abstract with an M8 obstruction in the notch)
+	@$(call expect_failure,python3 scripts/liberty_note.py $(HANDOFF_TEST)/no_clock_arc.lib --sdc $(HANDOFF)/constraints/full.sdc,\
+	    $(HANDOFF_TEST)/no_clock_arc.log,no arc from clk_full to clk_core_out,timing view without the clk_full arcs to clk_core_out)
+	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\
+	    $(HANDOFF_TEST)/unknown_command.log,invalid command name \"set_clock_sense\",constraints with a command the writer does not know)
 
 # The placed netlist against the RTL that synthesis read.
 equivalence: $(LAYOUT_WORK)/equivalence/passed

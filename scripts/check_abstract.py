@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+from floorplan_outline import die_from_def, l_outline, notch_box, settings
+
+
+def nanometres(text):
+    return round(float(text) * 1000)
+
+
+def read_abstract(path):
+    """SIZE, the pins (name, use, layer, polygon) and the obstructions (layer, polygon) of one macro."""
+    size = None
+    pins = []
+    obstructions = []
+    section = None
+    pin = use = layer = None
+    with open(path) as handle:
+        text = handle.read()
+    # A statement ends at ';' and may run over several lines.
+    statement = []
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if not statement:
+            if words[0] == "PIN":
+                section, pin, use = "pin", words[1], "SIGNAL"
+                continue
+            if words[0] == "OBS":
+                section = "obs"
+                continue
+            if words[0] == "END" and len(words) == 1:
+                section = None if section == "obs" else section
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == pin:
+                section = pin = None
+                continue
+            if words[0] in ("PORT", "MACRO") or (words[0] == "END" and len(words) > 1):
+                continue
+        statement.extend(words)
+        if not statement[-1].endswith(";"):
+            continue
+        words = [word for word in " ".join(statement).replace(";", " ").split()]
+        statement = []
+        keyword = words[0]
+        if keyword == "SIZE":
+            size = (nanometres(words[1]), nanometres(words[3]))
+        elif keyword == "USE" and section == "pin":
+            use = words[1]
+        elif keyword == "LAYER" and section in ("pin", "obs"):
+            layer = words[1]
+        elif keyword in ("RECT", "POLYGON") and section in ("pin", "obs"):
+            values = [nanometres(value) for value in words[1:] if value not in ("MASK",)]
+            if keyword == "RECT":
+                polygon = db.Polygon(db.Box(*values))
+            else:
+                polygon = db.Polygon([db.Point(x, y) for x, y in zip(values[0::2], values[1::2])])
+            if section == "pin":
+                pins.append((pin, use, layer, polygon))
+            else:
+                obstructions.append((layer, polygon))
+        elif keyword in ("RECT", "POLYGON", "PATH", "VIA"):
+            raise SystemExit(f"{path}:{number}: shape outside a pin or OBS")
+    if size is None:
+        raise SystemExit(f"{path}: no SIZE")
+    return size, pins, obstructions
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the abstract to the floorplan's L.")
+    parser.add_argument("lef")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF whose die the floorplan set")
+    parser.add_argument("--config", required=True, help="layout settings with the notch corner")
+    arguments = parser.parse_args()
+
+    die = die_from_def(arguments.def_file)
+    outline = l_outline(arguments.config, die)
+    corner_x, corner_y, right, top = notch_box(outline)
+    l_region = db.Region(db.Polygon([db.Point(x, y) for x, y in outline]))
+    notch = db.Region(db.Box(corner_x, corner_y, right, top))
+    values = settings(arguments.config)
+    top_signal_layer = values.get("MAX_ROUTING_LAYER", "")
+    gap = round(float(values.get("FEED_PIN_GAP", "0")) * 1000)
+    size, pins, obstructions = read_abstract(arguments.lef)
+    failures = []
+
+    def judge(ok, text):
+        print(("pass " if ok else "FAIL ") + text)
+        if not ok:
+            failures.append(text)
+
+    box = l_region.bbox()
+    judge(size == (box.width(), box.height()),
+          f"SIZE {size[0] / 1000} x {size[1] / 1000} um against the die's box {box.width() / 1000} x {box.height() / 1000} um")
+
+    overlap = db.Region([polygon for layer, polygon in obstructions if layer == "OVERLAP"])
+    difference = overlap ^ l_region
+    judge(not overlap.is_empty() and difference.is_empty(),
+          f"OVERLAP outline equals the L of the floorplan {outline} nm"
+          + ("" if difference.is_empty() else f"; they differ over {difference.area() / 1e6:.3f} um2"))
+
+    in_notch = {}
+    for layer, polygon in obstructions:
+        area = (db.Region(polygon) & notch).area()
+        if area:
+            in_notch[layer] = in_notch.get(layer, 0) + area
+    judge(not in_notch, "no obstruction in the notch" + "".join(
+        f"; {layer} covers {area / 1e6:.3f} um2 of it" for layer, area in in_notch.items()))
+
+    match = re.match(r"^M(\d+)$", top_signal_layer)
+    if match:
+        for index in range(1, int(match.group(1)) + 1):
+            layer = f"M{index}"
+            blocked = db.Region([polygon for name, polygon in obstructions if name == layer])
+            judge((l_region - blocked).is_empty(), f"{layer} is blocked over the whole L")
+    else:
+        judge(False, f"top signal layer '{top_signal_layer}' of the settings is no metal layer")
+
+    stray = sorted({name for name, _, _, polygon in pins if (db.Region(polygon) & notch).area()})
+    judge(not stray, "no pin reaches into the notch" + (f": {', '.join(stray)}" if stray else ""))
+    sides = {}
+    loose = set()
+    for name, use, _, polygon in pins:
+        if use in ("POWER", "GROUND"):
+            continue
+        box = polygon.bbox()
+        if box.left <= gap and box.right > 0:
+            side = "west edge"
+        elif box.bottom <= gap and box.top > 0:
+            side = "south edge"
+        elif corner_x - gap <= box.right <= corner_x and box.bottom >= corner_y:
+            side = "west face of the notch"
+        elif corner_y - gap <= box.top <= corner_y and box.left >= corner_x:
+            side = "south face of the notch"
+        else:
+            loose.add(name)
+            continue
+        sides.setdefault(side, set()).add(name)
+    judge(not loose, f"every signal pin lies on the outline, or within {gap / 1000} um inside a notch face: "
+          + ", ".join(f"{len(names)} on the {side}" for side, names in sides.items())
+          + (f"; elsewhere: {', '.join(sorted(loose)[:10])}" if loose else ""))
+    supplies = {(name, layer) for name, use, layer, _ in pins if use in ("POWER", "GROUND")}
+    judge(bool(supplies) and {layer for _, layer in supplies} == {"M9"},
+          f"supply pins {sorted({name for name, _ in supplies})} on {sorted({layer for _, layer in supplies})}")
+    signal_names = {name for name, use, _, _ in pins if use not in ("POWER", "GROUND")}
+    print(f"check_abstract: {len(signal_names)} signal pins, {len(obstructions)} obstruction shapes")
+
+    if failures:
+        print(f"check_abstract: {len(failures)} failed")
+        return 1
+    print("check_abstract: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
