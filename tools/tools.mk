@@ -75,9 +75,21 @@ clock_tree_report = REPORT_LIBS="$(call corner_libs,$(3))" REPORT_DB=$(abspath $
     $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/clock_tree_report.tcl
 
 # HAND-OFF
-# One session a corner; the abstract comes with the slow one.
-# $(call handoff_views,corner)
-handoff_views = VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
-    VIEW_SDC=$(abspath $(HANDOFF))/views/full.sdc VIEW_CORNER=$(1) VIEW_DIR=$(abspath $(HANDOFF)) \
-    $(if $(filter slow,$(1)),VIEW_LEF=$(abspath $(HANDOFF))/gridasm.lef) PLATFORM_HOME=$(PLATFORM_HOME) \
-    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$(1).log 2>&1
+# The parasitics come from openroad on the final DEF, as sign-off extracts them. laypnr reads the
+# constraints of each mode at both corners, and writes a timing view in one session for each mode
+# and corner; the abstract comes with full mode's slow session.
+HANDOFF_EXTRACTOR := $(PICTURE_TOOL)
+HANDOFF_THREADS := 4
+# $(call handoff_parasitics,SPEF)
+handoff_parasitics = PARASITICS_LEFS="$(SYNTH_LEFS)" PARASITICS_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def \
+    PARASITICS_SPEF=$(abspath $(1)) PLATFORM_HOME=$(PLATFORM_HOME) \
+    $(HANDOFF_EXTRACTOR) -exit -no_splash -threads 1 scripts/handoff_parasitics.tcl > $(HANDOFF)/logs/parasitics.log 2>&1
+# $(call handoff_summary,SDC,SPEF,output prefix)
+handoff_summary = SUMMARY_SLOW_LIBS="$(SLOW_LIBS)" SUMMARY_FAST_LIBS="$(FAST_LIBS)" \
+    SUMMARY_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb SUMMARY_SDC=$(abspath $(1)) SUMMARY_SPEF=$(abspath $(2)) \
+    SUMMARY_OUT=$(abspath $(3)) $(LAYOUT_TOOL) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/sdc_summary.tcl > $(3).log 2>&1
+# $(call handoff_views,mode,corner,SDC,SPEF)
+handoff_views = VIEW_LIBS="$(call corner_libs,$(2))" VIEW_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
+    VIEW_SDC=$(abspath $(3)) VIEW_SPEF=$(abspath $(4)) VIEW_LIB=$(abspath $(HANDOFF))/gridasm_$(1)_$(2).lib \
+    $(if $(filter full-slow,$(1)-$(2)),VIEW_ABSTRACT=$(abspath $(HANDOFF))/work/gridasm) \
+    $(LAYOUT_TOOL) -exit -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$(1)_$(2).log 2>&1
