@@ -74,16 +74,13 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
 
 # CROSSINGS
+# The switch enables reach mode control through a two-flop synchronizer. Neither is listed: each
+# changes only while the core runs on its own side's clock or is stopped, and the idle side is held
+# off by case analysis, which on this layout reaches the synchronizer through the shared buffer.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.reset_flag", "u_regs.ring_ack", "u_rf_timer.capture_toggle", "u_rf_timer.count_gray", "u_rf_timer.flag_stage2", "u_ring.core_request", "u_ring.core_reset_flag_ack"]
 reason = "two-flop synchronizers: the ring handshake levels, the Gray time count bit by bit, the capture toggle, the time-base flag and the core-reset flag with its acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_switch.u_full_enable"]
-to = ["u_mode.u_switch_sync.sync_stage1_reg"]
-reason = "the full side's enable of the clock switch, read by mode control through a two-flop synchronizer on the core clock; it crosses in eco mode, where the core runs on clk_eco (the eco side's enable is on the core's own clock in eco mode and held off in full mode)"
 
 [[crossing]]
 scheme = "reset"
