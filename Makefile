@@ -119,6 +119,13 @@ $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	    > $(LAYOUT_WORK)/reports/6_final_scan_check.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt
 
+# The README's picture of the final layout, at 0.4 um a pixel; it is committed.
+.PHONY: layout-picture
+layout-picture: final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def LAYOUT_RESOLUTION=0.4 \
+	    LAYOUT_IMAGE=$(abspath doc/layout.png) PLATFORM_HOME=$(PLATFORM_HOME) \
+	    $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(LAYOUT_WORK)/logs/layout_picture.log 2>&1
+
 # The timing reports of a saved stage again: make timing TIMING_STAGE=4_cts
 TIMING_STAGE ?= 6_final
 timing_tree = $(if $(filter 1_% 2_% 3_%,$(TIMING_STAGE)),0,1)

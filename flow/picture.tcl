@@ -6,5 +6,6 @@ read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
 # Cells and macros without the supply mesh, which would hide them.
-save_image -resolution 0.25 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     $::env(LAYOUT_IMAGE)
