@@ -65,18 +65,62 @@ neighbour registers from it, and from nothing else:
   and ``ifft_tag`` and the register that drives ``ifft_ready``
 
 Clocked so, the neighbours stop and change speed together with the block, and
-no RE is lost at a mode change. The timing views give the delay from
-``clk_core_out`` to the port registers of the block. The SoC balances its
-tree below ``clk_core_out`` so that the neighbour registers are clocked at
-that same time. The block then leaves 45% of the core period outside for each
-input path (450 ps full, 915 ps eco) and 40% for each output path (400 ps
-full, 814 ps eco).
+no RE is lost at a mode change. The SoC balances its tree below
+``clk_core_out`` so that the neighbour registers are clocked at the latency of
+the port registers of the block. The block leaves 45% of the core period
+outside for each input path and 40% for each output path (table Port
+budgets).
+
+.. list-table:: Latency from the source clock pin to ``clk_core_out`` (layout R24, extracted, 5% derate)
+   :header-rows: 1
+
+   * - mode
+     - source
+     - SS late / early
+     - FF late / early
+     - mean arrival at the registers, SS / FF
+   * - full
+     - ``clk_full``
+     - 331.4 / 285.0 ps
+     - 200.7 / 174.5 ps
+     - 263.9 / 164.0 ps
+   * - eco
+     - ``clk_eco``
+     - 331.5 / 284.0 ps
+     - 200.4 / 173.8 ps
+     - 263.5 / 163.5 ps
+   * - shift
+     - ``scan_clk``
+     - 313.2 / 268.4 ps
+     - 190.1 / 164.7 ps
+     - 246.7 / 153.9 ps
+
+The figures come from the clock tree report of the project
+(``make clocks``) on layout R24. The port registers of the block sit within
+11 ps of the mean arrival in the functional modes and 17 ps in shift.
+
+Note that ``clk_core_out`` lags the mean arrival at the registers by about
+68 ps at SS and 37 ps at FF, and any tree of the SoC below it adds to that.
+A neighbour register clocked so launches late into the input budgets of the
+block and captures late from its outputs. The timing views carry the arcs of
+``clk_core_out``, so the SoC timing run counts this offset.
 
 Resets
 ======
 
 Each domain has its own active-low reset, and any order of assertion and
-release is allowed.
+release is allowed. What each reset does alone at the ports is tabled in
+*gridasm interface*, section Resets. In short:
+
+- ``rst_core_n`` drops ``lte_ready``, ``nr_ready`` and ``ifft_valid`` at once,
+  switches the core to ``clk_full`` and clears the datapath. The context
+  table, the rf time base and the ring node keep running, and ring accesses
+  are answered ``CORE_RESET``.
+- ``rst_rf_n`` makes the time base invalid. Waiting symbols are freed and
+  counted, and new ones are dropped until a frame start is captured.
+- ``rst_ring_n`` drops the packet that the ring node holds and abandons its
+  pending core access. The core and the context table keep running.
+
 
 - At power-up, assert all three resets, start the clocks and hold
   ``rst_core_n`` low for at least 100 ns with ``clk_full`` and ``clk_eco``
@@ -94,6 +138,62 @@ release is allowed.
   sent again once the core is out of reset. For a context window write both
   halves are sent again, because the core reset clears the staging
   register.
+
+Port budgets
+============
+
+Each functional port is timed against the clock of its interface, with the
+reference taken at the mean arrival of the registers of that clock. The
+budget is the delay left outside the block.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - full mode
+     - eco mode
+     - shift mode
+   * - ``lte_*``, ``nr_*`` data and valid, in
+     - core clock
+     - 450 ps
+     - 915 ps
+     - 4,000 ps against ``scan_clk``
+   * - ``lte_ready``, ``nr_ready``, out
+     - core clock
+     - 400 ps
+     - 814 ps
+     - 4,000 ps
+   * - ``ifft_valid``, ``ifft_data``, ``ifft_tag``, out
+     - core clock
+     - 400 ps
+     - 814 ps
+     - 4,000 ps
+   * - ``ifft_ready``, in
+     - core clock
+     - 450 ps
+     - 915 ps
+     - 4,000 ps
+   * - ``rf_frame_start``, in
+     - ``clk_rf``
+     - 3,300 ps
+     - 3,300 ps
+     - 4,000 ps
+   * - ``ring_in*``, in, and ``ring_out*``, out
+     - ``clk_ring``
+     - 4,000 ps
+     - 4,000 ps
+     - 4,000 ps
+   * - ``scan_in*``, ``scan_en``, in, and ``scan_out*``, out
+     - ``scan_clk`` in shift
+     - one core period, held still
+     - one core period, held still
+     - 4,000 ps
+
+The minimum delay outside is 0 for every port. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output carries 4 fF. The resets are
+asynchronous and bounded to one period of their domain up to the
+synchronizer.
 
 Register ring
 =============
@@ -149,61 +249,147 @@ Pins
    * - west edge
      - ``lte_*`` in the north half, ``nr_*`` in the south half, on M4
    * - inner faces of the notch, within 30 um of the corner
-     - ``ifft_*``, on M4 on the west face and M5 on the south face
+     - ``ifft_*``, on M4 on the west face and M5 on the south face, each
+       ending 0.072 um inside the face
    * - south edge
      - clocks, ``clk_core_out``, resets, ``rf_frame_start``, ring and test
        ports, on M5, with the clock pins near x = 77.5 um
+
+Notch and abutment
+==================
+
+The die is the L: a box of 259.2 x 162.0 um (41,990.4 um2) without its
+north-east part above y = 54.0 um and east of x = 129.6 um. The notch is
+129.6 x 108.0 um and belongs to the IFFT engine, which abuts the two notch
+faces. The block draws no shape in the notch on any layer, and its abstract
+gives the L as an overlap outline with no obstruction in the notch.
+
+- Rows and cells stop 1.08 um inside every die edge and both notch faces.
+- The feed pins end 0.072 um inside the faces, which is the wide-metal
+  spacing of M4 and M5 to the outside of the die. The wires of the SoC cross
+  that strip into the pins, and the abstract leaves it open in front of each
+  pin.
+- The block routes signals up to M7, so the SoC can route over it on M8 and
+  M9 only between the supply straps of the block.
 
 Power
 =====
 
 The supply pins of the block are its M9 straps, VDD and VSS alternating,
 1.6 um wide at a 21.6 um pitch of a pair. The SoC grid feeds the block there.
-The block keeps its own static drop within 3% of the supply on each rail,
-counted from those pins, with 1.5 mW for each buffer macro and 0.6 mW for the
-context macro. Drops of the levels add, so this 3% is part of the budget of
-the SoC. The SoC grid must keep its own drop up to the M9 pins of the block
-within what remains of its total. The block routes signals on M1 to M7 and
-uses M8 and M9 for its grid.
+The block routes signals on M1 to M7 and uses M8 and M9 for its grid.
+
+The static drop inside the block, counted from its M9 pins, is 0.72% of the
+supply (5.0 mV) on the worst rail at the full-mode workload power (sign-off
+run S8 on layout R24). The budget of the block is 3%, and drops of the levels
+add, so the SoC grid keeps its own drop up to the M9 pins within what is left
+of its total.
+
+.. list-table:: Power on the workload (TT, extracted wires, layout R24)
+   :header-rows: 1
+
+   * - mode
+     - total
+     - memories
+     - clock tree
+     - registers
+     - logic
+   * - full, ``clk_full`` at 1.0 GHz
+     - 38.6 mW
+     - 26.3 mW
+     - 3.3 mW
+     - 7.3 mW
+     - 1.7 mW
+   * - eco, ``clk_eco`` at 491.52 MHz
+     - 29.9 mW
+     - 23.5 mW
+     - 1.7 mW
+     - 3.7 mW
+     - 1.0 mW
+
+Both figures come from the sign-off power check, on the workload run of the
+bench in full mode and, for eco, on the same traffic after a switch to
+``clk_eco`` (``+eco=1``). The memory figures come from the fakeram Liberty,
+which is typical only, so every figure here is an
+estimate. Leakage is 1.7 mW of each total at TT, and several times that at SS.
+
+Scan
+====
+
+The block has 16 scan chains of 652 flops, from ``scan_in[i]`` to
+``scan_out[i]``, shifted by ``scan_clk`` at 100 MHz with ``test_mode`` and
+``scan_en`` at 1. A load takes 6.52 us. ``scan_en`` also opens every clock
+gate. With ``test_mode`` at 1 the three resets reach the flops directly and
+must be held inactive during shift. Chain 0 passes from the rf tree to the
+core tree through one lockup latch, and chain 15 from the core tree through
+the ring tree and both switch sides through three, so it shifts in 650
+cycles. The other chains stay on the core tree. The hand-off scan table
+lists each chain, its pins, its length, the trees it passes and its latches.
 
 Hand-off views
 ==============
 
-``make handoff`` writes these views from the routed database into
-``build/handoff``:
+``make handoff`` builds the views from the routed layout into
+``build/handoff``, and ``make signoff`` runs it before the sign-off. Nothing
+there is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - GDS of the block
+     - How it is made
+   * - GDS
      - ``gridasm.gds``
+     - the merged final layout of the flow, copied unchanged
+   * - abstract
+     - ``gridasm.lef``
+     - the abstract writer gives the pins and the M9 supply pins;
+       ``scripts/lef_overlap.py`` draws the L on the OVERLAP layer, blocks the
+       L up to M7, keeps only the supply straps on M8 and M9 and leaves the
+       notch free
+   * - timing views
+     - ``gridasm_MODE_CORNER.lib`` for full, eco and shift at slow (SS) and
+       fast (FF)
+     - one session for each mode and corner, with that corner's Liberty and
+       SPEF and the mode's standalone constraints without
+       ``set_driving_cell``; each holds the arcs from the core clock to
+       ``clk_core_out``
+   * - netlist
+     - ``gridasm.v``
+     - the final netlist with the scan chains
+   * - parasitics
+     - ``gridasm_slow.spef``, ``gridasm_fast.spef``, ``gridasm_typical.spef``
+     - extracted from the final DEF as sign-off extracts them; ASAP7 has one
+       set of extraction rules, so the three files are equal
+   * - constraints
+     - ``constraints/full.sdc``, ``eco.sdc``, ``shift.sdc``
+     - each mode in one file that sources nothing, with resolved values and the
+       reason comment of every exception; the port references are the
+       registers nearest the mean clock arrival at both corners
+   * - scan chain table
+     - ``gridasm_scan_chains.txt``
+     - chain, pins, length, shift cycles, clock trees and lockup latches, from
+       the final netlist
    * - placed and routed DEF
      - ``gridasm.def``
-   * - LEF abstract with the signal pins and the M9 supply pins
-     - ``gridasm.lef``
-   * - Liberty timing views, slow and fast, from full mode
-     - ``gridasm_slow.lib``, ``gridasm_fast.lib``
-   * - gate-level Verilog netlist with the scan chains
-     - ``gridasm.v``
-   * - SPEF, slow and fast
-     - ``gridasm_slow.spef``, ``gridasm_fast.spef``
-   * - constraints of each mode, with a written reason for each exception
-     - ``constraints/full.sdc``, ``eco.sdc``, ``shift.sdc``, ``functional.sdc``
+     - the final DEF
 
-The ring register map is the section Register map of the interface document.
+Two checks of the project gate the target: no shape of the GDS on any layer
+lies in the notch, and the OVERLAP outline of the abstract equals the L of
+the floorplan. ``make test-handoff-checks`` shows both failing on bad copies.
+The ring register map is in *gridasm interface*, section Register map.
 
 Known limits of the views:
 
-- The abstract blocks the whole bounding box on every layer it uses, notch
-  included, so it does not show the L. The SoC must keep the notch for the
-  IFFT engine by its own floorplan.
-- The timing views are written from full mode only; eco mode's paths have
-  more than 300 ps of slack inside the block.
-- ASAP7 has one set of extraction rules, so the two SPEF files carry the
-  same resistance and capacitance.
-- There is no typical-corner view.
+- The OVERLAP layer is commented out in the technology LEF of the kit, so a
+  reader of the abstract needs a technology LEF that defines it, or it drops
+  the outline and sees the bounding box.
+- The timing views of the functional modes leave out the exceptions with
+  ``-to`` (the bounds of the scan outputs), which the view writer cannot
+  carry, so those paths may read tighter in the views than in the block.
+- There is no typical-corner timing view.
 
-Timing figures in these views that rest on the fakeram Liberty, which has a
-typical view only, are estimates.
+Timing through the memories rests on the fakeram Liberty, which has a
+typical view only, so those figures in the views are estimates, and each
+view says so in its header.

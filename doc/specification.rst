@@ -537,8 +537,8 @@ routing it reads 57.9%.
 
 The plan named about 50,000 placed instances. With every unit and all 13
 macros at full size and ``DEPTH`` at 24, its largest value, synthesis gives
-about 30,500 cells and the routed layout 45,679 placed instances (40,785
-cells, 4,881 taps and 13 macros, fill not counted). The planned size is
+about 30,500 cells and the routed layout 45,332 placed instances (40,438
+cells, 4,881 taps and 13 macros, fill not counted, layout R24). The planned size is
 corrected to about 46,000 placed instances. Nothing is added to the design
 to reach a size. The die is frozen at this outline, 259.2 x 162.0 um with the
 notch corner at (129.6, 54.0), so its area is 41,990.4 um2.

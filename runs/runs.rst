@@ -211,3 +211,29 @@ something are linked in the last column.
      - 0
      - 6,806.7
      - ``r07_rectilinear.rst``
+
+Whole sign-off runs, each with the installed sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, layout
+     - Result
+     - Record
+   * - S2 to S5
+     - 97c1a71 to 3eec02a, R18 to R22
+     - S5: SIGNOFF PASS, 29 passed
+     - ``r06_signoff_runs.rst``
+   * - S6
+     - e6dcae5, R22, clean checkout
+     - SIGNOFF PASS, 29 passed
+     - ``r08_closure.rst``
+   * - S7
+     - bf22564, R24, clean checkout
+     - SIGNOFF FAIL: crossings, record
+     - ``r08_closure.rst``
+   * - S8
+     - db41643, R24, with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - ``r08_closure.rst``

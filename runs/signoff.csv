@@ -4,16 +4,17 @@ gridasm,bench_feed_res_per_kcycle,2000
 gridasm,bench_ingress_res_per_kcycle,2000
 gridasm,bench_latency_cycles,5
 gridasm,bench_mode_switch_cycles,21515
-gridasm,cell_area_um2,6835.48
+gridasm,bench_switch_min_pulse_ps,500
+gridasm,cell_area_um2,6806.73
 gridasm,core_area_um2,41085.3
 gridasm,die_area_um2,41990.4
 gridasm,excepted_endpoints,3274
 gridasm,exceptions,33
-gridasm,hold_slack_ns,0.010875
+gridasm,hold_slack_ns,0.011832
 gridasm,max_delays_ns,21.1725
 gridasm,period_ns,1
-gridasm,power_mw,38.6888
+gridasm,power_mw,38.6033
 gridasm,setup_slack_ns,0
 gridasm,synth_cells,30494
 gridasm,timed_endpoints,66062
-gridasm,wire_length_um,269945
+gridasm,wire_length_um,272955
