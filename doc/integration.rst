@@ -65,9 +65,9 @@ neighbour registers from it, and from nothing else:
   and ``ifft_tag`` and the register that drives ``ifft_ready``
 
 Clocked so, the neighbours stop and change speed together with the block, and
-no RE is lost at a mode change. The SoC balances its tree below
-``clk_core_out`` so that the neighbour registers are clocked at the latency of
-the port registers of the block. The block leaves 45% of the core period
+no RE is lost at a mode change. The SoC keeps its tree below
+``clk_core_out`` short, because the pin already lags the port registers of
+the block (see below). The block leaves 45% of the core period
 outside for each input path and 40% for each output path (table Port
 budgets).
 
