@@ -30,6 +30,16 @@ inputs wrote the same final DEF.
      - SIGNOFF PASS, 28 passed (record not applicable, since the run wrote it)
      - as S7
      - 18 min
+   * - S9
+     - c6a0c82, R24, clean checkout
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 24 min
+   * - S10
+     - c6a0c82, R24, the build of S9, release
+     - SIGNOFF PASS, 29 passed
+     - not run again
+     - 19 min
 
 S6 repeated S5 exactly. Every figure that the record check holds matched, hold slack included
 (10.875 ps), so no stage of the flow moved between sessions.
@@ -100,6 +110,20 @@ mean arrival (limit 30), SLVT share 5.66% (limit 28%), 54.4% of the L at the flo
 placed, 57.6% routed), the shift test through all sixteen chains, the switch pulse bench on four seeds
 (shortest 500 ps), the reset X check, no GDS shape in the notch and the abstract's outline equal
 to the L.
+
+Release
+-------
+
+S9 is ``make signoff`` from a fresh clone at c6a0c82, the release commit, into an empty build
+folder. It rebuilt R24 with a final DEF identical to S8's, and the record check held every figure
+to ``runs/signoff.csv``. S10 is the release run on the same build, with nothing pending. S9 took
+about 24 minutes and S10 19, run one after the other.
+
+.. code-block:: text
+
+   S9   SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   S10  figures: ... power_mw=38.603 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.011832 ...
+   S10  SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup and hold
 --------------

@@ -237,3 +237,11 @@ Whole sign-off runs, each with the installed sign-off command:
      - db41643, R24, with ``--record``
      - SIGNOFF PASS, 28 passed
      - ``r08_closure.rst``
+   * - S9
+     - c6a0c82, R24, clean checkout, ``make signoff``
+     - SIGNOFF PASS, 29 passed
+     - ``r08_closure.rst``
+   * - S10
+     - c6a0c82, R24, the build of S9, ``--release``
+     - SIGNOFF PASS, 29 passed, nothing pending
+     - ``r08_closure.rst``

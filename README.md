@@ -18,14 +18,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Signed off: the whole sign-off run S8 at commit db41643 on layout R24 (the L die) gave
-`SIGNOFF PASS gridasm: 28 passed` (frozen, antenna, rebuilt, levels and faults not applicable;
-record not applicable because S8 wrote `runs/signoff.csv`). The layout was built by `make signoff`
-from a clean checkout at bf22564, the commit before, whose only later change is the sign-off
-configuration. The project's own scripts pass on the same layout (clock tree report, SLVT share,
-floorplan check, scan chain check and shift test through all sixteen chains, switch pulse bench,
-reset X check, notch and abstract checks of the hand-off). Figures below come from S8 and from the
-flow and own scripts on R24 unless named otherwise. The records are
+Release 1.0, signed off: `make signoff` from a clean checkout at commit c6a0c82 rebuilt every
+result and gave `SIGNOFF PASS gridasm: 29 passed` (run S9, frozen, antenna, rebuilt, levels and
+faults not applicable), and the release run `signoff run signoff/gridasm.toml --release` on the
+same build passed with nothing pending (run S10, 29 passed). The layout is R24, the L die; its
+final DEF is identical to the one that S8 at db41643 recorded. The project's own scripts pass on
+it (clock tree report, SLVT share, floorplan check, scan chain check and shift test through all
+sixteen chains, switch pulse bench, reset X check, notch and abstract checks of the hand-off).
+Figures below come from S9 and S10 and from the flow and own scripts on R24 unless named
+otherwise; later commits change records only. The records are
 [runs/r08_closure.rst](runs/r08_closure.rst) and [runs/r07_rectilinear.rst](runs/r07_rectilinear.rst).
 
 Closed: specification and interface, RTL of every unit (frozen at commit 3eec02a), reference model
@@ -57,33 +58,33 @@ Open:
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| setup, full / eco / shift, SS | 0 ps | met in every mode (0.0 ns where the lockup latch borrows; edge-triggered worst +50.4 / +324.3 / +434.9 ps) | S8, flow R24 |
-| hold, every mode, SS and FF | 0 ps | +11.8 ps worst (FF), +30.5 ps at SS | S8 |
-| throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | S8 bench workload |
-| latency, last RE to first feed beat | 12 cycles | 5 | S8 bench latency |
-| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles, none lost | S8 bench mode_switch |
-| switch output pulses | none under 500 ps | shortest 500 ps (switch bench and mode_switch) | make test-switch, S8 |
+| setup, full / eco / shift, SS | 0 ps | met in every mode (0.0 ns where the lockup latch borrows; edge-triggered worst +50.4 / +324.3 / +434.9 ps) | S10, flow R24 |
+| hold, every mode, SS and FF | 0 ps | +11.8 ps worst (FF), +30.5 ps at SS | S10 |
+| throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | S10 bench workload |
+| latency, last RE to first feed beat | 12 cycles | 5 | S10 bench latency |
+| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles, none lost | S10 bench mode_switch |
+| switch output pulses | none under 500 ps | shortest 500 ps (switch bench and mode_switch) | make test-switch, S10 |
 | core insertion from clk_full / clk_eco, SS with derate | 350 ps | 307.0 / 307.1 ps | scripts/clock_tree_report.tcl on R24 |
 | core skew | 80 ps | 61.8 ps (SS), 34.9 ps (FF) | same |
 | port registers from mean arrival | 30 ps | 10.8 ps worst (functional modes) | same |
 | SLVT share | 28% | 5.66% | scripts/vt_share.py on R24 |
 | starting utilization of the L | 54% | 54.4% at the floorplan (57.6% routed) | scripts/check_floorplan.tcl on R24 |
-| die area | 41,990.5 um2 | 41,990.4 um2 (L die in a 259.2 x 162.0 um box) | S8 |
-| static IR drop per rail | 3% | 0.72% | S8 |
-| signal routing | M1 to M7 | M2 to M7, 0 router markers, 0 DRC markers | S8 |
-| coverage, lines / branches | 90% | 97.9% / 96.9% | S8 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | S8 |
+| die area | 41,990.5 um2 | 41,990.4 um2 (L die in a 259.2 x 162.0 um box) | S10 |
+| static IR drop per rail | 3% | 0.72% | S10 |
+| signal routing | M1 to M7 | M2 to M7, 0 router markers, 0 DRC markers | S10 |
+| coverage, lines / branches | 90% | 97.9% / 96.9% | S10 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | S10 |
 | placed instances | about 50,000 planned, corrected to about 46,000 with DEPTH at its largest | 45,332 (40,438 cells, 4,881 taps, 13 macros; fill not counted) | flow R24 |
-| power, full / eco mode (TT, estimate) | none | 38.6 / 29.9 mW | S8 and a power run with the eco workload on R24 |
+| power, full / eco mode (TT, estimate) | none | 38.6 / 29.9 mW | S10 (full) and a power run with the eco workload on R24 (eco) |
 
 ## Exit criteria
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S8 on R24 and the own scripts | every target above met | db41643 |
-| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench | 21,515 cycles; shortest pulse 500 ps | db41643 |
-| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | flow timing reports on R24 ([runs/r08_closure.rst](runs/r08_closure.rst)) | gating setup / hold +268.8 / +138.6 ps (full gate, full SS), +786.3 / +114.5 ps (eco gate, eco SS), +60.4 and +48.5 ps hold at FF; register pulse-width slack +410.7 ps; cell output pulses at least 476.3 ps of 500 | db41643 |
-| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` and its checks; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract, six timing views, SPEF, standalone SDC per mode, scan table | db41643 |
+| 1. full, eco and shift meet every target on one routed layout | S9 and the release run S10 on R24, and the own scripts | every target above met | c6a0c82 |
+| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench | 21,515 cycles; shortest pulse 500 ps | c6a0c82 |
+| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | flow timing reports on R24 ([runs/r08_closure.rst](runs/r08_closure.rst)) | gating setup / hold +268.8 / +138.6 ps (full gate, full SS), +786.3 / +114.5 ps (eco gate, eco SS), +60.4 and +48.5 ps hold at FF; register pulse-width slack +410.7 ps; cell output pulses at least 476.3 ps of 500 | c6a0c82 |
+| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` and its checks; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract, six timing views, SPEF, standalone SDC per mode, scan table | c6a0c82 |
 
 ## Using it
 
