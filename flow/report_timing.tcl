@@ -27,9 +27,10 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 # A lockup latch that borrows time shows a slack of 0, so the worst ends of edge-triggered
 # registers and outputs are given apart.
+set edge_ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
 foreach side {max min} {
     set worst ""
-    foreach pin [concat [all_registers -edge_triggered -data_pins] [all_outputs]] {
+    foreach pin $edge_ends {
         set slack [get_property $pin slack_$side]
         if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
             set worst [list $slack [get_full_name $pin]]
@@ -98,8 +99,8 @@ proc endpoint_object {name} {
 
 # WORST SETUP AND HOLD
 # The setup line counts every check, a borrowing latch included; the line marked edge counts only
-# edge-triggered registers and outputs, so that a latch at 0 does not hide their margin.
-set edge_ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+# edge-triggered registers and outputs (edge_ends, as in the summary), so that a latch at 0 does
+# not hide their margin.
 foreach {tag side ends} [list worst_setup max {} worst_setup_edge max $edge_ends worst_hold min {}] {
     if {[llength $ends]} {
         set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -to $ends] 0]

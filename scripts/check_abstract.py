@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-import argparse
 import re
 import sys
 
 import klayout.db as db
 
-from floorplan_outline import die_from_def, l_outline, notch_box, settings
-
-
-def nanometres(text):
-    return round(float(text) * 1000)
+from floorplan_outline import nanometres, notch_box, outline_arguments, settings
 
 
 def read_abstract(path):
@@ -73,20 +68,13 @@ def read_abstract(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the abstract to the floorplan's L.")
-    parser.add_argument("lef")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF whose die the floorplan set")
-    parser.add_argument("--config", required=True, help="layout settings with the notch corner")
-    arguments = parser.parse_args()
-
-    die = die_from_def(arguments.def_file)
-    outline = l_outline(arguments.config, die)
+    arguments, outline = outline_arguments("Hold the abstract to the floorplan's L.", "lef")
     corner_x, corner_y, right, top = notch_box(outline)
     l_region = db.Region(db.Polygon([db.Point(x, y) for x, y in outline]))
     notch = db.Region(db.Box(corner_x, corner_y, right, top))
     values = settings(arguments.config)
     top_signal_layer = values.get("MAX_ROUTING_LAYER", "")
-    gap = round(float(values.get("FEED_PIN_GAP", "0")) * 1000)
+    gap = nanometres(values.get("FEED_PIN_GAP", "0"))
     size, pins, obstructions = read_abstract(arguments.lef)
     failures = []
 

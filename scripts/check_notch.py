@@ -1,20 +1,13 @@
 #!/usr/bin/env python3
-import argparse
 import sys
 
 import klayout.db as db
 
-from floorplan_outline import die_from_def, l_outline, notch_box
+from floorplan_outline import notch_box, outline_arguments
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find shapes of a GDS in the notch of the L.")
-    parser.add_argument("gds")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF whose die the floorplan set")
-    parser.add_argument("--config", required=True, help="layout settings with the notch corner")
-    arguments = parser.parse_args()
-
-    outline = l_outline(arguments.config, die_from_def(arguments.def_file))
+    arguments, outline = outline_arguments("Find shapes of a GDS in the notch of the L.", "gds")
     layout = db.Layout()
     layout.read(arguments.gds)
     if len(layout.top_cells()) != 1:

@@ -1,3 +1,4 @@
+import argparse
 import re
 
 
@@ -68,3 +69,14 @@ def notch_box(outline):
     if not neighbours <= set(outline):
         raise SystemExit(f"outline {outline} has its notch elsewhere than the north-east")
     return corner_x, corner_y, max(xs), max(ys)
+
+
+def outline_arguments(description, view):
+    """The command line of a check on a view against the floorplan's L: the view's path, --def
+    and --config. Returns the arguments and the L."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument(view)
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF whose die the floorplan set")
+    parser.add_argument("--config", required=True, help="layout settings with the notch corner")
+    arguments = parser.parse_args()
+    return arguments, l_outline(arguments.config, die_from_def(arguments.def_file))

@@ -7,11 +7,7 @@ import argparse
 import re
 import sys
 
-from floorplan_outline import l_outline, notch_box, settings
-
-
-def nanometres(text):
-    return round(float(text) * 1000)
+from floorplan_outline import l_outline, nanometres, notch_box, settings
 
 
 def microns(value):
