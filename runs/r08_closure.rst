@@ -125,6 +125,21 @@ about 24 minutes and S10 19, run one after the other.
    S10  figures: ... power_mw=38.603 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.011832 ...
    S10  SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Power in both modes
+-------------------
+
+Two runs of the power check alone on R24 at dd13003 give the integration notes their figures. The
+second takes eco mode and the workload run after a switch to ``clk_eco`` from the configuration's
+run-time settings (``-D power_mode=eco -D "power_workload=test=workload +eco=1"``).
+
+.. code-block:: text
+
+   total 38.6 mW on the run test=workload, mode full, corner TT
+   total 29.93 mW on the run test=workload +eco=1, mode eco, corner TT
+
+The memories give 26.3 and 23.5 mW of these from the fakeram Liberty, which is typical only, so
+both totals are estimates.
+
 Setup and hold
 --------------
 

@@ -237,6 +237,18 @@ Whole sign-off runs, each with the installed sign-off command:
      - db41643, R24, with ``--record``
      - SIGNOFF PASS, 28 passed
      - ``r08_closure.rst``
+   * - R24 partial
+     - uncommitted L die settings, R24, ``--only routing,drc,timing`` and ``--only placement``
+     - PASS (partial run, no sign-off)
+     - ``r07_rectilinear.rst``
+   * - crossings
+     - db41643, R24, ``--only crossings``
+     - PASS, 14 of 14 (partial run)
+     - ``r08_closure.rst``
+   * - power
+     - dd13003, R24, ``--only power`` in full mode and with the eco workload
+     - PASS, 38.6 mW full and 29.9 mW eco (partial runs)
+     - ``r08_closure.rst``
    * - S9
      - c6a0c82, R24, clean checkout, ``make signoff``
      - SIGNOFF PASS, 29 passed

@@ -26,7 +26,8 @@ final DEF is identical to the one that S8 at db41643 recorded. The project's own
 it (clock tree report, SLVT share, floorplan check, scan chain check and shift test through all
 sixteen chains, switch pulse bench, reset X check, notch and abstract checks of the hand-off).
 Figures below come from S9 and S10 and from the flow and own scripts on R24 unless named
-otherwise; later commits change records only. The records are
+otherwise. Later commits change records, and 6e08ccd (after the tag v1.0) shares code among the
+hand-off checks and the timing report; their output on R24 is unchanged. The records are
 [runs/r08_closure.rst](runs/r08_closure.rst) and [runs/r07_rectilinear.rst](runs/r07_rectilinear.rst).
 
 Closed: specification and interface, RTL of every unit (frozen at commit 3eec02a), reference model
