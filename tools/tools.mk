@@ -45,6 +45,10 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export_def = DEF_SOURCE=$(abspath $(LAYOUT_RESULTS))/$(1).odb DEF_RESULT=$(abspath $(LAYOUT_RESULTS))/$(1).def \
     $(LAYOUT_TOOL) -exit -no_splash tools/export_def.tcl > $(LAYOUT_WORK)/logs/$(1)_def.log 2>&1
 
+# A layout script of the project on a saved database; the environment names its inputs.
+# $(call run_layout_script,script,log)
+run_layout_script = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
 # $(call picture,stage)
 picture = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/$(1).def \
     LAYOUT_IMAGE=$(abspath $(LAYOUT_WORK))/$(1).png PLATFORM_HOME=$(PLATFORM_HOME) \
