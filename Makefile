@@ -263,3 +263,6 @@ include tools/tools.mk
 # ==== END OF LAYOUT FLOW ====
 
 include checks.mk
+
+# RELEASE 1.1: NR PRIORITY, AS A FUNCTIONAL ECO ON THE 1.0 LAYOUT
+include eco/nr_priority/sources.mk

@@ -76,7 +76,8 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-units test-switch test-xprop signoff-function
 
-ci: check check-placed check-floorplan equivalence signoff-early
+# Release 1.1's function checks run on the patched copy; the layout ECO is left to make signoff.
+ci: check check-placed check-floorplan equivalence signoff-early eco-vectors eco-vectors-negative eco-function
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
