@@ -178,6 +178,13 @@ endef
 
 handoff: $(HANDOFF)/passed
 $(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPTS) flow/config.mk
+	@$(MAKE) --no-print-directory handoff-views
+	touch $@
+
+# The views of the final layout in LAYOUT_RESULTS, written to HANDOFF; the ECO's views come from
+# here as well.
+.PHONY: handoff-views
+handoff-views:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(HANDOFF)/logs
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF)/gridasm.gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm.def
@@ -208,7 +215,6 @@ $(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPT
 	@status=0; for check in check-handoff-notch check-handoff-abstract; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 	@ls -l $(HANDOFF) $(HANDOFF)/constraints
-	touch $@
 
 # No shape of the GDS may reach into the notch; shapes that only touch its faces are allowed. The L
 # is the floorplan's die, checked against the notch corner of the settings.
@@ -266,3 +272,4 @@ include checks.mk
 
 # RELEASE 1.1: NR PRIORITY, AS A FUNCTIONAL ECO ON THE 1.0 LAYOUT
 include eco/nr_priority/sources.mk
+include eco/nr_priority/layout.mk

@@ -83,10 +83,18 @@ ci: check check-placed check-floorplan equivalence signoff-early eco-vectors eco
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
 # project's own scripts for the targets that sign-off does not measure. The own scripts run even
 # when sign-off fails, and either failure fails the target.
-.PHONY: signoff own-checks
-signoff: final handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# Release 1.1 comes after 1.0 on the same build: the ECO starts from the rebuilt 1.0 layout, whose
+# final DEF must equal the released one.
+.PHONY: signoff own-checks check-release-1-0
+signoff: final handoff eco-handoff
+	@status=0; $(MAKE) --no-print-directory check-release-1-0 || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm-nr_priority || status=1; \
+	    $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+
+check-release-1-0: final
+	sha256sum --check runs/release_1_0.sha256
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
