@@ -184,3 +184,59 @@ layout or sign-off timing are still marked planned.
 One point was raised and not taken. A frame number in the tag is not needed,
 because the MBSFN patterns here repeat every frame and a time base within the
 frame is enough.
+
+The plan of release 1.1 was reviewed in the same way. Four of its findings
+are listed below, and each row names the test or run that covers it.
+
+.. list-table:: Review findings, release 1.1
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - The input clock gates of both gain stages are enabled by the merge
+       choice, not only the select registers. An ECO that kept the 1.0 NR
+       gain enable would leave the NR stage gated on a PRB that NR wins by
+       priority, and the merge would pass on a stale product.
+     - high
+     - The changed endpoints are taken from the netlist synthesized from the
+       patched RTL. They are every register input and clock-gate enable
+       that the new registers reach, both input clock-gate enables included.
+     - ``nr_priority`` case with NR winning at PRB 0 and at the boundary
+       beat. A merge with the 1.0 NR gain enable fails it with 281 wrong
+       feed beats. ``scripts/eco_cone.py`` lists both enables among the
+       changed endpoints. The sign-off of 1.1 runs the equivalence check and
+       the RTL comparison on the ECO netlist.
+   * - Three new scan flops must enter balanced chains without breaking the
+       1.0 scan rules. One chain taking all three would be three flops longer
+       than the others, and the 1.0 chain list would no longer match the
+       netlist.
+     - medium
+     - Each new flop goes into a chain of its own, next to a flop of its
+       clock tree and edge, so chains 6, 8 and 9 hold 653 flops.
+       ``scripts/eco_chains.py`` rewrites the chain list from the insertions,
+       with the inversion of every later flop in the chain.
+     - scan chain check and shift test through all sixteen chains on the
+       ECO netlist
+   * - Moving the case value on the idle side of the clock switch would
+       change the constraints that both releases use, and with them the
+       sign-off of 1.0.
+     - medium
+     - Dropped from 1.1 and left for a later release. ``make signoff``
+       checks the rebuilt 1.0 final DEF against the digest of the released
+       one (``runs/release_1_0.sha256``) and signs off 1.0 unchanged.
+     - digest check and sign-off of 1.0 in ``make signoff``
+   * - The 1.0 case generator drew bit 49 as part of the reserved field, so
+       the bit is set in a third of the 1.0 context words. Under 1.1 those
+       cases merge differently, and they could not show that 1.1 with the
+       bit clear behaves as 1.0.
+     - medium
+     - The 1.0 cases are regenerated with the bit clear and every other draw
+       unchanged. *gridasm integration notes*, section Changes in 1.1, tells
+       software that wrote 1 in bit 49 under 1.0 what it will see.
+     - ``make eco-vectors`` compares the feed and counter vectors with the
+       committed 1.0 ones, 12 of 12 equal. ``make eco-vectors-negative``
+       shows the comparison failing on the conflicts case with the bit as
+       1.0 drew it.

@@ -393,3 +393,42 @@ Known limits of the views:
 Timing through the memories rests on the fakeram Liberty, which has a
 typical view only, so those figures in the views are estimates, and each
 view says so in its header.
+
+Changes in 1.1
+==============
+
+Release 1.1 uses bit 49 of the configuration word as ``nr_priority``. When
+it is set, a PRB that both schedulers own goes to NR instead of LTE, and it
+is still counted in ``CONFLICT_COUNT``. Bits 63:50 stay reserved and must be
+written 0 from 1.1 on. Release 1.0 allowed any value in bit 49, so software
+that wrote 1 there sees NR win the conflicted PRBs of that context in 1.1.
+With the bit clear, 1.1 behaves as 1.0. The details are in *gridasm
+interface*, section Differences from release 1.0.
+
+The layout of 1.1 is the 1.0 layout with an ECO, described in *gridasm
+specification*, section Release 1.1. The outline, pins, pin order, ports,
+abstract, power grid, constraints and port budgets are those of 1.0, and the
+clock tree is that of 1.0 with three more sinks. The figures in the sections
+above come from the 1.0 layout. Timing of 1.1 equals that of 1.0 to within
+0.3 ps, with a worst edge-triggered setup slack of +50.4 ps (full mode, SS)
+and a worst hold slack of +11.8 ps (FF).
+
+The ECO adds three scan flops, each in a different chain. Chains 6, 8 and 9
+hold 653 flops and the others 652, so a load takes 653 shift cycles, and the
+scan chain table of 1.1 differs from that of 1.0. The SoC test program must
+use the table of the release it tests.
+
+``make eco-handoff`` builds the hand-off of 1.1 into
+``build/eco/nr_priority/handoff``, and ``make signoff`` builds and signs off
+both releases. Every view is made again from the 1.1 layout, under the name
+and by the steps of the table in Hand-off views:
+
+- the GDS and the placed and routed DEF
+- the abstract with the L outline
+- six timing views, for full, eco and shift mode at SS and FF
+- the parasitics and the netlist with the scan chains
+- the standalone constraints of each mode
+- the scan chain table of 1.1
+
+The notch and abstract checks gate the 1.1 hand-off as they gate that of
+1.0. The views of the two releases must not be mixed.

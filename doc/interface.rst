@@ -3,8 +3,8 @@ gridasm interface
 =================
 
 This document gives everything that is seen at the ports and registers of
-``gridasm``, fully enough to verify the block from. The design behind it is
-described in *gridasm specification*.
+``gridasm``, fully enough to verify the block from. It describes release
+1.1, and the design behind it is described in *gridasm specification*.
 
 The block takes symbols of LTE and NR resource elements on two ingress
 streams, merges and completes them, and feeds each symbol to the IFFT once its
@@ -310,9 +310,12 @@ must be written before it carries traffic.
    * - 48
      - ``mute``
      - 1 drops every symbol of the context
-   * - 63:49
+   * - 49
+     - ``nr_priority``
+     - 1 gives a PRB that both streams own to NR, 0 gives it to LTE
+   * - 63:50
      - reserved
-     - read back as written
+     - must be written 0, read back as written
 
 .. list-table:: Timing word (row 2c + 1)
    :header-rows: 1
@@ -382,33 +385,50 @@ Merge
 =====
 
 PRB ``p`` (0 to 99) covers beats ``6p`` to ``6p + 5``. The owned bits of beat
-``6p`` on the two streams decide for all six beats of the PRB.
+``6p`` on the two streams decide for all six beats of the PRB. A PRB that
+both streams own goes to the source that ``nr_priority`` of the context
+names.
 
 .. list-table:: Merge rule
    :header-rows: 1
 
    * - LTE owned
      - NR owned
+     - ``nr_priority``
      - merged beats
      - count
    * - 1
      - 0
+     - any
      - LTE beats after gain
      -
    * - 0
      - 1
+     - any
      - NR beats after gain
      -
    * - 1
      - 1
+     - 0
      - LTE beats after gain
+     - ``CONFLICT_COUNT`` + 1 for the PRB
+   * - 1
+     - 1
+     - 1
+     - NR beats after gain
      - ``CONFLICT_COUNT`` + 1 for the PRB
    * - 0
      - 0
+     - any
      - zero
      -
 
-Conflicts are counted only in symbols that are written to the buffer.
+Conflicts are counted only in symbols that are written to the buffer, and
+whichever source wins. A symbol uses ``nr_priority`` as read at its
+look-ahead, like every other field of its context. The CRS stage writes over
+the merged beats, so CRS and port blanking do not depend on the winner.
+Drops, slots, latency and throughput do not depend on ``nr_priority``
+either.
 
 CRS
 ===
@@ -907,6 +927,8 @@ Addresses count 32-bit words.
   register serves the whole window, and the core reset clears it to 0.
 - A read of any k reads the row and returns the chosen half. It does not
   change the staging register.
+- In the high configuration half (k = 1), bit 17 is ``nr_priority`` and bits
+  31:18 are reserved and must be written 0.
 - Every other address answers ``BAD_ADDRESS`` with read data 0, and ignores
   writes.
 
@@ -953,3 +975,16 @@ Where requests meet
    * - low and high halves of the window written for different contexts
      - The row of the high-half write receives the last staged low half,
        whatever context it was written for.
+
+Differences from release 1.0
+============================
+
+Release 1.0 has no ``nr_priority``. In 1.0, bits 63:49 of the configuration
+word are all reserved, any value is allowed in them, and they are stored
+and read back without effect. Every PRB that both streams own goes to LTE
+and is counted in ``CONFLICT_COUNT``.
+
+With bit 49 clear, release 1.1 behaves exactly as 1.0 at every port and
+register, including the read-back of every configuration bit. ``ID`` reads
+the same in both releases. Software written for 1.0 that sets bit 49 in a
+context sees NR win the PRBs of that context that both streams own in 1.1.

@@ -15,7 +15,8 @@ The block is flat, in ASAP7, and runs at 1.0 GHz at the SS corner (0.63 V,
 100 C). The design, its top module and its sign-off level are all named
 ``gridasm``. Everything seen at the ports and registers is given in
 *gridasm interface*, and what the SoC must provide in *gridasm integration
-notes*. This document describes the design and derives its sizes.
+notes*. This document describes the design of release 1.1 and derives its
+sizes. How 1.1 is built from the 1.0 layout is given under Release 1.1.
 
 Grid and rates
 ==============
@@ -86,7 +87,8 @@ Units and data flow
    * - PRB merge
      - ``prb_merge``
      - core
-     - alignment check, drops, owner choice per PRB, conflict count
+     - alignment check, drops, owner choice per PRB with NR priority,
+       conflict count
      - 600
    * - CRS generator
      - ``crs_gen``
@@ -181,8 +183,13 @@ streams aligned for good after a reset or a slip.
 Each gain stage multiplies I and Q of both REs by the gain of its source
 (signed Q2.13), rounds to nearest and saturates to 16 bits. The multiply
 takes two cycles and the rounding one. The merge takes, PRB by PRB, the
-source whose owned bit is set on the first beat of the PRB. LTE wins a
-conflict, which is counted, and a PRB that neither source owns is zero.
+source whose owned bit is set on the first beat of the PRB, and a PRB that
+neither source owns is zero. A PRB that both own is a conflict, which is
+counted. It goes to NR when the ``nr_priority`` bit of the context is set and
+to LTE otherwise. The merge reads the bit from the head of the look-ahead
+queue at the first beat of the symbol, as it reads the gains, and keeps a
+copy (``nr_priority_held``) for the other PRBs of the symbol. The choice also
+drives the input clock-gate enables of the two gain stages.
 
 A context has a set of MBSFN subframes and, within it, a set of PMCH
 subframes. The masks decide the data in every subframe type.
@@ -295,9 +302,9 @@ Context table
 =============
 
 The ``fakeram7_128x64`` macro holds two words for each of the 48 contexts, a
-configuration word (gains, cell ID, CRS shift, port and port count, mute) and
-a timing word (MBSFN and PMCH masks, control symbols, lead, CRS amplitude).
-Rows 96 to 127 are unused.
+configuration word (gains, cell ID, CRS shift, port and port count, mute,
+NR priority) and a timing word (MBSFN and PMCH masks, control symbols, lead,
+CRS amplitude). Rows 96 to 127 are unused.
 
 - The datapath reads both words of a context once a symbol, on two
   consecutive cycles.
@@ -491,9 +498,9 @@ Full scan covers every flop except the reset synchronizers, which
   latch (DLLx1). It never ends on the first stage of a synchronizer.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper,
   with ``scan_en`` on the test enable.
-- Gated groups are the FIFO entries, each gain stage when its source owns no
-  PRB in the beat, the CRS generator outside CRS symbols and their
-  preparation, and the idle banks.
+- Gated groups are the FIFO entries, each gain stage when its source does
+  not take the PRB of the beat, the CRS generator outside CRS symbols and
+  their preparation, and the idle banks.
 
 Floorplan
 =========
@@ -900,7 +907,10 @@ specification and *gridasm interface*, not from the RTL.
    * - ``stalls``
      - Feed stalls and bank collisions.
    * - ``conflicts``
-     - Mask conflicts, muted, eco-excluded and invalid contexts.
+     - Mask conflicts, muted, eco-excluded and invalid contexts. The same run
+       then plays the ``nr_priority`` case, with both values of the bit back
+       to back, a context rewritten while its symbol waits at the merge, and
+       conflicts in full and eco mode.
    * - ``ring``
      - Every register, the context window, forwarding, bad addresses and a
        packet arriving while one is held.
@@ -924,3 +934,51 @@ at power-up. Our own scripts cover what sign-off does not measure.
 Pulse width and clock gating on the switch cells are timed by sign-off in
 both functional modes.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``nr_priority`` (bit 49 of the configuration word). When it
+is set, the PRBs that both streams own go to NR. What release 1.0 differs in
+is listed in *gridasm interface*, section Differences from release 1.0. The
+RTL change is confined to ``prb_merge``, as described under Datapath.
+
+We build 1.1 as a functional ECO on the routed 1.0 layout. The ECO starts
+from the final 1.0 layout as the flow rebuilds it, and ``make signoff``
+checks the rebuilt final DEF against the digest of the released one before
+it signs off either release.
+
+- The patched RTL is synthesized with the 1.0 synthesis script.
+- The changed endpoints are the inputs of the three new registers and every
+  register input and clock-gate enable that those registers reach. These are
+  the merge selects (``use_lte``, ``use_nr``), the first stage of each select
+  pipe (``pipe_lte[0]``, ``pipe_nr[0]``), and in both gain stages
+  ``product_load`` and the enable of the input clock gate.
+- The fan-in cones of the changed endpoints are cut at every net that
+  computes the same function of the registers as a net of the 1.0 layout.
+  Candidate nets are found by simulation, and each is proved equal before it
+  is used. What remains is 17 gates and the three flops, which is also the
+  synthesis estimate of the changed logic (20 cells).
+- The new flops (``u_context.config_entry0[49]``,
+  ``u_context.config_entry1[49]`` and ``u_merge.nr_priority_held``) are scan
+  flops on the clock and scan-enable nets of the registers that load
+  together with them.
+  The clock tree gains three sinks and keeps its cells. Each new flop goes
+  into a chain of its own, so chains 6, 8 and 9 grow from 652 to 653 flops,
+  and the scan order rules of 1.0 are kept.
+- The rewired endpoints leave 8 gates of 1.0 without a load, and these are
+  removed.
+- The new cells are legalized with every 1.0 cell locked. Only the nets that
+  the ECO touches are routed again. Hold on the touched endpoints must meet
+  a margin of 15 ps, and the rows are filled again.
+- The constraints of 1.0 are used unchanged for every step.
+
+The sign-off of 1.1 sets two goals on the layout: no 1.0 cell moves
+(``cells_moved`` 0), and the ECO adds at most twice the estimate
+(``cells_added`` at most 40). The ECO run added 20 cells, moved none,
+removed 8 and routed 64 nets again. The worst hold slack on the touched
+endpoints was 20.0 ps, so no hold buffer was needed.
+
+Two open points of 1.0 are left for a later release: the case value that
+holds the idle side of the clock switch, and the lockup latch behind the
+falling-edge full enable. Changing either would change the constraints or
+the layout on which 1.0 was signed off.

@@ -139,3 +139,95 @@ What is not verified
   answers is seen at one phase.
 * Counter saturation, the 24-bit time count's wrap and times near the frame length are beyond the
   runs' length; the unit benches reach some of them by setting registers directly.
+
+Release 1.1
+-----------
+
+Release 1.1 is verified on a copy of the sources in ``build/eco/nr_priority/src``.
+``make eco-sources`` builds it from the 1.0 files and the patches of the release, and fails
+unless every patch applies exactly, with no fuzz and no reject. The patched generator then writes
+every case again, and the new case must come out as the patch committed it.
+
+The model gives a PRB that both sources own to NR when ``nr_priority`` is set, and counts the
+conflict whatever the bit. Its new tests check every word of a symbol under both bit values, and
+the fields of the configuration word.
+
+The new case ``nr_priority`` uses contexts 2, 14 and 30 with the bit set and 9 and 21 with it
+clear, all with the reserved bits at 0. It sends 20 symbol pairs, of which 19 are fed.
+
+* In eco mode, six symbols follow back to back with the bit alternating, most of them with both
+  sources owning PRB 0 and PRB 99. NR wins at the boundary beat of the first symbol. The eco limit
+  drops context 30, and its conflicts are not counted.
+* With ifft_ready held low, five symbols fill the slots and a symbol of context 14 waits at the
+  merge with its look-ahead already read. The ring then rewrites context 14 with the bit clear and
+  reads both halves back. The waiting symbol must still give NR, and the next symbol of context 14
+  must give LTE.
+* After a change to full mode, context 30 is kept and NR wins at its first PRB. One symbol has CRS
+  written over NR beats, and at one boundary the merge waits 25 cycles for NR.
+* The counters are read at three checkpoints, with CONFLICT_COUNT at 204, 443 and 651.
+
+The main bench has at most twelve runs, so the new case shares the conflicts run
+(``+test=conflicts +then=nr_priority``). The run plays the regenerated 1.0 conflicts case first.
+Once every beat of it is fed, the bench reloads the case files, restarts both stream sources and
+gives the second case a watchdog allowance of its own. The new case writes eco mode to CONTROL,
+which starts no change after the conflicts case, clears every counter and gives a frame start of
+its own. It also runs alone as ``+test=nr_priority``.
+
+With the bit clear, 1.1 must behave as 1.0. The generator still draws the 15 reserved bits of the
+1.0 runs and then clears bit 49, so every other draw is as in 1.0. ``make eco-vectors`` compares
+feed_beats.hex, feed_symbols.hex and counters.hex of each regenerated 1.0 case with the committed
+1.0 files, and all 12 cases are equal. The comparison fails on a missing or unreadable file, and on
+a case whose regenerated contexts set the bit. ``make eco-vectors-negative`` regenerates the
+conflicts case with bit 49 as the 1.0 generator drew it, so its contexts are the committed 1.0
+ones bit for bit, and 3 of its 6 contexts set the bit. The comparison then fails at line 1214 of
+feed_beats.hex.
+
+The merge unit bench is patched as well. Its expected beat follows bit 49 as read at the
+look-ahead, and a new phase, ``priority``, covers alternating bits, a bit toggled between two
+symbols of one context, and boundaries where the merge waits for one stream.
+
+The sign-off command's run with ``--only lock,design,bench,coverage,mutants`` passes all five
+checks.
+
+.. list-table:: Function checks of release 1.1
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - bench
+     - the 12 runs of the main bench and the 2 of the control bench pass (19 of 19 bench items), in
+       4.3 s of simulation together. The chained conflicts run takes 1.4 s in Verilator.
+   * - coverage
+     - 97.9% of lines and 96.9% of branches, or 97.4% and 96.3% with the main bench alone
+   * - mutants
+     - 30 of 30 caught, 29 of them with the main bench alone, and 16 of 20 in control logic
+
+The four mutants that survive are the four argued above for 1.0, numbered 91, 96, 107 and 108 in
+this draw. No mutant of the draw falls on the new merge lines, so we ran four variants of the merge
+by hand instead. Each fails the ``nr_priority`` case and the merge unit bench.
+
+.. list-table:: Merge variants
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Variant
+     - Wrong feed beats in ``nr_priority``
+   * - the 1.0 merge
+     - 1,686
+   * - bit always from the look-ahead queue head
+     - 2,148
+   * - bit always from the held copy
+     - 60
+   * - NR gain enable of 1.0
+     - 281
+
+The 1.0 merge passes the regenerated conflicts case.
+
+A probe with another draw of mutants (``--seed 2``) fails the mutant bar, with 18 of 30 caught
+overall and 14 of 20 in control logic. None of its mutants fall on the new lines, and every
+survivor is in logic that 1.1 does not change. We did not run 1.0 against the same draw. This is a
+weakness of the benches that the probe found, and it is open.
+
+Gate-level simulation of 1.1 belongs to the whole sign-off of the ECO, which runs the bench on the
+synthesized and the final netlists.
