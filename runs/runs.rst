@@ -211,6 +211,16 @@ something are linked in the last column.
      - 0
      - 6,806.7
      - ``r07_rectilinear.rst``
+   * - R25
+     - release 1.1: R24 with the NR priority ECO, 20 cells added, 8 removed, none moved
+     - final (GDS)
+     - +50.4
+     - 0
+     - +31.2 / +12.6 (FF)
+     - n/a
+     - 0
+     - 6,808.6
+     - ``r09_nr_priority.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -257,3 +267,24 @@ Whole sign-off runs, each with the installed sign-off command:
      - c6a0c82, R24, the build of S9, ``--release``
      - SIGNOFF PASS, 29 passed, nothing pending
      - ``r08_closure.rst``
+   * - function 1.1
+     - 478530c, patched sources, ``--only lock,design,bench,coverage,mutants`` on the 1.1
+       configuration
+     - PASS, 5 of 5 checks (partial run)
+     - ``r09_nr_priority.rst``
+   * - R25 partial
+     - uncommitted state of 1d256ee, R25, ``--only logic,timing,layout,decks,goals``
+     - every check passed but goals, which had no bench figures (partial run)
+     - ``r09_nr_priority.rst``
+   * - S11
+     - 1d256ee with the patches of 478530c, R25, 1.1 configuration, ``--record``
+     - SIGNOFF PASS, 29 passed
+     - ``r09_nr_priority.rst``
+   * - power 1.1
+     - 1d256ee, R25, 1.1 configuration, ``--only power`` with the eco workload
+     - PASS, 29.9 mW eco (partial run; full mode 38.6 mW in S11)
+     - ``r09_nr_priority.rst``
+   * - mutant probe
+     - 4286319, R24, 1.0 configuration, ``--only mutants --seed 2``
+     - FAIL: 18 of 30 caught (partial run, another draw)
+     - ``r09_nr_priority.rst``
