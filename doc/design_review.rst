@@ -229,7 +229,8 @@ are listed below, and each row names the test or run that covers it.
        one (``runs/release_1_0.sha256``) and signs off 1.0 unchanged.
      - digest check and sign-off of 1.0 in ``make signoff``
    * - The 1.0 case generator drew bit 49 as part of the reserved field, so
-       the bit is set in a third of the 1.0 context words. Under 1.1 those
+       the bit is set in many 1.0 context words (3 of the 6 of the conflicts
+       case). Under 1.1 those
        cases merge differently, and they could not show that 1.1 with the
        bit clear behaves as 1.0.
      - medium

@@ -409,9 +409,10 @@ The layout of 1.1 is the 1.0 layout with an ECO, described in *gridasm
 specification*, section Release 1.1. The outline, pins, pin order, ports,
 abstract, power grid, constraints and port budgets are those of 1.0, and the
 clock tree is that of 1.0 with three more sinks. The figures in the sections
-above come from the 1.0 layout. Timing of 1.1 equals that of 1.0 to within
-0.3 ps, with a worst edge-triggered setup slack of +50.4 ps (full mode, SS)
-and a worst hold slack of +11.8 ps (FF).
+above come from the 1.0 layout. The worst setup and hold slacks of 1.1 are
+those of 1.0, with a worst edge-triggered setup slack of +50.4 ps (full
+mode, SS) and a worst hold slack of +11.9 ps (FF, +11.8 ps in 1.0). The
+slacks at the output ports differ from those of 1.0 by at most 2.1 ps.
 
 The ECO adds three scan flops, each in a different chain. Chains 6, 8 and 9
 hold 653 flops and the others 652, so a load takes 653 shift cycles, and the

@@ -209,6 +209,37 @@ None of that draw's mutants lies on the lines that 1.1 changes, and 1.0 gives th
 so the gap is the 1.0 bench's. It stays open: the 1.0 bench is frozen with its release, and no
 better test was written for these survivors in this release.
 
+Release runs
+------------
+
+S12 ran ``make signoff`` in a fresh clone of commit 3d64408 with an empty build folder. It rebuilt
+1.0 and the ECO, checked the rebuilt 1.0 DEF against the released digest, signed off both
+configurations and ran the own scripts on both layouts, in 46.6 minutes. The ECO's final DEF
+equals S11's. S13 and S14 then ran ``--release`` on the same build, one after the other.
+
+.. code-block:: text
+
+   build/flow/results/6_final.def: OK
+   SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gridasm-nr_priority: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   S13: SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   S14: SIGNOFF PASS gridasm-nr_priority: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI from a clean clone of 3d64408 with an empty HOME passed in 14.1 minutes, with the 1.1 function
+checks and the vector comparison in it.
+
+Release 1.0 unchanged
+---------------------
+
+``make signoff`` checks the rebuilt 1.0 final DEF against ``runs/release_1_0.sha256``, the digest
+of the DEF that the release runs S9 and S10 signed off. The check was seen to fail once, on the
+1.1 DEF in place of the 1.0 one:
+
+.. code-block:: text
+
+   build/eco/nr_priority/flow/results/6_final.def: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+
 What failed on the way
 ----------------------
 
@@ -227,6 +258,9 @@ What failed on the way
 * The hold repair branch did not run in R25, since every touched endpoint met the margin. It was
   run once with a margin of 25 ps instead of 15: six hold buffers went ahead of the six new scan
   links, the second round met the margin (33.3 ps worst), and the route stayed clean.
+* The plan joins the new flops to the clock net of the merge's other flops. That holds for
+  ``nr_priority_held``; the two look-ahead bits sit with the queue entries in the context table, so
+  they join the clock net of the entry bit beside them (bit 48) instead.
 * Marking the ECO cells in the layout picture with the viewer's highlight did not show in an
   image written without a display, so the picture of 1.1 is drawn like 1.0's, unmarked.
 

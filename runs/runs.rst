@@ -288,3 +288,15 @@ Whole sign-off runs, each with the installed sign-off command:
      - 4286319, R24, 1.0 configuration, ``--only mutants --seed 2``
      - FAIL: 18 of 30 caught (partial run, another draw)
      - ``r09_nr_priority.rst``
+   * - S12
+     - 3d64408, R24 and R25, clean checkout, ``make signoff``
+     - SIGNOFF PASS for both: gridasm 29 passed, gridasm-nr_priority 30 passed
+     - ``r09_nr_priority.rst``
+   * - S13
+     - 3d64408, R24, the build of S12, 1.0 configuration, ``--release``
+     - SIGNOFF PASS, 29 passed, nothing pending
+     - ``r09_nr_priority.rst``
+   * - S14
+     - 3d64408, R25, the build of S12, 1.1 configuration, ``--release``
+     - SIGNOFF PASS, 30 passed, nothing pending
+     - ``r09_nr_priority.rst``

@@ -22,20 +22,22 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.1, signed off on the build of commit 1d256ee with the patches of 478530c:
-`signoff run signoff/gridasm_nr_priority.toml` gave `SIGNOFF PASS gridasm-nr_priority: 29 passed`
-(run S11; antenna, rebuilt, levels, faults and record not applicable, since that run wrote the
-record). The layout is R25: the 1.0 layout R24 with 17 gates and 3 scan flops added and 8 dead
-gates removed, no 1.0 cell moved and 64 nets routed again; the frozen check holds it to exactly
-that, and the goals to no moved cell and at most 40 added ones (twice the synthesis estimate of
-the changed logic). The project's own scripts pass on R25 (clock tree report, SLVT share,
-floorplan check, chain check and shift test through all sixteen chains of the ECO netlist, switch
-pulse bench, reset X check and unit benches on the patched RTL, notch and abstract checks of the
-1.1 hand-off), and `make eco-vectors` shows every 1.0 case feeding and counting as in 1.0 with the
-bit clear. Figures below come from S11 and the flow and own scripts on R25 unless named otherwise;
-the record is [runs/r09_nr_priority.rst](runs/r09_nr_priority.rst). The release runs from a clean
-checkout (`make signoff`, then `--release` on both configurations) are to follow on the commit
-that carries this text.
+Release 1.1, signed off: `make signoff` from a clean checkout at commit 3d64408 rebuilt both
+releases, found the rebuilt 1.0 final DEF equal to the released one, and gave
+`SIGNOFF PASS gridasm: 29 passed` and `SIGNOFF PASS gridasm-nr_priority: 30 passed` (run S12), with
+every own script passing on both layouts. The release runs `signoff run ... --release` on the same
+build passed for both configurations with nothing pending (S13 for 1.0, S14 for 1.1). The 1.1
+layout R25 is the 1.0 layout R24 with 17 gates and 3 scan flops added and 8 dead gates removed, no
+1.0 cell moved and 64 nets routed again; the frozen check holds it to exactly that, and the goals
+to no moved cell and at most 40 added ones (twice the synthesis estimate of the changed logic).
+Its final DEF from S12 equals that of the earlier run S11. The project's own scripts pass on R25
+(clock tree report, SLVT share, floorplan check, chain check and shift test through all sixteen
+chains of the ECO netlist, switch pulse bench, reset X check and unit benches on the patched RTL,
+notch and abstract checks of the 1.1 hand-off), and `make eco-vectors` shows every 1.0 case
+feeding and counting as in 1.0 with the bit clear. Figures below come from S11 to S14 and the flow
+and own scripts on R25 unless named otherwise; the tag v1.1 is on 3d64408, and later commits
+change records and documents only. The record is
+[runs/r09_nr_priority.rst](runs/r09_nr_priority.rst).
 
 Release 1.0 (tag v1.0) stays as it was released: `make` rebuilds it exactly from its unchanged
 RTL, scripts, constraints and configuration, and `make signoff` checks the rebuilt final DEF
@@ -76,7 +78,8 @@ Open:
 
 ## Targets and results
 
-Release 1.1 (layout R25, sign-off S11) beside release 1.0 (layout R24, sign-off S10).
+Release 1.1 (layout R25; S11 at 1d256ee, S12 and S14 at 3d64408) beside release 1.0 (layout R24;
+S9 and S10 at c6a0c82, S12 and S13 at 3d64408, which gave the same figures).
 
 | Target | Limit | 1.1 | 1.0 | Source |
 |---|---|---|---|---|
@@ -104,7 +107,7 @@ Release 1.1 (layout R25, sign-off S11) beside release 1.0 (layout R24, sign-off 
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | 1.1: S11 on R25 and the own scripts; 1.0: S9 and the release run S10 on R24 | every target above met | 1d256ee (1.1), c6a0c82 (1.0) |
+| 1. full, eco and shift meet every target on one routed layout | 1.1: S12 and the release run S14 on R25 and the own scripts; 1.0: S9, S10, S12 and S13 on R24 | every target above met | 3d64408, c6a0c82 |
 | 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench | 21,515 cycles; shortest pulse 500 ps | 1d256ee, c6a0c82 |
 | 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | flow timing reports on R24 ([runs/r08_closure.rst](runs/r08_closure.rst)); S11's gating checks on R25 equal S10's | gating setup / hold +268.8 / +138.6 ps (full gate, full SS), +786.3 / +114.5 ps (eco gate, eco SS), +60.4 and +48.5 ps hold at FF; register pulse-width slack +410.7 ps; cell output pulses at least 476.3 ps of 500 | c6a0c82 |
 | 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` and `make eco-handoff` with their checks; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract, six timing views, SPEF, standalone SDC per mode, scan table, for each release | 1d256ee, c6a0c82 |
