@@ -99,11 +99,17 @@ check-release-1-0: final
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
 own-checks: final test-switch test-xprop
+	@$(MAKE) --no-print-directory layout-checks
+	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+
+# SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS; the
+# ECO's layout gets them from here as well.
+.PHONY: layout-checks
+layout-checks:
 	@mkdir -p $(CHECK_WORK)
 	python3 scripts/vt_share.py $(LAYOUT_RESULTS)/6_final.def
 	CHECK_DEF=$(LAYOUT_RESULTS)/5_route.def openroad -exit -no_splash scripts/check_floorplan.tcl \
 	    > $(CHECK_WORK)/floorplan_final.log 2>&1; status=$$?; grep -E '^(FAIL|FIGURE)' $(CHECK_WORK)/floorplan_final.log; \
 	    tail -n 1 $(CHECK_WORK)/floorplan_final.log; exit $$status
 	$(MAKE) --no-print-directory clocks
-	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 # ==== END OF CHECKS ====

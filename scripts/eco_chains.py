@@ -8,6 +8,8 @@ later entry of its chain flips.
 import argparse
 import sys
 
+from check_scan import read_chains
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -16,15 +18,13 @@ def main():
     parser.add_argument("output")
     arguments = parser.parse_args()
 
-    header = []
-    chains = {}
+    read, errors = read_chains(arguments.chains)
+    if errors:
+        raise SystemExit("eco_chains: " + "; ".join(errors[:5]))
+    chains = {chain: [[entry["kind"], entry["instance"], entry["tree"], entry["edge"], entry["inversion"]]
+                      for entry in entries] for chain, entries in read.items()}
     with open(arguments.chains) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                header.append(line)
-                continue
-            chain, position, kind, instance, tree, edge, inversion = line.split()
-            chains.setdefault(int(chain), []).append([kind, instance, tree, edge, int(inversion)])
+        header = [line for line in handle if line.startswith("#")]
 
     with open(arguments.insertions) as handle:
         insertions = [line.split() for line in handle if line.strip()]

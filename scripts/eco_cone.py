@@ -45,7 +45,7 @@ def parse_function(text):
         if token == "!":
             return ("not", unary())
         if token == "(":
-            node = either()
+            node = expression()
             if take() != ")":
                 raise ValueError(f"unbalanced function {text}")
             return postfix(node)
@@ -59,28 +59,20 @@ def parse_function(text):
             node = ("not", node)
         return node
 
-    def exclusive():
-        node = unary()
-        while peek() == "^":
+    # Binding from loosest to tightest: OR, AND, XOR; each level joins the terms of the next.
+    levels = (("+", "or"), ("*", "and"), ("^", "xor"))
+
+    def expression(level=0):
+        if level == len(levels):
+            return unary()
+        symbol, kind = levels[level]
+        node = expression(level + 1)
+        while peek() == symbol:
             take()
-            node = ("xor", node, unary())
+            node = (kind, node, expression(level + 1))
         return node
 
-    def both():
-        node = exclusive()
-        while peek() == "*":
-            take()
-            node = ("and", node, exclusive())
-        return node
-
-    def either():
-        node = both()
-        while peek() == "+":
-            take()
-            node = ("or", node, both())
-        return node
-
-    node = either()
+    node = expression()
     if position != len(tokens):
         raise ValueError(f"unread function {text}")
     return node

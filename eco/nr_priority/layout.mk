@@ -50,8 +50,8 @@ $(ECO_PATCH)/patch.tcl: $(ECO_SYNTH)/gridasm.synth.v $(LAYOUT_RESULTS)/6_final.g
 # THE ECO ON THE ROUTED DATABASE
 # The script writes the filled database as the final stage's input, with the 1.0 constraints.
 eco-layout: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/patch.tcl eco/nr_priority/eco.tcl scripts/eco_chains.py $(CONSTRAINTS) \
-    $(LAYOUT_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/patch.tcl eco/nr_priority/eco.tcl scripts/eco_chains.py scripts/check_scan.py \
+    $(CONSTRAINTS) $(LAYOUT_RESULTS)/6_final.gds
 	@rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_START_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb ECO_SDC=$(abspath constraints/layout.sdc) \
@@ -87,12 +87,9 @@ $(ECO_HANDOFF)/passed: $(ECO_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIP
 
 endif
 
+# The chain test runs without the 1.0 scan-test rule, which would want the ECO's placed database.
 eco-own-checks: eco-layout test-switch eco-check
-	python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.def
-	CHECK_DEF=$(ECO_RESULTS)/5_route.def openroad -exit -no_splash scripts/check_floorplan.tcl \
-	    > $(ECO_FLOW)/reports/floorplan_final.log 2>&1; status=$$?; grep -E '^(FAIL|FIGURE)' $(ECO_FLOW)/reports/floorplan_final.log; \
-	    tail -n 1 $(ECO_FLOW)/reports/floorplan_final.log; exit $$status
-	$(MAKE) --no-print-directory clocks $(ECO_OVERRIDES)
+	@$(MAKE) --no-print-directory layout-checks $(ECO_OVERRIDES) CHECK_WORK=$(ECO_FLOW)/checks
 	@mkdir -p $(ECO_FLOW)/scan_test
 	python3 tests/scan/run_shift_test.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt \
 	    --build $(ECO_FLOW)/scan_test > $(ECO_FLOW)/scan_test.rpt 2>&1 || (tail -n 20 $(ECO_FLOW)/scan_test.rpt; false)
