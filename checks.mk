@@ -46,9 +46,12 @@ test-switch:
 	done
 	@echo "clock switch bench passed on seeds $(SWITCH_SEEDS)"
 
+# XPROP_SOURCES names another copy of the sources, such as release 1.1's.
+XPROP_SOURCES ?= .
 test-xprop:
 	@mkdir -p $(CHECK_WORK)/xprop
-	@ls rtl/*.v models/*.v > $(CHECK_WORK)/xprop/files.f && echo tests/xprop/reset_x_tb.sv >> $(CHECK_WORK)/xprop/files.f
+	@ls $(XPROP_SOURCES)/rtl/*.v $(XPROP_SOURCES)/models/*.v > $(CHECK_WORK)/xprop/files.f \
+	    && echo $(XPROP_SOURCES)/tests/xprop/reset_x_tb.sv >> $(CHECK_WORK)/xprop/files.f
 	@$(call four_state_run,$(CHECK_WORK)/xprop/files.f,reset_x_tb,1,$(CHECK_WORK)/xprop/run.log); \
 	    status=$$?; tail -n 2 $(CHECK_WORK)/xprop/run.log; \
 	    [ $$status -eq 0 ] && $(call bench_passed,$(CHECK_WORK)/xprop/run.log)

@@ -63,12 +63,7 @@ eco-vectors-negative: eco-sources
 eco-check: eco-sources
 	python3 -m unittest discover -s $(ECO_SOURCE)/model -p 'test_*.py'
 	UNIT_BUILD=$(abspath $(ECO_BUILD))/units bash $(ECO_SOURCE)/tests/run_units.sh
-	@mkdir -p $(ECO_BUILD)/xprop
-	@ls $(ECO_SOURCE)/rtl/*.v $(ECO_SOURCE)/models/*.v > $(ECO_BUILD)/xprop/files.f
-	@echo $(ECO_SOURCE)/tests/xprop/reset_x_tb.sv >> $(ECO_BUILD)/xprop/files.f
-	@$(call four_state_run,$(ECO_BUILD)/xprop/files.f,reset_x_tb,1,$(ECO_BUILD)/xprop/run.log); \
-	    status=$$?; tail -n 2 $(ECO_BUILD)/xprop/run.log; \
-	    [ $$status -eq 0 ] && $(call bench_passed,$(ECO_BUILD)/xprop/run.log)
+	@$(MAKE) --no-print-directory test-xprop XPROP_SOURCES=$(ECO_SOURCE) CHECK_WORK=$(ECO_BUILD)
 
 eco-function: eco-sources
 	signoff run signoff/gridasm_nr_priority.toml --only lock,design,bench,coverage,mutants -j 4 \
