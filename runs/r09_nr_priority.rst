@@ -190,6 +190,12 @@ the reset X check and unit benches on the patched RTL. The hand-off views of 1.1
 Power at TT (an estimate, since the fakeram views are typical only) is 38.6 mW in full mode (S11)
 and 29.9 mW with the eco workload (``--only power -D power_mode=eco``), as on R24.
 
+The frozen table's except list came from trial runs on the first ECO layout with a trial
+configuration and no except list: structure passed, and frozen failed on exactly the 8 removed
+gates (placement) and the 3 new flops (clock tree), with cells added 20, removed 8, moved 0. Two
+earlier trial runs stopped with ERROR because the trial file had been made with a rename that also
+overwrote every mode and macro name.
+
 A partial run before it (``--only logic,timing,layout,decks,goals`` on the uncommitted state of
 1d256ee) passed every check it ran but goals, which need the bench's figures and had none.
 

@@ -272,6 +272,12 @@ Whole sign-off runs, each with the installed sign-off command:
        configuration
      - PASS, 5 of 5 checks (partial run)
      - ``r09_nr_priority.rst``
+   * - ECO trials
+     - uncommitted trial configuration on the first ECO layout, ``--only frozen,structure``
+     - two ERROR runs (the trial file's mode and macro names had been overwritten by a rename),
+       then structure PASS and frozen FAIL on exactly the 8 removed gates and 3 new flops, which
+       became the except list (partial runs)
+     - ``r09_nr_priority.rst``
    * - R25 partial
      - uncommitted state of 1d256ee, R25, ``--only logic,timing,layout,decks,goals``
      - every check passed but goals, which had no bench figures (partial run)

@@ -35,8 +35,10 @@ Its final DEF from S12 equals that of the earlier run S11. The project's own scr
 chains of the ECO netlist, switch pulse bench, reset X check and unit benches on the patched RTL,
 notch and abstract checks of the 1.1 hand-off), and `make eco-vectors` shows every 1.0 case
 feeding and counting as in 1.0 with the bit clear. Figures below come from S11 to S14 and the flow
-and own scripts on R25 unless named otherwise; the tag v1.1 is on 3d64408, and later commits
-change records and documents only. The record is
+and own scripts on R25 unless named otherwise; the tag v1.1 is on 3d64408. Later commits change
+records and documents, and 1707fe6 and 5acf21d share code between the 1.0 and 1.1 checks (layout
+checks, chain list reader, reset X check); the rebuilt 1.1 DEF and chain list, and the results of
+the checks they touch, are unchanged by them. The record is
 [runs/r09_nr_priority.rst](runs/r09_nr_priority.rst).
 
 Release 1.0 (tag v1.0) stays as it was released: `make` rebuilds it exactly from its unchanged
