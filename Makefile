@@ -181,8 +181,7 @@ $(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPT
 	@$(MAKE) --no-print-directory handoff-views
 	touch $@
 
-# The views of the final layout in LAYOUT_RESULTS, written to HANDOFF; the ECO's views come from
-# here as well.
+# The views of the final layout in LAYOUT_RESULTS, written to HANDOFF.
 .PHONY: handoff-views
 handoff-views:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(HANDOFF)/logs
@@ -269,7 +268,3 @@ include tools/tools.mk
 # ==== END OF LAYOUT FLOW ====
 
 include checks.mk
-
-# RELEASE 1.1: NR PRIORITY, AS A FUNCTIONAL ECO ON THE 1.0 LAYOUT
-include eco/nr_priority/sources.mk
-include eco/nr_priority/layout.mk

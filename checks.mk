@@ -46,12 +46,10 @@ test-switch:
 	done
 	@echo "clock switch bench passed on seeds $(SWITCH_SEEDS)"
 
-# XPROP_SOURCES names another copy of the sources, such as release 1.1's.
-XPROP_SOURCES ?= .
 test-xprop:
 	@mkdir -p $(CHECK_WORK)/xprop
-	@ls $(XPROP_SOURCES)/rtl/*.v $(XPROP_SOURCES)/models/*.v > $(CHECK_WORK)/xprop/files.f \
-	    && echo $(XPROP_SOURCES)/tests/xprop/reset_x_tb.sv >> $(CHECK_WORK)/xprop/files.f
+	@ls rtl/*.v models/*.v > $(CHECK_WORK)/xprop/files.f \
+	    && echo tests/xprop/reset_x_tb.sv >> $(CHECK_WORK)/xprop/files.f
 	@$(call four_state_run,$(CHECK_WORK)/xprop/files.f,reset_x_tb,1,$(CHECK_WORK)/xprop/run.log); \
 	    status=$$?; tail -n 2 $(CHECK_WORK)/xprop/run.log; \
 	    [ $$status -eq 0 ] && $(call bench_passed,$(CHECK_WORK)/xprop/run.log)
@@ -79,25 +77,16 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-units test-switch test-xprop signoff-function
 
-# Release 1.1's function checks run on the patched copy; the layout ECO is left to make signoff.
-ci: check check-placed check-floorplan equivalence signoff-early eco-vectors eco-vectors-negative eco-function
+ci: check check-placed check-floorplan equivalence signoff-early
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
 # project's own scripts for the targets that sign-off does not measure. The own scripts run even
 # when sign-off fails, and either failure fails the target.
-# Release 1.1 comes after 1.0 on the same build: the ECO starts from the rebuilt 1.0 layout, whose
-# final DEF must equal the released one.
-.PHONY: signoff own-checks check-release-1-0
-signoff: final handoff eco-handoff
-	@status=0; $(MAKE) --no-print-directory check-release-1-0 || status=1; \
-	    signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm-nr_priority || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
-
-check-release-1-0: final
-	sha256sum --check runs/release_1_0.sha256
+.PHONY: signoff own-checks
+signoff: final handoff
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
@@ -105,8 +94,7 @@ own-checks: final test-switch test-xprop
 	@$(MAKE) --no-print-directory layout-checks
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
-# SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS; the
-# ECO's layout gets them from here as well.
+# SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS.
 .PHONY: layout-checks
 layout-checks:
 	@mkdir -p $(CHECK_WORK)

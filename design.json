@@ -88,7 +88,7 @@
       "+test=frame_wrap",
       "+test=subframes",
       "+test=stalls",
-      "+test=conflicts",
+      "+test=conflicts +then=nr_priority",
       "+test=ring",
       "+test=align"
     ]

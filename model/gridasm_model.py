@@ -45,6 +45,7 @@ class Context:
     crs_port: int = 0
     crs_ports: int = 0
     mute: int = 0
+    nr_priority: int = 0
     config_reserved: int = 0
     mbsfn_mask: int = 0
     pmch_mask: int = 0
@@ -61,7 +62,8 @@ class Context:
         word |= (self.crs_port & 0x3) << 44
         word |= (self.crs_ports & 0x3) << 46
         word |= (self.mute & 0x1) << 48
-        word |= (self.config_reserved & 0x7FFF) << 49
+        word |= (self.nr_priority & 0x1) << 49
+        word |= (self.config_reserved & 0x3FFF) << 50
         return word
 
     def timing_word(self):
@@ -83,7 +85,8 @@ class Context:
             crs_port=(config >> 44) & 0x3,
             crs_ports=(config >> 46) & 0x3,
             mute=(config >> 48) & 0x1,
-            config_reserved=(config >> 49) & 0x7FFF,
+            nr_priority=(config >> 49) & 0x1,
+            config_reserved=(config >> 50) & 0x3FFF,
             mbsfn_mask=timing & 0x3FF,
             pmch_mask=(timing >> 10) & 0x3FF,
             control_symbols=(timing >> 20) & 0x3,
@@ -313,11 +316,12 @@ def assemble(context, lte, nr):
         nr_owned = nr.owned[6 * prb]
         if lte_owned and nr_owned:
             conflicts += 1
+        nr_wins = nr_owned and (not lte_owned or context.nr_priority)
         for w in range(6 * prb, 6 * prb + 6):
-            if lte_owned:
-                merged.extend(scale_beat(lte.data[w], context.lte_gain))
-            elif nr_owned:
+            if nr_wins:
                 merged.extend(scale_beat(nr.data[w], context.nr_gain))
+            elif lte_owned:
+                merged.extend(scale_beat(lte.data[w], context.lte_gain))
             else:
                 merged.extend([(0, 0), (0, 0)])
     for k, value in crs_symbol(context, lte.subframe, lte.symbol).items():

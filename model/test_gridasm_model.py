@@ -176,6 +176,69 @@ class Assembly(unittest.TestCase):
                 self.assertEqual(data, 0)
 
 
+    def test_nr_priority(self):
+        lte_first = [1 if p % 4 in (0, 1) else 0 for p in range(100)]
+        nr_first = [1 if p % 4 in (0, 2) else 0 for p in range(100)]
+        lte = self.symbol(lte_first, 3)
+        nr = self.symbol(nr_first, 4)
+        for priority in (0, 1):
+            with self.subTest(nr_priority=priority):
+                context = model.Context(lte_gain=0x1800, nr_gain=-0x1555, crs_ports=0, crs_port=3,
+                                        nr_priority=priority)
+                beats, conflicts = model.assemble(context, lte, nr)
+                self.assertEqual(conflicts, 25)
+                by_word = dict(zip(model.feed_order(), beats))
+                for w in range(600):
+                    prb = w // 6
+                    if lte_first[prb] and nr_first[prb]:
+                        source, gain = (nr, -0x1555) if priority else (lte, 0x1800)
+                    elif lte_first[prb]:
+                        source, gain = lte, 0x1800
+                    elif nr_first[prb]:
+                        source, gain = nr, -0x1555
+                    else:
+                        source = None
+                    data = by_word[w][1]
+                    if source is None:
+                        self.assertEqual(data, 0, w)
+                    else:
+                        self.assertEqual(model.unpack_beat(data), model.scale_beat(source.data[w], gain), w)
+
+    def test_symbol_takes_bit_at_merge(self):
+        block = model.Block()
+        block.time_base_valid = True
+        lte = self.symbol([1] * 100, 5)
+        nr = self.symbol([1] * 100, 6)
+        block.write_context(3, model.Context(nr_priority=1, crs_ports=0, crs_port=3))
+        first = block.merge(lte, nr)
+        block.write_context(3, model.Context(nr_priority=0, crs_ports=0, crs_port=3))
+        second = block.merge(lte, nr)
+        for w in (1, 300, 599):
+            position = model.feed_order().index(w)
+            self.assertEqual(first["beats"][position][1], nr.data[w])
+            self.assertEqual(second["beats"][position][1], lte.data[w])
+        self.assertEqual(block.counters.values["CONFLICT_COUNT"], 200)
+
+
+class ConfigurationWord(unittest.TestCase):
+    def test_fields(self):
+        context = model.Context(lte_gain=-1, nr_gain=0x1234, cell_id=503, crs_shift=7, crs_port=2, crs_ports=3,
+                                mute=1, nr_priority=1, config_reserved=0x2AAA)
+        word = context.config_word()
+        self.assertEqual((word >> 48) & 1, 1)
+        self.assertEqual((word >> 49) & 1, 1)
+        self.assertEqual(word >> 50, 0x2AAA)
+        self.assertEqual(model.Context.from_words(word, 0).config_word(), word)
+
+    def test_bit_49_alone(self):
+        self.assertEqual(model.Context(nr_priority=1, lte_gain=0, nr_gain=0).config_word(), 1 << 49)
+        self.assertEqual(model.Context(config_reserved=0x3FFF, lte_gain=0, nr_gain=0).config_word(), 0x3FFF << 50)
+        every = (1 << 64) - 1
+        back = model.Context.from_words(every, 0)
+        self.assertEqual((back.nr_priority, back.config_reserved), (1, 0x3FFF))
+        self.assertEqual(back.config_word(), every)
+
+
 class Alignment(unittest.TestCase):
     def test_earlier_stream_is_dropped(self):
         block = model.Block()

@@ -19,14 +19,6 @@ if ! python3 -c 'import docutils' 2> /dev/null; then
   python3 -m pip install --quiet docutils
 fi
 
-# The ECO's cone search simulates with NumPy and proves equal nets with Z3.
-if ! python3 -c 'import numpy' 2> /dev/null; then
-  python3 -m pip install --quiet numpy
-fi
-if ! command -v z3 > /dev/null; then
-  apt-get install -y -q z3 > /dev/null || { echo "missing: z3"; missing=1; }
-fi
-
 if [ "$missing" -ne 0 ]; then
   echo "setup failed: install the missing tools first"
   exit 1

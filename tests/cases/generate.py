@@ -36,6 +36,9 @@ TIME_SPAN = 8000
 WINDOW_EARLY = 2
 WINDOW_LATE = 15
 
+# The runs of release 1.0 drew 15 reserved bits from bit 49 up. They still draw them, so that every
+# later draw is unchanged, and then clear nr_priority (bit 49): those runs keep LTE's priority.
+
 
 class Run:
     def __init__(self, name, seed):
@@ -79,6 +82,7 @@ class Run:
             "split": lambda p: (1 - p % 2, p % 2),
             "none": lambda p: (0, 0),
             "both": lambda p: (1, 1),
+            "edges": lambda p: (1, 1) if p in (0, 99) else (self.random.getrandbits(1), self.random.getrandbits(1)),
         }[kind]
         pairs = [bits(p) for p in range(100)]
         return [a for a, _ in pairs], [b for _, b in pairs]
@@ -258,6 +262,9 @@ def varied_context(run, number, **fields):
         timing_reserved=run.random.getrandbits(6),
         control_symbols=run.random.randint(0, 3),
     )
+    drawn = settings["config_reserved"]
+    settings["config_reserved"] = drawn >> 1
+    settings["nr_priority"] = 0
     settings.update(fields)
     return run.context(number, **settings)
 
@@ -558,7 +565,7 @@ def subframes():
                 lte_gain=0x3000, nr_gain=-0x2000)
     run.context(2, crs_ports=2, crs_port=2, crs_shift=5, cell_id=255, crs_amp=0x7FFF,
                 mbsfn_mask=0b0000001010, pmch_mask=0b0000001000, control_symbols=2,
-                config_reserved=0x5A5A, timing_reserved=0x2A)
+                config_reserved=0x2D2D, timing_reserved=0x2A)
     run.context(3, crs_ports=3, crs_port=3, crs_shift=6, cell_id=1, crs_amp=-0x7FFF,
                 mbsfn_mask=0b0000000100, control_symbols=3, lte_gain=0x1000, nr_gain=0x4000)
     run.context(4, crs_ports=0, crs_port=2, crs_shift=7, cell_id=100, crs_amp=12345,
@@ -685,7 +692,7 @@ def ring():
     new.cell_id = (old.cell_id + 17) % 504
     new.crs_ports = 2
     new.crs_port = (old.crs_port + 1) % 4
-    new.config_reserved = old.config_reserved ^ 0x7FFF
+    new.config_reserved = old.config_reserved ^ 0x3FFF
     block.write_context(0, new)
     indices = [run.send_pair(pairs[2], (GATE_PHASE, 2)), run.send_pair(pairs[3])]
     run.past_in_order(pairs[2:4], indices, 100)
@@ -778,8 +785,78 @@ def align():
     return run
 
 
+def nr_priority():
+    run = Run("nr_priority", 113)
+    block = run.block
+    zero_reserved = dict(config_reserved=0, timing_reserved=0)
+    varied_context(run, 2, nr_priority=1, lte_gain=0x1800, nr_gain=-0x1555, **zero_reserved)
+    varied_context(run, 9, nr_priority=0, lte_gain=0x2000, nr_gain=0x2800, **zero_reserved)
+    varied_context(run, 14, nr_priority=1, lte_gain=-0x2000, nr_gain=0x1000, **zero_reserved)
+    varied_context(run, 21, nr_priority=0, **zero_reserved)
+    varied_context(run, 30, nr_priority=1, lte_gain=0x0A00, nr_gain=0x7FFF, **zero_reserved)
+    eco = [(2, 0, 2, "edges"), (9, 0, 3, "edges"), (2, 0, 5, "edges"), (30, 0, 6, "both"),
+           (14, 0, 9, "both"), (21, 0, 10, "random")]
+    stalled = [(21, 1, 2, "edges"), (2, 1, 3, "split"), (9, 1, 5, "edges"), (2, 1, 6, "nr"),
+               (21, 1, 9, "both"), (14, 1, 10, "edges")]
+    rewritten = [(14, 1, 12, "edges"), (2, 1, 13, "edges")]
+    full = [(30, 2, 2, "edges"), (9, 2, 3, "edges"), (30, 2, 4, "both"), (2, 2, 5, "edges"),
+            (14, 2, 7, "edges"), (21, 2, 9, "lte")]
+    kept = [(c, sf, l) for c, sf, l, _ in eco + stalled + rewritten if c < model.ECO_CONTEXTS]
+    kept += [(c, sf, l) for c, sf, l, _ in full]
+    run.order_leads(kept)
+    block.time_base_valid = True
+    block.mode = 1
+
+    # eco mode: both bit values back to back, conflicts on the first and last PRB
+    fed = 0
+    for position, (c, sf, l, owners) in enumerate(eco):
+        pair = run.make_symbol(c, l, sf, owners)
+        indices = run.send_pair(pair, (GATE_PHASE, 1) if position == 0 else (GATE_NONE, 0))
+        fed += len(run.past_in_order([pair], [indices], 100))
+    run.checkpoint()
+    first_part = fed
+
+    # The feed is held, so five symbols fill the slots and the last one waits at the merge with its
+    # look-ahead read. Its context is then rewritten with the bit cleared, which only the next
+    # symbol of that context may see.
+    pairs = [run.make_symbol(c, l, sf, owners) for c, sf, l, owners in stalled]
+    indices = [run.send_pair(pair, (GATE_PHASE, 2) if position == 0 else (GATE_NONE, 0))
+               for position, pair in enumerate(pairs)]
+    waiting_beat = run.accepted["lte"] - BEATS + 1
+    fed += len(run.past_in_order(pairs, indices, 100))
+    old = run.contexts[14]
+    new = Context.from_words(old.config_word(), old.timing_word())
+    new.nr_priority = 0
+    block.write_context(14, new)
+    for position, (c, sf, l, owners) in enumerate(rewritten):
+        pair = run.make_symbol(c, l, sf, owners)
+        indices = run.send_pair(pair, (GATE_PHASE, 3) if position == 0 else (GATE_NONE, 0))
+        fed += len(run.past_in_order([pair], [indices], 100))
+    run.checkpoint()
+    second_part = fed
+
+    # full mode, where context 30 is kept
+    block.mode = 0
+    for position, (c, sf, l, owners) in enumerate(full):
+        pair = run.make_symbol(c, l, sf, owners)
+        shape = dict(nr_pregap=25) if position == 3 else {}
+        indices = run.send_pair(pair, (GATE_PHASE, 4) if position == 0 else (GATE_NONE, 0), **shape)
+        run.past_in_order([pair], [indices], 100)
+    run.checkpoint()
+
+    word = new.config_word()
+    run.plan[PLAN_PARAM] = waiting_beat
+    run.plan[PLAN_PARAM + 1] = 14
+    run.plan[PLAN_PARAM + 2] = word & 0xFFFFFFFF
+    run.plan[PLAN_PARAM + 3] = word >> 32
+    run.plan[PLAN_PARAM + 4] = first_part
+    run.plan[PLAN_PARAM + 5] = second_part
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
-        frame_wrap, subframes, stalls, conflicts, ring, align]
+        frame_wrap, subframes, stalls, conflicts, ring, align,
+        nr_priority]
 
 
 def main():

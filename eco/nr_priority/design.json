@@ -1,119 +1,0 @@
-{
-  "top": "gridasm",
-  "files": [
-    "build/eco/nr_priority/src/rtl/clock_gate.v",
-    "build/eco/nr_priority/src/rtl/sync_cell.v",
-    "build/eco/nr_priority/src/rtl/reset_sync.v",
-    "build/eco/nr_priority/src/rtl/clock_mux.v",
-    "build/eco/nr_priority/src/rtl/sram_256x64.v",
-    "build/eco/nr_priority/src/rtl/sram_128x64.v",
-    "build/eco/nr_priority/src/rtl/ingress_fifo.v",
-    "build/eco/nr_priority/src/rtl/gain_stage.v",
-    "build/eco/nr_priority/src/rtl/context_table.v",
-    "build/eco/nr_priority/src/rtl/prb_merge.v",
-    "build/eco/nr_priority/src/rtl/crs_gen.v",
-    "build/eco/nr_priority/src/rtl/symbol_buffer.v",
-    "build/eco/nr_priority/src/rtl/release_sched.v",
-    "build/eco/nr_priority/src/rtl/ifft_feed.v",
-    "build/eco/nr_priority/src/rtl/mode_ctrl.v",
-    "build/eco/nr_priority/src/rtl/ring_regs.v",
-    "build/eco/nr_priority/src/rtl/ring_node.v",
-    "build/eco/nr_priority/src/rtl/rf_timer.v",
-    "build/eco/nr_priority/src/rtl/clock_switch.v",
-    "build/eco/nr_priority/src/rtl/gridasm.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_full",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "clk_eco",
-      "period_ns": 2.0345,
-      "target_ns": 2.0345
-    },
-    {
-      "port": "clk_rf",
-      "period_ns": 8.138,
-      "target_ns": 8.138
-    },
-    {
-      "port": "clk_ring",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_rf_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_ring_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "gridasm_tb",
-    "files": [
-      "build/eco/nr_priority/src/tb/gridasm_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/nr_priority/src/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=mode_switch",
-      "+test=reset_core",
-      "+test=reset_rf",
-      "+test=reset_ring",
-      "+test=frame_wrap",
-      "+test=subframes",
-      "+test=stalls",
-      "+test=conflicts +then=nr_priority",
-      "+test=ring",
-      "+test=align"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/nr_priority/src/model/gridasm_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/full.sdc",
-      "constraints/eco.sdc",
-      "constraints/shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_feed_res_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
