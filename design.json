@@ -16,6 +16,7 @@
     "rtl/release_sched.v",
     "rtl/ifft_feed.v",
     "rtl/mode_ctrl.v",
+    "rtl/revision_tie.v",
     "rtl/ring_regs.v",
     "rtl/ring_node.v",
     "rtl/rf_timer.v",

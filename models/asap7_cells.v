@@ -98,3 +98,19 @@ module SDFLx1_ASAP7_75t_R (
   end
 
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (
+  output wire H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output wire L
+);
+
+  assign L = 1'b0;
+
+endmodule

@@ -48,6 +48,7 @@ module ring_regs (
   localparam [3:0] READ_CONTROL = 4'd1;
   localparam [3:0] READ_STATUS  = 4'd2;
   localparam [3:0] READ_TIME    = 4'd3;
+  localparam [3:0] READ_REVISION = 4'd4;
   localparam [3:0] READ_ZERO    = 4'd7;
 
   reg  [2:0]  state;
@@ -139,6 +140,8 @@ module ring_regs (
         end
       end else if (access_address[15:2] == 14'd0) begin
         read_select <= {2'b00, access_address[1:0]};
+      end else if (access_address == 16'h0004) begin
+        read_select <= READ_REVISION;
       end else begin
         read_select <= READ_ZERO;
         address_bad <= ~((access_address[15:8] == 8'h10) & (access_address[7:6] != 2'b11));
@@ -200,6 +203,20 @@ module ring_regs (
     end
   endgenerate
 
+  // REVISION
+  // Release 1.2 reads 0x12. Each bit has its own pair of tie cells.
+  localparam [7:0] REVISION = 8'h12;
+  wire [7:0] revision;
+
+  revision_tie #(.VALUE(REVISION[0])) u_revision_0 (.value(revision[0]));
+  revision_tie #(.VALUE(REVISION[1])) u_revision_1 (.value(revision[1]));
+  revision_tie #(.VALUE(REVISION[2])) u_revision_2 (.value(revision[2]));
+  revision_tie #(.VALUE(REVISION[3])) u_revision_3 (.value(revision[3]));
+  revision_tie #(.VALUE(REVISION[4])) u_revision_4 (.value(revision[4]));
+  revision_tie #(.VALUE(REVISION[5])) u_revision_5 (.value(revision[5]));
+  revision_tie #(.VALUE(REVISION[6])) u_revision_6 (.value(revision[6]));
+  revision_tie #(.VALUE(REVISION[7])) u_revision_7 (.value(revision[7]));
+
   // READ SELECT
   reg [31:0] read_value;
 
@@ -209,6 +226,7 @@ module ring_regs (
       READ_CONTROL: read_value = {31'd0, control_eco};
       READ_STATUS: read_value = {28'd0, ports_closed, timebase_valid, change_busy, mode_eco};
       READ_TIME: read_value = {11'd0, time_now};
+      READ_REVISION: read_value = {24'd0, revision};
       4'd8: read_value = counter_value[0];
       4'd9: read_value = counter_value[1];
       4'd10: read_value = counter_value[2];

@@ -21,12 +21,14 @@ module gridasm_tb;
   localparam int PLAN_PARAM = 16;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_REVISION = 16'h0004;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
   localparam logic [15:0] ADDRESS_TIME = 16'h0003;
   localparam logic [15:0] ADDRESS_COUNTERS = 16'h0010;
   localparam logic [15:0] ADDRESS_CONTEXTS = 16'h1000;
   localparam logic [31:0] ID_VALUE = 32'h47524431;
+  localparam logic [31:0] REVISION_VALUE = 32'h00000012;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
@@ -1119,6 +1121,7 @@ module gridasm_tb;
 
     // identification and status
     expect_read(ADDRESS_ID, ID_VALUE, "ID");
+    expect_read(ADDRESS_REVISION, REVISION_VALUE, "REVISION");
     expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL");
     ring_write(ADDRESS_CONTROL, 32'h0);
     read_status(value);
@@ -1131,9 +1134,12 @@ module gridasm_tb;
     ring_access(1'b1, ADDRESS_ID, 32'h1234_5678, status, value);
     if (status != STATUS_OK && status != STATUS_BAD_ADDRESS) fail($sformatf("write to ID: status %0d", status));
     expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
+    ring_access(1'b1, ADDRESS_REVISION, 32'hFFFF_FFFF, status, value);
+    if (status != STATUS_OK) fail($sformatf("write to REVISION: status %0d", status));
+    expect_read(ADDRESS_REVISION, REVISION_VALUE, "REVISION after a write");
 
     // bad addresses
-    check_bad_address(16'h0004);
+    check_bad_address(16'h0005);
     check_bad_address(16'h000F);
     check_bad_address(16'h0017);
     check_bad_address(16'h0100);
