@@ -22,8 +22,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core_out]
 
 # SWITCH AND TEST
 # The idle side of the clock switch is held off so that one source clocks the core. The active side's
-# enable stays live, which leaves its gate with a clock-gating check.
+# enable stays live, which leaves its gate with a clock-gating check. The idle enable flop's output
+# is held as well as the gate input, so that every load of that net, the status synchronizer
+# included, sees the idle side off whatever buffering the layout puts on it. The bench asserts the
+# value in every run once the select has been steady for three cycles of each source clock.
 set_case_analysis 0 [get_pins u_clock_switch.u_${idle_side}_gate/B]
+set_case_analysis 0 [get_pins u_clock_switch.u_${idle_side}_enable/QN]
 # Functional modes: test muxes select the functional clocks and resets.
 set_case_analysis 0 [get_ports test_mode]
 # Functional modes: flops load their data inputs and clock gates follow their enables.

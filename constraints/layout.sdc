@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] full.sdc]
 # Both switch sides stay live, so that eco paths are repaired too. Full mode's budgets are the
 # tighter ones and are kept for the ports.
 unset_case_analysis [get_pins u_clock_switch.u_eco_gate/B]
+unset_case_analysis [get_pins u_clock_switch.u_eco_enable/QN]
 # The test muxes are free, so that each tree carries scan_clk as well as its own clock.
 unset_case_analysis [get_ports test_mode]
 # Scan inputs and clock gate test enables are free, so that the chains get their hold repair.
