@@ -57,15 +57,23 @@ test-xprop:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-# Supplies, macros, cells and every mode's constraints on the placed layout.
+# Supplies, macros, cells and every mode's constraints on the placed layout, the layout
+# constraints included. The switch-side check must fail on layout constraints that leave the eco
+# enable flop's output held.
 check-placed: place
 	@mkdir -p $(CHECK_WORK)
-	@for mode in $(MODES); do \
+	@for mode in $(MODES) layout; do \
 	    CHECK_DEF=$(PLACED_DEF) CHECK_MODE=$$mode openroad -exit -no_splash scripts/check_placed.tcl \
 	        > $(CHECK_WORK)/placed_$$mode.log 2>&1; status=$$?; \
 	    grep -E '^(pass|FAIL|CHECK)' $(CHECK_WORK)/placed_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+	@sed -e 's|\[file dirname \[info script\]\]|$(abspath constraints)|' -e '/unset_case_analysis.*u_eco_enable/d' \
+	    constraints/layout.sdc > $(CHECK_WORK)/layout_eco_held.sdc
+	@! grep -q u_eco_enable $(CHECK_WORK)/layout_eco_held.sdc
+	@$(call expect_failure,CHECK_DEF=$(PLACED_DEF) CHECK_MODE=layout CHECK_SDC=$(CHECK_WORK)/layout_eco_held.sdc \
+	    openroad -exit -no_splash scripts/check_placed.tcl,$(CHECK_WORK)/placed_layout_eco_held.log,^FAIL in layout. \
+	    u_clock_switch.u_eco_enable/QN is 0,layout constraints that hold the eco enable flop output)
 
 check-floorplan: place
 	@mkdir -p $(CHECK_WORK)

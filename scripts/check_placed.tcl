@@ -90,7 +90,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 set mode $::env(CHECK_MODE)
-read_sdc constraints/$mode.sdc
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+read_sdc $sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
     rename ::original_$query $query
@@ -99,6 +100,32 @@ if {[llength $unmatched]} {
     foreach query $unmatched { fail "in $mode, nothing matches: $query" }
 } else {
     pass "every constraint query of $mode matches"
+}
+
+# SWITCH SIDES
+# A functional mode holds the idle side at its gate input and its enable flop output and leaves the
+# active side live. The layout constraints leave both sides live, so that both trees and both
+# sides' paths are built and repaired.
+set sides {full eco}
+array set live {}
+if {$mode eq "full"} { array set live {full 1 eco 0} }
+if {$mode eq "eco"} { array set live {full 0 eco 1} }
+if {$mode eq "layout"} { array set live {full 1 eco 1} }
+if {[array size live]} {
+    set held_wrong 0
+    foreach side $sides {
+        foreach pin [list u_clock_switch.u_${side}_gate/B u_clock_switch.u_${side}_enable/QN] {
+            set value [sta::pin_sim_logic_value [get_pins $pin]]
+            set expected [expr {$live($side) ? "X" : "0"}]
+            if {$value ne $expected} {
+                fail "in $mode, $pin is $value, not [expr {$live($side) ? "live" : "held at 0"}]"
+                incr held_wrong
+            }
+        }
+    }
+    if {!$held_wrong} {
+        pass "switch sides in $mode: [join [lmap side $sides { expr {$live($side) ? "$side live" : "$side held at 0"} }] {, }]"
+    }
 }
 
 source $platform/setRC.tcl
@@ -111,6 +138,8 @@ estimate_parasitics -placement
 # times those registers.
 if {$mode eq "shift"} {
     puts "  note: unconstrained endpoints in shift mode are judged by sign-off's early run"
+} elseif {$mode eq "layout"} {
+    puts "  note: the layout constraints are checked for their queries and switch sides only"
 } else {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
