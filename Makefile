@@ -159,6 +159,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_TEST := build/handoff_test
 HANDOFF_SPEF_CORNERS := slow fast typical
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TECH_LEF := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef
 HANDOFF_SCRIPTS := flow/handoff.tcl $(addprefix scripts/,handoff_parasitics.tcl sdc_summary.tcl standalone_sdc.tcl \
     lef_overlap.py liberty_note.py scan_table.py check_scan.py check_notch.py check_abstract.py floorplan_outline.py)
 FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
@@ -205,7 +206,7 @@ handoff-views:
 	        || { tail -n 20 $(HANDOFF)/logs/views_$(mode)_$(corner).log; exit 1; }; } && \
 	    python3 scripts/liberty_note.py $(HANDOFF)/gridasm_$(mode)_$(corner).lib --sdc $(HANDOFF)/constraints/$(mode).sdc &&)) true
 	python3 scripts/lef_overlap.py $(HANDOFF_WORK)/gridasm_blocked.lef $(HANDOFF_WORK)/gridasm_shapes.lef flow/config.mk \
-	    $(HANDOFF)/gridasm.lef
+	    $(HANDOFF)/gridasm.lef --tech $(TECH_LEF)
 	python3 scripts/scan_table.py $(HANDOFF)/gridasm.v $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF)/gridasm_scan_chains.txt
 	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt \
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
@@ -222,11 +223,12 @@ check-handoff-notch:
 	@$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF)/gridasm.gds --def $(FLOORPLAN_DEF) --config flow/config.mk \
 	    > $(HANDOFF)/checks/notch.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/notch.rpt; exit $$status
 
-# The abstract's OVERLAP outline must be the floorplan's L, with no obstruction in the notch.
+# The abstract's OVERLAP outline must be the floorplan's L, with no obstruction in the notch, and
+# the signal layers blocked over the L but for the strip in front of each feed pin.
 check-handoff-abstract:
 	@mkdir -p $(HANDOFF)/checks
 	@$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF)/gridasm.lef --def $(FLOORPLAN_DEF) --config flow/config.mk \
-	    > $(HANDOFF)/checks/abstract.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/abstract.rpt; exit $$status
+	    --tech $(TECH_LEF) > $(HANDOFF)/checks/abstract.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/abstract.rpt; exit $$status
 
 # The checks on bad copies of the views: each copy must fail for its own reason, and a GDS whose
 # shapes only touch the notch's faces must pass. Needs the views of make handoff.
@@ -249,9 +251,9 @@ test-handoff-checks:
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_notch.py $(HANDOFF_TEST)/placed.gds --def $(FLOORPLAN_DEF) \
 	    --config flow/config.mk,$(HANDOFF_TEST)/placed.log,^FAIL 70/0,cell with an M7 box placed in the notch)
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/outline.lef --def $(FLOORPLAN_DEF) \
-	    --config flow/config.mk,$(HANDOFF_TEST)/outline.log,^FAIL OVERLAP outline,abstract with the notch corner moved 0.4 um east)
+	    --config flow/config.mk --tech $(TECH_LEF),$(HANDOFF_TEST)/outline.log,^FAIL OVERLAP outline,abstract with the notch corner moved 0.4 um east)
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/obstruction.lef --def $(FLOORPLAN_DEF) \
-	    --config flow/config.mk,$(HANDOFF_TEST)/obstruction.log,^FAIL no obstruction in the notch; M8,abstract with an M8 obstruction in the notch)
+	    --config flow/config.mk --tech $(TECH_LEF),$(HANDOFF_TEST)/obstruction.log,^FAIL no obstruction in the notch; M8,abstract with an M8 obstruction in the notch)
 	@$(call expect_failure,python3 scripts/liberty_note.py $(HANDOFF_TEST)/no_clock_arc.lib --sdc $(HANDOFF)/constraints/full.sdc,\
 	    $(HANDOFF_TEST)/no_clock_arc.log,no arc from clk_full to clk_core_out,timing view without the clk_full arcs to clk_core_out)
 	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\

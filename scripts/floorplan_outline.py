@@ -71,12 +71,51 @@ def notch_box(outline):
     return corner_x, corner_y, max(xs), max(ys)
 
 
-def outline_arguments(description, view):
-    """The command line of a check on a view against the floorplan's L: the view's path, --def
-    and --config. Returns the arguments and the L."""
+def outline_arguments(description, view, options=()):
+    """The command line of a check on a view against the floorplan's L: the view's path, --def,
+    --config and the check's own options, given as (flag, help). Returns the arguments and the L."""
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument(view)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF whose die the floorplan set")
     parser.add_argument("--config", required=True, help="layout settings with the notch corner")
+    for flag, text in options:
+        parser.add_argument(flag, required=True, help=text)
     arguments = parser.parse_args()
     return arguments, l_outline(arguments.config, die_from_def(arguments.def_file))
+
+
+def notch_face(box, notch, gap):
+    """'west' or 'south' for a pin box (x1, y1, x2, y2) that ends within gap inside a notch face,
+    else None."""
+    corner_x, corner_y = notch[0], notch[1]
+    x1, y1, x2, y2 = box
+    if corner_x - gap <= x2 <= corner_x and y1 >= corner_y:
+        return "west"
+    if corner_y - gap <= y2 <= corner_y and x1 >= corner_x:
+        return "south"
+    return None
+
+
+def obstruction_spacing(tech_lef, layer):
+    """The spacing in nanometres that the router keeps between a wire on a routing layer and an
+    obstruction: the layer's minimum SPACING, or with USEMINSPACING OBS OFF, where an obstruction
+    counts as wide metal, the widest spacing of its SPACINGTABLE."""
+    with open(tech_lef) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    body = re.search(rf"^LAYER\s+{layer}\s*$(.*?)^END\s+{layer}\s*$", text, re.M | re.S)
+    if not body:
+        raise SystemExit(f"{tech_lef}: no layer {layer}")
+    spacing = None
+    wide = []
+    for statement in body.group(1).split(";"):
+        words = statement.split()
+        if words[:1] == ["SPACING"] and len(words) == 2 and spacing is None:
+            spacing = nanometres(words[1])
+        elif words[:1] == ["SPACINGTABLE"]:
+            wide += [nanometres(value) for value in re.findall(r"WIDTH\s+\S+\s+(\S+)", statement)]
+    if spacing is None:
+        raise SystemExit(f"{tech_lef}: layer {layer} has no plain SPACING")
+    if re.search(r"^\s*USEMINSPACING\s+OBS\s+OFF\s*;", text, re.M):
+        return max([spacing] + wide)
+    return spacing
+
