@@ -254,6 +254,12 @@ test-handoff-checks:
 	    --config flow/config.mk --tech $(TECH_LEF),$(HANDOFF_TEST)/outline.log,^FAIL OVERLAP outline,abstract with the notch corner moved 0.4 um east)
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/obstruction.lef --def $(FLOORPLAN_DEF) \
 	    --config flow/config.mk --tech $(TECH_LEF),$(HANDOFF_TEST)/obstruction.log,^FAIL no obstruction in the notch; M8,abstract with an M8 obstruction in the notch)
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/closed.lef --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk --tech $(TECH_LEF),\
+	    $(HANDOFF_TEST)/closed.log,^FAIL M4 .* 64 openings blocked,abstract with the feed pin openings closed)
+	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/extra_opening.lef --def $(FLOORPLAN_DEF) \
+	    --config flow/config.mk --tech $(TECH_LEF),\
+	    $(HANDOFF_TEST)/extra_opening.log,^FAIL M3 .* open elsewhere,abstract with an M4 feed pin opening copied onto M3)
 	@$(call expect_failure,python3 scripts/liberty_note.py $(HANDOFF_TEST)/no_clock_arc.lib --sdc $(HANDOFF)/constraints/full.sdc,\
 	    $(HANDOFF_TEST)/no_clock_arc.log,no arc from clk_full to clk_core_out,timing view without the clk_full arcs to clk_core_out)
 	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\

@@ -10,6 +10,7 @@ import sys
 import klayout.db as db
 
 from floorplan_outline import die_from_def, l_outline, notch_box
+from lef_overlap import microns, subtract
 
 
 def main():
@@ -69,6 +70,35 @@ def main():
         raise SystemExit(f"{arguments.lef}: no obstruction on M8")
     with open(f"{out}/obstruction.lef", "w") as handle:
         handle.write(blocked)
+
+    # The feed pin openings closed again, and the first M4 opening copied onto M3 below it.
+    arms = [(0, 0, right, corner_y), (0, corner_y, corner_x, top)]
+
+    def obstruction(layer, text):
+        found = re.search(rf"^    LAYER {layer} ;\n((?:      RECT [^\n]*\n)+)", text, re.M)
+        if not found:
+            raise SystemExit(f"{arguments.lef}: no obstruction on {layer}")
+        return found
+
+    def redrawn(layer, rects, text):
+        found = obstruction(layer, text)
+        lines = "".join("      RECT " + " ".join(microns(value) for value in rect) + " ;\n" for rect in rects)
+        return text[:found.start(1)] + lines + text[found.end(1):]
+
+    closed = redrawn("M5", arms, redrawn("M4", arms, lef))
+    if closed == lef:
+        raise SystemExit(f"{arguments.lef}: no opening on M4 or M5 to close")
+    with open(f"{out}/closed.lef", "w") as handle:
+        handle.write(closed)
+    m4 = db.Region([db.Box(*(round(float(value) * 1000) for value in line.split()[1:5]))
+                    for line in obstruction("M4", lef).group(1).splitlines()])
+    holes = db.Region([db.Box(*arm) for arm in arms]) - m4
+    if holes.is_empty():
+        raise SystemExit(f"{arguments.lef}: no opening on M4 to copy")
+    hole = min((polygon.bbox() for polygon in holes.each()), key=lambda box: (box.bottom, box.left))
+    hole = (hole.left, hole.bottom, hole.right, hole.top)
+    with open(f"{out}/extra_opening.lef", "w") as handle:
+        handle.write(redrawn("M3", [part for arm in arms for part in subtract(arm, [hole])], lef))
 
     # LIBERTY
     # The forwarded clock's arcs lose their related pin.
