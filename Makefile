@@ -160,10 +160,12 @@ HANDOFF_TEST := build/handoff_test
 HANDOFF_SPEF_CORNERS := slow fast typical
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef
-HANDOFF_SCRIPTS := flow/handoff.tcl $(addprefix scripts/,handoff_parasitics.tcl sdc_summary.tcl standalone_sdc.tcl \
-    lef_overlap.py liberty_note.py scan_table.py check_scan.py check_notch.py check_abstract.py floorplan_outline.py)
+IFFT_STANDIN := tests/fixtures/ifft_standin.lef
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/route_trial.tcl $(IFFT_STANDIN) $(addprefix scripts/,handoff_parasitics.tcl \
+    sdc_summary.tcl standalone_sdc.tcl lef_overlap.py liberty_note.py scan_table.py check_scan.py check_notch.py \
+    check_abstract.py floorplan_outline.py overlap_tech_lef.py route_trial_top.py check_route_trial.py)
 FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
-.PHONY: check-handoff-notch check-handoff-abstract test-handoff-checks
+.PHONY: check-handoff-notch check-handoff-abstract check-handoff-route test-handoff-checks
 
 # $(call same_constraints,mode)
 define same_constraints
@@ -212,7 +214,7 @@ handoff-views:
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
 	    $(foreach mode,$(LAYOUT_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(mode)_$(corner).lib)); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
-	@status=0; for check in check-handoff-notch check-handoff-abstract; do \
+	@status=0; for check in check-handoff-notch check-handoff-abstract check-handoff-route; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 	@ls -l $(HANDOFF) $(HANDOFF)/constraints
 
@@ -230,6 +232,27 @@ check-handoff-abstract:
 	@$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF)/gridasm.lef --def $(FLOORPLAN_DEF) --config flow/config.mk \
 	    --tech $(TECH_LEF) > $(HANDOFF)/checks/abstract.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/abstract.rpt; exit $$status
 
+# A top with the abstract in its L and the IFFT engine stand-in in the notch, every feed net routed
+# between them by the router. The trial reads a copy of the kit's technology LEF with the OVERLAP
+# layer defined. It fails on a net left unrouted or open and on any violation in the router's own
+# report. The stand-in is committed, and scripts/ifft_standin.py writes it again from the abstract
+# when the feed pins move.
+# $(call route_trial,abstract,folder,report)
+define route_trial
+rm -rf $(2) && mkdir -p $(2) && \
+python3 scripts/overlap_tech_lef.py $(TECH_LEF) $(2)/tech.lef > $(3) 2>&1 && \
+python3 scripts/route_trial_top.py $(1) $(IFFT_STANDIN) $(2)/top.def --config flow/config.mk >> $(3) 2>&1 && \
+{ TRIAL_TECH_LEF=$(abspath $(2))/tech.lef TRIAL_BLOCK_LEF=$(abspath $(1)) TRIAL_ENGINE_LEF=$(abspath $(IFFT_STANDIN)) \
+    TRIAL_TOP_DEF=$(abspath $(2))/top.def TRIAL_OUT=$(abspath $(2)) PLATFORM_HOME=$(PLATFORM_HOME) \
+    $(call run_layout_script,flow/route_trial.tcl,$(2)/route.log) || echo "FAIL the trial script stopped, see $(2)/route.log" >> $(3); } && \
+python3 scripts/check_route_trial.py $(2)/top.def $(2)/routed.def --lef $(1) $(IFFT_STANDIN) --tech $(2)/tech.lef \
+    --drc $(2)/drc.rpt --status $(2)/status.txt >> $(3) 2>&1 && ! grep -q '^FAIL' $(3)
+endef
+check-handoff-route:
+	@mkdir -p $(HANDOFF)/checks
+	@$(call route_trial,$(HANDOFF)/gridasm.lef,$(HANDOFF_WORK)/route_trial,$(HANDOFF)/checks/route_trial.rpt); \
+	    status=$$?; cat $(HANDOFF)/checks/route_trial.rpt; exit $$status
+
 # The checks on bad copies of the views: each copy must fail for its own reason, and a GDS whose
 # shapes only touch the notch's faces must pass. Needs the views of make handoff.
 # $(call expect_failure,command,log,message pattern,case)
@@ -238,6 +261,7 @@ $(1) > $(2) 2>&1; status=$$?; \
     if [ $$status -ne 0 ] && grep -q -E '$(3)' $(2); then echo "caught: $(4)"; \
     else echo "NOT CAUGHT: $(4) (exit $$status, see $(2))"; exit 1; fi
 endef
+closed_trial = $(call route_trial,$(HANDOFF_TEST)/closed.lef,$(HANDOFF_TEST)/route_trial,$(HANDOFF_TEST)/route_trial.rpt)
 test-handoff-checks:
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
 	@$(HANDOFF_PYTHON) scripts/handoff_negatives.py --gds $(HANDOFF)/gridasm.gds --lef $(HANDOFF)/gridasm.lef \
@@ -260,6 +284,8 @@ test-handoff-checks:
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/check_abstract.py $(HANDOFF_TEST)/extra_opening.lef --def $(FLOORPLAN_DEF) \
 	    --config flow/config.mk --tech $(TECH_LEF),\
 	    $(HANDOFF_TEST)/extra_opening.log,^FAIL M3 .* open elsewhere,abstract with an M4 feed pin opening copied onto M3)
+	@$(call expect_failure,( $(closed_trial); status=$$?; cat $(HANDOFF_TEST)/route_trial.rpt; exit $$status ),\
+	    $(HANDOFF_TEST)/route_trial.log,^FAIL [0-9]+ violations in the router.s report; [0-9]+ Short,route trial without the openings)
 	@$(call expect_failure,python3 scripts/liberty_note.py $(HANDOFF_TEST)/no_clock_arc.lib --sdc $(HANDOFF)/constraints/full.sdc,\
 	    $(HANDOFF_TEST)/no_clock_arc.log,no arc from clk_full to clk_core_out,timing view without the clk_full arcs to clk_core_out)
 	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\

@@ -119,3 +119,55 @@ def obstruction_spacing(tech_lef, layer):
         return max([spacing] + wide)
     return spacing
 
+
+def abstract_pins(path):
+    """The macro's name and size and its pins as (name, direction, use, layer, rect), in
+    nanometres. A statement ends at ';' and may run over several lines; the block lines (MACRO,
+    PIN, PORT, OBS, END) stand alone."""
+    macro = size = None
+    pins = []
+    pin = direction = use = layer = None
+    statement = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, raw in enumerate(lines, 1):
+        words = raw.split("#", 1)[0].split()
+        if not words:
+            continue
+        if not statement:
+            if words[0] == "MACRO":
+                macro = words[1]
+                continue
+            if words[0] == "PIN":
+                pin, direction, use, layer = words[1], None, "SIGNAL", None
+                continue
+            if words[0] == "END" and pin is not None and words[1:] == [pin]:
+                pin = None
+                continue
+            if words[0] == "OBS" or (words[0] == "END" and words[1:] == [macro]):
+                break
+            if words[0] in ("PORT", "END"):
+                continue
+        statement.extend(words)
+        if not statement[-1].endswith(";"):
+            continue
+        words = " ".join(statement).replace(";", " ").split()
+        statement = []
+        if words[0] == "SIZE" and macro is not None:
+            size = (nanometres(words[1]), nanometres(words[3]))
+        elif pin is None:
+            continue
+        elif words[0] == "DIRECTION":
+            direction = words[1]
+        elif words[0] == "USE":
+            use = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            values = [value for value in words[1:] if value != "MASK"]
+            pins.append((pin, direction, use, layer, tuple(nanometres(value) for value in values[-4:])))
+        elif words[0] in ("POLYGON", "PATH", "VIA"):
+            raise SystemExit(f"{path}:{number}: pin {pin} has a {words[0]}, which is not read")
+    if macro is None or size is None:
+        raise SystemExit(f"{path}: no MACRO with a SIZE")
+    return macro, size, pins
