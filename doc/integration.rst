@@ -267,10 +267,29 @@ gives the L as an overlap outline with no obstruction in the notch.
 - Rows and cells stop 1.08 um inside every die edge and both notch faces.
 - The feed pins end 0.072 um inside the faces, which is the wide-metal
   spacing of M4 and M5 to the outside of the die. The wires of the SoC cross
-  that strip into the pins, and the abstract leaves it open in front of each
-  pin.
+  that strip into the pins on the pin's own layer.
 - The block routes signals up to M7, so the SoC can route over it on M8 and
   M9 only between the supply straps of the block.
+
+The abstract blocks M1 to M7 over the whole L except in front of each feed
+pin, where the pin's own layer is open from the end of the pin to the face:
+M4 on the west face and M5 on the south face. Each opening is 0.072 um deep
+and 0.168 um across, which is the pin's 0.024 um with 0.072 um on either
+side. The technology LEF sets ``USEMINSPACING OBS OFF``, so the router spaces
+a wire from an obstruction as from wide metal, 0.072 um on M4 and M5. With
+the plain minimum spacing of 0.024 um on either side, every wire into a feed
+pin broke that rule twice. No other layer is open, so a wire must reach the pin in line on
+its layer, and a via on the way must stand in the notch.
+
+A route trial gates the hand-off. It places the abstract in a small top
+with a stand-in for the IFFT engine in the notch, which has one pin facing
+each of the 82 feed pins on the same layer, and the router routes the 82
+feed nets between them. The top reads a copy of the kit's technology LEF
+with the OVERLAP layer defined. The trial fails on a net left unrouted or
+open and on any violation in the router's own report. On the current
+layout each net is a straight wire on its pin's layer, 15.5 um in all, with
+no via and no violation. With the openings closed the same trial leaves 82
+shorts, one at each feed pin.
 
 Power
 =====
@@ -344,10 +363,11 @@ there is committed.
      - the merged final layout of the flow, copied unchanged
    * - abstract
      - ``gridasm.lef``
-     - the abstract writer gives the pins and the M9 supply pins;
+     - the abstract writer gives the pins and the M9 supply pins.
        ``scripts/lef_overlap.py`` draws the L on the OVERLAP layer, blocks the
-       L up to M7, keeps only the supply straps on M8 and M9 and leaves the
-       notch free
+       L up to M7 but for the strip in front of each feed pin, keeps only the
+       supply straps on M8 and M9 and leaves the notch free. The route trial
+       (``make check-handoff-route``) must route every feed net to it
    * - timing views
      - ``gridasm_MODE_CORNER.lib`` for full, eco and shift at slow (SS) and
        fast (FF)
