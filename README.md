@@ -138,8 +138,8 @@ and equivalence checking.
 | `make ci` | the test command: documents, model, vectors, unit benches, switch and reset benches, the function sign-off checks of both releases, the 1.0 vector comparison of 1.1, the flow to placement with its checks, the equivalence check and the early sign-off (about 20 minutes) |
 | `make test-bench` | the twelve top-level bench runs alone |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; a stage reruns when its inputs' content changes |
-| `make handoff` | the hand-off views into `build/handoff`, gated by the notch and abstract checks |
-| `make test-handoff-checks` | the notch and abstract checks on bad copies of the views, each of which must fail |
+| `make handoff` | the hand-off views into `build/handoff`, gated by the notch and abstract checks and the route trial of the feed nets |
+| `make test-handoff-checks` | the notch and abstract checks and the route trial on bad copies of the views, each of which must fail |
 | `make timing`, `make clocks` | the timing reports and the clock tree report of a saved stage |
 | `make layout-picture` | the picture above, from the final layout |
 | `make eco-sources`, `eco-vectors`, `eco-function` | release 1.1's patched copy of the sources, the comparison of the 1.0 cases with the bit clear, and its function sign-off checks |
