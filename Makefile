@@ -257,6 +257,15 @@ test-handoff-checks:
 	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\
 	    $(HANDOFF_TEST)/unknown_command.log,invalid command name \"set_clock_sense\",constraints with a command the writer does not know)
 
+# The chain check on a netlist that breaks its rules, which must fail for that reason.
+SCAN_CHECK_TEST := build/scan_check_test
+.PHONY: test-scan-checks
+test-scan-checks: $(LAYOUT_RESULTS)/3_place.odb
+	@rm -rf $(SCAN_CHECK_TEST) && mkdir -p $(SCAN_CHECK_TEST)
+	@python3 scripts/scan_negatives.py $(LAYOUT_RESULTS)/scan_stitched.v $(LAYOUT_RESULTS)/scan_chains.txt --out $(SCAN_CHECK_TEST)
+	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/lockup_after_fall.v $(SCAN_CHECK_TEST)/lockup_after_fall.txt,\
+	    $(SCAN_CHECK_TEST)/lockup_after_fall.log,^FAIL .*lockup latch behind falling-edge flop,lockup latch between a falling-edge flop and the next tree)
+
 # The placed netlist against the RTL that synthesis read.
 equivalence: $(LAYOUT_WORK)/equivalence/passed
 $(LAYOUT_WORK)/equivalence/passed: $(DIGESTS)/equivalence

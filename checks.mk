@@ -77,7 +77,7 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-units test-switch test-xprop signoff-function
 
-ci: check check-placed check-floorplan equivalence signoff-early
+ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the

@@ -372,6 +372,8 @@ def check(netlist, chains, max_enable_fanout):
                 data_pin, output_pin = "D", "Q"
                 if previous_flop is None:
                     errors.append(f"{where}: lockup latch without a flop before it")
+                elif previous_flop["edge"] == "fall":
+                    errors.append(f"{where}: lockup latch behind falling-edge flop {previous_flop['instance']}")
                 elif clock_tree(netlist, netlist.net(name, "CLK")) != source_clock:
                     errors.append(f"{where}: lockup latch is not clocked on {previous_flop['instance']}'s tree")
                 pending_lockup = entry
@@ -392,16 +394,20 @@ def check(netlist, chains, max_enable_fanout):
                 if enable_inversions is None or enable_inversions % 2:
                     errors.append(f"{where}: SE is not driven from scan_en")
 
+                # A chain changes trees from a rising-edge flop through a lockup latch to a
+                # rising-edge flop, or from a falling-edge flop straight to a rising-edge flop.
                 if previous_flop is not None:
                     crossing = previous_flop["tree"] != tree
-                    if crossing and pending_lockup is None:
-                        errors.append(f"{where}: tree changes from {previous_flop['tree']} to {tree} without a lockup latch")
+                    if crossing and edge == "fall":
+                        errors.append(f"{where}: falling-edge flop on tree {tree} follows "
+                                      f"{previous_flop['edge']}-edge {previous_flop['instance']} of tree {previous_flop['tree']}")
+                    elif crossing and previous_flop["edge"] == "rise" and pending_lockup is None:
+                        errors.append(f"{where}: tree changes from {previous_flop['tree']} to {tree} after a rising-edge "
+                                      f"flop without a lockup latch")
                     if not crossing and pending_lockup is not None:
                         errors.append(f"{where}: lockup latch within tree {tree}")
                     if previous_flop["edge"] == "fall" and edge == "rise" and not crossing:
                         errors.append(f"{where}: rising-edge flop follows falling-edge {previous_flop['instance']} on one tree")
-                    if previous_flop["edge"] == "rise" and edge == "fall" and crossing:
-                        errors.append(f"{where}: falling-edge flop behind a low-phase lockup from a rising-edge flop")
                     if pending_lockup is not None and pending_lockup["tree"] != previous_flop["tree"]:
                         errors.append(f"{where}: lockup latch is listed on tree {pending_lockup['tree']}")
 

@@ -267,7 +267,8 @@ proc scan_curve_order {unit_list} {
 
 # ORDER
 # Trees follow one another so that each chain crosses trees as seldom as possible, and each tree's
-# falling-edge flops close its run. The radio timer goes first and the ring node after the core,
+# falling-edge flops close its run, so that a tree with any leaves its run from a falling edge and
+# needs no latch there. The radio timer goes first and the ring node after the core,
 # so that every crossing lies where the functional modes already bound one (rf to core, core to
 # ring, ring and each switch side to the other); rf next to ring would be timed as one clock there.
 set order {}
@@ -355,11 +356,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach name $members {
     set inst $flop_inst($name)
 
-    # A lockup latch holds the previous flop's bit for half a cycle where the chain changes tree.
-    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name)} {
-      if {$flop_edge($previous) eq "rise" && $flop_edge($name) eq "fall"} {
-        error "scan_stitch: $previous to $name needs a lockup latch open on the high phase"
-      }
+    # TREE CHANGES
+    # From a rising-edge flop, a lockup latch holds the bit for the low phase. A falling-edge flop
+    # already gives the next tree half a cycle, so it hands over straight; a latch behind it would
+    # borrow in the functional modes. No rule lets a falling-edge flop take over from another tree.
+    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name) && $flop_edge($name) eq "fall"} {
+      error "scan_stitch: falling-edge flop $name would follow $previous of another tree"
+    }
+    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name) && $flop_edge($previous) eq "rise"} {
       set latch_name "scan_lockup_${chain}_${position}"
       set latch [odb::dbInst_create $block $lockup_master $latch_name]
       set latch_output [odb::dbNet_create $block "${latch_name}_q"]

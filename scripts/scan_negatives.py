@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+
+def fail(message):
+    print(f"scan_negatives: {message}")
+    sys.exit(1)
+
+
+# NETLIST TEXT
+def instance_span(text, name):
+    match = re.search(rf"^\s*\S+\s+\\?{re.escape(name)}\s*\(", text, re.M)
+    if not match:
+        fail(f"instance {name} not found in the netlist")
+    end = text.find(");", match.end())
+    return match.start(), end + 2
+
+
+def pin_net(text, name, pin):
+    start, end = instance_span(text, name)
+    match = re.search(rf"\.{pin}\s*\(\s*([^()]*?)\s*\)", text[start:end])
+    if not match or not match.group(1):
+        fail(f"{name}/{pin} is not connected")
+    return match.group(1)
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    block, count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}({net})", text[start:end], count=1)
+    if not count:
+        fail(f"{name} has no pin {pin}")
+    return text[:start] + block + text[end:]
+
+
+def add_before_end(text, lines):
+    position = text.rfind("endmodule")
+    if position < 0:
+        fail("the netlist has no endmodule")
+    return text[:position] + "".join(f"  {line}\n" for line in lines) + text[position:]
+
+
+# CHAIN FILE
+def read_chain_lines(path):
+    header, entries = [], []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            header.append(line)
+        else:
+            entries.append(line.split())
+    return header, entries
+
+
+def write_chain_lines(path, header, entries):
+    Path(path).write_text("\n".join(header + [" ".join(fields) for fields in entries]) + "\n")
+
+
+# CASES
+def lockup_after_fall(text, header, entries, out):
+    """A lockup latch where a falling-edge flop hands over to another tree."""
+    for index in range(len(entries) - 1):
+        this, after = entries[index], entries[index + 1]
+        if this[0] == after[0] and this[2] == after[2] == "flop" and this[5] == "fall" and after[5] == "rise" \
+                and this[4] != after[4]:
+            break
+    else:
+        fail("no chain hands over from a falling-edge flop to another tree, so the case cannot be made")
+    falling, rising = this[3], after[3]
+    clock = pin_net(text, falling, "CLK")
+    data = pin_net(text, rising, "SI")
+    text = set_pin(text, rising, "SI", "bad_lockup_q")
+    text = add_before_end(text, ["wire bad_lockup_q;",
+                                 f"DLLx1_ASAP7_75t_R bad_lockup (.CLK({clock}), .D({data}), .Q(bad_lockup_q));"])
+    chain = this[0]
+    lockup = [chain, str(int(this[1]) + 1), "lockup", "bad_lockup", this[4], "low", this[6]]
+    changed = entries[:index + 1] + [lockup]
+    for fields in entries[index + 1:]:
+        if fields[0] == chain:
+            fields = [fields[0], str(int(fields[1]) + 1)] + fields[2:]
+        changed.append(fields)
+    (out / "lockup_after_fall.v").write_text(text)
+    write_chain_lines(out / "lockup_after_fall.txt", header, changed)
+    print(f"lockup_after_fall: latch bad_lockup between {falling} and {rising} in chain {chain}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write netlists and chain files that the chain check must refuse.")
+    parser.add_argument("netlist")
+    parser.add_argument("chains")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    text = Path(arguments.netlist).read_text()
+    header, entries = read_chain_lines(arguments.chains)
+    lockup_after_fall(text, header, [list(fields) for fields in entries], out)
+
+
+if __name__ == "__main__":
+    main()
