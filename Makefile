@@ -15,8 +15,8 @@ HANDOFF := build/handoff
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/clock_unit.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
-    flow/pdn.tcl flow/routing.tcl flow/scripts/scan_replace.tcl
-PLACE_INPUTS := flow/global_place.tcl flow/scripts/scan_stitch.tcl
+    flow/pdn.tcl flow/routing.tcl flow/scripts/scan_replace.tcl flow/scripts/strips.tcl flow/scripts/spare_sites.tcl
+PLACE_INPUTS := flow/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/scripts/strips.tcl
 CTS_INPUTS := flow/cts.tcl flow/post_cts.tcl
 LAYOUT_MODES := full eco shift
 LAYOUT_CORNERS := slow fast
@@ -118,6 +118,12 @@ $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	python3 scripts/check_scan.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
 	    > $(LAYOUT_WORK)/reports/6_final_scan_check.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt
+
+# The table of spare cells for the hand-off, from the final layout.
+SPARE_TABLE := $(LAYOUT_WORK)/reports/spare_cells.txt
+.PHONY: spare-table
+spare-table: $(LAYOUT_RESULTS)/6_final.gds
+	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(SPARE_TABLE)
 
 # The README's picture of the final layout, at 0.4 um a pixel; it is committed.
 .PHONY: layout-picture
@@ -257,14 +263,22 @@ test-handoff-checks:
 	@$(call expect_failure,tclsh scripts/standalone_sdc.tcl $(HANDOFF_TEST)/constraints/full.sdc $(HANDOFF_WORK)/full_original.pins,\
 	    $(HANDOFF_TEST)/unknown_command.log,invalid command name \"set_clock_sense\",constraints with a command the writer does not know)
 
-# The chain check on a netlist that breaks its rules, which must fail for that reason.
+# The chain check on netlists that break its rules, each of which must fail for its own reason, and
+# a spare flop wired as one, which must pass. SCAN_CHECK_NETLIST names a netlist with spares, such
+# as the final one; without spares the case adds one.
+SCAN_CHECK_NETLIST ?= $(LAYOUT_RESULTS)/scan_stitched.v
 SCAN_CHECK_TEST := build/scan_check_test
 .PHONY: test-scan-checks
 test-scan-checks: $(LAYOUT_RESULTS)/3_place.odb
 	@rm -rf $(SCAN_CHECK_TEST) && mkdir -p $(SCAN_CHECK_TEST)
-	@python3 scripts/scan_negatives.py $(LAYOUT_RESULTS)/scan_stitched.v $(LAYOUT_RESULTS)/scan_chains.txt --out $(SCAN_CHECK_TEST)
+	@python3 scripts/scan_negatives.py $(SCAN_CHECK_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt --out $(SCAN_CHECK_TEST)
+	@python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/spare_tied.v $(SCAN_CHECK_TEST)/chains.txt \
+	    > $(SCAN_CHECK_TEST)/spare_tied.log 2>&1 && echo "passed: spare flop with every input tied and its output open" \
+	    || { echo "FAIL: a spare flop wired as one was refused, see $(SCAN_CHECK_TEST)/spare_tied.log"; exit 1; }
 	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/lockup_after_fall.v $(SCAN_CHECK_TEST)/lockup_after_fall.txt,\
 	    $(SCAN_CHECK_TEST)/lockup_after_fall.log,^FAIL .*lockup latch behind falling-edge flop,lockup latch between a falling-edge flop and the next tree)
+	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/spare_untied.v $(SCAN_CHECK_TEST)/chains.txt,\
+	    $(SCAN_CHECK_TEST)/spare_untied.log,^FAIL spare flop .*: SE is not tied,spare flop with its scan enable off the tie)
 
 # The placed netlist against the RTL that synthesis read.
 equivalence: $(LAYOUT_WORK)/equivalence/passed

@@ -49,6 +49,15 @@ export TAPCELL_TCL = $(LAYOUT_HOME)/taps.tcl
 export PDN_TCL = $(LAYOUT_HOME)/pdn.tcl
 export FASTROUTE_TCL = $(LAYOUT_HOME)/routing.tcl
 
+# SPARE CELLS
+# Spare groups stand on a square pitch over the L's core, and four more at a quarter pitch around
+# each of the merge, the feed registers, the scheduler and the ring registers. The floorplan is
+# made before any cell has a place, so these units are found at the medians of their cells in the
+# previous release's placement (x y in um). The first cell of a group is its tie.
+export SPARE_PITCH = 30.0
+export SPARE_UNITS = u_merge 86.0 68.6 u_feed 135.3 49.1 u_sched 20.5 52.1 u_regs 12.0 84.8
+export SPARE_GROUP = TIELOx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+
 # PLACEMENT
 # The clock unit goes to its pins and the chains are stitched by location once the cells have
 # their first places.

@@ -63,6 +63,17 @@ puts "Clock unit: [llength $unit] cells in [expr {$row_index + 1}] rows at x = [
 # SCAN CHAINS
 source [file join [file dirname [info script]] scripts scan_stitch.tcl]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] scripts spare_cells.tcl]
+
+# The places given here, against which the final layout is checked.
+if {[info exists ::env(RESULTS_DIR)]} {
+    set record_file [open $::env(RESULTS_DIR)/fixed_cells.txt w]
+    puts $record_file "# instance cell x y orient"
+    puts $record_file [join $record \n]
+    close $record_file
+}
+
 # TEST PORT BUFFERS
 # The port buffers went in before the chains reached the scan ports, and test_mode, which only
 # selects clocks, got none, so these get theirs now, each beside its pin. They are kept, so that no

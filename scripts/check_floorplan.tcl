@@ -111,17 +111,65 @@ set margin [expr {[microns [$core xMin]] - 0}]
 set l_core [expr {([microns [$core dx]] * [microns [$core dy]]) - ([microns [$core xMax]] - ($NOTCH_X - $margin)) * ([microns [$core yMax]] - ($NOTCH_Y - $margin))}]
 set area 0
 set placed 0
+set logic_cells 0
+set spare_cells 0
+set spare_area 0
+set spare_groups {}
 foreach inst [$block getInsts] {
     if {[physical $inst]} continue
     set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $cell_area}]
+        dict set spare_groups $group 1
+        continue
+    }
+    set area [expr {$area + $cell_area}]
+    if {![$master isBlock]} { incr logic_cells }
     if {![$master isBlock] && [$inst isPlaced]} { incr placed }
 }
+
+# SPARE CELLS
+# The spares' share is given apart from the logic's. On the floorplan their sites are still
+# placement blockages of one row and one group's width; later they are the spare_* cells.
+if {![dict exists $settings SPARE_GROUP]} { error "flow/config.mk sets no SPARE_GROUP" }
+set group_width 0
+set group_area 0
+foreach name [dict get $settings SPARE_GROUP] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "spare cell $name is not in the libraries" }
+    incr group_width [$master getWidth]
+    set group_area [expr {$group_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set groups [dict size $spare_groups]
+set source cells
+if {!$spare_cells} {
+    set row_box [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] - [$box xMin] == $group_width && [$box yMax] - [$box yMin] == $row_height} {
+            incr groups
+        }
+    }
+    set spare_cells [expr {$groups * [llength [dict get $settings SPARE_GROUP]]}]
+    set spare_area [expr {$groups * $group_area}]
+    set source "reserved sites"
+}
+set spare_share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0}]
+set spare_points [expr {100.0 * $spare_area / $l_core}]
+set spare_text [format "%d spare groups (%s), %d cells, %.2f%% of the %d logic cells, %.0f um2 or %.2f points of the L" \
+    $groups $source $spare_cells $spare_share $logic_cells $spare_area $spare_points]
+if {$spare_share >= 0.5 && $spare_share <= 2.0} { pass $spare_text } else { fail "$spare_text, not about 1%" }
+
 set utilization [expr {100.0 * $area / $l_core}]
 if {$placed} {
-    puts [format "note utilization of the L %.1f%% after placement and repair" $utilization]
+    puts [format "note utilization of the L %.1f%% after placement and repair, %.1f%% with the spares" $utilization \
+        [expr {$utilization + $spare_points}]]
 } elseif {abs($utilization - $start_utilization) <= $utilization_margin} {
-    pass [format "start utilization of the L %.1f%% (%.0f of %.0f um2)" $utilization $area $l_core]
+    pass [format "start utilization of the L %.1f%% (%.0f of %.0f um2), %.1f%% with the spare sites" $utilization $area \
+        $l_core [expr {$utilization + $spare_points}]]
 } else {
     fail [format "start utilization of the L %.1f%%, not %.1f%%" $utilization $start_utilization]
 }

@@ -22,6 +22,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL|ICG)")
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE_NAME = re.compile(r"^spare_")
+SPARE_TIED_PINS = ("CLK", "SE", "SI", "D")
 
 
 # NETLIST
@@ -272,6 +275,20 @@ def trace_back(netlist, net, target):
     return None
 
 
+def spare_faults(netlist, name):
+    """Why a spare_* flop is not a spare: each of its four inputs on a tie cell, its output open."""
+    faults = []
+    for pin in SPARE_TIED_PINS:
+        net = netlist.net(name, pin)
+        driver = netlist.drivers.get(net) if net else None
+        if driver is None or not TIE.search(netlist.cells[driver[0]]):
+            faults.append(f"{pin} is not tied")
+    output = netlist.net(name, "QN")
+    if output is not None and (netlist.loads.get(output) or output in netlist.outputs):
+        faults.append("QN is not open")
+    return faults
+
+
 def partner_key(name):
     name_key = key(name)
     match = re.match(r"^(.*)sync_stage1_reg(.*)$", name_key)
@@ -335,6 +352,19 @@ def check(netlist, chains, max_enable_fanout):
         for entry in entries:
             listed[entry["instance"]].append(chain)
     scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.search(cell)}
+    # Spare flops stay out of the chains; a flop named as one that is wired otherwise is no spare.
+    spares = set()
+    for name in sorted(scan_flops):
+        if not SPARE_NAME.search(plain(name)):
+            continue
+        faults = spare_faults(netlist, name)
+        if faults:
+            errors.append(f"spare flop {name}: {', '.join(faults)}, so it is no spare")
+        else:
+            spares.add(name)
+    for name in sorted(spares & set(listed)):
+        errors.append(f"spare flop {name} is listed in a chain")
+    scan_flops -= spares
     for name in sorted(scan_flops - set(listed)):
         errors.append(f"scan flop {name} is in no chain")
     for name, where in sorted(listed.items()):
@@ -495,7 +525,7 @@ def check(netlist, chains, max_enable_fanout):
         if worst > max_enable_fanout:
             errors.append(f"scan_en tree has a net with {worst} loads (limit {max_enable_fanout})")
 
-    return errors, notes, lengths, lockup_count
+    return errors, notes, lengths, lockup_count, len(spares)
 
 
 def main():
@@ -510,7 +540,7 @@ def main():
     netlist = Netlist(arguments.netlist, arguments.top)
     chains, errors = read_chains(arguments.chains)
     if not errors:
-        found, notes, lengths, lockups = check(netlist, chains, arguments.max_enable_fanout)
+        found, notes, lengths, lockups, spares = check(netlist, chains, arguments.max_enable_fanout)
         errors.extend(found)
         for note in notes:
             print(f"note: {note}")
@@ -523,7 +553,7 @@ def main():
         return 1
     flops = sum(lengths.values())
     print(f"check_scan: {len(chains)} chains, {flops} scan flops, lengths {min(lengths.values())} to "
-          f"{max(lengths.values())}, {lockups} lockup latches")
+          f"{max(lengths.values())}, {lockups} lockup latches, {spares} spare flops outside the chains")
     print("check_scan: passed")
     return 0
 

@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+SPARE_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_\w+)\s+\\?(spare_\S*)\s*\(", re.M)
 
 
 def fail(message):
@@ -86,6 +87,25 @@ def lockup_after_fall(text, header, entries, out):
     print(f"lockup_after_fall: latch bad_lockup between {falling} and {rising} in chain {chain}")
 
 
+def spares(text, header, entries, out, scan_enable):
+    """A spare flop wired as one, and the same flop with its scan enable off the tie."""
+    found = [match.group(2) for match in SPARE_FLOP.finditer(text)]
+    if found:
+        name = found[0]
+        tied = text
+    else:
+        name = "spare_check_flop"
+        tied = add_before_end(text, [
+            "wire spare_check_low;",
+            "TIELOx1_ASAP7_75t_R spare_check_tie (.L(spare_check_low));",
+            "SDFHx1_ASAP7_75t_R spare_check_flop (.CLK(spare_check_low), .D(spare_check_low), "
+            ".SE(spare_check_low), .SI(spare_check_low), .QN());"])
+    (out / "spare_tied.v").write_text(tied)
+    (out / "spare_untied.v").write_text(set_pin(tied, name, "SE", scan_enable))
+    write_chain_lines(out / "chains.txt", header, entries)
+    print(f"spare_untied: {name}/SE moved from its tie to {scan_enable}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write netlists and chain files that the chain check must refuse.")
     parser.add_argument("netlist")
@@ -98,6 +118,7 @@ def main():
     text = Path(arguments.netlist).read_text()
     header, entries = read_chain_lines(arguments.chains)
     lockup_after_fall(text, header, [list(fields) for fields in entries], out)
+    spares(text, header, entries, out, "scan_en")
 
 
 if __name__ == "__main__":

@@ -123,6 +123,22 @@ proc scan_drop_tie {block net} {
   return 1
 }
 
+# A spare flop is named spare_*, has clock, scan enable, scan input and data on tie cells and its
+# output open. It stays out of every chain.
+proc scan_is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK SE SI D} {
+    set driver [scan_driver [[$inst findITerm $pin] getNet]]
+    if {$driver eq "NULL" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  return [expr {$output eq "NULL" || ![scan_has_sinks $output]}]
+}
+
 # Cells kept from repair (the clock switch's flops) take their scan input all the same.
 proc scan_connect {block iterm net} {
   set inst [$iterm getInst]
@@ -150,8 +166,13 @@ if {[$first_scan_in getNet] ne "NULL" && [scan_has_sinks [$first_scan_in getNet]
 
 set flop_names {}
 set problems {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge_letter]} {
+    continue
+  }
+  if {[scan_is_spare $inst]} {
+    incr spares
     continue
   }
   set name [$inst getName]
@@ -434,7 +455,7 @@ close $chain_file
 set report {}
 lappend report "scan_stitch: $flop_total scan flops in $chain_count chains of $base_length to [expr {$base_length + 1}]"
 lappend report "scan_stitch: $lockup_total lockup latches, [dict size $second_stage] synchronizer pairs kept together"
-lappend report "scan_stitch: $ties_removed tie cells removed"
+lappend report "scan_stitch: $ties_removed tie cells removed, $spares spare flops left out"
 lappend report {*}$summary
 puts [join $report "\n"]
 if {[info exists ::env(REPORTS_DIR)]} {
