@@ -108,7 +108,8 @@ $(LAYOUT_RESULTS)/5_route.odb: $(DIGESTS)/route
 	@$(call export_def,5_route)
 	@$(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),$(call timing_report,5_route,$(mode),$(corner),1,extract) &&)) true
 
-# The final DEF and GDS are what sign-off reads; the final netlist gets the chain check again.
+# The final DEF and GDS are what sign-off reads; the final netlist gets the chain check again, and
+# the spare cells and revision ties must stand where placement put them, wired as they were.
 final: $(LAYOUT_RESULTS)/6_final.gds
 $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	$(layout_make) do-finish do-gds
@@ -118,6 +119,9 @@ $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	python3 scripts/check_scan.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
 	    > $(LAYOUT_WORK)/reports/6_final_scan_check.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt
+	$(call FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_RESULTS)/6_final.v) \
+	    > $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt; false)
+	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt
 
 # The table of spare cells for the hand-off, from the final layout.
 SPARE_TABLE := $(LAYOUT_WORK)/reports/spare_cells.txt
@@ -279,6 +283,22 @@ test-scan-checks: $(LAYOUT_RESULTS)/3_place.odb
 	    $(SCAN_CHECK_TEST)/lockup_after_fall.log,^FAIL .*lockup latch behind falling-edge flop,lockup latch between a falling-edge flop and the next tree)
 	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/spare_untied.v $(SCAN_CHECK_TEST)/chains.txt,\
 	    $(SCAN_CHECK_TEST)/spare_untied.log,^FAIL spare flop .*: SE is not tied,spare flop with its scan enable off the tie)
+
+# The fixed cell check on a final layout with a spare moved by one site, on a netlist with a spare
+# input off its tie and on one with a buffer behind a revision tie.
+FIXED_CELLS_TEST := build/fixed_cells_test
+FIXED_CELLS_CHECK = python3 scripts/check_fixed_cells.py $(1) $(2) $(LAYOUT_RESULTS)/fixed_cells.txt \
+    --rtl $(SYNTH_WORK)/rtl/ring_regs.v --reference $(SYNTH_NETLIST)
+.PHONY: test-fixed-cells-checks
+test-fixed-cells-checks: $(LAYOUT_RESULTS)/6_final.gds
+	@rm -rf $(FIXED_CELLS_TEST) && mkdir -p $(FIXED_CELLS_TEST)
+	@python3 scripts/fixed_cells_negatives.py $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v --out $(FIXED_CELLS_TEST)
+	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(FIXED_CELLS_TEST)/moved.def,$(LAYOUT_RESULTS)/6_final.v),\
+	    $(FIXED_CELLS_TEST)/moved.log,^FAIL spare_[0-9]+_flop moved,spare flop one site off its place)
+	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(FIXED_CELLS_TEST)/untied.v),\
+	    $(FIXED_CELLS_TEST)/untied.log,^FAIL spare_[0-9]+_nor2_1/A is not on its group,spare gate input off its tie)
+	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(FIXED_CELLS_TEST)/buffered.v),\
+	    $(FIXED_CELLS_TEST)/buffered.log,^FAIL u_regs.u_revision_0.u_[a-z]+ reaches the read logic through,buffer behind a revision tie)
 
 # The placed netlist against the RTL that synthesis read.
 equivalence: $(LAYOUT_WORK)/equivalence/passed

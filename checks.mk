@@ -91,7 +91,7 @@ signoff: final handoff
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
 own-checks: final test-switch test-xprop
-	@$(MAKE) --no-print-directory layout-checks
+	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
 # SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS.

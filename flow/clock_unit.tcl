@@ -19,3 +19,17 @@ foreach name {u_clock_switch.u_full_gate u_clock_switch.u_eco_gate u_clock_switc
 
 set_dont_touch $clock_unit
 puts "Clock unit: [llength $clock_unit] cells kept"
+
+# REVISION TIES
+# Each bit of the revision register has a pair of tie cells, of which one is open. Both are kept
+# ahead of dead-logic removal, which would take the open one, and of tie repair, which would give
+# the used one's load a new tie. Their nets stay whole, so that the read logic keeps its ties.
+set ties [get_cells u_regs.u_revision_*.u_*]
+if {[llength $ties] != 16} { error "[llength $ties] revision tie cells, not 16" }
+set_dont_touch $ties
+foreach tie $ties {
+    foreach iterm [[$block findInst [get_full_name $tie]] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+puts "Revision ties: [llength $ties] cells kept"

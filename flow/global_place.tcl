@@ -66,6 +66,46 @@ source [file join [file dirname [info script]] scripts scan_stitch.tcl]
 # SPARE CELLS
 source [file join [file dirname [info script]] scripts spare_cells.tcl]
 
+# REVISION TIES
+# The revision register's tie pairs go beside the ring registers as one fixed strip, the open
+# ties too, which no net pulls there. They are kept cells from the floorplan on.
+set ties {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach side {high low} {
+        set inst [$block findInst u_regs.u_revision_${bit}.u_${side}]
+        if {$inst eq "NULL"} { error "revision tie u_regs.u_revision_${bit}.u_${side} is missing" }
+        lappend ties $inst
+    }
+}
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {![string match u_regs.* [$inst getName]] || [string match u_regs.u_revision_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set centre_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set centre_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set width 0
+foreach inst $ties { incr width [[$inst getMaster] getWidth] }
+source [file join [file dirname [info script]] scripts strips.tcl]
+strips_init $block
+set strip [strips_find $centre_x $centre_y $width [expr {round(20 * $dbu)}]]
+if {![llength $strip]} { error "no free strip for the revision ties near the ring registers" }
+lassign $strip x y orient
+foreach inst $ties {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend record [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] $orient]
+    incr x [[$inst getMaster] getWidth]
+}
+puts [format "Revision ties: 16 cells at (%.2f, %.2f) um, the ring registers' median at (%.2f, %.2f) um" \
+    [expr {[lindex $strip 0] / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] \
+    [expr {$centre_y / double($dbu)}]]
+
 # The places given here, against which the final layout is checked.
 if {[info exists ::env(RESULTS_DIR)]} {
     set record_file [open $::env(RESULTS_DIR)/fixed_cells.txt w]
