@@ -85,7 +85,7 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-units test-switch test-xprop signoff-function
 
-ci: check check-placed check-floorplan equivalence signoff-early
+ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
@@ -99,7 +99,7 @@ signoff: final handoff
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
 own-checks: final test-switch test-xprop
-	@$(MAKE) --no-print-directory layout-checks
+	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
 # SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS.

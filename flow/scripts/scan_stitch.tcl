@@ -123,6 +123,22 @@ proc scan_drop_tie {block net} {
   return 1
 }
 
+# A spare flop is named spare_*, has clock, scan enable, scan input and data on tie cells and its
+# output open. It stays out of every chain.
+proc scan_is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK SE SI D} {
+    set driver [scan_driver [[$inst findITerm $pin] getNet]]
+    if {$driver eq "NULL" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  return [expr {$output eq "NULL" || ![scan_has_sinks $output]}]
+}
+
 # Cells kept from repair (the clock switch's flops) take their scan input all the same.
 proc scan_connect {block iterm net} {
   set inst [$iterm getInst]
@@ -150,8 +166,13 @@ if {[$first_scan_in getNet] ne "NULL" && [scan_has_sinks [$first_scan_in getNet]
 
 set flop_names {}
 set problems {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge_letter]} {
+    continue
+  }
+  if {[scan_is_spare $inst]} {
+    incr spares
     continue
   }
   set name [$inst getName]
@@ -267,7 +288,8 @@ proc scan_curve_order {unit_list} {
 
 # ORDER
 # Trees follow one another so that each chain crosses trees as seldom as possible, and each tree's
-# falling-edge flops close its run. The radio timer goes first and the ring node after the core,
+# falling-edge flops close its run, so that a tree with any leaves its run from a falling edge and
+# needs no latch there. The radio timer goes first and the ring node after the core,
 # so that every crossing lies where the functional modes already bound one (rf to core, core to
 # ring, ring and each switch side to the other); rf next to ring would be timed as one clock there.
 set order {}
@@ -355,11 +377,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach name $members {
     set inst $flop_inst($name)
 
-    # A lockup latch holds the previous flop's bit for half a cycle where the chain changes tree.
-    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name)} {
-      if {$flop_edge($previous) eq "rise" && $flop_edge($name) eq "fall"} {
-        error "scan_stitch: $previous to $name needs a lockup latch open on the high phase"
-      }
+    # TREE CHANGES
+    # From a rising-edge flop, a lockup latch holds the bit for the low phase. A falling-edge flop
+    # already gives the next tree half a cycle, so it hands over straight; a latch behind it would
+    # borrow in the functional modes. No rule lets a falling-edge flop take over from another tree.
+    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name) && $flop_edge($name) eq "fall"} {
+      error "scan_stitch: falling-edge flop $name would follow $previous of another tree"
+    }
+    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($name) && $flop_edge($previous) eq "rise"} {
       set latch_name "scan_lockup_${chain}_${position}"
       set latch [odb::dbInst_create $block $lockup_master $latch_name]
       set latch_output [odb::dbNet_create $block "${latch_name}_q"]
@@ -430,7 +455,7 @@ close $chain_file
 set report {}
 lappend report "scan_stitch: $flop_total scan flops in $chain_count chains of $base_length to [expr {$base_length + 1}]"
 lappend report "scan_stitch: $lockup_total lockup latches, [dict size $second_stage] synchronizer pairs kept together"
-lappend report "scan_stitch: $ties_removed tie cells removed"
+lappend report "scan_stitch: $ties_removed tie cells removed, $spares spare flops left out"
 lappend report {*}$summary
 puts [join $report "\n"]
 if {[info exists ::env(REPORTS_DIR)]} {
