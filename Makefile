@@ -173,7 +173,7 @@ TECH_LEF := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef
 IFFT_STANDIN := tests/fixtures/ifft_standin.lef
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/route_trial.tcl $(IFFT_STANDIN) $(addprefix scripts/,handoff_parasitics.tcl \
     sdc_summary.tcl standalone_sdc.tcl lef_overlap.py liberty_note.py scan_table.py check_scan.py check_notch.py \
-    check_abstract.py floorplan_outline.py overlap_tech_lef.py route_trial_top.py check_route_trial.py)
+    check_abstract.py floorplan_outline.py overlap_tech_lef.py route_trial_top.py check_route_trial.py spare_table.py)
 FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
 .PHONY: check-handoff-notch check-handoff-abstract check-handoff-route test-handoff-checks
 
@@ -220,7 +220,8 @@ handoff-views:
 	python3 scripts/lef_overlap.py $(HANDOFF_WORK)/gridasm_blocked.lef $(HANDOFF_WORK)/gridasm_shapes.lef flow/config.mk \
 	    $(HANDOFF)/gridasm.lef --tech $(TECH_LEF)
 	python3 scripts/scan_table.py $(HANDOFF)/gridasm.v $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF)/gridasm_scan_chains.txt
-	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt \
+	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm_spare_cells.txt
+	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt gridasm_spare_cells.txt \
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
 	    $(foreach mode,$(LAYOUT_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(mode)_$(corner).lib)); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
