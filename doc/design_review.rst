@@ -241,3 +241,84 @@ are listed below, and each row names the test or run that covers it.
        committed 1.0 ones, 12 of 12 equal. ``make eco-vectors-negative``
        shows the comparison failing on the conflicts case with the bit as
        1.0 drew it.
+
+The rows above name scripts and targets of release 1.1 (``scripts/eco_cone.py``,
+``make eco-vectors``), which are in the release commit tagged v1.1 and no
+longer in the sources of 1.2.
+
+The plan of release 1.2 was reviewed in the same way. Its five findings are
+listed below with the test or run that covers each.
+
+.. list-table:: Review findings, release 1.2
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - No route can reach a feed pin. The abstract blocks M1 to M7 over the
+       whole L up to the notch faces, and the 82 feed pins end 0.072 um
+       inside the faces, so the strip in front of each pin is blocked on its
+       own layer. The kit's technology LEF also leaves out OVERLAP, so a
+       reader without it sees the bounding box.
+     - high
+     - The abstract opens the pin's layer in front of each feed pin (M4 on
+       the west face, M5 on the south face), through the strip and one
+       wide-metal spacing (0.072 um) wider on each side. The abstract check
+       requires exactly these openings. A route trial reads a technology LEF
+       with OVERLAP that is written into the build folder at run time.
+     - ``make check-handoff-route`` (a gate of ``make handoff``): a stand-in
+       IFFT engine in the notch, all 82 feed nets routed, no router
+       violation. ``make test-handoff-checks`` shows the abstract check
+       failing with the openings closed and with an extra opening, and the
+       trial failing on an abstract without the openings.
+   * - A spare scan flop stops the flow. Placed before global placement, it
+       is taken by the stitch, whose clock trace ends at its tie cell, and
+       skipped there it fails the chain check. A dont_touch flop also stops
+       the tree builder.
+     - high
+     - The floorplan reserves the group sites with placement blockages, and
+       the spares are put into them after the stitch and fixed. Gates and
+       ties are dont_touch and the flop is not. Flops named ``spare_*``
+       with clock, scan enable, scan input and data tied and the output
+       open are exempt in the scan rule, the stitch and the chain check.
+     - chain check and shift test through all sixteen chains of the final
+       netlist with 45 spare flops in it. ``make test-scan-checks`` shows
+       the chain check failing on a spare whose scan enable is off the tie.
+       ``make test-fixed-cells-checks`` shows the final-stage check failing
+       on a moved spare and an untied spare input. Sign-off of the layout
+       with the spares.
+   * - The latch-free hand-off from a falling-edge flop fails the chain
+       check, which reported every tree change without a latch, and
+       contradicts the scan rule of the specification.
+     - medium
+     - The scan rule is rewritten. A tree change goes through a lockup latch
+       between rising-edge flops, or straight from a falling-edge flop to a
+       rising-edge flop, and never from a rising-edge flop to a
+       falling-edge flop. The stitch and the chain check follow it.
+     - chain check on the 1.2 netlists, and ``make test-scan-checks``
+       failing on a latch behind a falling-edge flop. No latch borrows in
+       any mode or corner in the flow's reports of the final layout.
+   * - The case-value assertion fails in the core-reset run. A core reset
+       in steady eco mode forces the select to full while the mode register
+       still reads eco, and at power-up both enables are unknown for up to
+       three cycles of each clock. The layout constraints would also inherit
+       the new case value and hold the eco side off during layout.
+     - medium
+     - The window starts from the select as it reaches the switch, the reset
+       force included, three cycles of each source clock after its last
+       change, and after the first settling at power-up. The layout
+       constraints unset the new case value as well.
+     - the assertion in every bench run, reset runs included, and
+       ``make test-switch-case`` failing with the window taken from the
+       mode register. ``make check-placed`` reads both sides live under the
+       layout constraints and fails on a copy that keeps the eco enable
+       output held.
+   * - The 1.1 ECO scripts would stay in the sources without their inputs,
+       as untested code.
+     - low
+     - The ECO patches, script and the scripts only it used are removed.
+       Releases 1.0 and 1.1 are built from their tags.
+     - the README's release table with the commands, and CI on the 1.2
+       sources without them
