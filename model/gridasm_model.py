@@ -333,6 +333,37 @@ def assemble(context, lte, nr):
     return beats, conflicts
 
 
+# REGISTER MAP
+
+BLOCK_ID = 0x47524431
+REVISION = 0x12
+
+ADDRESS_ID = 0x0000
+ADDRESS_CONTROL = 0x0001
+ADDRESS_STATUS = 0x0002
+ADDRESS_TIME = 0x0003
+ADDRESS_REVISION = 0x0004
+ADDRESS_COUNTERS = 0x0010
+ADDRESS_CONTEXTS = 0x1000
+
+STATUS_OK = 0
+STATUS_CORE_RESET = 1
+STATUS_BAD_ADDRESS = 2
+
+
+def register_name(address):
+    """The register at a ring address, or None for a bad address."""
+    fixed = {ADDRESS_ID: "ID", ADDRESS_CONTROL: "CONTROL", ADDRESS_STATUS: "STATUS",
+             ADDRESS_TIME: "TIME", ADDRESS_REVISION: "REVISION"}
+    if address in fixed:
+        return fixed[address]
+    if ADDRESS_COUNTERS <= address < ADDRESS_COUNTERS + len(COUNTER_NAMES):
+        return COUNTER_NAMES[address - ADDRESS_COUNTERS]
+    if ADDRESS_CONTEXTS <= address < ADDRESS_CONTEXTS + 4 * CONTEXTS:
+        return "CONTEXT"
+    return None
+
+
 # BLOCK MODEL
 
 @dataclass
@@ -358,6 +389,8 @@ class Block:
     def __init__(self):
         self.table = {c: Context() for c in range(CONTEXTS)}
         self.mode = 0
+        self.control = 0
+        self.staging = 0
         self.time_base_valid = False
         self.counters = Counters()
         self.waiting = []
@@ -366,8 +399,56 @@ class Block:
     def write_context(self, number, context):
         self.table[number] = context
 
+    # RING ACCESSES
+    # STATUS and TIME follow the cycle timing, which the model leaves out, so they read as None.
+
+    def read_register(self, address):
+        """(status, value) of a ring read."""
+        name = register_name(address)
+        if name is None:
+            return STATUS_BAD_ADDRESS, 0
+        if name == "ID":
+            return STATUS_OK, BLOCK_ID
+        if name == "REVISION":
+            return STATUS_OK, REVISION
+        if name == "CONTROL":
+            return STATUS_OK, self.control
+        if name in ("STATUS", "TIME"):
+            return STATUS_OK, None
+        if name == "CONTEXT":
+            number, half = divmod(address - ADDRESS_CONTEXTS, 4)
+            context = self.table[number]
+            word = context.config_word() if half < 2 else context.timing_word()
+            return STATUS_OK, (word >> 32 if half % 2 else word) & 0xFFFFFFFF
+        return STATUS_OK, self.counters.values[name]
+
+    def write_register(self, address, value):
+        """Status of a ring write. ID, STATUS, TIME and REVISION keep their values."""
+        name = register_name(address)
+        if name is None:
+            return STATUS_BAD_ADDRESS
+        value &= 0xFFFFFFFF
+        if name == "CONTROL":
+            self.control = value & 1
+        elif name in COUNTER_NAMES:
+            self.counters.clear(name)
+        elif name == "CONTEXT":
+            number, half = divmod(address - ADDRESS_CONTEXTS, 4)
+            if half % 2 == 0:
+                self.staging = value
+            else:
+                word = value << 32 | self.staging
+                context = self.table[number]
+                if half == 1:
+                    self.table[number] = Context.from_words(word, context.timing_word())
+                else:
+                    self.table[number] = Context.from_words(context.config_word(), word)
+        return STATUS_OK
+
     def core_reset(self):
         self.mode = 0
+        self.control = 0
+        self.staging = 0
         self.time_base_valid = False
         self.counters.clear()
         self.waiting = []

@@ -239,6 +239,55 @@ class ConfigurationWord(unittest.TestCase):
         self.assertEqual(back.config_word(), every)
 
 
+class Registers(unittest.TestCase):
+    def test_identification(self):
+        block = model.Block()
+        self.assertEqual(block.read_register(0x0000), (model.STATUS_OK, 0x47524431))
+        self.assertEqual(block.read_register(0x0004), (model.STATUS_OK, 0x00000012))
+
+    def test_read_only_writes_answer_ok(self):
+        block = model.Block()
+        for address, value in ((0x0004, 0xFFFFFFFF), (0x0004, 0x0), (0x0000, 0x12345678)):
+            self.assertEqual(block.write_register(address, value), model.STATUS_OK)
+        self.assertEqual(block.read_register(0x0004), (model.STATUS_OK, 0x12))
+        self.assertEqual(block.read_register(0x0000), (model.STATUS_OK, 0x47524431))
+
+    def test_bad_addresses(self):
+        block = model.Block()
+        for address in (0x0005, 0x0007, 0x000F, 0x0017, 0x0100, 0x0FFF, 0x10C0, 0x10FF, 0x2000, 0xFFFF):
+            with self.subTest(address=hex(address)):
+                self.assertEqual(block.read_register(address), (model.STATUS_BAD_ADDRESS, 0))
+                self.assertEqual(block.write_register(address, 0xDEADBEEF), model.STATUS_BAD_ADDRESS)
+
+    def test_control_and_counters(self):
+        block = model.Block()
+        block.write_register(0x0001, 0xFFFFFFFF)
+        self.assertEqual(block.read_register(0x0001), (model.STATUS_OK, 1))
+        block.counters.add("LATE_COUNT", 3)
+        block.counters.add("SYMBOL_COUNT", 2)
+        block.write_register(0x0011, 0x5)
+        self.assertEqual(block.read_register(0x0011), (model.STATUS_OK, 0))
+        self.assertEqual(block.read_register(0x0016), (model.STATUS_OK, 2))
+        block.core_reset()
+        self.assertEqual(block.read_register(0x0001), (model.STATUS_OK, 0))
+        self.assertEqual(block.read_register(0x0004), (model.STATUS_OK, 0x12))
+
+    def test_context_window(self):
+        block = model.Block()
+        block.write_register(0x1014, 0xAAAA0001)
+        self.assertEqual(block.read_register(0x1014)[1], model.Context().config_word() & 0xFFFFFFFF)
+        block.write_register(0x1015, 0xBBBB0002)
+        block.write_register(0x1016, 0xCCCC0003)
+        block.write_register(0x1017, 0xDDDD0004)
+        self.assertEqual([block.read_register(0x1014 + k)[1] for k in range(4)],
+                         [0xAAAA0001, 0xBBBB0002, 0xCCCC0003, 0xDDDD0004])
+        self.assertEqual(block.table[5].config_word(), 0xBBBB0002AAAA0001)
+        self.assertEqual(block.table[5].timing_word(), 0xDDDD0004CCCC0003)
+        block.write_register(0x10BE, 0x5555AAAA)
+        block.write_register(0x10B1, 0x3C3CC3C3)
+        self.assertEqual(block.table[44].config_word(), 0x3C3CC3C35555AAAA)
+
+
 class Alignment(unittest.TestCase):
     def test_earlier_stream_is_dropped(self):
         block = model.Block()
