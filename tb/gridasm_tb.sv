@@ -28,7 +28,6 @@ module gridasm_tb;
   localparam logic [15:0] ADDRESS_COUNTERS = 16'h0010;
   localparam logic [15:0] ADDRESS_CONTEXTS = 16'h1000;
   localparam logic [31:0] ID_VALUE = 32'h47524431;
-  localparam logic [31:0] REVISION_VALUE = 32'h00000012;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
@@ -1121,7 +1120,7 @@ module gridasm_tb;
 
     // identification and status
     expect_read(ADDRESS_ID, ID_VALUE, "ID");
-    expect_read(ADDRESS_REVISION, REVISION_VALUE, "REVISION");
+    expect_read(ADDRESS_REVISION, plan[PLAN_PARAM + 3], "REVISION");
     expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL");
     ring_write(ADDRESS_CONTROL, 32'h0);
     read_status(value);
@@ -1136,7 +1135,7 @@ module gridasm_tb;
     expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
     ring_access(1'b1, ADDRESS_REVISION, 32'hFFFF_FFFF, status, value);
     if (status != STATUS_OK) fail($sformatf("write to REVISION: status %0d", status));
-    expect_read(ADDRESS_REVISION, REVISION_VALUE, "REVISION after a write");
+    expect_read(ADDRESS_REVISION, plan[PLAN_PARAM + 3], "REVISION after a write");
 
     // bad addresses
     check_bad_address(16'h0005);

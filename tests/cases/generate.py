@@ -706,6 +706,8 @@ def ring():
     run.plan[PLAN_PARAM] = BEATS + 100
     run.plan[PLAN_PARAM + 1] = word & 0xFFFFFFFF
     run.plan[PLAN_PARAM + 2] = word >> 32
+    block.write_register(model.ADDRESS_REVISION, 0xFFFFFFFF)
+    run.plan[PLAN_PARAM + 3] = block.read_register(model.ADDRESS_REVISION)[1]
     return run
 
 

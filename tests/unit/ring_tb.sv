@@ -358,6 +358,9 @@ module ring_tb;
     read_check(16'h0003, 2'd0, 32'h001ABCDE, "TIME");
     write_check(16'h0000, 32'h12345678, 2'd0, "write to ID ignored");
     read_check(16'h0000, 2'd0, 32'h47524431, "ID after write");
+    read_check(16'h0004, 2'd0, 32'h00000012, "REVISION");
+    write_check(16'h0004, 32'hFFFFFFFF, 2'd0, "write to REVISION ignored");
+    read_check(16'h0004, 2'd0, 32'h00000012, "REVISION after write");
 
     // Counters
     pulse_core(0, 5);
