@@ -506,6 +506,10 @@ module gridasm_control_tb;
     bench_active = 1'b0;
     if (ring_count != ring_expected)
       fail($sformatf("%0d ring packets received, %0d expected", ring_count, ring_expected));
+`ifdef SWITCH_CASE_CHECK
+    $display("%s", switch_case::summary());
+    if (switch_case::problem() != "") fail(switch_case::problem());
+`endif
     $display("run %s: %0d ring packets, %0d errors", test_name, ring_count, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1376,6 +1376,10 @@ module gridasm_tb;
     $display("run %s: %0d of %0d feed beats, %0d mismatches, %0d extra, %0d core cycles, shortest core clock pulse %0.3f ns",
              test_name, fed_beats, plan[PLAN_FEED_BEATS], mismatches, extra_beats, core_cycle, shortest_pulse);
     $display("FIGURE cycles %0d", core_cycle);
+`ifdef SWITCH_CASE_CHECK
+    $display("%s", switch_case::summary());
+    if (switch_case::problem() != "") fail(switch_case::problem());
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

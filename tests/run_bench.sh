@@ -29,12 +29,14 @@ fi
 
 passed=0
 failed=0
+# Every run here also has the switch check bound into the RTL's switch. Sign-off builds the benches
+# without it, because it allows no bench to look inside the design.
 for entry in "${benches[@]}"; do
   IFS='|' read -r top files plusargs <<< "$entry"
   IFS=';' read -r -a runs <<< "$plusargs"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --top-module "$top" -Mdir "$build/$top" -j 4 \
-       $files models/*.v "${sources[@]}" > "$build/$top.build.log" 2>&1; then
+       -DSWITCH_CASE_CHECK tb/switch_case_check.sv $files models/*.v "${sources[@]}" > "$build/$top.build.log" 2>&1; then
     grep -E '^%Error' "$build/$top.build.log" | head -20
     failed=$((failed + ${#runs[@]}))
     continue
@@ -47,14 +49,19 @@ for entry in "${benches[@]}"; do
     status=$?
     milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
     last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1)
-    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    # A run must report the cycles that the switch check saw, so that one whose window never opened fails.
+    switch=$(sed -n 's/^switch case check: idle enable 0 at \([0-9]*\) clk_full and \([0-9]*\) clk_eco cycles in \([0-9]*\) windows.*/\1 \2 \3/p' "$log" | tail -n 1)
+    read -r full_checked eco_checked windows <<< "${switch:-0 0 0}"
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" \
+       && [ "$full_checked" -gt 0 ] && [ "$eco_checked" -gt 0 ]; then
       passed=$((passed + 1))
       verdict=pass
     else
       failed=$((failed + 1))
       verdict=FAIL
     fi
-    printf '%-36s %-4s %6d ms  %s\n' "$name" "$verdict" "$milliseconds" "$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | tr '\n' ' ')"
+    printf '%-36s %-4s %6d ms  switch %d/%d cycles %d windows  %s\n' "$name" "$verdict" "$milliseconds" \
+      "$full_checked" "$eco_checked" "$windows" "$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | tr '\n' ' ')"
   done
 done
 
