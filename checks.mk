@@ -9,7 +9,7 @@ SWITCH_SEEDS := 1 2 3 4
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 MODES := full eco shift
 
-.PHONY: check ci test-docs test-model test-vectors test-units test-bench test-switch test-xprop \
+.PHONY: check ci test-docs test-model test-vectors test-units test-bench test-switch test-xprop test-switch-case \
     signoff-function signoff-early check-placed check-floorplan
 
 # The pass check of a four-state run: a zero exit and BENCH PASS as the last line.
@@ -46,6 +46,24 @@ test-switch:
 	done
 	@echo "clock switch bench passed on seeds $(SWITCH_SEEDS)"
 
+# The bench's switch check seen failing once. Taken from the mode register, its window is open when
+# a core reset in eco mode forces the select to full, so the full side's enable rises while the
+# register still reads eco. The same build must pass the run with the window from the select.
+SWITCH_CASE_WORK := $(CHECK_WORK)/switch_case
+SWITCH_CASE_MESSAGE := switch case value broken at .*: idle side full, u_clock_switch.u_full_enable/QN is 1 with select_eco 0
+test-switch-case:
+	@mkdir -p $(SWITCH_CASE_WORK)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gridasm_tb \
+	    -Mdir $(SWITCH_CASE_WORK)/gridasm_tb -j 4 -DSWITCH_CASE_CHECK tb/switch_case_check.sv tb/gridasm_tb.sv models/*.v $(RTL) \
+	    > $(SWITCH_CASE_WORK)/build.log 2>&1 || { grep -E '^%Error' $(SWITCH_CASE_WORK)/build.log | head -n 20; exit 1; }
+	@$(SWITCH_CASE_WORK)/gridasm_tb/Vgridasm_tb +test=reset_core +period_ns=1.0 > $(SWITCH_CASE_WORK)/select.log 2>&1 \
+	    && test "$$(grep -v -e '^\s*$$' -e '^- ' $(SWITCH_CASE_WORK)/select.log | tail -n 1)" = "BENCH PASS" \
+	    && grep '^switch case check' $(SWITCH_CASE_WORK)/select.log \
+	    || { echo "FAIL: reset_core with the window from the select, see $(SWITCH_CASE_WORK)/select.log"; exit 1; }
+	@$(call expect_failure,$(SWITCH_CASE_WORK)/gridasm_tb/Vgridasm_tb +test=reset_core +switch_window=mode +period_ns=1.0,\
+	    $(SWITCH_CASE_WORK)/mode.log,$(SWITCH_CASE_MESSAGE),reset_core with the window from the mode register)
+	@grep -E '$(SWITCH_CASE_MESSAGE)' $(SWITCH_CASE_WORK)/mode.log
+
 test-xprop:
 	@mkdir -p $(CHECK_WORK)/xprop
 	@ls rtl/*.v models/*.v > $(CHECK_WORK)/xprop/files.f \
@@ -75,7 +93,7 @@ check-floorplan: place
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
-check: test-docs test-model test-vectors test-units test-switch test-xprop signoff-function
+check: test-docs test-model test-vectors test-units test-switch test-xprop test-switch-case signoff-function
 
 ci: check check-placed check-floorplan equivalence signoff-early
 
