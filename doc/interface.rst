@@ -4,7 +4,8 @@ gridasm interface
 
 This document gives everything that is seen at the ports and registers of
 ``gridasm``, fully enough to verify the block from. It describes release
-1.1, and the design behind it is described in *gridasm specification*.
+1.2, and the design behind it is described in *gridasm specification*. What
+earlier releases differ in is given at the end, under Earlier releases.
 
 The block takes symbols of LTE and NR resource elements on two ingress
 streams, merges and completes them, and feeds each symbol to the IFFT once its
@@ -884,6 +885,10 @@ Addresses count 32-bit words.
      - ``TIME``
      - read only
      - bits 20:0 T as seen by the core
+   * - 0x0004
+     - ``REVISION``
+     - read only
+     - bits 7:0 the release as two hex digits, 0x12 for 1.2; bits 31:8 are 0
    * - 0x0010
      - ``CONFLICT_COUNT``
      - read, write clears
@@ -919,7 +924,8 @@ Addresses count 32-bit words.
        63:32, 2 timing bits 31:0, 3 timing bits 63:32
 
 - Unused bits read 0 and ignore writes.
-- A write to ``ID``, ``STATUS`` or ``TIME`` is ignored and answered OK.
+- A write to ``ID``, ``STATUS``, ``TIME`` or ``REVISION`` is ignored and
+  answered OK.
 - ``TIME`` is meaningful only while ``STATUS`` bit 2 is 1.
 - A write of k = 0 or 2 loads the staging register and leaves the table
   alone. A write of k = 1 writes the configuration row, and k = 3 the timing
@@ -976,15 +982,25 @@ Where requests meet
      - The row of the high-half write receives the last staged low half,
        whatever context it was written for.
 
-Differences from release 1.0
-============================
+Earlier releases
+================
 
 Release 1.0 has no ``nr_priority``. In 1.0, bits 63:49 of the configuration
-word are all reserved, any value is allowed in them, and they are stored
-and read back without effect. Every PRB that both streams own goes to LTE
-and is counted in ``CONFLICT_COUNT``.
+word are all reserved, any value is allowed in them, and they are stored and
+read back without effect. Every PRB that both streams own goes to LTE and is
+counted in ``CONFLICT_COUNT``. Software written for 1.0 that sets bit 49 in a
+context sees NR win the PRBs of that context that both streams own in later
+releases. With bit 49 clear, 1.1 and 1.2 behave as 1.0 at every port and
+register apart from ``REVISION``.
 
-With bit 49 clear, release 1.1 behaves exactly as 1.0 at every port and
-register, including the read-back of every configuration bit. ``ID`` reads
-the same in both releases. Software written for 1.0 that sets bit 49 in a
-context sees NR win the PRBs of that context that both streams own in 1.1.
+Release 1.1 has ``nr_priority`` as described here, and no ``REVISION``
+register. In 1.0 and 1.1 a read or write of 0x0004 answers ``BAD_ADDRESS``
+with read data 0, like every other unused address. ``ID`` reads 0x47524431 in
+every release, so software tells 1.2 and later from the earlier releases by
+reading ``REVISION``. No register tells 1.0 from 1.1, since both store bit 49
+and read it back.
+
+Release 1.1 was a functional ECO on the routed 1.0 layout, with three flops
+and 17 gates added. Release 1.2 is a new layout of the whole design on the
+outline and floorplan of 1.0. Releases 1.0 and 1.1 are built from their
+tags, ``v1.0`` and ``v1.1``.
