@@ -15,8 +15,9 @@ The block is flat, in ASAP7, and runs at 1.0 GHz at the SS corner (0.63 V,
 100 C). The design, its top module and its sign-off level are all named
 ``gridasm``. Everything seen at the ports and registers is given in
 *gridasm interface*, and what the SoC must provide in *gridasm integration
-notes*. This document describes the design of release 1.1 and derives its
-sizes. How 1.1 is built from the 1.0 layout is given under Release 1.1.
+notes*. This document describes the design of release 1.2 and derives its
+sizes. What earlier releases differ in is given in *gridasm interface*,
+section Earlier releases.
 
 Grid and rates
 ==============
@@ -121,9 +122,9 @@ Units and data flow
      - drain, switch command, eco limit
      - 300
    * - register block
-     - ``ring_regs``
+     - ``ring_regs``, ``revision_tie``
      - core
-     - registers, counters, context window
+     - registers, counters, context window, revision ties
      - 3,000
    * - ring node
      - ``ring_node``
@@ -404,9 +405,22 @@ The switch is the standard glitch-free form for unrelated sources.
      - ``scan_clk``
      - test muxes select ``scan_clk``
 
-Only the idle side is fixed by case analysis. The enable flop of the active
-side stays live, so its AND gate gets a real clock-gating check and the switch
-cells get their pulse-width checks in both functional modes.
+Only the idle side is fixed by case analysis, at the output of its enable
+flop (``QN``) as well as at the input of its AND gate, so every load of the
+enable sees the side off whatever buffering the layout puts on the net. The
+enable flop of the active side stays live, so its AND gate gets a real
+clock-gating check and the switch cells get their pulse-width checks in both
+functional modes. The layout constraints remove both case values, so that
+the layout keeps both sides live.
+
+A case value is a constant, but this one sits inside a running switch, so the
+bench asserts it. Three rising edges of each source clock after the select at
+the switch (``select_eco``, with its force to full during a core reset) last
+changed, and after the switch first settles at power-up, the enable flop of
+the idle side must read 0. The check applies with ``test_mode`` and
+``scan_en`` low, as the functional modes have them. Outside that window
+neither case value holds, and the pulse bench of the switch covers the
+interval.
 
 The ring commands a mode change by writing ``CONTROL``. ``mode_ctrl`` stops
 the merge at the next symbol boundary and closes each ingress port at its own
@@ -488,19 +502,43 @@ Test and power
 ==============
 
 Full scan covers every flop except the reset synchronizers, which
-``test_mode`` bypasses.
+``test_mode`` bypasses, and the spare flops.
 
 - With ``DEPTH`` = 24 the design has 10,426 scan flops, so the 16 balanced
   chains hold about 652 flops each and a load takes about 6.5 us at 100 MHz.
 - The flops are swapped for scan cells after the floorplan and the chains
   are stitched by location after the first global placement.
-- A chain stays on one clock tree or crosses to another through a lockup
-  latch (DLLx1). It never ends on the first stage of a synchronizer.
+- A chain changes clock trees in one of two ways: through a lockup latch
+  (DLLx1) between two rising-edge flops, or straight from a falling-edge flop
+  to a rising-edge flop, which already gives the next flop half a cycle. A
+  change from a rising-edge flop to a falling-edge flop of another tree is
+  not allowed, and no lockup latch follows a falling-edge flop. A chain never
+  ends on the first stage of a synchronizer.
+- Spare flops are exempt. A flop named ``spare_*`` whose clock, scan enable,
+  scan input and data are tied and whose output is open is on no chain and
+  no clock tree.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper,
   with ``scan_en`` on the test enable.
 - Gated groups are the FIFO entries, each gain stage when its source does
   not take the PRB of the beat, the CRS generator outside CRS symbols and
   their preparation, and the idle banks.
+
+Spare cells and revision
+========================
+
+Groups of spare cells are spread over the L for a later metal-only change.
+They add about 1% to the logic cells. Each group holds two-input NAND and
+NOR gates, inverters, an AOI22, an OAI22, a BUFx4, one scan flop and its own
+tie cell. Every input is tied through that cell and every output is open.
+The groups are placed and fixed after the scan stitch, on sites that the
+floorplan keeps free, so they are on no chain. Their share of the
+utilization is reported apart.
+
+``REVISION`` reads the release as two hex digits. Each of its eight bits is
+a ``revision_tie`` wrapper beside the register block, which holds one tie
+cell of each value and drives the read mux from one of them. Synthesis,
+placement and repair keep both cells, so a metal-only change can flip a bit
+by moving one connection.
 
 Floorplan
 =========
@@ -933,52 +971,3 @@ at power-up. Our own scripts cover what sign-off does not measure.
 
 Pulse width and clock gating on the switch cells are timed by sign-off in
 both functional modes.
-
-Release 1.1
-===========
-
-Release 1.1 adds ``nr_priority`` (bit 49 of the configuration word). When it
-is set, the PRBs that both streams own go to NR. What release 1.0 differs in
-is listed in *gridasm interface*, section Differences from release 1.0. The
-RTL change is confined to ``prb_merge``, as described under Datapath.
-
-We build 1.1 as a functional ECO on the routed 1.0 layout. The ECO starts
-from the final 1.0 layout as the flow rebuilds it, and ``make signoff``
-checks the rebuilt final DEF against the digest of the released one before
-it signs off either release.
-
-- The patched RTL is synthesized with the 1.0 synthesis script.
-- The changed endpoints are the inputs of the three new registers and every
-  register input and clock-gate enable that those registers reach. These are
-  the merge selects (``use_lte``, ``use_nr``), the first stage of each select
-  pipe (``pipe_lte[0]``, ``pipe_nr[0]``), and in both gain stages
-  ``product_load`` and the enable of the input clock gate.
-- The fan-in cones of the changed endpoints are cut at every net that
-  computes the same function of the registers as a net of the 1.0 layout.
-  Candidate nets are found by simulation, and each is proved equal before it
-  is used. What remains is 17 gates and the three flops, which is also the
-  synthesis estimate of the changed logic (20 cells).
-- The new flops (``u_context.config_entry0[49]``,
-  ``u_context.config_entry1[49]`` and ``u_merge.nr_priority_held``) are scan
-  flops on the clock and scan-enable nets of the registers that load
-  together with them.
-  The clock tree gains three sinks and keeps its cells. Each new flop goes
-  into a chain of its own, so chains 6, 8 and 9 grow from 652 to 653 flops,
-  and the scan order rules of 1.0 are kept.
-- The rewired endpoints leave 8 gates of 1.0 without a load, and these are
-  removed.
-- The new cells are legalized with every 1.0 cell locked. Only the nets that
-  the ECO touches are routed again. Hold on the touched endpoints must meet
-  a margin of 15 ps, and the rows are filled again.
-- The constraints of 1.0 are used unchanged for every step.
-
-The sign-off of 1.1 sets two goals on the layout: no 1.0 cell moves
-(``cells_moved`` 0), and the ECO adds at most twice the estimate
-(``cells_added`` at most 40). The ECO run added 20 cells, moved none,
-removed 8 and routed 64 nets again. The worst hold slack on the touched
-endpoints was 20.0 ps, so no hold buffer was needed.
-
-Two open points of 1.0 are left for a later release: the case value that
-holds the idle side of the clock switch, and the lockup latch behind the
-falling-edge full enable. Changing either would change the constraints or
-the layout on which 1.0 was signed off.
