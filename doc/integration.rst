@@ -394,42 +394,33 @@ Timing through the memories rests on the fakeram Liberty, which has a
 typical view only, so those figures in the views are estimates, and each
 view says so in its header.
 
-Changes in 1.1
+Changes in 1.2
 ==============
 
-Release 1.1 uses bit 49 of the configuration word as ``nr_priority``. When
-it is set, a PRB that both schedulers own goes to NR instead of LTE, and it
-is still counted in ``CONFLICT_COUNT``. Bits 63:50 stay reserved and must be
-written 0 from 1.1 on. Release 1.0 allowed any value in bit 49, so software
-that wrote 1 there sees NR win the conflicted PRBs of that context in 1.1.
-With the bit clear, 1.1 behaves as 1.0. The details are in *gridasm
-interface*, section Differences from release 1.0.
+Release 1.2 is a new layout of the design of 1.1 on the same outline and
+floorplan. Releases 1.0 and 1.1 are built from their tags, ``v1.0`` and
+``v1.1``, and what their ports and registers differ in is given in *gridasm
+interface*, section Earlier releases. The views of different releases must
+not be mixed.
 
-The layout of 1.1 is the 1.0 layout with an ECO, described in *gridasm
-specification*, section Release 1.1. The outline, pins, pin order, ports,
-abstract, power grid, constraints and port budgets are those of 1.0, and the
-clock tree is that of 1.0 with three more sinks. The figures in the sections
-above come from the 1.0 layout. The worst setup and hold slacks of 1.1 are
-those of 1.0, with a worst edge-triggered setup slack of +50.4 ps (full
-mode, SS) and a worst hold slack of +11.9 ps (FF, +11.8 ps in 1.0). The
-slacks at the output ports differ from those of 1.0 by at most 2.1 ps.
+For the SoC, 1.2 changes the following:
 
-The ECO adds three scan flops, each in a different chain. Chains 6, 8 and 9
-hold 653 flops and the others 652, so a load takes 653 shift cycles, and the
-scan chain table of 1.1 differs from that of 1.0. The SoC test program must
-use the table of the release it tests.
-
-``make eco-handoff`` builds the hand-off of 1.1 into
-``build/eco/nr_priority/handoff``, and ``make signoff`` builds and signs off
-both releases. Every view is made again from the 1.1 layout, under the name
-and by the steps of the table in Hand-off views:
-
-- the GDS and the placed and routed DEF
-- the abstract with the L outline
-- six timing views, for full, eco and shift mode at SS and FF
-- the parasitics and the netlist with the scan chains
-- the standalone constraints of each mode
-- the scan chain table of 1.1
-
-The notch and abstract checks gate the 1.1 hand-off as they gate that of
-1.0. The views of the two releases must not be mixed.
+- ``REVISION`` at address 0x0004 reads 0x12. ``ID`` is unchanged, and 1.0
+  and 1.1 answer ``BAD_ADDRESS`` at 0x0004, so software reads ``REVISION``
+  and takes ``BAD_ADDRESS`` as an earlier release.
+- The block carries groups of spare cells for a metal-only change, about 1%
+  of its logic cells, with tied inputs and open outputs. They are in the
+  final netlist and the DEF of the hand-off, fixed in place. The spare flops
+  are named ``spare_*`` and are on no chain, so the scan chain table leaves
+  them out.
+- A scan chain changes clock trees either through a lockup latch between
+  rising-edge flops or straight from a falling-edge flop to a rising-edge
+  flop, and no lockup latch follows a falling-edge flop. The chains and
+  latches of 1.2 therefore differ from those given under Scan, and the SoC
+  test program must use the scan chain table of the release it tests.
+- The standalone constraints of full and eco mode hold the output of the
+  idle side's enable flop at 0 (``u_clock_switch.u_eco_enable/QN`` in full
+  mode, ``u_clock_switch.u_full_enable/QN`` in eco mode) as well as the input
+  of its gate, so a timing run of the SoC sees the idle side off at every
+  load of that net.
+- The abstract now opens the feed pins' layer in front of each feed pin.
