@@ -10,11 +10,15 @@ Reference model and vectors
 ---------------------------
 
 ``model/gridasm_model.py`` implements the function of the interface document: gain, merge,
-CRS with the Gold sequence, drops, alignment, release order and feed order, and the counters.
-Its own tests (``make test-model``) compare the Gold sequence with a bit-by-bit form of the
-recursions, the 1620-step start matrix, the start-offset sums and the gain rounding.
-``tests/cases/generate.py`` writes each run's stimulus and expected feed beats, and
-``make test-vectors`` holds the committed files to what the model makes of them now.
+CRS with the Gold sequence, drops, alignment, release order and feed order, the counters, and
+the ring's register map (ID, REVISION, CONTROL, the counters, the context window and bad
+addresses). STATUS and TIME follow the cycle timing, which the model leaves out. Its own tests
+(``make test-model``) compare the Gold sequence with a bit-by-bit form of the recursions, the
+1620-step start matrix, the start-offset sums and the gain rounding, and read and write every
+kind of register, including a write to REVISION that must leave 0x12.
+``tests/cases/generate.py`` writes each run's stimulus, expected feed beats and counter values,
+and ``make test-vectors`` holds the committed files to what the model makes of them now. The
+ring run also takes its REVISION value from the model, through a word of its plan.
 
 Top-level benches
 -----------------
@@ -55,8 +59,8 @@ block only through the ring, and compares every fed beat and tag with the model'
    * - conflicts
      - mask conflicts, unowned PRBs, muted, eco-excluded and invalid contexts
    * - ring
-     - register map, counter clear, context window, forwarding with hop count, a ring write of
-       a context row while its symbols flow
+     - register map, REVISION before and after a write to it, counter clear, context window,
+       forwarding with hop count, a ring write of a context row while its symbols flow
    * - align
      - core resets with the streams a symbol apart; the alignment rule and its count
    * - scan_clock (second bench)
@@ -74,6 +78,95 @@ The pulse check was seen to fail in modified copies of the bench outside the rep
 raised to 501 ps, a 200 ps glitch added to the watched clock, a pause bound of two periods and a
 wrong pause count each gave BENCH FAIL.
 
+Every run of ``make test-bench`` also asserts the case value of the clock switch, with the
+window that *gridasm specification* gives under Clocks and modes. ``tb/switch_case_check.sv``
+is bound into ``clock_switch`` and reads its ports: ``select_eco``, ``test_mode``, ``scan_en``,
+both source clocks and the enable flop outputs (``full_on``, ``eco_on``). It checks the idle
+enable at every rising edge of either source clock inside the window and at every change of an
+enable, and counts the edges it checked. Edges in the time step of a select change do not count,
+because the flops may have taken either value. A run fails on a violation, on a window that never
+opened, and on a missing bind. The sign-off command allows no bench to look inside the design, so
+its bench runs leave the check out. Its file and the calls at the end of each bench are included
+only under ``SWITCH_CASE_CHECK``, which ``tests/run_bench.sh`` defines.
+
+.. list-table:: Edges checked by the switch check in the last run of ``make test-bench``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - clk_full
+     - clk_eco
+     - windows
+   * - workload
+     - 23,590
+     - 11,597
+     - 1
+   * - latency
+     - 15,780
+     - 7,758
+     - 1
+   * - mode_switch
+     - 27,129
+     - 13,336
+     - 5
+   * - reset_core
+     - 38,189
+     - 18,774
+     - 3
+   * - reset_rf
+     - 27,180
+     - 13,362
+     - 1
+   * - reset_ring
+     - 13,750
+     - 6,760
+     - 1
+   * - frame_wrap
+     - 29,770
+     - 14,636
+     - 1
+   * - subframes
+     - 35,700
+     - 17,551
+     - 1
+   * - stalls
+     - 24,900
+     - 12,241
+     - 1
+   * - conflicts, then nr_priority
+     - 73,239
+     - 36,006
+     - 3
+   * - ring
+     - 32,060
+     - 15,762
+     - 1
+   * - align
+     - 23,570
+     - 11,587
+     - 1
+   * - scan_clock (second bench)
+     - 607
+     - 299
+     - 1
+   * - reset_access (second bench)
+     - 192,404
+     - 94,521
+     - 131
+
+A window opens at power-up and after each select change. The core resets of align come in full
+mode and leave the select at full, so that run has one window.
+
+``make test-switch-case`` shows the check failing. With ``+switch_window=mode`` the window
+follows the mode register (STATUS bit 0) instead of the select at the switch. In reset_core the
+core reset in eco mode then forces the select to full while the register still reads eco, and the
+run fails with ``switch case value broken at an enable change: idle side full,
+u_clock_switch.u_full_enable/QN is 1 with select_eco 0`` 7.0 ns after the reset. It also fails
+earlier, at the change to eco, where the eco enable rises before the register follows, so the
+target requires the message of the full side. The same build passes reset_core with the window
+from the select. A copy of the check bound to a module name that the design lacks failed the
+latency run with ``switch case check: not bound to the switch`` (run by hand, not kept).
+
 The eco workload is not one of the bench's twelve runs. It exists to measure power in eco mode
 (``+test=workload +eco=1``). Its rates count clk_core_out cycles, so the goal of 1990 REs per 1000
 core cycles holds unchanged, while in time the block moves about half as much. Run by hand it feeds
@@ -88,7 +181,12 @@ Mutants and coverage
 The sign-off command's coverage check reaches 97.9% of lines and 96.9% of branches (a run with
 ``--only bench,coverage`` on 2026-12-22). Its mutant check (a run with ``--only mutants`` on
 2026-12-22) catches 30 of 30 mutants over all modules, 29 of them with the main bench alone, and 16
-of 20 in control logic. We looked at each of the four that survive. None can change a port or a
+of 20 in control logic. Release 1.2, with the REVISION register, gives the same figures in
+``make check`` (97.9% of lines and 96.9% of branches, 97.4% and 96.4% with the main bench alone,
+30 of 30 and 16 of 20 mutants), and the same four survivors, numbered 91, 96, 107 and 108 in its
+draw. No mutant of that draw falls on the ``nr_priority`` lines. The sign-off runs
+leave the switch check out, as said above, so these figures do not count it. We looked at each of
+the four that survive. None can change a port or a
 register read beyond what the specification allows, so a test that caught one would also reject a
 design that meets the specification.
 
@@ -140,19 +238,14 @@ What is not verified
 * Counter saturation, the 24-bit time count's wrap and times near the frame length are beyond the
   runs' length; the unit benches reach some of them by setting registers directly.
 
-Release 1.1
+NR priority
 -----------
 
-Release 1.1 is verified on a copy of the sources in ``build/eco/nr_priority/src``.
-``make eco-sources`` builds it from the 1.0 files and the patches of the release, and fails
-unless every patch applies exactly, with no fuzz and no reject. The patched generator then writes
-every case again, and the new case must come out as the patch committed it.
-
 The model gives a PRB that both sources own to NR when ``nr_priority`` is set, and counts the
-conflict whatever the bit. Its new tests check every word of a symbol under both bit values, and
+conflict whatever the bit. Its tests check every word of a symbol under both bit values, and
 the fields of the configuration word.
 
-The new case ``nr_priority`` uses contexts 2, 14 and 30 with the bit set and 9 and 21 with it
+The case ``nr_priority`` uses contexts 2, 14 and 30 with the bit set and 9 and 21 with it
 clear, all with the reserved bits at 0. It sends 20 symbol pairs, of which 19 are fed.
 
 * In eco mode, six symbols follow back to back with the bit alternating, most of them with both
@@ -166,46 +259,25 @@ clear, all with the reserved bits at 0. It sends 20 symbol pairs, of which 19 ar
   written over NR beats, and at one boundary the merge waits 25 cycles for NR.
 * The counters are read at three checkpoints, with CONFLICT_COUNT at 204, 443 and 651.
 
-The main bench has at most twelve runs, so the new case shares the conflicts run
-(``+test=conflicts +then=nr_priority``). The run plays the regenerated 1.0 conflicts case first.
+The main bench has at most twelve runs, so the case shares the conflicts run
+(``+test=conflicts +then=nr_priority``). The run plays the conflicts case first.
 Once every beat of it is fed, the bench reloads the case files, restarts both stream sources and
-gives the second case a watchdog allowance of its own. The new case writes eco mode to CONTROL,
+gives the second case a watchdog allowance of its own. The case writes eco mode to CONTROL,
 which starts no change after the conflicts case, clears every counter and gives a frame start of
 its own. It also runs alone as ``+test=nr_priority``.
 
-With the bit clear, 1.1 must behave as 1.0. The generator still draws the 15 reserved bits of the
-1.0 runs and then clears bit 49, so every other draw is as in 1.0. ``make eco-vectors`` compares
-feed_beats.hex, feed_symbols.hex and counters.hex of each regenerated 1.0 case with the committed
-1.0 files, and all 12 cases are equal. The comparison fails on a missing or unreadable file, and on
-a case whose regenerated contexts set the bit. ``make eco-vectors-negative`` regenerates the
-conflicts case with bit 49 as the 1.0 generator drew it, so its contexts are the committed 1.0
-ones bit for bit, and 3 of its 6 contexts set the bit. The comparison then fails at line 1214 of
-feed_beats.hex.
+With the bit clear the block must behave as 1.0. The generator still draws the 15 reserved bits
+of the 1.0 runs and then clears bit 49, so every other draw is as in 1.0, and the feed and counter
+vectors of the other twelve cases are those of 1.0. Release 1.1 compared them file by file with
+the 1.0 vectors, and that comparison is built with 1.1 from its tag.
 
-The merge unit bench is patched as well. Its expected beat follows bit 49 as read at the
-look-ahead, and a new phase, ``priority``, covers alternating bits, a bit toggled between two
-symbols of one context, and boundaries where the merge waits for one stream.
+The merge unit bench's expected beat follows bit 49 as read at the look-ahead, and its phase
+``priority`` covers alternating bits, a bit toggled between two symbols of one context, and
+boundaries where the merge waits for one stream.
 
-The sign-off command's run with ``--only lock,design,bench,coverage,mutants`` passes all five
-checks.
-
-.. list-table:: Function checks of release 1.1
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Check
-     - Result
-   * - bench
-     - the 12 runs of the main bench and the 2 of the control bench pass (19 of 19 bench items), in
-       4.3 s of simulation together. The chained conflicts run takes 1.4 s in Verilator.
-   * - coverage
-     - 97.9% of lines and 96.9% of branches, or 97.4% and 96.3% with the main bench alone
-   * - mutants
-     - 30 of 30 caught, 29 of them with the main bench alone, and 16 of 20 in control logic
-
-The four mutants that survive are the four argued above for 1.0, numbered 91, 96, 107 and 108 in
-this draw. No mutant of the draw falls on the new merge lines, so we ran four variants of the merge
-by hand instead. Each fails the ``nr_priority`` case and the merge unit bench.
+No mutant of the sign-off draw falls on the merge lines of ``nr_priority``, so four variants of the
+merge were run by hand for release 1.1. Each fails the ``nr_priority`` case and the merge unit
+bench.
 
 .. list-table:: Merge variants
    :header-rows: 1
@@ -222,12 +294,11 @@ by hand instead. Each fails the ``nr_priority`` case and the merge unit bench.
    * - NR gain enable of 1.0
      - 281
 
-The 1.0 merge passes the regenerated conflicts case.
+The 1.0 merge passes the conflicts case.
 
-A probe with another draw of mutants (``--seed 2``) fails the mutant bar, with 18 of 30 caught
-overall and 14 of 20 in control logic. None of its mutants fall on the new lines, and every
-survivor is in logic that 1.1 does not change. We did not run 1.0 against the same draw. This is a
-weakness of the benches that the probe found, and it is open.
+A probe with another draw of mutants (``--seed 2``) failed the mutant bar for 1.1, with 18 of 30
+caught overall and 14 of 20 in control logic. None of its mutants fall on the ``nr_priority``
+lines. This is a weakness of the benches that the probe found, and it is open.
 
-Gate-level simulation of 1.1 belongs to the whole sign-off of the ECO, which runs the bench on the
-synthesized and the final netlists.
+Gate-level simulation belongs to the whole sign-off, which runs the bench on the synthesized and
+the final netlists.
