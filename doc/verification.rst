@@ -86,8 +86,8 @@ enable at every rising edge of either source clock inside the window and at ever
 enable, and counts the edges it checked. Edges in the time step of a select change do not count,
 because the flops may have taken either value. A run fails on a violation, on a window that never
 opened, and on a missing bind. The sign-off command allows no bench to look inside the design, so
-its bench runs leave the check out. Its file and the calls at the end of each bench are included
-only under ``SWITCH_CASE_CHECK``, which ``tests/run_bench.sh`` defines.
+its bench runs leave the check out. ``tests/run_bench.sh`` compiles the check's file with each
+bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the end of a run.
 
 .. list-table:: Edges checked by the switch check in the last run of ``make test-bench``
    :header-rows: 1
