@@ -75,8 +75,10 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 
 # CROSSINGS
 # The switch enables reach mode control through a two-flop synchronizer. Neither is listed: each
-# changes only while the core runs on its own side's clock or is stopped, and the idle side is held
-# off by case analysis, which on this layout reaches the synchronizer through the shared buffer.
+# changes only while the core runs on its own side's clock or is stopped, and each functional mode
+# holds the idle side's enable flop output at 0 by case analysis, so no load of that net, the
+# synchronizer included, sees it change whatever buffers the layout puts on it. The crossing search
+# of release 1.2 finds no crossing into the synchronizer in either mode.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.reset_flag", "u_regs.ring_ack", "u_rf_timer.capture_toggle", "u_rf_timer.count_gray", "u_rf_timer.flag_stage2", "u_ring.core_request", "u_ring.core_reset_flag_ack"]
