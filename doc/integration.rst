@@ -335,15 +335,17 @@ estimate. Leakage is 1.7 mW of each total at TT, and several times that at SS.
 Scan
 ====
 
-The block has 16 scan chains of 652 flops, from ``scan_in[i]`` to
-``scan_out[i]``, shifted by ``scan_clk`` at 100 MHz with ``test_mode`` and
-``scan_en`` at 1. A load takes 6.52 us. ``scan_en`` also opens every clock
-gate. With ``test_mode`` at 1 the three resets reach the flops directly and
-must be held inactive during shift. Chain 0 passes from the rf tree to the
-core tree through one lockup latch, and chain 15 from the core tree through
-the ring tree and both switch sides through three, so it shifts in 650
-cycles. The other chains stay on the core tree. The hand-off scan table
-lists each chain, its pins, its length, the trees it passes and its latches.
+The block has 16 scan chains of 652 or 653 flops (10,435 in all), from
+``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk`` at 100 MHz with
+``test_mode`` and ``scan_en`` at 1. A load takes 6.53 us. ``scan_en`` also
+opens every clock gate. With ``test_mode`` at 1 the three resets reach the
+flops directly and must be held inactive during shift. Chain 0 passes from the
+rf tree to the core tree through one lockup latch. Chain 15 passes from the
+core tree to the ring tree and on to the full side through two latches, and
+from the falling-edge full enable to the eco side without one, so it shifts in
+650 cycles. The other chains stay on the core tree. The 45 spare flops are on
+no chain. The hand-off scan table lists each chain, its pins, its length, the
+trees it passes and its latches.
 
 Hand-off views
 ==============
@@ -394,10 +396,17 @@ there is committed.
    * - placed and routed DEF
      - ``gridasm.def``
      - the final DEF
+   * - spare cell table
+     - ``gridasm_spare_cells.txt``
+     - name, cell and location of each of the 495 spare cells in 45 groups,
+       from the final DEF
 
-Two checks of the project gate the target: no shape of the GDS on any layer
-lies in the notch, and the OVERLAP outline of the abstract equals the L of
-the floorplan. ``make test-handoff-checks`` shows both failing on bad copies.
+Three checks of the project gate the target. No shape of the GDS on any layer
+lies in the notch. The OVERLAP outline of the abstract equals the L of the
+floorplan, and the abstract is open exactly in front of the feed pins. The
+route trial routes all 82 feed nets from a stand-in IFFT engine in the notch
+with no router violation. ``make test-handoff-checks`` shows each failing on
+bad copies.
 The ring register map is in *gridasm interface*, section Register map.
 
 Known limits of the views:
@@ -432,7 +441,8 @@ For the SoC, 1.2 changes the following:
   of its logic cells, with tied inputs and open outputs. They are in the
   final netlist and the DEF of the hand-off, fixed in place. The spare flops
   are named ``spare_*`` and are on no chain, so the scan chain table leaves
-  them out.
+  them out. The spare cell table of the hand-off lists every spare with its
+  cell and location.
 - A scan chain changes clock trees either through a lockup latch between
   rising-edge flops or straight from a falling-edge flop to a rising-edge
   flop, and no lockup latch follows a falling-edge flop. The chains and
