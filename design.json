@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=order",
       "+test=mode_switch",
       "+test=reset_core",
       "+test=reset_rf",

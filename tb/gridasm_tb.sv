@@ -1322,6 +1322,40 @@ module gridasm_tb;
     check_counters(2);
   endtask
 
+  // Release order: equal release times, a slot that waits longer than a lower one, the lowest slot
+  // first among several due ones, and past releases from both branches of the release sum.
+  task automatic run_order();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+
+    // future releases that come due while the feed is held
+    wait_fed(int'(plan[PLAN_PARAM]));
+    wait_accepted(int'(plan[PLAN_PARAM + 1]), int'(plan[PLAN_PARAM + 1]));
+    hold_ready_low = 1'b1;
+    note("ifft_ready held until every waiting release is due");
+    wait (rf_since_frame >= int'(plan[PLAN_PARAM + 2]));
+    release_held_feed(int'(plan[PLAN_PARAM]));
+
+    // past releases behind a held symbol, twice
+    for (int round = 0; round < 2; round++) begin
+      wait_fed(int'(plan[PLAN_PARAM + 3 + 2 * round]));
+      hold_ready_low = 1'b1;
+      set_phase(3 + round);
+      wait_accepted(int'(plan[PLAN_PARAM + 4 + 2 * round]), int'(plan[PLAN_PARAM + 4 + 2 * round]));
+      wait_cycles(100);
+      release_held_feed(int'(plan[PLAN_PARAM + 3 + 2 * round]));
+    end
+    wait_done();
+    check_counters(0);
+  endtask
+
+  task automatic release_held_feed(input int expected);
+    if (fed_symbols != expected)
+      fail($sformatf("%0d symbols fed while ifft_ready was held low, expected %0d", fed_symbols, expected));
+    hold_ready_low = 1'b0;
+    note("ifft_ready released");
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -1339,6 +1373,7 @@ module gridasm_tb;
       "ring": run_ring();
       "align": run_align();
       "nr_priority": run_nr_priority();
+      "order": run_order();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

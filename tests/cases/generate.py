@@ -854,9 +854,101 @@ def nr_priority():
     return run
 
 
+def order():
+    run = Run("order", 114)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(22):
+        varied_context(run, number)
+
+    def timed(number, subframe, symbol, release):
+        context = run.contexts[number]
+        context.lead = (subframe * model.SUBFRAME + model.start_offset(context, subframe, symbol) - release) % FRAME
+        assert 0 <= context.lead < (1 << 20)
+        assert model.release_time(context, subframe, symbol) == release
+        return run.make_symbol(number, symbol, subframe)
+
+    def waiting(pair, gate, time):
+        indices = run.send_pair(pair, gate)
+        entry = run.merge(pair)
+        block.make_waiting(entry, time)
+        return entry, indices
+
+    def pick(time, expected):
+        entry, indices = expected
+        assert block.pick(time) is entry, f"order: {entry['key']} not picked at {time}"
+        run.expect(entry, indices)
+
+    # Slots are taken lowest first from those free when the previous one was taken, and freed as
+    # they are fed; the slot of each symbol below follows from that.
+
+    # Two past symbols in slots 0 and 1 are fed first, so the next five take slots 2, 0, 1, 3
+    # and 4 and wait in that order for one release time.
+    plan = [(0, 0, 0), (1, 0, 1)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 1)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    release = 1600
+    equal = []
+    for position, number in enumerate((2, 3, 4, 5, 6)):
+        gate = (GATE_FED, 2) if position == 0 else (GATE_NONE, 0)
+        equal.append(waiting(timed(number, 0, 2 + position, release), gate, 400 + 80 * position))
+    assert block.pick(release - 1) is None
+    for position, expected in enumerate(equal):
+        pick(release + 80 * position, expected)
+
+    # Future releases in slots 2, 0, 1, 3 and 4. The bench holds ifft_ready low from before the
+    # first comes due, which is slot 1, until all are due, and then slot 0 goes first.
+    hold_end = 2800
+    spread = [(7, 2620), (8, 2610), (9, 2600), (10, 2630), (11, 2640)]
+    future = [waiting(timed(number, 1, 1 + position, time), (GATE_FED, 7) if position == 0 else (GATE_NONE, 0),
+                      2000 + 80 * position)
+              for position, (number, time) in enumerate(spread)]
+    future_end = run.accepted["lte"]
+    assert block.pick(2599) is None
+    pick(2600, future[2])
+    for expected in (future[1], future[0], future[3], future[4]):
+        pick(hold_end, expected)
+
+    # Past releases behind a symbol held in slot 1: slot 0 goes first and slot 4 next.
+    held = waiting(timed(12, 2, 0, 100), (GATE_PHASE, 3), 3000)
+    pick(3000, held)
+    past = [waiting(timed(number, 2, 1 + position, time), (GATE_NONE, 0), 3080 + 80 * position)
+            for position, (number, time) in enumerate([(13, 100), (14, 400), (15, 300), (16, 200)])]
+    past_end = run.accepted["lte"]
+    for position in (0, 3, 2, 1):
+        pick(3500, past[position])
+
+    # Past releases from both branches of the release sum, wrapped (subframe 0, symbol 0) and not
+    # (subframe 9, symbol 13), in equal pairs, behind a symbol held in slot 1. The first pair has
+    # few bits set and the wrapped one waits first, the second has many set and the other one
+    # waits first. Slot 0 goes first and slot 3 next.
+    low_bits = 0x128000
+    high_bits = 0x1297FF
+    held = waiting(timed(17, 3, 0, 100), (GATE_PHASE, 4), 4000)
+    pick(4000, held)
+    c1 = timed(18, 0, 0, low_bits)
+    e1 = timed(19, 9, 13, low_bits)
+    e2 = timed(20, 9, 13, high_bits)
+    c2 = timed(21, 0, 0, high_bits)
+    pairs = [waiting(pair, (GATE_NONE, 0), 4080 + 80 * n) for n, pair in enumerate((c1, e2, e1, c2))]
+    for position in (0, 2, 1, 3):
+        pick(4500, pairs[position])
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = 7
+    run.plan[PLAN_PARAM + 1] = future_end
+    run.plan[PLAN_PARAM + 2] = hold_end
+    run.plan[PLAN_PARAM + 3] = 12
+    run.plan[PLAN_PARAM + 4] = past_end
+    run.plan[PLAN_PARAM + 5] = 17
+    run.plan[PLAN_PARAM + 6] = run.accepted["lte"]
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority]
+        nr_priority, order]
 
 
 def main():
