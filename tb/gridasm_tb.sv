@@ -1076,6 +1076,29 @@ module gridasm_tb;
     start_traffic();
     wait_done();
     check_counters(0);
+    check_counter_clears();
+  endtask
+
+  // With the ports idle, a write to CONTROL clears no counter, and a write to a counter clears that
+  // counter alone.
+  task automatic check_counter_clears();
+    logic [31:0] kept [0:COUNTERS-1];
+    logic [31:0] value;
+    for (int index = 0; index < COUNTERS; index++) ring_read(ADDRESS_COUNTERS + 16'(index), kept[index]);
+    if (kept[5] == 0) fail("no bank collision counted before the counter clear checks");
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    for (int cleared = -1; cleared < COUNTERS; cleared++) begin
+      if (cleared >= 0) begin
+        ring_write(ADDRESS_COUNTERS + 16'(cleared), 32'h0);
+        kept[cleared] = 32'h0;
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        ring_read(ADDRESS_COUNTERS + 16'(index), value);
+        if (value !== kept[index])
+          fail($sformatf("counter %h reads %0d after a write to %s, expected %0d", ADDRESS_COUNTERS + 16'(index), value,
+                         cleared < 0 ? "CONTROL" : $sformatf("counter %h", ADDRESS_COUNTERS + 16'(cleared)), kept[index]));
+      end
+    end
   endtask
 
   task automatic run_conflicts();
