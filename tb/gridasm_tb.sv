@@ -1218,6 +1218,7 @@ module gridasm_tb;
       fail($sformatf("response %h to the first of two back-to-back packets", ring_received[mark % 256]));
     expect_silence(60, "two back-to-back packets");
     expect_read(ADDRESS_CONTEXTS + 16'(4 * 10 + 1), 32'h1111_2222, "context 10 config high after a dropped packet");
+    check_held_packet();
 
     set_phase(3);
     wait_done();
@@ -1233,6 +1234,26 @@ module gridasm_tb;
     ring_access(1'b1, address, 32'hDEAD_BEEF, status, value);
     if (status != STATUS_BAD_ADDRESS)
       fail($sformatf("write of %h: status %0d, expected BAD_ADDRESS", address, status));
+  endtask
+
+  // A read of ID held while a CONTROL write starts right behind it: the response must be the read's
+  // alone, header, address and data, and the write must not happen.
+  task automatic check_held_packet();
+    logic [55:0] expected;
+    int mark;
+    bit arrived;
+    expected = {2'd2, STATUS_OK, 4'd0, ADDRESS_ID, ID_VALUE};
+    mark = ring_count;
+    ring_send(request(1'b0, 4'd0, ADDRESS_ID, 32'h0));
+    ring_send(request(1'b1, 4'd0, ADDRESS_CONTROL, 32'h1), 1'b1);
+    ring_expected++;
+    ring_wait(mark, 200, arrived);
+    if (!arrived) fail("no response to a read followed at once by another packet");
+    else if (ring_received[mark % 256] !== expected)
+      fail($sformatf("response %h to a read followed at once by another packet, expected %h",
+                     ring_received[mark % 256], expected));
+    expect_silence(60, "a read followed at once by another packet");
+    expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL after a write dropped behind a held read");
   endtask
 
   task automatic check_forward(input logic [55:0] sent, input logic [55:0] expected);
