@@ -33,7 +33,7 @@ for entry in "${benches[@]}"; do
   IFS='|' read -r top files plusargs <<< "$entry"
   IFS=';' read -r -a runs <<< "$plusargs"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       --top-module "$top" -Mdir "$build/$top" -j "$(nproc)" \
+       --top-module "$top" -Mdir "$build/$top" -j 4 \
        $files models/*.v "${sources[@]}" > "$build/$top.build.log" 2>&1; then
     grep -E '^%Error' "$build/$top.build.log" | head -20
     failed=$((failed + ${#runs[@]}))
