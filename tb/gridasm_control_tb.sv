@@ -5,6 +5,7 @@ module gridasm_control_tb;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
+  localparam logic [15:0] ADDRESS_TIME = 16'h0003;
   localparam logic [15:0] ADDRESS_CONTEXTS = 16'h1000;
   localparam logic [31:0] ID_VALUE = 32'h47524431;
 
@@ -55,6 +56,7 @@ module gridasm_control_tb;
   wire        ifft_valid;
   wire [63:0] ifft_data;
   wire [15:0] ifft_tag;
+  logic       rf_frame_start = 1'b0;
   logic       ring_in_valid = 1'b0;
   logic [7:0] ring_in = 8'h00;
   wire        ring_out_valid;
@@ -85,7 +87,7 @@ module gridasm_control_tb;
     .ifft_ready     (1'b1),
     .ifft_data      (ifft_data),
     .ifft_tag       (ifft_tag),
-    .rf_frame_start (1'b0),
+    .rf_frame_start (rf_frame_start),
     .ring_in_valid  (ring_in_valid),
     .ring_in        (ring_in),
     .ring_out_valid (ring_out_valid),
@@ -120,6 +122,10 @@ module gridasm_control_tb;
   endfunction
 
   // RING MONITOR
+  // In capture mode the node runs on scan_clk, which rises a quarter nanosecond after clk_ring, so the
+  // same sampling serves.
+
+  bit capture_ring = 1'b0;
 
   logic [55:0] ring_received [0:255];
   int ring_count = 0;
@@ -128,7 +134,7 @@ module gridasm_control_tb;
   logic [55:0] ring_assembly = 56'h0;
 
   always @(negedge clk_ring) begin
-    if (bench_active && !test_mode) receive_ring();
+    if (bench_active && (!test_mode || capture_ring)) receive_ring();
   end
 
   task automatic receive_ring();
@@ -348,6 +354,7 @@ module gridasm_control_tb;
     scan_en = 1'b1;
     follow_scan_clock(20, "test_mode 1, scan_en 1");
     scan_en = 1'b0;
+    run_capture_mode();
 
     // functional mode again behind a power-up reset
     rst_core_n = 1'b0;
@@ -365,6 +372,83 @@ module gridasm_control_tb;
     repeat (20) @(posedge clk_ring);
     ring_read(ADDRESS_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID %h after leaving test mode", value));
+  endtask
+
+  // CAPTURE MODE
+  // With test_mode 1 and scan_en 0 every domain runs on scan_clk and the resets bypass their
+  // synchronizers. After the shift the block is reset, and must then answer on the ring, open its
+  // ports, clear the staging register at a core reset and count the time base in scan_clk cycles.
+
+  int scan_edges = 0;
+  always @(posedge scan_clk) scan_edges++;
+
+  task automatic wait_scan(input int cycles);
+    repeat (cycles) @(posedge scan_clk);
+    #1;
+  endtask
+
+  task automatic run_capture_mode();
+    logic [31:0] value;
+    int frame_edge;
+    int earliest;
+    int latest;
+    int first_start;
+    logic [31:0] first_time;
+    rst_core_n = 1'b0;
+    rst_rf_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_scan(3);
+    rst_ring_n = 1'b1;
+    rst_rf_n = 1'b1;
+    rst_core_n = 1'b1;
+    bench_active = 1'b1;
+    capture_ring = 1'b1;
+    wait_scan(40);
+    if (!lte_ready || !nr_ready) fail($sformatf("ports not ready in capture mode after the reset: lte_ready %b nr_ready %b",
+                                               lte_ready, nr_ready));
+    expect_read(ADDRESS_ID, ID_VALUE, "ID in capture mode");
+
+    // staging register cleared by a core reset
+    ring_write(row_address(SCRATCH_ROW, 1'b0), 32'h5A5A_C3C3);
+    staging_probe(32'h5A5A_C3C3, "in capture mode");
+    ring_write(row_address(SCRATCH_ROW, 1'b0), 32'h9669_0FF0);
+    rst_core_n = 1'b0;
+    wait_scan(2);
+    rst_core_n = 1'b1;
+    if (lte_ready || nr_ready) fail("ports ready during a core reset in capture mode");
+    wait_scan(40);
+    staging_probe(32'h0, "after a core reset in capture mode");
+
+    // time base on scan_clk
+    @(posedge scan_clk);
+    #1;
+    rf_frame_start = 1'b1;
+    @(posedge scan_clk);
+    frame_edge = scan_edges;
+    #1;
+    rf_frame_start = 1'b0;
+    wait_scan(30);
+    ring_read(ADDRESS_STATUS, value);
+    if (!value[2]) fail($sformatf("STATUS %h in capture mode after a frame start", value));
+    earliest = scan_edges - frame_edge;
+    first_start = earliest;
+    ring_read(ADDRESS_TIME, value);
+    latest = scan_edges - frame_edge;
+    note($sformatf("TIME %0d in capture mode, %0d to %0d scan_clk cycles after the frame start", value, earliest, latest));
+    if (int'(value) < earliest - 6 || int'(value) > latest + 2)
+      fail($sformatf("TIME %0d in capture mode, %0d to %0d scan_clk cycles after the frame start", value, earliest, latest));
+
+    // Two reads 200 cycles apart sample TIME at the same point of their access, so the counts
+    // must advance alike.
+    first_time = value;
+    wait_scan(200);
+    earliest = scan_edges - frame_edge;
+    ring_read(ADDRESS_TIME, value);
+    note($sformatf("TIME %0d in capture mode %0d scan_clk cycles after the first read", value, earliest - first_start));
+    if (int'(value - first_time) < earliest - first_start - 2 || int'(value - first_time) > earliest - first_start + 2)
+      fail($sformatf("TIME advanced by %0d in %0d scan_clk cycles of capture mode", value - first_time, earliest - first_start));
+    capture_ring = 1'b0;
+    bench_active = 1'b0;
   endtask
 
   // RUN: RESET ACCESS
