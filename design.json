@@ -84,7 +84,7 @@
       "+test=latency +then=order",
       "+test=mode_switch",
       "+test=reset_core",
-      "+test=reset_rf",
+      "+test=reset_rf +then=rf_edge",
       "+test=reset_ring",
       "+test=frame_wrap",
       "+test=subframes",

@@ -1400,6 +1400,29 @@ module gridasm_tb;
     note("ifft_ready released");
   endtask
 
+  // A 1 ns rf reset 1 ns after the rf edge at which T reaches a waiting release. The flag is cleared
+  // at once and crosses in two flops, while the count crosses in two flops and then passes the time,
+  // distance, compare and pick stages, so the release must not be granted.
+  task automatic run_rf_edge();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_accepted(int'(plan[PLAN_PARAM + 1]), int'(plan[PLAN_PARAM + 1]));
+    if (rf_since_frame >= int'(plan[PLAN_PARAM]) - 20)
+      fail($sformatf("symbols waiting only at T = %0d, release at %0d", rf_since_frame, plan[PLAN_PARAM]));
+    wait (rf_since_frame >= int'(plan[PLAN_PARAM]));
+    #1;
+    rst_rf_n = 1'b0;
+    note($sformatf("rf reset asserted 1 ns after T reached %0d", plan[PLAN_PARAM]));
+    #1;
+    rst_rf_n = 1'b1;
+    repeat (6) @(posedge clk_rf);
+    frame_start(1'b1);
+    wait_time_base();
+    set_phase(2);
+    wait_done();
+    check_counters(0);
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -1418,6 +1441,7 @@ module gridasm_tb;
       "align": run_align();
       "nr_priority": run_nr_priority();
       "order": run_order();
+      "rf_edge": run_rf_edge();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

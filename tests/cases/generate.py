@@ -946,9 +946,46 @@ def order():
     return run
 
 
+def rf_edge():
+    run = Run("rf_edge", 115)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(5):
+        varied_context(run, number)
+
+    # Three symbols wait for future releases, the last one in the highest of their slots and for
+    # the earliest release. A 1 ns rf reset comes 1 ns after the rf edge at which T reaches that
+    # release, which the grant reaches only some cycles later. The flag is cleared at once and held
+    # through the synchronizer, so none of them is released.
+    release = 500
+    waiting = []
+    for number, symbol, time in ((0, 1, 5000), (1, 2, 5100), (2, 3, release)):
+        context = run.contexts[number]
+        context.lead = model.start_offset(context, 0, symbol) - time
+        assert model.release_time(context, 0, symbol) == time
+        pair = run.make_symbol(number, symbol, 0)
+        run.send_pair(pair, (GATE_PHASE, 1) if number == 0 else (GATE_NONE, 0))
+        block.make_waiting(run.merge(pair), 100 + 80 * number)
+    waiting_end = run.accepted["lte"]
+    assert block.pick(release - 1) is None
+    block.time_base_lost()
+
+    # a new frame start, and two past symbols
+    block.time_base_valid = True
+    plan = [(3, 1, 0), (4, 1, 1)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 2)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = release
+    run.plan[PLAN_PARAM + 1] = waiting_end
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority, order]
+        nr_priority, order, rf_edge]
 
 
 def main():
