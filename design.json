@@ -85,7 +85,7 @@
       "+test=mode_switch",
       "+test=reset_core",
       "+test=reset_rf +then=rf_edge",
-      "+test=reset_ring",
+      "+test=reset_ring +then=drop_switch",
       "+test=frame_wrap",
       "+test=subframes",
       "+test=stalls",

@@ -1423,6 +1423,43 @@ module gridasm_tb;
     check_counters(0);
   endtask
 
+  // CONTROL written for eco in the middle of a muted symbol. The merge stops at the boundary after
+  // the drop, so the clock must not switch before both ports have taken the symbol's last beat, and
+  // no beat after it.
+  task automatic run_drop_switch();
+    bit busy;
+    bit closed;
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_accepted(int'(plan[PLAN_PARAM]), 0);
+    fork
+      check_switch_after(int'(plan[PLAN_PARAM + 1]));
+      begin
+        ring_write(ADDRESS_CONTROL, 32'h1);
+        wait_status(32'hB, 32'h1, 200, "full to eco during a muted symbol", busy, closed);
+      end
+    join
+    set_phase(2);
+    wait_done();
+    check_counters(0);
+  endtask
+
+  // Returns at the first core clock edge after a gap longer than one and a half full periods.
+  task automatic check_switch_after(input int beats);
+    real last;
+    @(posedge clk_core_out);
+    last = $realtime;
+    @(posedge clk_core_out);
+    while ($realtime - last < 1.5 * full_period) begin
+      last = $realtime;
+      @(posedge clk_core_out);
+    end
+    note($sformatf("clock switched with %0d LTE and %0d NR beats taken", lte_source.accepted, nr_source.accepted));
+    if (lte_source.accepted != beats || nr_source.accepted != beats)
+      fail($sformatf("clock switched with %0d LTE and %0d NR beats taken, expected %0d each",
+                     lte_source.accepted, nr_source.accepted, beats));
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -1442,6 +1479,7 @@ module gridasm_tb;
       "nr_priority": run_nr_priority();
       "order": run_order();
       "rf_edge": run_rf_edge();
+      "drop_switch": run_drop_switch();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

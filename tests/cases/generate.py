@@ -983,9 +983,37 @@ def rf_edge():
     return run
 
 
+def drop_switch():
+    run = Run("drop_switch", 116)
+    block = run.block
+    block.time_base_valid = True
+    for number in (0, 1):
+        varied_context(run, number)
+    varied_context(run, 7, mute=1)
+
+    # A change to eco mode is asked for in the middle of a muted symbol that comes after the first
+    # symbol is fed. The merge stops only after the drop, so both ports take the symbol's last beat
+    # before the clock switches.
+    plan = [(0, 0, 0), (1, 0, 1)]
+    run.order_leads(plan)
+    first, last = past_sequence(run, plan)
+    muted = run.make_symbol(7, 2, 0)
+    run.past_in_order([first], [run.send_pair(first, (GATE_PHASE, 1))], 100)
+    muted_start = run.accepted["lte"]
+    run.send_pair(muted, (GATE_FED, 1))
+    assert run.merge(muted) is None
+    muted_end = run.accepted["lte"]
+    block.mode = 1
+    run.past_in_order([last], [run.send_pair(last, (GATE_PHASE, 2))], 100)
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = muted_start + 100
+    run.plan[PLAN_PARAM + 1] = muted_end
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority, order, rf_edge]
+        nr_priority, order, rf_edge, drop_switch]
 
 
 def main():
