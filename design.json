@@ -88,7 +88,7 @@
       "+test=reset_ring +then=drop_switch",
       "+test=frame_wrap",
       "+test=subframes",
-      "+test=stalls",
+      "+test=stalls +then=fifo_entries",
       "+test=conflicts +then=nr_priority",
       "+test=ring",
       "+test=align"

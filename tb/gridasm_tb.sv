@@ -1460,6 +1460,13 @@ module gridasm_tb;
                      lte_source.accepted, nr_source.accepted, beats));
   endtask
 
+  task automatic run_fifo_entries();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_done();
+    check_counters(0);
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -1480,6 +1487,7 @@ module gridasm_tb;
       "order": run_order();
       "rf_edge": run_rf_edge();
       "drop_switch": run_drop_switch();
+      "fifo_entries": run_fifo_entries();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

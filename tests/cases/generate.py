@@ -1011,9 +1011,36 @@ def drop_switch():
     return run
 
 
+def fifo_entries():
+    run = Run("fifo_entries", 117)
+    for number in range(6):
+        varied_context(run, number)
+
+    # One stream lags the other by more than a FIFO, so the leading FIFO stays full and each beat 0
+    # lands two entries further on, 600 mod 23, in its circular store. 23 symbols put a beat 0 in
+    # every entry after the first symbol of each half, first of the NR store and then of the LTE
+    # store.
+    plan = [(i % 6, i // 14, i % 14) for i in range(48)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = []
+    for position, pair in enumerate(pairs):
+        shape = {}
+        if position == 0:
+            shape = dict(lte_pregap=40)
+        if position == 24:
+            shape = dict(nr_pregap=100)
+        gate = (GATE_PHASE, 1) if position == 0 else (GATE_NONE, 0)
+        indices.append(run.send_pair(pair, gate, **shape))
+    run.block.time_base_valid = True
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint()
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority, order, rf_edge, drop_switch]
+        nr_priority, order, rf_edge, drop_switch, fifo_entries]
 
 
 def main():
