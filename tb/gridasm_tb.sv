@@ -471,6 +471,21 @@ module gridasm_tb;
     end
   endtask
 
+  // FEED HOLD
+  // The output register loads only with a beat, so ifft_data and ifft_tag keep the last beat while
+  // ifft_valid is low. The interface leaves them open then, so this check follows the design, which
+  // keeps the feed pins quiet between beats. Core resets are left out, because the forced low valid
+  // hides a register that may still move for two cycles.
+  logic [79:0] feed_last = 80'h0;
+  bit feed_last_known = 1'b0;
+
+  always @(negedge clk_core_out) begin
+    if (bench_active && feed_last_known && rst_core_n && !ifft_valid && {ifft_tag, ifft_data} !== feed_last)
+      fail($sformatf("feed changed to %h while ifft_valid was low, last %h", {ifft_tag, ifft_data}, feed_last));
+    feed_last = {ifft_tag, ifft_data};
+    feed_last_known = bench_active && rst_core_n;
+  end
+
   // RING MONITOR
 
   logic [55:0] ring_received [0:255];
