@@ -1251,8 +1251,8 @@ module gridasm_tb;
       fail($sformatf("write of %h: status %0d, expected BAD_ADDRESS", address, status));
   endtask
 
-  // A read of ID held while a CONTROL write starts right behind it: the response must be the read's
-  // alone, header, address and data, and the write must not happen.
+  // A read of ID is held while a CONTROL write starts right behind it. The response must be the
+  // read's alone, header, address and data, and the write must not happen.
   task automatic check_held_packet();
     logic [55:0] expected;
     int mark;
@@ -1381,8 +1381,8 @@ module gridasm_tb;
     check_counters(2);
   endtask
 
-  // Release order: equal release times, a slot that waits longer than a lower one, the lowest slot
-  // first among several due ones, and past releases from both branches of the release sum.
+  // Release order with equal release times, a slot that waits longer than a lower one, the lowest
+  // slot first among several due ones, and past releases from both branches of the release sum.
   task automatic run_order();
     for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
     start_traffic();
