@@ -59,6 +59,19 @@ block only through the ring, and compares every fed beat and tag with the model'
        a context row while its symbols flow
    * - align
      - core resets with the streams a symbol apart; the alignment rule and its count
+   * - order (after latency)
+     - release order over all five slots: equal future releases that come due in one cycle,
+       future releases that come due while the feed is held, and past releases behind a held
+       symbol from both branches of the release sum
+   * - rf_edge (after reset_rf)
+     - a 1 ns rf reset 1 ns after the rf edge at which T reaches a waiting release; no symbol is
+       released and every waiting one is counted
+   * - drop_switch (after reset_ring)
+     - a change to eco asked for inside a muted symbol; the clock switches only after both ports
+       took the symbol's last beat
+   * - fifo_entries (after stalls)
+     - each stream in turn leads by more than a FIFO for 24 symbols, so a beat 0 passes through
+       every entry of both circular stores
    * - scan_clock (second bench)
      - the root test mux puts scan_clk on the core tree in test mode
    * - reset_access (second bench)
@@ -231,3 +244,174 @@ weakness of the benches that the probe found, and it is open.
 
 Gate-level simulation of 1.1 belongs to the whole sign-off of the ECO, which runs the bench on the
 synthesized and the final netlists.
+
+Release 1.2 mutant probes
+-------------------------
+
+The sign-off draw of mutants stays as it is, with the default seed. To see how far the benches
+reach beyond it we also ran the draws of ``--seed 2`` and ``--seed 3``. Every draw ran with
+``--only lock,design,bench,mutants`` and a folder of its own, once before the tests below and
+once after them. A mutant counts as caught when a run of either bench fails or hangs, and the
+sign-off command notes the share that the main bench catches alone, which is what binds at a
+release.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Draw
+     - Mutants
+     - Before, main bench
+     - Before, both benches
+     - After, main bench
+     - After, both benches
+   * - default
+     - 30 over all modules
+     - 29
+     - 30
+     - 29
+     - 30
+   * - default
+     - 20 in control logic
+     - 16
+     - 16
+     - 16
+     - 16
+   * - seed 2
+     - 30 over all modules
+     - 17
+     - 18
+     - 23
+     - 25
+   * - seed 2
+     - 20 in control logic
+     - 14
+     - 14
+     - 17
+     - 17
+   * - seed 3
+     - 30 over all modules
+     - 21
+     - 23
+     - 25
+     - 28
+   * - seed 3
+     - 20 in control logic
+     - 18
+     - 18
+     - 18
+     - 19
+
+The default draw passes both bars before and after, with the main bench alone as well. The seed
+2 probe still misses the bar over all modules (25 of 30 where 26 are needed, 23 with the main
+bench alone), and every survivor left in it is argued below. The seed 3 probe passes both bars
+after the tests, but with the main bench alone it catches 25 of 30 over all modules, one short
+of the bar.
+
+We added these tests. Each was seen to fail with the mutant it answers switched on in the
+sign-off command's mutated design, and to pass with none.
+
+* ``order``, after the latency case in the latency run. In its first round five equal future
+  releases wait in slots 2, 0, 1, 3 and 4, in that order, so slot 2 goes first at the shared
+  time. In the second, future releases come due while the feed is held, and in the last two,
+  past releases wait behind a held symbol. Over the four rounds slot 0 goes first once with each
+  of slots 1 to 4 as the next best. The last round pairs past releases from the wrapped and the
+  direct branch of the release sum at equal times, once with few bits set and once with many.
+  It answers the waiting order (seed 2, 28), the pick (seed 2, 32) and the release sum (seed 2,
+  33, and seed 3, 24).
+* ``rf_edge``, after the rf reset case. Three symbols wait for future releases, and a 1 ns rf
+  reset comes 1 ns after the rf edge at which T reaches the earliest one, which waits in the
+  highest of the three slots. The flag is cleared at once and crosses in two flops, while the
+  count needs the time, distance, compare and pick stages as well, so nothing may be released
+  and all three are counted. It answers the rf flag and its reset synchronizer (seed 2, 18 and
+  93, and seed 3, 15).
+* ``drop_switch``, after the ring reset case. CONTROL is written for eco inside a muted symbol
+  that follows a fed one, and the clock may switch only once both ports took the symbol's last
+  beat (seed 2, 97).
+* ``fifo_entries``, after the stalls case. One stream leads by more than a FIFO for 24 symbols
+  and then the other does, so each beat 0 lands two entries further on in the leading circular
+  store and every entry of both stores holds a beat 0 once (seed 3, 27).
+* The stalls run ends by writing CONTROL and then clearing each counter in turn, and every other
+  counter must read as before (seed 2, 34).
+* The ring run sends a read of ID with a CONTROL write right behind it. The response must be the
+  read's alone, header, address and data, and CONTROL must stay 0 (seed 2, 106, and seed 3, 30).
+* Every run of the main bench requires ``ifft_data`` and ``ifft_tag`` to keep the last beat while
+  ``ifft_valid`` is low, outside core resets (seed 2, 31). The interface leaves them open then, so
+  this check follows the design, whose feed register loads only with a beat.
+* The scan_clock run of the control bench now resets the block in capture mode after the shift
+  and requires ring answers, open ports, a staging register cleared by a core reset and a TIME
+  that advances by one for each scan_clk cycle (seed 2, 17, and seed 3, 16 and 103).
+
+The twelve runs of the main bench take 8.6 to 10.6 s of the sign-off command's 40 s in the three
+runs after the tests, against 5.1 s before, and the longest, stalls with fifo_entries, takes
+1.6 s.
+
+These survivors are left. Our verdict on each is that no port shows it, or that it changes the
+block only within what *gridasm interface* allows.
+
+.. list-table:: Survivors after the tests
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Draw, mutant
+     - Place and change
+     - Verdict
+   * - default 91, 96, 107, 108
+     - as in release 1.1
+     - argued above for releases 1.0 and 1.1
+   * - seed 2, 5
+     - ``mode_ctrl.v:63``, ``drain_now`` inverted in ``drained``
+     - The switch then starts at the first cycle of the drain condition rather than the second,
+       one core cycle earlier (core cycle 19,978 against 19,979 in drop_switch). Once the merge
+       has stopped with the ports closed, only a drop can restart it, and a drop leaves no work
+       behind, so the condition never holds for a single cycle while anything is in flight. The
+       interface sets no time for the pause.
+   * - seed 2, 9
+     - ``ring_regs.v:248``, reset value of ``ring_read_data`` bit 9 set
+     - Equivalent. Every acknowledge follows an execute cycle that loads the register, and the node
+       takes the read data only after an acknowledge.
+   * - seed 2, 13
+     - ``rf_timer.v:20``, reset value of ``count_gray`` bit 23 set
+     - The count is wrong only during the rf reset and one clk_rf cycle after it. The core time
+       base stays invalid until a capture completes at least four cycles later, so only TIME
+       changes while STATUS bit 2 is 0, where the interface gives TIME no meaning.
+   * - seed 2, 15, 99 and 100
+     - ``gridasm.v:512`` ``pipeline_busy`` stuck at 0, ``mode_ctrl.v:57`` ``buffer_idle`` stuck
+       at 1, ``prb_merge.v:345`` merge ``busy`` stuck at 0
+     - Redundant terms of the drain check. A merged symbol holds its slot from the merge to its
+       last read, and the feed's credits cover every read until its beat is taken, so
+       ``slots_empty`` and ``feed_empty`` already wait for the pipeline and the buffer. The only
+       work they see without a slot is the tail of a symbol whose slot was freed at a time-base
+       loss, which goes into a free slot that the next symbol writes over. drop_switch switches at
+       the same cycle with each of the three.
+   * - seed 2, 24
+     - ``context_table.v:115``, bit 0 of ``reserved + 1`` stuck at 1
+     - Equivalent in legal traffic. It differs only when a second look-ahead is read before the
+       first is popped. The merge pops at the first take of a symbol, and the port register, delay
+       stages, FIFO and decision stage hold about 30 beats, so the LTE port cannot accept the next
+       beat 0 first and the count never exceeds 1.
+   * - seed 2, 104
+     - ``context_table.v:133``, ``pop_accepted`` stuck at 1 for ``head_pointer``
+     - Weakness. The queue head then alternates every cycle, so a symbol can start a cycle late.
+       The workload feeds 1996 REs per 1000 cycles (2000 without) and the worst latency is 6 cycles
+       (5 without), which still meet the goal of 1990 and the target of 6. The bench holds the
+       block to the interface's figures and not to the measured ones.
+   * - seed 3, 5
+     - ``ring_regs.v:196``, saturated LATE_COUNT bit 24 stuck at 0
+     - Weakness. It needs 2\ :sup:`32` late symbols, far beyond any run.
+   * - seed 3, 22
+     - ``ring_node.v:135``, the DECODE match stuck at 1 for ``core_write``
+     - Equivalent. The request fields then follow the packet register in every state, but that
+       register takes bytes only while the node is empty, and the register block by then has seen
+       the request low and waits for it to rise again.
+   * - seed 3, 96
+     - ``prb_merge.v:337``, bit 1 of ``merged_word + 1`` stuck at 1
+     - Equivalent. The buffer reads the word number only to find word 0, which the first beat sets,
+       and the count with bit 1 forced never returns to 0 inside a symbol.
+
+Some mutants are caught only by the control bench, because the main bench never sets
+``test_mode`` and never cuts a ring access with a core reset. These are the root test mux
+(default 19, seed 3 17), the rf clock mux in test mode (seed 2, 17), the core reset bypass in
+test mode (seed 3, 16 and 103), a core-reset answer of the node (seed 2, 8) and a context address
+bit (seed 3, 14). The main bench's share stays lower by them, and test mode in the main bench is
+left open.
