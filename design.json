@@ -81,14 +81,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=order",
       "+test=mode_switch",
       "+test=reset_core",
-      "+test=reset_rf",
-      "+test=reset_ring",
+      "+test=reset_rf +then=rf_edge",
+      "+test=reset_ring +then=drop_switch",
       "+test=frame_wrap",
       "+test=subframes",
-      "+test=stalls",
+      "+test=stalls +then=fifo_entries",
       "+test=conflicts +then=nr_priority",
       "+test=ring",
       "+test=align"

@@ -470,6 +470,21 @@ module gridasm_tb;
     end
   endtask
 
+  // FEED HOLD
+  // The output register loads only with a beat, so ifft_data and ifft_tag keep the last beat while
+  // ifft_valid is low. The interface leaves them open then, so this check follows the design, which
+  // keeps the feed pins quiet between beats. Core resets are left out, because the forced low valid
+  // hides a register that may still move for two cycles.
+  logic [79:0] feed_last = 80'h0;
+  bit feed_last_known = 1'b0;
+
+  always @(negedge clk_core_out) begin
+    if (bench_active && feed_last_known && rst_core_n && !ifft_valid && {ifft_tag, ifft_data} !== feed_last)
+      fail($sformatf("feed changed to %h while ifft_valid was low, last %h", {ifft_tag, ifft_data}, feed_last));
+    feed_last = {ifft_tag, ifft_data};
+    feed_last_known = bench_active && rst_core_n;
+  end
+
   // RING MONITOR
 
   logic [55:0] ring_received [0:255];
@@ -1075,6 +1090,29 @@ module gridasm_tb;
     start_traffic();
     wait_done();
     check_counters(0);
+    check_counter_clears();
+  endtask
+
+  // With the ports idle, a write to CONTROL clears no counter, and a write to a counter clears that
+  // counter alone.
+  task automatic check_counter_clears();
+    logic [31:0] kept [0:COUNTERS-1];
+    logic [31:0] value;
+    for (int index = 0; index < COUNTERS; index++) ring_read(ADDRESS_COUNTERS + 16'(index), kept[index]);
+    if (kept[5] == 0) fail("no bank collision counted before the counter clear checks");
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    for (int cleared = -1; cleared < COUNTERS; cleared++) begin
+      if (cleared >= 0) begin
+        ring_write(ADDRESS_COUNTERS + 16'(cleared), 32'h0);
+        kept[cleared] = 32'h0;
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        ring_read(ADDRESS_COUNTERS + 16'(index), value);
+        if (value !== kept[index])
+          fail($sformatf("counter %h reads %0d after a write to %s, expected %0d", ADDRESS_COUNTERS + 16'(index), value,
+                         cleared < 0 ? "CONTROL" : $sformatf("counter %h", ADDRESS_COUNTERS + 16'(cleared)), kept[index]));
+      end
+    end
   endtask
 
   task automatic run_conflicts();
@@ -1194,6 +1232,7 @@ module gridasm_tb;
       fail($sformatf("response %h to the first of two back-to-back packets", ring_received[mark % 256]));
     expect_silence(60, "two back-to-back packets");
     expect_read(ADDRESS_CONTEXTS + 16'(4 * 10 + 1), 32'h1111_2222, "context 10 config high after a dropped packet");
+    check_held_packet();
 
     set_phase(3);
     wait_done();
@@ -1209,6 +1248,26 @@ module gridasm_tb;
     ring_access(1'b1, address, 32'hDEAD_BEEF, status, value);
     if (status != STATUS_BAD_ADDRESS)
       fail($sformatf("write of %h: status %0d, expected BAD_ADDRESS", address, status));
+  endtask
+
+  // A read of ID is held while a CONTROL write starts right behind it. The response must be the
+  // read's alone, header, address and data, and the write must not happen.
+  task automatic check_held_packet();
+    logic [55:0] expected;
+    int mark;
+    bit arrived;
+    expected = {2'd2, STATUS_OK, 4'd0, ADDRESS_ID, ID_VALUE};
+    mark = ring_count;
+    ring_send(request(1'b0, 4'd0, ADDRESS_ID, 32'h0));
+    ring_send(request(1'b1, 4'd0, ADDRESS_CONTROL, 32'h1), 1'b1);
+    ring_expected++;
+    ring_wait(mark, 200, arrived);
+    if (!arrived) fail("no response to a read followed at once by another packet");
+    else if (ring_received[mark % 256] !== expected)
+      fail($sformatf("response %h to a read followed at once by another packet, expected %h",
+                     ring_received[mark % 256], expected));
+    expect_silence(60, "a read followed at once by another packet");
+    expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL after a write dropped behind a held read");
   endtask
 
   task automatic check_forward(input logic [55:0] sent, input logic [55:0] expected);
@@ -1321,6 +1380,107 @@ module gridasm_tb;
     check_counters(2);
   endtask
 
+  // Release order with equal release times, a slot that waits longer than a lower one, the lowest
+  // slot first among several due ones, and past releases from both branches of the release sum.
+  task automatic run_order();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+
+    // future releases that come due while the feed is held
+    wait_fed(int'(plan[PLAN_PARAM]));
+    wait_accepted(int'(plan[PLAN_PARAM + 1]), int'(plan[PLAN_PARAM + 1]));
+    hold_ready_low = 1'b1;
+    note("ifft_ready held until every waiting release is due");
+    wait (rf_since_frame >= int'(plan[PLAN_PARAM + 2]));
+    release_held_feed(int'(plan[PLAN_PARAM]));
+
+    // past releases behind a held symbol, twice
+    for (int round = 0; round < 2; round++) begin
+      wait_fed(int'(plan[PLAN_PARAM + 3 + 2 * round]));
+      hold_ready_low = 1'b1;
+      set_phase(3 + round);
+      wait_accepted(int'(plan[PLAN_PARAM + 4 + 2 * round]), int'(plan[PLAN_PARAM + 4 + 2 * round]));
+      wait_cycles(100);
+      release_held_feed(int'(plan[PLAN_PARAM + 3 + 2 * round]));
+    end
+    wait_done();
+    check_counters(0);
+  endtask
+
+  task automatic release_held_feed(input int expected);
+    if (fed_symbols != expected)
+      fail($sformatf("%0d symbols fed while ifft_ready was held low, expected %0d", fed_symbols, expected));
+    hold_ready_low = 1'b0;
+    note("ifft_ready released");
+  endtask
+
+  // A 1 ns rf reset 1 ns after the rf edge at which T reaches a waiting release. The flag is cleared
+  // at once and crosses in two flops, while the count crosses in two flops and then passes the time,
+  // distance, compare and pick stages, so the release must not be granted.
+  task automatic run_rf_edge();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_accepted(int'(plan[PLAN_PARAM + 1]), int'(plan[PLAN_PARAM + 1]));
+    if (rf_since_frame >= int'(plan[PLAN_PARAM]) - 20)
+      fail($sformatf("symbols waiting only at T = %0d, release at %0d", rf_since_frame, plan[PLAN_PARAM]));
+    wait (rf_since_frame >= int'(plan[PLAN_PARAM]));
+    #1;
+    rst_rf_n = 1'b0;
+    note($sformatf("rf reset asserted 1 ns after T reached %0d", plan[PLAN_PARAM]));
+    #1;
+    rst_rf_n = 1'b1;
+    repeat (6) @(posedge clk_rf);
+    frame_start(1'b1);
+    wait_time_base();
+    set_phase(2);
+    wait_done();
+    check_counters(0);
+  endtask
+
+  // CONTROL written for eco in the middle of a muted symbol. The merge stops at the boundary after
+  // the drop, so the clock must not switch before both ports have taken the symbol's last beat, and
+  // no beat after it.
+  task automatic run_drop_switch();
+    bit busy;
+    bit closed;
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_accepted(int'(plan[PLAN_PARAM]), 0);
+    fork
+      check_switch_after(int'(plan[PLAN_PARAM + 1]));
+      begin
+        ring_write(ADDRESS_CONTROL, 32'h1);
+        wait_status(32'hB, 32'h1, 200, "full to eco during a muted symbol", busy, closed);
+      end
+    join
+    set_phase(2);
+    wait_done();
+    check_counters(0);
+  endtask
+
+  // Returns at the first core clock edge after a gap longer than one and a half full periods.
+  task automatic check_switch_after(input int beats);
+    real last;
+    @(posedge clk_core_out);
+    last = $realtime;
+    @(posedge clk_core_out);
+    while ($realtime - last < 1.5 * full_period) begin
+      last = $realtime;
+      @(posedge clk_core_out);
+    end
+    note($sformatf("clock switched with %0d LTE and %0d NR beats taken", lte_source.accepted, nr_source.accepted));
+    if (lte_source.accepted != beats || nr_source.accepted != beats)
+      fail($sformatf("clock switched with %0d LTE and %0d NR beats taken, expected %0d each",
+                     lte_source.accepted, nr_source.accepted, beats));
+  endtask
+
+  task automatic run_fifo_entries();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_done();
+    check_counters(0);
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -1338,6 +1498,10 @@ module gridasm_tb;
       "ring": run_ring();
       "align": run_align();
       "nr_priority": run_nr_priority();
+      "order": run_order();
+      "rf_edge": run_rf_edge();
+      "drop_switch": run_drop_switch();
+      "fifo_entries": run_fifo_entries();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

@@ -856,9 +856,193 @@ def nr_priority():
     return run
 
 
+def order():
+    run = Run("order", 114)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(22):
+        varied_context(run, number)
+
+    def timed(number, subframe, symbol, release):
+        context = run.contexts[number]
+        context.lead = (subframe * model.SUBFRAME + model.start_offset(context, subframe, symbol) - release) % FRAME
+        assert 0 <= context.lead < (1 << 20)
+        assert model.release_time(context, subframe, symbol) == release
+        return run.make_symbol(number, symbol, subframe)
+
+    def waiting(pair, gate, time):
+        indices = run.send_pair(pair, gate)
+        entry = run.merge(pair)
+        block.make_waiting(entry, time)
+        return entry, indices
+
+    def pick(time, expected):
+        entry, indices = expected
+        assert block.pick(time) is entry, f"order: {entry['key']} not picked at {time}"
+        run.expect(entry, indices)
+
+    # Slots are taken lowest first from those free when the previous one was taken, and freed as
+    # they are fed; the slot of each symbol below follows from that.
+
+    # Two past symbols in slots 0 and 1 are fed first, so the next five take slots 2, 0, 1, 3
+    # and 4 and wait in that order for one release time.
+    plan = [(0, 0, 0), (1, 0, 1)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 1)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    release = 1600
+    equal = []
+    for position, number in enumerate((2, 3, 4, 5, 6)):
+        gate = (GATE_FED, 2) if position == 0 else (GATE_NONE, 0)
+        equal.append(waiting(timed(number, 0, 2 + position, release), gate, 400 + 80 * position))
+    assert block.pick(release - 1) is None
+    for position, expected in enumerate(equal):
+        pick(release + 80 * position, expected)
+
+    # Future releases in slots 2, 0, 1, 3 and 4. The bench holds ifft_ready low from before the
+    # first comes due, which is slot 1, until all are due, and then slot 0 goes first.
+    hold_end = 2800
+    spread = [(7, 2620), (8, 2610), (9, 2600), (10, 2630), (11, 2640)]
+    future = [waiting(timed(number, 1, 1 + position, time), (GATE_FED, 7) if position == 0 else (GATE_NONE, 0),
+                      2000 + 80 * position)
+              for position, (number, time) in enumerate(spread)]
+    future_end = run.accepted["lte"]
+    assert block.pick(2599) is None
+    pick(2600, future[2])
+    for expected in (future[1], future[0], future[3], future[4]):
+        pick(hold_end, expected)
+
+    # Past releases behind a symbol held in slot 1: slot 0 goes first and slot 4 next.
+    held = waiting(timed(12, 2, 0, 100), (GATE_PHASE, 3), 3000)
+    pick(3000, held)
+    past = [waiting(timed(number, 2, 1 + position, time), (GATE_NONE, 0), 3080 + 80 * position)
+            for position, (number, time) in enumerate([(13, 100), (14, 400), (15, 300), (16, 200)])]
+    past_end = run.accepted["lte"]
+    for position in (0, 3, 2, 1):
+        pick(3500, past[position])
+
+    # Past releases from both branches of the release sum, wrapped (subframe 0, symbol 0) and not
+    # (subframe 9, symbol 13), in equal pairs, behind a symbol held in slot 1. The first pair has
+    # few bits set and the wrapped one waits first, the second has many set and the other one
+    # waits first. Slot 0 goes first and slot 3 next.
+    low_bits = 0x128000
+    high_bits = 0x1297FF
+    held = waiting(timed(17, 3, 0, 100), (GATE_PHASE, 4), 4000)
+    pick(4000, held)
+    c1 = timed(18, 0, 0, low_bits)
+    e1 = timed(19, 9, 13, low_bits)
+    e2 = timed(20, 9, 13, high_bits)
+    c2 = timed(21, 0, 0, high_bits)
+    pairs = [waiting(pair, (GATE_NONE, 0), 4080 + 80 * n) for n, pair in enumerate((c1, e2, e1, c2))]
+    for position in (0, 2, 1, 3):
+        pick(4500, pairs[position])
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = 7
+    run.plan[PLAN_PARAM + 1] = future_end
+    run.plan[PLAN_PARAM + 2] = hold_end
+    run.plan[PLAN_PARAM + 3] = 12
+    run.plan[PLAN_PARAM + 4] = past_end
+    run.plan[PLAN_PARAM + 5] = 17
+    run.plan[PLAN_PARAM + 6] = run.accepted["lte"]
+    return run
+
+
+def rf_edge():
+    run = Run("rf_edge", 115)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(5):
+        varied_context(run, number)
+
+    # Three symbols wait for future releases, the last one in the highest of their slots and for
+    # the earliest release. A 1 ns rf reset comes 1 ns after the rf edge at which T reaches that
+    # release, which the grant reaches only some cycles later. The flag is cleared at once and held
+    # through the synchronizer, so none of them is released.
+    release = 500
+    waiting = []
+    for number, symbol, time in ((0, 1, 5000), (1, 2, 5100), (2, 3, release)):
+        context = run.contexts[number]
+        context.lead = model.start_offset(context, 0, symbol) - time
+        assert model.release_time(context, 0, symbol) == time
+        pair = run.make_symbol(number, symbol, 0)
+        run.send_pair(pair, (GATE_PHASE, 1) if number == 0 else (GATE_NONE, 0))
+        block.make_waiting(run.merge(pair), 100 + 80 * number)
+    waiting_end = run.accepted["lte"]
+    assert block.pick(release - 1) is None
+    block.time_base_lost()
+
+    # a new frame start, and two past symbols
+    block.time_base_valid = True
+    plan = [(3, 1, 0), (4, 1, 1)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 2)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = release
+    run.plan[PLAN_PARAM + 1] = waiting_end
+    return run
+
+
+def drop_switch():
+    run = Run("drop_switch", 116)
+    block = run.block
+    block.time_base_valid = True
+    for number in (0, 1):
+        varied_context(run, number)
+    varied_context(run, 7, mute=1)
+
+    # A change to eco mode is asked for in the middle of a muted symbol that comes after the first
+    # symbol is fed. The merge stops only after the drop, so both ports take the symbol's last beat
+    # before the clock switches.
+    plan = [(0, 0, 0), (1, 0, 1)]
+    run.order_leads(plan)
+    first, last = past_sequence(run, plan)
+    muted = run.make_symbol(7, 2, 0)
+    run.past_in_order([first], [run.send_pair(first, (GATE_PHASE, 1))], 100)
+    muted_start = run.accepted["lte"]
+    run.send_pair(muted, (GATE_FED, 1))
+    assert run.merge(muted) is None
+    muted_end = run.accepted["lte"]
+    block.mode = 1
+    run.past_in_order([last], [run.send_pair(last, (GATE_PHASE, 2))], 100)
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = muted_start + 100
+    run.plan[PLAN_PARAM + 1] = muted_end
+    return run
+
+
+def fifo_entries():
+    run = Run("fifo_entries", 117)
+    for number in range(6):
+        varied_context(run, number)
+
+    # One stream lags the other by more than a FIFO, so the leading FIFO stays full and each beat 0
+    # lands two entries further on, 600 mod 23, in its circular store. 23 symbols put a beat 0 in
+    # every entry after the first symbol of each half, first of the NR store and then of the LTE
+    # store.
+    plan = [(i % 6, i // 14, i % 14) for i in range(48)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = []
+    for position, pair in enumerate(pairs):
+        shape = {}
+        if position == 0:
+            shape = dict(lte_pregap=40)
+        if position == 24:
+            shape = dict(nr_pregap=100)
+        gate = (GATE_PHASE, 1) if position == 0 else (GATE_NONE, 0)
+        indices.append(run.send_pair(pair, gate, **shape))
+    run.block.time_base_valid = True
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint()
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority]
+        nr_priority, order, rf_edge, drop_switch, fifo_entries]
 
 
 def main():
