@@ -101,7 +101,7 @@ check-floorplan: place
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
-check: test-docs test-model test-vectors test-units test-switch test-xprop test-switch-case signoff-function
+check: test-docs test-model test-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
 ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
 
