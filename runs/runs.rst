@@ -221,6 +221,17 @@ something are linked in the last column.
      - 0
      - 6,808.6
      - ``r09_nr_priority.rst``
+   * - R26
+     - release 1.2: 30,593 cells with the revision ties, 45 spare groups, no latch behind a
+       falling edge
+     - final (GDS)
+     - +38.3
+     - 0
+     - +34.4 / +13.4 (FF)
+     - n/a
+     - 0
+     - 6,920.6
+     - ``r10_revision_b.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -306,3 +317,17 @@ Whole sign-off runs, each with the installed sign-off command:
      - 3d64408, R25, the build of S12, 1.1 configuration, ``--release``
      - SIGNOFF PASS, 30 passed, nothing pending
      - ``r09_nr_priority.rst``
+   * - S15 partial
+     - 469e6ec (layout inputs of 35b814c), R26, ``--only logic,layout,decks,timing``
+     - PASS, 21 of 21 checks (partial run); setup +53.1 ps full SS, hold +12.9 ps eco FF
+     - ``r10_revision_b.rst``
+   * - power 1.2
+     - 469e6ec, R26, ``--only power`` with the eco workload
+     - PASS, 29.9 mW eco (partial run; full mode 38.6 mW in S15)
+     - ``r10_revision_b.rst``
+   * - mutant probes 1.2
+     - 5cb9fc4 and the bench commits up to 4cc4672, ``--only lock,design,bench,mutants`` with the
+       default draw, ``--seed 2`` and ``--seed 3``, before and after the new tests
+     - default 30 of 30 / 16 of 20 both times; seed 2 18 / 14, then 25 / 17 (FAIL, 26 needed);
+       seed 3 23 / 18, then 28 / 19 (partial runs, with both benches)
+     - ``r10_revision_b.rst``, *gridasm verification notes*
