@@ -326,8 +326,8 @@ Whole sign-off runs, each with the installed sign-off command:
      - PASS, 29.9 mW eco (partial run; full mode 38.6 mW in S15)
      - ``r10_revision_b.rst``
    * - mutant probes 1.2
-     - 5cb9fc4 and the bench commits up to 4cc4672, ``--only lock,design,bench,mutants`` with the
-       default draw, ``--seed 2`` and ``--seed 3``, before and after the new tests
+     - 5cb9fc4 before the new tests, 4cc4672 after them and 788da9f (merged) again,
+       ``--only lock,design,bench,mutants`` with the default draw, ``--seed 2`` and ``--seed 3``
      - default 30 of 30 / 16 of 20 both times; seed 2 18 / 14, then 25 / 17 (FAIL, 26 needed);
        seed 3 23 / 18, then 28 / 19 (partial runs, with both benches)
      - ``r10_revision_b.rst``, *gridasm verification notes*
