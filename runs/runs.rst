@@ -331,3 +331,7 @@ Whole sign-off runs, each with the installed sign-off command:
      - default 30 of 30 / 16 of 20 both times; seed 2 18 / 14, then 25 / 17 (FAIL, 26 needed);
        seed 3 23 / 18, then 28 / 19 (partial runs, with both benches)
      - ``r10_revision_b.rst``, *gridasm verification notes*
+   * - S16
+     - 788da9f, R26, ``--record``
+     - SIGNOFF PASS, 28 passed; ``runs/signoff.csv`` set from it
+     - ``r10_revision_b.rst``
