@@ -247,6 +247,18 @@ within the targets; seed 3, 5: the late counter's saturation after 2^32 late sym
 mutants in test mode and core-reset handling are caught by the control bench only, because the
 main bench never sets ``test_mode``.
 
+Release runs
+------------
+
+``make signoff`` from a clean checkout at the release commit 2e666bc (S17, 24.3 minutes) rebuilt
+R26 with a final DEF and netlist equal to those that S16 judged (DEF sha256 140db96d...), gave
+``SIGNOFF PASS gridasm: 29 passed``, the record check against S16 among them, and every own script
+passed: the switch pulse bench, the reset X check, the SLVT share, the floorplan check, the clock
+tree report, the fixed-cell check with its three bad copies, and the shift test through all 16
+chains of the final netlist. The release run ``signoff run signoff/gridasm.toml --release`` on that
+build (S18) passed, 29 checks, with nothing pending. CI from a clean clone at 2e666bc with an empty
+HOME passed in 15.3 minutes.
+
 What failed on the way
 ----------------------
 

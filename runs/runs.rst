@@ -335,3 +335,12 @@ Whole sign-off runs, each with the installed sign-off command:
      - 788da9f, R26, ``--record``
      - SIGNOFF PASS, 28 passed; ``runs/signoff.csv`` set from it
      - ``r10_revision_b.rst``
+   * - S17
+     - 2e666bc, R26, clean checkout, ``make signoff`` (24.3 minutes)
+     - SIGNOFF PASS, 29 passed (the record check against S16 among them); own scripts pass;
+       final DEF and netlist equal to those of S16's build
+     - ``r10_revision_b.rst``
+   * - S18
+     - 2e666bc, R26, the build of S17, ``--release``
+     - SIGNOFF PASS, 29 passed, nothing pending
+     - ``r10_revision_b.rst``

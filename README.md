@@ -22,13 +22,16 @@ and release 1.2's record is [runs/r10_revision_b.rst](runs/r10_revision_b.rst).
 
 ## Status
 
-Release 1.2, signed off: the whole sign-off S16 on layout R26 at commit 788da9f gave `SIGNOFF PASS
-gridasm` and set `runs/signoff.csv` (`--record`), and every own script passes on R26. R26 was
+Release 1.2, signed off: `make signoff` from a clean checkout at the release commit 2e666bc (tag
+v1.2) rebuilt the block from the RTL to GDS and the hand-off, with a final DEF equal to the one that
+S16 judged, and gave `SIGNOFF PASS gridasm: 29 passed` (run S17), with every own script passing.
+The release run `signoff run signoff/gridasm.toml --release` on that build passed with nothing
+pending (S18). The whole sign-off S16 with `--record` at 788da9f set `runs/signoff.csv`. R26 was
 built at 35b814c, whose layout inputs every later commit keeps. No latch borrows in any mode or
 corner, so the setup figure of every mode is an edge-triggered path. The hand-off is gated by the
 notch and abstract checks and by a route trial that routes all 82 feed nets from a stand-in IFFT
-engine in the notch with no router violation. The release runs (`make signoff` from a clean
-checkout at the release commit, then `--release`) are S17 and S18 in [runs/runs.rst](runs/runs.rst).
+engine in the notch with no router violation. CI from a clean clone at 2e666bc passed in 15.3
+minutes. The commit after the release commit adds the records of S17, S18 and CI only.
 Figures below come from S15 and S16 and from the flow and the own scripts on R26 unless named
 otherwise. The record is [runs/r10_revision_b.rst](runs/r10_revision_b.rst).
 
@@ -38,7 +41,7 @@ otherwise. The record is [runs/r10_revision_b.rst](runs/r10_revision_b.rst).
 |---|---|---|---|---|---|
 | 1.0 | v1.0 | 92fc707 | R24 | S9, S10 (at c6a0c82) | `git checkout v1.0 && make signoff` |
 | 1.1, NR priority as a functional ECO on R24 | v1.1 | 3d64408 | R25 | S12, S14 | `git checkout v1.1 && make signoff` (builds 1.0, checks it against the released digest, then the ECO) |
-| 1.2, revision B | v1.2 | the commit tagged v1.2 | R26 | S16; S17 and S18 from the release commit | `git checkout v1.2 && make signoff` |
+| 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
 
 ## Closed and open
 
@@ -83,7 +86,7 @@ Open:
 
 ## Targets and results
 
-Release 1.2 (layout R26; S15 at 469e6ec, S16 at 788da9f) beside
+Release 1.2 (layout R26; S15 at 469e6ec, S16 at 788da9f, S17 and S18 at 2e666bc, which gave the same figures) beside
 release 1.1 (layout R25; S11 at 1d256ee, S12 and S14 at 3d64408).
 
 | Target | Limit | 1.2 | 1.1 | Source |
@@ -113,7 +116,7 @@ release 1.1 (layout R25; S11 at 1d256ee, S12 and S14 at 3d64408).
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S16 on R26 and the own scripts | every target above met | 788da9f |
+| 1. full, eco and shift meet every target on one routed layout | S16, S17 and the release run S18 on R26, and the own scripts | every target above met | 788da9f, 2e666bc |
 | 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench | 21,515 cycles; shortest pulse 500 ps | 788da9f |
 | 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S16's slack check and the flow's timing reports on R26 | gating setup / hold +313.3 / +103.4 ps (full gate, full SS), +776.2 / +125.5 ps (eco gate, eco SS), +43.7 and +53.1 ps hold at FF; register pulse-width slack +427.3 ps; cell output pulses at least 475.9 ps of 500 | 788da9f |
 | 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, six timing views, SPEF, standalone SDC per mode, scan table, spare cell table | 35b814c |
