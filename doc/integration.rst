@@ -278,8 +278,8 @@ and 0.168 um across, which is the pin's 0.024 um with 0.072 um on either
 side. The technology LEF sets ``USEMINSPACING OBS OFF``, so the router spaces
 a wire from an obstruction as from wide metal, 0.072 um on M4 and M5. With
 the plain minimum spacing of 0.024 um on either side, every wire into a feed
-pin broke that rule twice. No other layer is open, so a wire must reach the pin in line on
-its layer, and a via on the way must stand in the notch.
+pin broke that rule twice. No other layer is open, so a wire must reach the
+pin in line on its layer, and a via on the way must stand in the notch.
 
 A route trial gates the hand-off. It places the abstract in a small top
 with a stand-in for the IFFT engine in the notch, which has one pin facing
@@ -290,6 +290,11 @@ open and on any violation in the router's own report. On the current
 layout each net is a straight wire on its pin's layer, 15.5 um in all, with
 no via and no violation. With the openings closed the same trial leaves 82
 shorts, one at each feed pin.
+
+Still open at the feed pins: the trial's DRC is the router's own report, and
+no DRC deck has run on a merged GDS of the trial's top. The stand-in abuts
+the faces as the IFFT engine will, so the trial does not show routes that
+come to the pins from farther away.
 
 Power
 =====
