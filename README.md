@@ -31,7 +31,8 @@ built at 35b814c, whose layout inputs every later commit keeps. No latch borrows
 corner, so the setup figure of every mode is an edge-triggered path. The hand-off is gated by the
 notch and abstract checks and by a route trial that routes all 82 feed nets from a stand-in IFFT
 engine in the notch with no router violation. CI from a clean clone at 2e666bc passed in 15.3
-minutes. The commit after the release commit adds the records of S17, S18 and CI only.
+minutes. The commits after the release commit add the records of S17, S18 and CI and a note in
+the integration notes on what the route trial leaves open.
 Figures below come from S15 and S16 and from the flow and the own scripts on R26 unless named
 otherwise. The record is [runs/r10_revision_b.rst](runs/r10_revision_b.rst).
 
