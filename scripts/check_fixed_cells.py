@@ -5,11 +5,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_scan import BUFFER, OUTPUT_PINS, Netlist, plain  # noqa: E402
-from spare_table import read_def  # noqa: E402
+from check_scan import BUFFER, OUTPUT_PINS, TIE, Netlist, plain  # noqa: E402
+from spare_table import SPARE, read_def  # noqa: E402
 
-TIE = re.compile(r"^TIE(HI|LO)")
-SPARE = re.compile(r"^spare_(\d+)_")
 REVISION_TIE = re.compile(r"^u_regs\.u_revision_(\d)\.u_(high|low)$")
 ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
@@ -80,10 +78,10 @@ def main():
         group = SPARE.match(name).group(1)
         groups.add(group)
         tie = f"spare_{group}_tie"
+        if name == tie:
+            continue
         for pin, bits in netlist.pins[cells[name]].items():
             net = netlist.resolve(bits[0]) if len(bits) == 1 else None
-            if name == tie:
-                continue
             if pin in OUTPUT_PINS:
                 if net is not None and (netlist.loads.get(net) or net in netlist.outputs):
                     errors.append(f"{name}/{pin} is not open")
@@ -96,6 +94,7 @@ def main():
     # A used tie must drive the very pins of the read logic that it drove after synthesis, with no
     # buffer put between them.
     reference = Netlist(arguments.reference, "gridasm")
+    reference_cells = {plain(cell): cell for cell in reference.cells}
     value = revision_value(arguments.rtl)
     used_count = 0
     for bit in range(8):
@@ -110,7 +109,7 @@ def main():
                 if loads:
                     errors.append(f"{name} is the open tie of bit {bit} but drives {len(loads)} pins")
                 continue
-            expected = tie_loads(reference, {plain(cell): cell for cell in reference.cells}.get(name, name))
+            expected = tie_loads(reference, reference_cells.get(name, name))
             if not loads:
                 errors.append(f"{name} gives bit {bit} of 0x{value:02x} but drives nothing")
             elif loads != expected:
