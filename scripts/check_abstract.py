@@ -4,67 +4,20 @@ import sys
 
 import klayout.db as db
 
-from floorplan_outline import nanometres, notch_box, obstruction_spacing, outline_arguments, settings
+from floorplan_outline import nanometres, notch_box, obstruction_spacing, outline_arguments, read_abstract, settings
 
 
-def read_abstract(path):
+def abstract_polygons(path):
     """SIZE, the pins (name, use, layer, polygon) and the obstructions (layer, polygon) of one macro."""
-    size = None
-    pins = []
-    obstructions = []
-    section = None
-    pin = use = layer = None
-    with open(path) as handle:
-        text = handle.read()
-    # A statement ends at ';' and may run over several lines.
-    statement = []
-    for number, raw in enumerate(text.splitlines(), 1):
-        line = raw.split("#", 1)[0].strip()
-        if not line:
-            continue
-        words = line.split()
-        if not statement:
-            if words[0] == "PIN":
-                section, pin, use = "pin", words[1], "SIGNAL"
-                continue
-            if words[0] == "OBS":
-                section = "obs"
-                continue
-            if words[0] == "END" and len(words) == 1:
-                section = None if section == "obs" else section
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == pin:
-                section = pin = None
-                continue
-            if words[0] in ("PORT", "MACRO") or (words[0] == "END" and len(words) > 1):
-                continue
-        statement.extend(words)
-        if not statement[-1].endswith(";"):
-            continue
-        words = [word for word in " ".join(statement).replace(";", " ").split()]
-        statement = []
-        keyword = words[0]
-        if keyword == "SIZE":
-            size = (nanometres(words[1]), nanometres(words[3]))
-        elif keyword == "USE" and section == "pin":
-            use = words[1]
-        elif keyword == "LAYER" and section in ("pin", "obs"):
-            layer = words[1]
-        elif keyword in ("RECT", "POLYGON") and section in ("pin", "obs"):
-            values = [nanometres(value) for value in words[1:] if value not in ("MASK",)]
-            if keyword == "RECT":
-                polygon = db.Polygon(db.Box(*values))
-            else:
-                polygon = db.Polygon([db.Point(x, y) for x, y in zip(values[0::2], values[1::2])])
-            if section == "pin":
-                pins.append((pin, use, layer, polygon))
-            else:
-                obstructions.append((layer, polygon))
-        elif keyword in ("RECT", "POLYGON", "PATH", "VIA"):
-            raise SystemExit(f"{path}:{number}: shape outside a pin or OBS")
-    if size is None:
-        raise SystemExit(f"{path}: no SIZE")
-    return size, pins, obstructions
+    _, size, pins, obstructions = read_abstract(path)
+    return size, [(name, use, layer, polygon(shape)) for name, _, use, layer, shape in pins], \
+        [(layer, polygon(shape)) for layer, shape in obstructions]
+
+
+def polygon(shape):
+    if isinstance(shape, tuple):
+        return db.Polygon(db.Box(*shape))
+    return db.Polygon([db.Point(x, y) for x, y in shape])
 
 
 def main():
@@ -76,7 +29,7 @@ def main():
     values = settings(arguments.config)
     top_signal_layer = values.get("MAX_ROUTING_LAYER", "")
     gap = nanometres(values.get("FEED_PIN_GAP", "0"))
-    size, pins, obstructions = read_abstract(arguments.lef)
+    size, pins, obstructions = abstract_polygons(arguments.lef)
     failures = []
 
     def judge(ok, text):

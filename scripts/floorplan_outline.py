@@ -1,4 +1,5 @@
 import argparse
+import functools
 import re
 
 
@@ -96,6 +97,7 @@ def notch_face(box, notch, gap):
     return None
 
 
+@functools.lru_cache(maxsize=None)
 def obstruction_spacing(tech_lef, layer):
     """The spacing in nanometres that the router keeps between a wire on a routing layer and an
     obstruction: the layer's minimum SPACING, or with USEMINSPACING OBS OFF, where an obstruction
@@ -120,13 +122,15 @@ def obstruction_spacing(tech_lef, layer):
     return spacing
 
 
-def abstract_pins(path):
-    """The macro's name and size and its pins as (name, direction, use, layer, rect), in
-    nanometres. A statement ends at ';' and may run over several lines; the block lines (MACRO,
-    PIN, PORT, OBS, END) stand alone."""
+def read_abstract(path):
+    """The macro's name and SIZE, its pins as (name, direction, use, layer, shape) and its
+    obstructions as (layer, shape), in nanometres. A shape is a rectangle (x1, y1, x2, y2), or a
+    list of (x, y) points for a POLYGON. A statement ends at ';' and may run over several lines;
+    the block lines (MACRO, PIN, PORT, OBS, END) stand alone."""
     macro = size = None
     pins = []
-    pin = direction = use = layer = None
+    obstructions = []
+    section = pin = direction = use = layer = None
     statement = []
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -139,13 +143,17 @@ def abstract_pins(path):
                 macro = words[1]
                 continue
             if words[0] == "PIN":
-                pin, direction, use, layer = words[1], None, "SIGNAL", None
+                section, pin, direction, use, layer = "pin", words[1], None, "SIGNAL", None
+                continue
+            if words[0] == "OBS":
+                section, layer = "obs", None
+                continue
+            if words[0] == "END" and len(words) == 1:
+                section = None if section == "obs" else section
                 continue
             if words[0] == "END" and pin is not None and words[1:] == [pin]:
-                pin = None
+                section = pin = None
                 continue
-            if words[0] == "OBS" or (words[0] == "END" and words[1:] == [macro]):
-                break
             if words[0] in ("PORT", "END"):
                 continue
         statement.extend(words)
@@ -153,21 +161,39 @@ def abstract_pins(path):
             continue
         words = " ".join(statement).replace(";", " ").split()
         statement = []
-        if words[0] == "SIZE" and macro is not None:
+        keyword = words[0]
+        if keyword == "SIZE" and macro is not None:
             size = (nanometres(words[1]), nanometres(words[3]))
-        elif pin is None:
-            continue
-        elif words[0] == "DIRECTION":
+        elif keyword == "DIRECTION" and section == "pin":
             direction = words[1]
-        elif words[0] == "USE":
+        elif keyword == "USE" and section == "pin":
             use = words[1]
-        elif words[0] == "LAYER":
+        elif keyword == "LAYER" and section in ("pin", "obs"):
             layer = words[1]
-        elif words[0] == "RECT":
-            values = [value for value in words[1:] if value != "MASK"]
-            pins.append((pin, direction, use, layer, tuple(nanometres(value) for value in values[-4:])))
-        elif words[0] in ("POLYGON", "PATH", "VIA"):
-            raise SystemExit(f"{path}:{number}: pin {pin} has a {words[0]}, which is not read")
+        elif keyword in ("RECT", "POLYGON") and section in ("pin", "obs"):
+            values = [nanometres(value) for value in words[1:] if value != "MASK"]
+            if keyword == "RECT":
+                shape = tuple(values[-4:])
+            else:
+                shape = list(zip(values[0::2], values[1::2]))
+            if section == "pin":
+                pins.append((pin, direction, use, layer, shape))
+            else:
+                obstructions.append((layer, shape))
+        elif keyword in ("RECT", "POLYGON"):
+            raise SystemExit(f"{path}:{number}: shape outside a pin or OBS")
+        elif keyword in ("PATH", "VIA"):
+            raise SystemExit(f"{path}:{number}: a {keyword}, which is not read")
     if macro is None or size is None:
         raise SystemExit(f"{path}: no MACRO with a SIZE")
+    return macro, size, pins, obstructions
+
+
+def abstract_pins(path):
+    """The macro's name and size and its pins as (name, direction, use, layer, rect), in
+    nanometres, for an abstract whose pins are rectangles."""
+    macro, size, pins, _ = read_abstract(path)
+    for name, _, _, _, shape in pins:
+        if not isinstance(shape, tuple):
+            raise SystemExit(f"{path}: pin {name} has a POLYGON, which is not read")
     return macro, size, pins
