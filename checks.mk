@@ -48,19 +48,19 @@ test-switch:
 
 # The bench's switch check seen failing once. Taken from the mode register, its window is open when
 # a core reset in eco mode forces the select to full, so the full side's enable rises while the
-# register still reads eco. The same build must pass the run with the window from the select.
+# register still reads eco. The bench that test-bench built, with the check bound in, must pass the
+# run with the window from the select and fail it with the window from the register.
 SWITCH_CASE_WORK := $(CHECK_WORK)/switch_case
+SWITCH_CASE_BENCH := $(CHECK_WORK)/bench/gridasm_tb/Vgridasm_tb
 SWITCH_CASE_MESSAGE := switch case value broken at .*: idle side full, u_clock_switch.u_full_enable/QN is 1 with select_eco 0
-test-switch-case:
+test-switch-case: test-bench
 	@mkdir -p $(SWITCH_CASE_WORK)
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gridasm_tb \
-	    -Mdir $(SWITCH_CASE_WORK)/gridasm_tb -j 4 -DSWITCH_CASE_CHECK tb/switch_case_check.sv tb/gridasm_tb.sv models/*.v $(RTL) \
-	    > $(SWITCH_CASE_WORK)/build.log 2>&1 || { grep -E '^%Error' $(SWITCH_CASE_WORK)/build.log | head -n 20; exit 1; }
-	@$(SWITCH_CASE_WORK)/gridasm_tb/Vgridasm_tb +test=reset_core +period_ns=1.0 > $(SWITCH_CASE_WORK)/select.log 2>&1 \
+	@test -x $(SWITCH_CASE_BENCH) || { echo "FAIL: test-bench left no bench at $(SWITCH_CASE_BENCH)"; exit 1; }
+	@$(SWITCH_CASE_BENCH) +test=reset_core +period_ns=1.0 > $(SWITCH_CASE_WORK)/select.log 2>&1 \
 	    && test "$$(grep -v -e '^\s*$$' -e '^- ' $(SWITCH_CASE_WORK)/select.log | tail -n 1)" = "BENCH PASS" \
 	    && grep '^switch case check' $(SWITCH_CASE_WORK)/select.log \
 	    || { echo "FAIL: reset_core with the window from the select, see $(SWITCH_CASE_WORK)/select.log"; exit 1; }
-	@$(call expect_failure,$(SWITCH_CASE_WORK)/gridasm_tb/Vgridasm_tb +test=reset_core +switch_window=mode +period_ns=1.0,\
+	@$(call expect_failure,$(SWITCH_CASE_BENCH) +test=reset_core +switch_window=mode +period_ns=1.0,\
 	    $(SWITCH_CASE_WORK)/mode.log,$(SWITCH_CASE_MESSAGE),reset_core with the window from the mode register)
 	@grep -E '$(SWITCH_CASE_MESSAGE)' $(SWITCH_CASE_WORK)/mode.log
 
