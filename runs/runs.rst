@@ -317,6 +317,16 @@ Whole sign-off runs, each with the installed sign-off command:
      - 3d64408, R25, the build of S12, 1.1 configuration, ``--release``
      - SIGNOFF PASS, 30 passed, nothing pending
      - ``r09_nr_priority.rst``
+   * - R26 slack
+     - 35e1ad0 (the layout inputs of R26), built at 4 threads, ``--only slack,electrical``
+     - PASS, 75 and 19 items (partial run); setup +53.1 ps full SS
+     - ``r10_revision_b.rst``
+   * - bench with the switch check
+     - uncommitted state before 3f23a90, with the switch check in sign-off's bench,
+       a partial run with the design check
+     - FAIL: design, 2 places where the bench reaches inside the design (partial run); the check now
+       runs in ``make test-bench`` only
+     - ``r10_revision_b.rst``
    * - S15 partial
      - 469e6ec (layout inputs of 35b814c), R26, ``--only logic,layout,decks,timing``
      - PASS, 21 of 21 checks (partial run); setup +53.1 ps full SS, hold +12.9 ps eco FF
@@ -343,4 +353,8 @@ Whole sign-off runs, each with the installed sign-off command:
    * - S18
      - 2e666bc, R26, the build of S17, ``--release``
      - SIGNOFF PASS, 29 passed, nothing pending
+     - ``r10_revision_b.rst``
+   * - CI
+     - a962095 and 2e666bc, clean clones with an empty HOME, ``.ci/run``
+     - passed, 13.3 and 15.3 minutes
      - ``r10_revision_b.rst``

@@ -31,8 +31,12 @@ built at 35b814c, whose layout inputs every later commit keeps. No latch borrows
 corner, so the setup figure of every mode is an edge-triggered path. The hand-off is gated by the
 notch and abstract checks and by a route trial that routes all 82 feed nets from a stand-in IFFT
 engine in the notch with no router violation. CI from a clean clone at 2e666bc passed in 15.3
-minutes. The commits after the release commit add the records of S17, S18 and CI and a note in
-the integration notes on what the route trial leaves open.
+minutes. The commits after the release commit add the records of S17, S18 and CI, a note in the
+integration notes on what the route trial leaves open, and three changes to check scripts (one
+abstract reader for the abstract check and the route trial, the fixed-cell check's shared patterns,
+and the switch case-value check reusing the bench that `make test-bench` builds). They leave the
+layout inputs as they were; the abstract, the stand-in, the check reports and the caught bad copies
+are unchanged by them.
 Figures below come from S15 and S16 and from the flow and the own scripts on R26 unless named
 otherwise. The record is [runs/r10_revision_b.rst](runs/r10_revision_b.rst).
 
