@@ -355,6 +355,6 @@ Whole sign-off runs, each with the installed sign-off command:
      - SIGNOFF PASS, 29 passed, nothing pending
      - ``r10_revision_b.rst``
    * - CI
-     - a962095 and 2e666bc, clean clones with an empty HOME, ``.ci/run``
-     - passed, 13.3 and 15.3 minutes
+     - a962095, 2e666bc and e6b70fa, clean clones with an empty HOME, ``.ci/run``
+     - passed, 13.3, 15.3 and 12.5 minutes
      - ``r10_revision_b.rst``
