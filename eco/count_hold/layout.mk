@@ -1,0 +1,92 @@
+# RELEASE 1.3 LAYOUT
+# A metal-only change on the rebuilt 1.2 layout R26: eco.tcl wires spare cells and a revision tie
+# into the routed database and routes the touched nets again. The flow's final stage then writes
+# the netlist, DEF, parasitics and GDS, and the 1.2 reports, clock checks, chain check and hand-off
+# views run on the result with the ECO's folders in place of the 1.2 ones. The patched RTL is
+# synthesized with the 1.2 script only as the reference of the equivalence checks.
+
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_USED_SPARES := $(ECO_RESULTS)/used_spares.txt
+ECO_OVERRIDES = LAYOUT_WORK=$(ECO_FLOW) LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) \
+    FLOORPLAN_DEF=$(FLOORPLAN_DEF) SYNTH_WORK=$(ECO_SYNTH) USED_SPARES=$(abspath $(ECO_USED_SPARES))
+ECO_SIGNOFF_CONFIG := signoff/gridasm_count_hold.toml
+
+.PHONY: eco eco-synth eco-layout eco-handoff eco-own-checks eco-finish-stage eco-equivalence eco-layout-picture
+
+eco: eco-handoff
+
+# The 1.2 targets that run again in the ECO's folders are called by a make of their own, which
+# leaves out the ECO's file rules, since those would name the same files.
+ifneq ($(LAYOUT_RESULTS),$(ECO_RESULTS))
+
+# SYNTHESIS OF THE PATCHED RTL
+eco-synth: $(ECO_SYNTH)/gridasm.synth.v
+$(ECO_BUILD)/synth.sha256: always | $(ECO_SOURCE)/ready
+	@sha256sum $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synthesis: inputs changed"; fi
+$(ECO_SYNTH)/gridasm.synth.v: $(ECO_BUILD)/synth.sha256
+	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)/rtl
+	cp $(ECO_RTL) $(ECO_SYNTH)/rtl/
+	@$(call synthesize,$(addprefix $(ECO_SYNTH)/rtl/,$(notdir $(RTL))),constraints/full.sdc,$(ECO_SYNTH)) \
+	    || { tail -n 20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+# THE CHANGE ON THE ROUTED DATABASE
+# The start must be the released R26, so the digest check runs first and stops the change on a
+# mismatch. The script writes the routed database as the final stage's input, with the 1.2
+# constraints, the list of used spares and the chain insertion.
+eco-layout: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: eco/count_hold/eco.tcl scripts/eco_chains.py flow/routing.tcl $(CONSTRAINTS) \
+    $(LAYOUT_RESULTS)/6_final.gds runs/release_1_2.sha256
+	@$(MAKE) --no-print-directory check-release-1-2
+	@rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_START_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb ECO_SDC=$(abspath constraints/layout.sdc) \
+	    ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" PLATFORM_HOME=$(PLATFORM_HOME) \
+	    ECO_ROUTING_TCL=$(abspath flow/routing.tcl) ECO_LOG=$(abspath $(ECO_FLOW))/reports/eco.rpt \
+	    ECO_USED_SPARES=$(abspath $(ECO_USED_SPARES)) ECO_INSERTIONS=$(abspath $(ECO_RESULTS))/scan_insertions.txt \
+	    ECO_DRC=$(abspath $(ECO_FLOW))/reports/eco_drc.rpt ECO_RESULT_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	    $(call run_layout_script,eco/count_hold/eco.tcl,$(ECO_FLOW)/logs/eco.log) \
+	    || { grep -v -e STA-1122 -e STA-3582 $(ECO_FLOW)/logs/eco.log | tail -n 20; exit 1; }
+	@grep '^FIGURE' $(ECO_FLOW)/reports/eco.rpt
+	python3 scripts/eco_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_insertions.txt \
+	    $(ECO_RESULTS)/scan_chains.txt
+	@$(MAKE) --no-print-directory eco-finish-stage $(ECO_OVERRIDES)
+	python3 scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
+	    --used-spares $(ECO_USED_SPARES) > $(ECO_FLOW)/reports/6_final_scan_check.rpt 2>&1 \
+	    || (tail -n 20 $(ECO_FLOW)/reports/6_final_scan_check.rpt; false)
+	@tail -n 2 $(ECO_FLOW)/reports/6_final_scan_check.rpt
+	@$(MAKE) --no-print-directory timing TIMING_STAGE=6_final $(ECO_OVERRIDES)
+
+endif
+
+# The flow's final stage and GDS merge, run with the ECO's folders.
+eco-finish-stage:
+	$(layout_make) do-6_report do-gds
+	@$(call picture,6_final)
+
+ifneq ($(LAYOUT_RESULTS),$(ECO_RESULTS))
+# THE ECO'S HAND-OFF VIEWS
+eco-handoff: $(ECO_HANDOFF)/passed
+$(ECO_HANDOFF)/passed: $(ECO_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPTS) flow/config.mk
+	@$(MAKE) --no-print-directory handoff-views $(ECO_OVERRIDES)
+	touch $@
+
+# The ECO netlist against the patched RTL, with the hints of its synthesis and scan held off as
+# for 1.2.
+eco-equivalence: $(ECO_FLOW)/equivalence/passed
+$(ECO_FLOW)/equivalence/passed: SYNTH_WORK := $(ECO_SYNTH)
+$(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.synth.v $(EQUIVALENCE_INPUTS)
+	@rm -f $@
+	@$(call equivalence,$(addprefix $(ECO_SYNTH)/rtl/,$(notdir $(RTL))),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence)
+	touch $@
+endif
+
+# The README's picture of the 1.3 layout; it is committed.
+eco-layout-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_final.def LAYOUT_RESOLUTION=0.4 \
+	    LAYOUT_IMAGE=$(abspath doc/layout_count_hold.png) PLATFORM_HOME=$(PLATFORM_HOME) \
+	    $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(ECO_FLOW)/logs/layout_picture.log 2>&1
