@@ -177,6 +177,36 @@ foreach entry $start_cells {
 if {$changed > 0 || [llength [$block getInsts]] != [llength $start_cells]} {
     error "eco: $changed cells changed, [llength [$block getInsts]] cells against [llength $start_cells]"
 }
+# ENDPOINTS
+# Register inputs reached from the touched nets through at most four gates, whose slack the
+# reports give at every mode and corner.
+set endpoints {}
+set front [lsort -unique $touched_nets]
+set seen {}
+for {set depth 0} {$depth <= 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach name $front {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $seen $name]} continue
+        dict set seen $name 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+                if {$pin ne "CLK"} { lappend endpoints "[string map {\\[ [ \\] ]} [$inst getName]]/$pin" }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [[$output getNet] getName] }
+            }
+        }
+    }
+    set front $next
+}
+set endpoint_file [open $::env(ECO_ENDPOINTS) w]
+puts $endpoint_file [join [lsort -unique $endpoints] "\n"]
+close $endpoint_file
 puts $log "FIGURE eco_touched_nets [llength [lsort -unique $touched_nets]]"
 close $log
 close $used

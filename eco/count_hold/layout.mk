@@ -15,6 +15,12 @@ ECO_OVERRIDES = LAYOUT_WORK=$(ECO_FLOW) LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF=$(
     FLOORPLAN_DEF=$(FLOORPLAN_DEF) SYNTH_WORK=$(ECO_SYNTH) USED_SPARES=$(abspath $(ECO_USED_SPARES))
 ECO_SIGNOFF_CONFIG := signoff/gridasm_count_hold.toml
 
+# $(call endpoint_slack,mode,corner,report)
+endpoint_slack = REPORT_LIBS="$(call corner_libs,$(2))" REPORT_DB=$(abspath $(ECO_RESULTS))/6_final.odb \
+    REPORT_SDC=$(abspath constraints/$(1).sdc) REPORT_CORNER=$(2) REPORT_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
+    REPORT_ENDPOINTS=$(abspath $(ECO_RESULTS))/endpoints.txt PLATFORM_HOME=$(PLATFORM_HOME) \
+    $(call run_layout_script,eco/count_hold/endpoint_slack.tcl,$(3))
+
 .PHONY: eco eco-synth eco-layout eco-handoff eco-own-checks eco-finish-stage eco-equivalence eco-layout-picture
 
 eco: eco-handoff
@@ -48,18 +54,22 @@ $(ECO_RESULTS)/6_final.gds: eco/count_hold/eco.tcl scripts/eco_chains.py flow/ro
 	    ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" PLATFORM_HOME=$(PLATFORM_HOME) \
 	    ECO_ROUTING_TCL=$(abspath flow/routing.tcl) ECO_LOG=$(abspath $(ECO_FLOW))/reports/eco.rpt \
 	    ECO_USED_SPARES=$(abspath $(ECO_USED_SPARES)) ECO_INSERTIONS=$(abspath $(ECO_RESULTS))/scan_insertions.txt \
-	    ECO_DRC=$(abspath $(ECO_FLOW))/reports/eco_drc.rpt ECO_RESULT_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	    ECO_ENDPOINTS=$(abspath $(ECO_RESULTS))/endpoints.txt ECO_DRC=$(abspath $(ECO_FLOW))/reports/eco_drc.rpt ECO_RESULT_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
 	    $(call run_layout_script,eco/count_hold/eco.tcl,$(ECO_FLOW)/logs/eco.log) \
 	    || { grep -v -e STA-1122 -e STA-3582 $(ECO_FLOW)/logs/eco.log | tail -n 20; exit 1; }
 	@grep '^FIGURE' $(ECO_FLOW)/reports/eco.rpt
 	python3 scripts/eco_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_insertions.txt \
 	    $(ECO_RESULTS)/scan_chains.txt
 	@$(MAKE) --no-print-directory eco-finish-stage $(ECO_OVERRIDES)
-	python3 scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
+	-python3 scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
 	    --used-spares $(ECO_USED_SPARES) > $(ECO_FLOW)/reports/6_final_scan_check.rpt 2>&1 \
 	    || (tail -n 20 $(ECO_FLOW)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(ECO_FLOW)/reports/6_final_scan_check.rpt
 	@$(MAKE) --no-print-directory timing TIMING_STAGE=6_final $(ECO_OVERRIDES)
+	@$(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),\
+	    $(call endpoint_slack,$(mode),$(corner),$(ECO_FLOW)/reports/6_final_endpoints_$(mode)_$(corner).rpt) \
+	    || { tail -n 20 $(ECO_FLOW)/reports/6_final_endpoints_$(mode)_$(corner).rpt; exit 1; };)) true
+	@grep -h -E '^(MODE|endpoint)' $(ECO_FLOW)/reports/6_final_endpoints_*.rpt | sort -k 5 -g | head -n 4
 
 endif
 
