@@ -86,14 +86,18 @@ $(ECO_HANDOFF)/passed: $(ECO_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIP
 	touch $@
 
 # The ECO netlist against the patched RTL, with the hints of its synthesis and scan held off as
-# for 1.2.
+# for 1.2. The check runs in a make of its own with the ECO's synthesis folder, which no rule of
+# the 1.2 flow may see.
 eco-equivalence: $(ECO_FLOW)/equivalence/passed
-$(ECO_FLOW)/equivalence/passed: SYNTH_WORK := $(ECO_SYNTH)
 $(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.synth.v $(EQUIVALENCE_INPUTS)
 	@rm -f $@
-	@$(call equivalence,$(addprefix $(ECO_SYNTH)/rtl/,$(notdir $(RTL))),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence)
+	@$(MAKE) --no-print-directory eco-equivalence-run SYNTH_WORK=$(ECO_SYNTH)
 	touch $@
 endif
+
+.PHONY: eco-equivalence-run
+eco-equivalence-run:
+	@$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence)
 
 # The README's picture of the 1.3 layout; it is committed.
 eco-layout-picture: eco-layout
