@@ -15,9 +15,11 @@ The block is flat, in ASAP7, and runs at 1.0 GHz at the SS corner (0.63 V,
 100 C). The design, its top module and its sign-off level are all named
 ``gridasm``. Everything seen at the ports and registers is given in
 *gridasm interface*, and what the SoC must provide in *gridasm integration
-notes*. This document describes the design of release 1.2 and derives its
-sizes. What earlier releases differ in is given in *gridasm interface*,
-section Earlier releases.
+notes*. This document describes the design of release 1.3 and derives its
+sizes. Release 1.3 adds a counter hold bit to release 1.2 as a metal-only
+change on the 1.2 layout, as given under Spare cells and revision. What
+earlier releases differ in is given in *gridasm interface*, section Earlier
+releases.
 
 Grid and rates
 ==============
@@ -318,6 +320,33 @@ CRS amplitude). Rows 96 to 127 are unused.
   copy, so the table keeps its contents through a core reset and no
   asynchronous edge reaches the macro pins.
 
+Registers and counters
+======================
+
+The register block takes one ring access at a time. It captures the request,
+decodes the address in the next cycle and executes the access in the cycle
+after that, its execute cycle E. A written register takes the new value at
+the end of E. The register map is given in *gridasm interface*, section
+Register map.
+
+- ``CONTROL`` holds the target mode in bit 0 and ``COUNT_HOLD`` in bit 1. A
+  write sets both bits, and the core reset clears both.
+- ``REVISION`` reads 0x13 in release 1.3 (0x12 in 1.2).
+
+Each of the seven counters has an event register, which takes the events of
+one core cycle, and a 32-bit count, which adds them in the next cycle and
+stops at all ones. While ``COUNT_HOLD`` is 1 the event registers load 0, so
+no counter counts, and the events of a held cycle are never counted later.
+The held cycles are the same for all seven counters:
+
+- The first held cycle is E + 1 of the write that sets the bit. The events of
+  cycle E of that write are still counted, so a counter may still change in
+  E + 1 and is stable from E + 2 on.
+- The last held cycle is E of the write that clears the bit. The events of
+  the cycle after it are counted.
+- A clearing write to a counter while the bit is 1 clears it to 0, and it
+  stays 0 until the hold ends.
+
 Clocks and modes
 ================
 
@@ -431,6 +460,11 @@ the switch reports the new clock. The select register runs on the core clock,
 which is stopped while the switch changes over, so the select holds still.
 Eco mode serves contexts 0 to 23 and drops the others at the merge.
 
+``mode_ctrl`` reads the target only between changes, so of a ``CONTROL``
+write during a drain or a switch only the mode bit waits until the change
+ends. ``COUNT_HOLD`` takes effect as written, by the rule under Registers and
+counters.
+
 Crossings and resets
 ====================
 
@@ -502,10 +536,16 @@ Test and power
 ==============
 
 Full scan covers every flop except the reset synchronizers, which
-``test_mode`` bypasses, and the spare flops.
+``test_mode`` bypasses, and the unused spare flops.
 
 - With ``DEPTH`` = 24 the design has 10,426 scan flops, so the 16 balanced
   chains hold about 652 flops each and a load takes about 6.5 us at 100 MHz.
+  The lengths of any two chains differ by at most one flop.
+- The 1.2 layout has 16 chains of 652 or 653 flops, 10,435 in all, so 13
+  chains hold 652 and 3 hold 653. In 1.3 the ``COUNT_HOLD`` flop joins a
+  chain of 652, so 12 chains hold 652 and 4 hold 653 (10,436 in all). The
+  lengths still differ by at most one, and a load still takes 653 shift
+  cycles.
 - The flops are swapped for scan cells after the floorplan and the chains
   are stitched by location after the first global placement.
 - A chain changes clock trees in one of two ways: through a lockup latch
@@ -517,6 +557,8 @@ Full scan covers every flop except the reset synchronizers, which
 - Spare flops are exempt. A flop named ``spare_*`` whose clock, scan enable,
   scan input and data are tied and whose output is open is on no chain and
   no clock tree.
+- A spare flop that a metal-only change takes into the logic is a functional
+  flop. The chain check treats it as one, so it must be on a chain.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper,
   with ``scan_en`` on the test enable.
 - Gated groups are the FIFO entries, each gain stage when its source does
@@ -539,6 +581,22 @@ a ``revision_tie`` wrapper beside the register block, which holds one tie
 cell of each value and drives the read mux from one of them. Synthesis,
 placement and repair keep both cells, so a metal-only change can flip a bit
 by moving one connection.
+
+Release 1.3 is such a change on the 1.2 layout. No cell is added, moved or
+removed, and only the nets that the change touches are routed again.
+
+- The ``COUNT_HOLD`` register is the spare flop of a group near the ring
+  registers. It takes the clock net and the scan enable of the ``CONTROL``
+  mode register (``control_eco``), so the clock tree keeps its cells.
+- It is joined into a chain by metal between two neighbours of that chain on
+  the same clock tree and edge, so it needs no lockup latch, and it never
+  follows the first stage of a synchronizer.
+- Spare gates of the nearby groups form its next state, the hold of the
+  event registers and bit 1 of the ``CONTROL`` read. Each used spare gate
+  leaves the tie of its group, and every unused spare stays tied with its
+  output open.
+- ``REVISION`` goes from 0x12 to 0x13 by moving the load of bit 0 from the
+  low to the high tie cell of its pair.
 
 Floorplan
 =========
