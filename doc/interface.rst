@@ -4,7 +4,7 @@ gridasm interface
 
 This document gives everything that is seen at the ports and registers of
 ``gridasm``, fully enough to verify the block from. It describes release
-1.2, and the design behind it is described in *gridasm specification*. What
+1.3, and the design behind it is described in *gridasm specification*. What
 earlier releases differ in is given at the end, under Earlier releases.
 
 The block takes symbols of LTE and NR resource elements on two ingress
@@ -574,7 +574,10 @@ the mode in force when the symbol starts at the merge.
      - symbols fed, counted when word 300 (the first word fed) is taken
 
 Every counter is 32 bits wide, stops at all ones and clears on any write. An
-event in the cycle of the clearing write is counted after the clear.
+event in the cycle of the clearing write is counted after the clear. While
+``CONTROL`` bit 1 (``COUNT_HOLD``) is 1, no counter counts, and the events of
+the held cycles are never counted later. Which cycles are held is given in
+*gridasm specification*, section Registers and counters.
 
 Time base and release
 =====================
@@ -703,8 +706,8 @@ Modes and mode change
 =====================
 
 ``CONTROL`` bit 0 selects the mode, 0 for full (48 contexts on ``clk_full``)
-and 1 for eco (contexts 0 to 23 on ``clk_eco``). When ``CONTROL`` differs from
-the current mode, ``mode_ctrl`` runs a change.
+and 1 for eco (contexts 0 to 23 on ``clk_eco``). When bit 0 differs from the
+current mode, ``mode_ctrl`` runs a change.
 
 #. ``STATUS`` bit 1 (busy) rises. The merge stops at its next symbol
    boundary, and each ingress port closes at its own next beat 0, that is,
@@ -723,11 +726,12 @@ the current mode, ``mode_ctrl`` runs a change.
 A partial symbol of a leading stream stays in its FIFO across the change and
 continues afterwards. No RE is lost or duplicated.
 
-- A ``CONTROL`` write during a change, in the drain or in the switch, is held
-  until the change ends. If the target then differs from the mode reached,
-  another change follows. Of several writes during a change only the last
-  counts.
-- A ``CONTROL`` write equal to the current mode starts nothing.
+- Bit 0 of a ``CONTROL`` write during a change, in the drain or in the
+  switch, is held until the change ends. If the target then differs from the
+  mode reached, another change follows. Of several writes during a change
+  only the last target counts. Bit 1 of the same write takes effect as
+  written.
+- A ``CONTROL`` write whose bit 0 equals the current mode starts no change.
 - A core reset during a change abandons it. The block leaves the reset in
   full mode with ``CONTROL`` at 0.
 - Ring accesses are served during a change, with the delay of the clock
@@ -875,7 +879,8 @@ Addresses count 32-bit words.
    * - 0x0001
      - ``CONTROL``
      - read and write
-     - bit 0 target mode (0 full, 1 eco), reset 0
+     - bit 0 target mode (0 full, 1 eco), bit 1 ``COUNT_HOLD`` (1 stops
+       every counter), both reset 0; bits 31:2 must be written 0
    * - 0x0002
      - ``STATUS``
      - read only
@@ -888,7 +893,7 @@ Addresses count 32-bit words.
    * - 0x0004
      - ``REVISION``
      - read only
-     - bits 7:0 the release as two hex digits, 0x12 for 1.2; bits 31:8 are 0
+     - bits 7:0 the release as two hex digits, 0x13 for 1.3; bits 31:8 are 0
    * - 0x0010
      - ``CONFLICT_COUNT``
      - read, write clears
@@ -957,11 +962,13 @@ Where requests meet
        the writes of the two rows sees one new and one old row, so a context
        is changed while muted or idle.
    * - clearing write and event on one counter
-     - The counter clears and then counts the events of that cycle.
+     - The counter clears and then counts the events of that cycle, unless
+       ``COUNT_HOLD`` drops them.
    * - ``CONTROL`` write during a drain or a switch
-     - Held until the change ends, then a new change if the target differs.
+     - The mode bit is held until the change ends, then a new change follows
+       if the target differs. ``COUNT_HOLD`` takes effect as written.
    * - second ``CONTROL`` write during a change
-     - Replaces the first. Only the target present at the end counts.
+     - Replaces the first target. Only the target present at the end counts.
    * - core reset during a change
      - The change is abandoned, and the block restarts in full mode.
    * - packet starting while the node holds one
@@ -1000,7 +1007,16 @@ every release, so software tells 1.2 and later from the earlier releases by
 reading ``REVISION``. No register tells 1.0 from 1.1, since both store bit 49
 and read it back.
 
+Releases 1.0 to 1.2 have no ``COUNT_HOLD``. Their ``CONTROL`` stores bit 0
+only, so bit 1 has no effect and reads back as 0. ``REVISION`` reads 0x12 in
+1.2. Software written for 1.2 that writes 1 to bit 1 freezes every counter
+under 1.3 until it writes the bit 0 again, and reads the bit back as 1, so
+the unused bits of ``CONTROL`` (31:2) must be written 0 from 1.3 on. With
+bit 1 at 0, 1.3 behaves as 1.2 at every port and register apart from
+``REVISION``.
+
 Release 1.1 was a functional ECO on the routed 1.0 layout, with three flops
 and 17 gates added. Release 1.2 is a new layout of the whole design on the
-outline and floorplan of 1.0. Releases 1.0 and 1.1 are built from their
-tags, ``v1.0`` and ``v1.1``.
+outline and floorplan of 1.0. Release 1.3 is a metal-only change on the 1.2
+layout. Releases 1.0, 1.1 and 1.2 are built from their tags, ``v1.0``,
+``v1.1`` and ``v1.2``.
