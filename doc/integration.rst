@@ -428,6 +428,45 @@ Timing through the memories rests on the fakeram Liberty, which has a
 typical view only, so those figures in the views are estimates, and each
 view says so in its header.
 
+Changes in 1.3
+==============
+
+Release 1.3 adds ``COUNT_HOLD``, bit 1 of ``CONTROL``, which stops all seven
+event counters while it is 1, and ``REVISION`` reads 0x13. The register is
+described in *gridasm interface*, sections Register map and Earlier
+releases, and the cycles that the hold covers in *gridasm specification*,
+section Registers and counters.
+
+The layout of 1.3 is the 1.2 layout with a metal-only change. Spare cells of
+1.2 are wired into the logic, only the touched nets are routed again, and no
+cell is added, moved or removed. The outline, pins, pin order, ports,
+abstract, power grid, supply pins, constraints and port budgets are those of
+1.2. The figures in the sections above come from the layouts they name, and
+the sign-off of 1.3 measures timing and power on the changed layout.
+Release 1.2 is built from its tag, ``v1.2``.
+
+For the SoC software, 1.3 changes the following:
+
+- The unused bits of ``CONTROL`` (31:2) must be written 0 from 1.3 on.
+- Release 1.2 stored nothing in bit 1 and read it back as 0. Software written
+  for 1.2 that writes 1 there freezes every counter under 1.3 until it
+  writes the bit 0 again, and reads the bit back as 1.
+- Software tells 1.3 from 1.2 by ``REVISION`` (0x13 and 0x12).
+
+The ``COUNT_HOLD`` register is one of the spare flops of 1.2, and in 1.3 it
+is on a scan chain between two flops of the same clock tree and edge, so no
+lockup latch is added. That chain grows from 652 to 653 flops, so 12 chains
+hold 652 flops and 4 hold 653 (10,436 in all), and a load still takes 653
+shift cycles. The other 44 spare flops stay on no chain. The scan chain
+table of 1.3 differs from that of 1.2, and the SoC test program must use the
+table of the release it tests.
+
+Every view of the hand-off is made again from the 1.3 layout, under the
+names and by the steps of the table in Hand-off views, and the same three
+checks gate it. The views of 1.2 and 1.3 must not be mixed. The spare cell
+table of 1.3 marks each spare that the change uses. The other spares stay
+tied with their outputs open, as in 1.2.
+
 Changes in 1.2
 ==============
 
