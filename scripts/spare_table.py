@@ -45,10 +45,39 @@ def read_def(path):
     return units, instances
 
 
+# USED SPARES
+def read_used_spares(path):
+    """The spares that a metal change wired into the logic, each with its function, and the lines that
+    could not be read."""
+    used = {}
+    errors = []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        return used, [f"{path}: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        fields = line.split("#", 1)[0].split(None, 1)
+        if not fields:
+            continue
+        name = fields[0].replace("\\", "")
+        if not SPARE.match(name):
+            errors.append(f"{path}:{number}: {name} is no spare cell name")
+        elif len(fields) < 2:
+            errors.append(f"{path}:{number}: {name} has no function")
+        elif name in used:
+            errors.append(f"{path}:{number}: {name} is listed twice")
+        else:
+            used[name] = fields[1].strip()
+    if not used and not errors:
+        errors.append(f"{path}: names no spare cell")
+    return used, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the spare cell table of a layout.")
     parser.add_argument("def_file")
     parser.add_argument("table")
+    parser.add_argument("--used-spares", help="the spares that a metal change uses, with their function")
     arguments = parser.parse_args()
 
     units, instances = read_def(arguments.def_file)
@@ -56,21 +85,35 @@ def main():
     if not spares:
         sys.exit(f"spare_table: no spare cell in {arguments.def_file}")
 
-    # TABLE
     errors = []
+    used = {}
+    if arguments.used_spares:
+        used, errors = read_used_spares(arguments.used_spares)
+        errors += [f"{name} is used but is no spare cell of the layout" for name in used if name not in spares]
+
+    # TABLE
     groups = defaultdict(list)
     for name, (cell, _status, x, y, _orient) in spares.items():
         if x is None:
             errors.append(f"{name} has no place")
             continue
         groups[int(SPARE.match(name).group(1))].append((x, name, cell, y))
-    rows = ["# spare cells of the final layout: instance, cell, origin x and y in um", ""]
-    rows.append(f"{'instance':<22} {'cell':<24} {'x':>9} {'y':>9}")
+    if used:
+        rows = ["# spare cells of the final layout: instance, cell, origin x and y in um, and the function of a used one",
+                ""]
+        rows.append(f"{'instance':<22} {'cell':<24} {'x':>9} {'y':>9}  function")
+    else:
+        rows = ["# spare cells of the final layout: instance, cell, origin x and y in um", ""]
+        rows.append(f"{'instance':<22} {'cell':<24} {'x':>9} {'y':>9}")
     for group in sorted(groups):
         for x, name, cell, y in sorted(groups[group]):
-            rows.append(f"{name:<22} {cell:<24} {x / units:9.3f} {y / units:9.3f}")
+            row = f"{name:<22} {cell:<24} {x / units:9.3f} {y / units:9.3f}"
+            rows.append(f"{row}  used: {used[name]}" if name in used else row)
     cells = sum(len(members) for members in groups.values())
-    rows += ["", f"{len(groups)} groups, {cells} cells"]
+    summary = f"{len(groups)} groups, {cells} cells"
+    if used:
+        summary += f", {len(used)} of them used and {cells - len(used)} free"
+    rows += ["", summary]
     Path(arguments.table).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.table).write_text("\n".join(rows) + "\n")
 
@@ -79,7 +122,7 @@ def main():
     if errors:
         print(f"spare_table: {len(errors)} errors")
         return 1
-    print(f"spare_table: {len(groups)} groups, {cells} cells in {arguments.table}")
+    print(f"spare_table: {summary} in {arguments.table}")
     return 0
 
 
