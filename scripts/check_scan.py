@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_table import read_used_spares
+
 CHAIN_COUNT = 16
 TREES = ("core", "rf", "ring", "full", "eco")
 TREE_ROOTS = (
@@ -331,7 +333,7 @@ def read_chains(path):
 
 
 # CHECKS
-def check(netlist, chains, max_enable_fanout):
+def check(netlist, chains, max_enable_fanout, used=()):
     errors = []
     notes = []
 
@@ -353,8 +355,14 @@ def check(netlist, chains, max_enable_fanout):
             listed[entry["instance"]].append(chain)
     scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.search(cell)}
     # Spare flops stay out of the chains; a flop named as one that is wired otherwise is no spare.
+    # A spare that a metal change put to use is a functional flop like any other.
     spares = set()
-    for name in sorted(scan_flops):
+    used_flops = {name for name in scan_flops if plain(name) in used}
+    cells = {plain(name) for name in netlist.cells}
+    for name in sorted(used):
+        if name not in cells:
+            errors.append(f"used spare {name} is not in the netlist")
+    for name in sorted(scan_flops - used_flops):
         if not SPARE_NAME.search(plain(name)):
             continue
         faults = spare_faults(netlist, name)
@@ -366,7 +374,7 @@ def check(netlist, chains, max_enable_fanout):
         errors.append(f"spare flop {name} is listed in a chain")
     scan_flops -= spares
     for name in sorted(scan_flops - set(listed)):
-        errors.append(f"scan flop {name} is in no chain")
+        errors.append(f"{'used spare' if name in used_flops else 'scan'} flop {name} is in no chain")
     for name, where in sorted(listed.items()):
         if len(where) > 1:
             errors.append(f"{name} is listed {len(where)} times")
@@ -525,7 +533,7 @@ def check(netlist, chains, max_enable_fanout):
         if worst > max_enable_fanout:
             errors.append(f"scan_en tree has a net with {worst} loads (limit {max_enable_fanout})")
 
-    return errors, notes, lengths, lockup_count, len(spares)
+    return errors, notes, lengths, lockup_count, len(spares), len(used_flops)
 
 
 def main():
@@ -535,12 +543,17 @@ def main():
     parser.add_argument("--top", default="gridasm")
     parser.add_argument("--max-enable-fanout", type=int, default=0,
                         help="also require a buffer tree on scan_en with at most this many loads a net")
+    parser.add_argument("--used-spares", help="the spares that a metal change wired in; their flops must be on a chain")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.top)
     chains, errors = read_chains(arguments.chains)
+    used = {}
+    if arguments.used_spares:
+        used, used_errors = read_used_spares(arguments.used_spares)
+        errors += used_errors
     if not errors:
-        found, notes, lengths, lockups, spares = check(netlist, chains, arguments.max_enable_fanout)
+        found, notes, lengths, lockups, spares, used_flops = check(netlist, chains, arguments.max_enable_fanout, used)
         errors.extend(found)
         for note in notes:
             print(f"note: {note}")
@@ -553,7 +566,8 @@ def main():
         return 1
     flops = sum(lengths.values())
     print(f"check_scan: {len(chains)} chains, {flops} scan flops, lengths {min(lengths.values())} to "
-          f"{max(lengths.values())}, {lockups} lockup latches, {spares} spare flops outside the chains")
+          f"{max(lengths.values())}, {lockups} lockup latches, {spares} spare flops outside the chains"
+          + (f", {used_flops} used spare flops on them" if used else ""))
     print("check_scan: passed")
     return 0
 

@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_table import read_used_spares
+
 SPARE_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_\w+)\s+\\?(spare_\S*)\s*\(", re.M)
 
 
@@ -87,9 +89,9 @@ def lockup_after_fall(text, header, entries, out):
     print(f"lockup_after_fall: latch bad_lockup between {falling} and {rising} in chain {chain}")
 
 
-def spares(text, header, entries, out, scan_enable):
+def spares(text, header, entries, out, scan_enable, used):
     """A spare flop wired as one, and the same flop with its scan enable off the tie."""
-    found = [match.group(2) for match in SPARE_FLOP.finditer(text)]
+    found = [match.group(2) for match in SPARE_FLOP.finditer(text) if match.group(2) not in used]
     if found:
         name = found[0]
         tied = text
@@ -106,19 +108,49 @@ def spares(text, header, entries, out, scan_enable):
     print(f"spare_untied: {name}/SE moved from its tie to {scan_enable}")
 
 
+def used_off_chain(text, header, entries, out, used):
+    """A used spare flop taken off its chain: the element after it gets the flop's scan input."""
+    for index, fields in enumerate(entries):
+        if fields[3] in used and fields[2] == "flop" and index + 1 < len(entries) and entries[index + 1][0] == fields[0]:
+            break
+    else:
+        fail("no used spare flop has an element after it on a chain, so the case cannot be made")
+    name, chain = fields[3], fields[0]
+    after = entries[index + 1]
+    data_pin = "SI" if after[2] == "flop" else "D"
+    text = set_pin(text, after[3], data_pin, pin_net(text, name, "SI"))
+    changed = entries[:index]
+    for fields in entries[index + 1:]:
+        if fields[0] == chain:
+            fields = [fields[0], str(int(fields[1]) - 1)] + fields[2:6] + [str(1 - int(fields[6]))]
+        changed.append(fields)
+    (out / "used_off_chain.v").write_text(text)
+    write_chain_lines(out / "used_off_chain.txt", header, changed)
+    print(f"used_off_chain: {name} taken out of chain {chain}, {after[3]}/{data_pin} on its scan input")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write netlists and chain files that the chain check must refuse.")
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-spares", help="the spares that a metal change uses; adds the case of such a change")
     arguments = parser.parse_args()
+
+    used = {}
+    if arguments.used_spares:
+        used, errors = read_used_spares(arguments.used_spares)
+        if errors:
+            fail("; ".join(errors))
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     text = Path(arguments.netlist).read_text()
     header, entries = read_chain_lines(arguments.chains)
     lockup_after_fall(text, header, [list(fields) for fields in entries], out)
-    spares(text, header, entries, out, "scan_en")
+    spares(text, header, entries, out, "scan_en", used)
+    if used:
+        used_off_chain(text, header, entries, out, used)
 
 
 if __name__ == "__main__":
