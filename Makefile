@@ -123,11 +123,14 @@ $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	    > $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt; false)
 	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_fixed_cells.rpt
 
-# The table of spare cells for the hand-off, from the final layout.
+# The table of spare cells for the hand-off, from the final layout. USED_SPARES names the list of
+# spares that a metal change uses, which the table then marks with their function.
 SPARE_TABLE := $(LAYOUT_WORK)/reports/spare_cells.txt
+USED_SPARES ?=
+spare_table_used = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 .PHONY: spare-table
 spare-table: $(LAYOUT_RESULTS)/6_final.gds
-	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(SPARE_TABLE)
+	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(SPARE_TABLE) $(spare_table_used)
 
 # The README's picture of the final layout, at 0.4 um a pixel; it is committed.
 .PHONY: layout-picture
@@ -220,7 +223,7 @@ handoff-views:
 	python3 scripts/lef_overlap.py $(HANDOFF_WORK)/gridasm_blocked.lef $(HANDOFF_WORK)/gridasm_shapes.lef flow/config.mk \
 	    $(HANDOFF)/gridasm.lef --tech $(TECH_LEF)
 	python3 scripts/scan_table.py $(HANDOFF)/gridasm.v $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF)/gridasm_scan_chains.txt
-	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm_spare_cells.txt
+	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm_spare_cells.txt $(spare_table_used)
 	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt gridasm_spare_cells.txt \
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
 	    $(foreach mode,$(LAYOUT_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(mode)_$(corner).lib)); do \
@@ -307,17 +310,21 @@ test-handoff-checks:
 # as the final one; without spares the case adds one.
 SCAN_CHECK_NETLIST ?= $(LAYOUT_RESULTS)/scan_stitched.v
 SCAN_CHECK_TEST := build/scan_check_test
+# $(call scan_check_cases,folder,chain check options)
+define scan_check_cases
+@python3 scripts/check_scan.py $(1)/spare_tied.v $(1)/chains.txt $(2) \
+    > $(1)/spare_tied.log 2>&1 && echo "passed: spare flop with every input tied and its output open" \
+    || { echo "FAIL: a spare flop wired as one was refused, see $(1)/spare_tied.log"; exit 1; }
+@$(call expect_failure,python3 scripts/check_scan.py $(1)/lockup_after_fall.v $(1)/lockup_after_fall.txt $(2),\
+    $(1)/lockup_after_fall.log,^FAIL .*lockup latch behind falling-edge flop,lockup latch between a falling-edge flop and the next tree)
+@$(call expect_failure,python3 scripts/check_scan.py $(1)/spare_untied.v $(1)/chains.txt $(2),\
+    $(1)/spare_untied.log,^FAIL spare flop .*: SE is not tied,spare flop with its scan enable off the tie)
+endef
 .PHONY: test-scan-checks
 test-scan-checks: $(LAYOUT_RESULTS)/3_place.odb
 	@rm -rf $(SCAN_CHECK_TEST) && mkdir -p $(SCAN_CHECK_TEST)
 	@python3 scripts/scan_negatives.py $(SCAN_CHECK_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt --out $(SCAN_CHECK_TEST)
-	@python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/spare_tied.v $(SCAN_CHECK_TEST)/chains.txt \
-	    > $(SCAN_CHECK_TEST)/spare_tied.log 2>&1 && echo "passed: spare flop with every input tied and its output open" \
-	    || { echo "FAIL: a spare flop wired as one was refused, see $(SCAN_CHECK_TEST)/spare_tied.log"; exit 1; }
-	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/lockup_after_fall.v $(SCAN_CHECK_TEST)/lockup_after_fall.txt,\
-	    $(SCAN_CHECK_TEST)/lockup_after_fall.log,^FAIL .*lockup latch behind falling-edge flop,lockup latch between a falling-edge flop and the next tree)
-	@$(call expect_failure,python3 scripts/check_scan.py $(SCAN_CHECK_TEST)/spare_untied.v $(SCAN_CHECK_TEST)/chains.txt,\
-	    $(SCAN_CHECK_TEST)/spare_untied.log,^FAIL spare flop .*: SE is not tied,spare flop with its scan enable off the tie)
+	$(call scan_check_cases,$(SCAN_CHECK_TEST))
 
 # The fixed cell check on a final layout with a spare moved by one site, on a netlist with a spare
 # input off its tie and on one with a buffer behind a revision tie.
@@ -325,15 +332,57 @@ FIXED_CELLS_TEST := build/fixed_cells_test
 FIXED_CELLS_CHECK = python3 scripts/check_fixed_cells.py $(1) $(2) $(LAYOUT_RESULTS)/fixed_cells.txt \
     --rtl $(SYNTH_WORK)/rtl/ring_regs.v --reference $(SYNTH_NETLIST)
 .PHONY: test-fixed-cells-checks
+# $(call fixed_cells_cases,check,DEF,netlist,folder)
+define fixed_cells_cases
+@$(call expect_failure,$(call $(1),$(4)/moved.def,$(3)),\
+    $(4)/moved.log,^FAIL spare_[0-9]+_flop moved,spare flop one site off its place)
+@$(call expect_failure,$(call $(1),$(2),$(4)/untied.v),\
+    $(4)/untied.log,^FAIL spare_[0-9]+_nor2_1/A is not on its group,spare gate input off its tie)
+@$(call expect_failure,$(call $(1),$(2),$(4)/buffered.v),\
+    $(4)/buffered.log,^FAIL u_regs.u_revision_0.u_[a-z]+ reaches the read logic through,buffer behind a revision tie)
+endef
 test-fixed-cells-checks: $(LAYOUT_RESULTS)/6_final.gds
 	@rm -rf $(FIXED_CELLS_TEST) && mkdir -p $(FIXED_CELLS_TEST)
 	@python3 scripts/fixed_cells_negatives.py $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v --out $(FIXED_CELLS_TEST)
-	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(FIXED_CELLS_TEST)/moved.def,$(LAYOUT_RESULTS)/6_final.v),\
-	    $(FIXED_CELLS_TEST)/moved.log,^FAIL spare_[0-9]+_flop moved,spare flop one site off its place)
-	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(FIXED_CELLS_TEST)/untied.v),\
-	    $(FIXED_CELLS_TEST)/untied.log,^FAIL spare_[0-9]+_nor2_1/A is not on its group,spare gate input off its tie)
-	@$(call expect_failure,$(call FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(FIXED_CELLS_TEST)/buffered.v),\
-	    $(FIXED_CELLS_TEST)/buffered.log,^FAIL u_regs.u_revision_0.u_[a-z]+ reaches the read logic through,buffer behind a revision tie)
+	$(call fixed_cells_cases,FIXED_CELLS_CHECK,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_RESULTS)/6_final.v,$(FIXED_CELLS_TEST))
+
+# RELEASE 1.3 LAYOUT CHECKS
+# The metal change of 1.3 on R26, in ECO_RESULTS, with the list of the spares it uses in
+# USED_SPARES. The fixed-cell check holds it to the places of R26 and to the 1.2 synthesized
+# netlist, and takes REVISION from the patched register file. Both checks must pass on the change
+# as it stands before their negatives are made from it.
+ECO_RESULTS ?= build/eco/count_hold/flow/results
+ECO_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_CHAINS ?= $(ECO_RESULTS)/scan_chains.txt
+ECO_REGISTER_RTL ?= build/eco/count_hold/src/rtl/ring_regs.v
+ECO_CHECK_TEST := build/eco_check_test
+ECO_FIXED_CELLS_CHECK = python3 scripts/check_fixed_cells.py $(1) $(2) $(LAYOUT_RESULTS)/fixed_cells.txt \
+    --rtl $(ECO_REGISTER_RTL) --reference $(SYNTH_NETLIST) --used-spares $(USED_SPARES)
+.PHONY: eco-fixed-cells-checks eco-scan-checks
+eco-fixed-cells-checks: $(ECO_DEF) $(ECO_NETLIST) $(USED_SPARES) $(ECO_REGISTER_RTL) $(LAYOUT_RESULTS)/fixed_cells.txt
+	@test -n "$(USED_SPARES)" || { echo "eco-fixed-cells-checks: USED_SPARES names no list of used spares"; exit 1; }
+	@rm -rf $(ECO_CHECK_TEST)/fixed_cells && mkdir -p $(ECO_CHECK_TEST)/fixed_cells
+	@$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_NETLIST)) > $(ECO_CHECK_TEST)/fixed_cells/change.rpt 2>&1; \
+	    status=$$?; tail -n 4 $(ECO_CHECK_TEST)/fixed_cells/change.rpt; exit $$status
+	@python3 scripts/fixed_cells_negatives.py $(ECO_DEF) $(ECO_NETLIST) --used-spares $(USED_SPARES) \
+	    --out $(ECO_CHECK_TEST)/fixed_cells
+	$(call fixed_cells_cases,ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_NETLIST),$(ECO_CHECK_TEST)/fixed_cells)
+	@$(call expect_failure,$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_CHECK_TEST)/fixed_cells/on_tie.v),\
+	    $(ECO_CHECK_TEST)/fixed_cells/on_tie.log,^FAIL used spare spare_[0-9]+_[a-z0-9_]+ is still on its group.s tie,used spare with every input back on its tie)
+	@$(call expect_failure,$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_CHECK_TEST)/fixed_cells/bit0_low.v),\
+	    $(ECO_CHECK_TEST)/fixed_cells/bit0_low.log,^FAIL u_regs.u_revision_0.u_low is the open tie of bit 0 but drives,revision bit 0 left on u_low)
+
+eco-scan-checks: $(ECO_NETLIST) $(ECO_CHAINS) $(USED_SPARES)
+	@test -n "$(USED_SPARES)" || { echo "eco-scan-checks: USED_SPARES names no list of used spares"; exit 1; }
+	@rm -rf $(ECO_CHECK_TEST)/scan && mkdir -p $(ECO_CHECK_TEST)/scan
+	@python3 scripts/check_scan.py $(ECO_NETLIST) $(ECO_CHAINS) --max-enable-fanout 64 --used-spares $(USED_SPARES) \
+	    > $(ECO_CHECK_TEST)/scan/change.rpt 2>&1; status=$$?; tail -n 2 $(ECO_CHECK_TEST)/scan/change.rpt; exit $$status
+	@python3 scripts/scan_negatives.py $(ECO_NETLIST) $(ECO_CHAINS) --used-spares $(USED_SPARES) --out $(ECO_CHECK_TEST)/scan
+	$(call scan_check_cases,$(ECO_CHECK_TEST)/scan,--used-spares $(USED_SPARES))
+	@$(call expect_failure,python3 scripts/check_scan.py $(ECO_CHECK_TEST)/scan/used_off_chain.v \
+	    $(ECO_CHECK_TEST)/scan/used_off_chain.txt --used-spares $(USED_SPARES),\
+	    $(ECO_CHECK_TEST)/scan/used_off_chain.log,^FAIL used spare flop spare_[0-9]+_flop is in no chain,used spare flop left off the chains)
 
 # The placed netlist against the RTL that synthesis read.
 equivalence: $(LAYOUT_WORK)/equivalence/passed
