@@ -114,6 +114,28 @@ signoff: final handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# Release 1.3 is a metal change on the 1.2 layout as rebuilt here, whose final DEF and netlist must
+# equal those of R26.
+.PHONY: check-release-1-2 test-release-check
+check-release-1-2: final
+	sha256sum --check runs/release_1_2.sha256
+
+# The digest check on copies of both files with one byte in the middle of the DEF flipped. The copy
+# of the netlist must still pass, so the failure is the changed byte and not a missing file.
+RELEASE_CHECK_TEST := $(CHECK_WORK)/release_1_2
+RELEASE_CHECK_COPY := $(RELEASE_CHECK_TEST)/build/flow/results
+test-release-check: check-release-1-2
+	@rm -rf $(RELEASE_CHECK_TEST) && mkdir -p $(RELEASE_CHECK_COPY)
+	@cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(RELEASE_CHECK_COPY)/
+	@python3 -c 'import os, sys; handle = open(sys.argv[1], "r+b"); handle.seek(os.path.getsize(sys.argv[1]) // 2); \
+	    byte = handle.read(1)[0]; handle.seek(-1, 1); handle.write(bytes([byte ^ 1]))' $(RELEASE_CHECK_COPY)/6_final.def
+	@test "$$(cmp -l $(LAYOUT_RESULTS)/6_final.def $(RELEASE_CHECK_COPY)/6_final.def | wc -l)" = 1 \
+	    || { echo "FAIL: the DEF copy does not differ in exactly one byte"; exit 1; }
+	@$(call expect_failure,( cd $(RELEASE_CHECK_TEST) && sha256sum --check $(abspath runs/release_1_2.sha256) ),\
+	    $(RELEASE_CHECK_TEST)/check.log,^build/flow/results/6_final.def: FAILED$$,final DEF with one byte changed)
+	@grep -q '^build/flow/results/6_final.v: OK$$' $(RELEASE_CHECK_TEST)/check.log \
+	    || { echo "FAIL: the unchanged netlist copy did not pass, see $(RELEASE_CHECK_TEST)/check.log"; exit 1; }
+
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.
 own-checks: final test-switch test-xprop
