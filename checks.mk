@@ -20,8 +20,15 @@ test-docs:
 	@for file in doc/*.rst; do python3 -m docutils --halt=warning --report=warning $$file /dev/null || exit 1; done
 	@echo "documents parse"
 
+# The model, unit benches and reset X check read the sources under SOURCE_HOME, the project's own by
+# default and the patched copy for a release built as an ECO.
+SOURCE_HOME ?= .
+MODEL_HOME ?= $(SOURCE_HOME)/model
+UNIT_WORK ?= $(CHECK_WORK)/units
+XPROP_WORK ?= $(CHECK_WORK)/xprop
+
 test-model:
-	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 -m unittest discover -s $(MODEL_HOME) -p 'test_*.py'
 
 # The committed vectors must be what the model makes of them now.
 test-vectors:
@@ -30,7 +37,7 @@ test-vectors:
 	diff -r -x generate.py -x README -x __pycache__ tests/cases $(CHECK_WORK)/cases
 
 test-units:
-	UNIT_BUILD=$(abspath $(CHECK_WORK))/units bash tests/run_units.sh
+	UNIT_BUILD=$(abspath $(UNIT_WORK)) bash $(SOURCE_HOME)/tests/run_units.sh
 
 test-bench:
 	BENCH_BUILD=$(abspath $(CHECK_WORK))/bench bash tests/run_bench.sh
@@ -65,12 +72,12 @@ test-switch-case: test-bench
 	@grep -E '$(SWITCH_CASE_MESSAGE)' $(SWITCH_CASE_WORK)/mode.log
 
 test-xprop:
-	@mkdir -p $(CHECK_WORK)/xprop
-	@ls rtl/*.v models/*.v > $(CHECK_WORK)/xprop/files.f \
-	    && echo tests/xprop/reset_x_tb.sv >> $(CHECK_WORK)/xprop/files.f
-	@$(call four_state_run,$(CHECK_WORK)/xprop/files.f,reset_x_tb,1,$(CHECK_WORK)/xprop/run.log); \
-	    status=$$?; tail -n 2 $(CHECK_WORK)/xprop/run.log; \
-	    [ $$status -eq 0 ] && $(call bench_passed,$(CHECK_WORK)/xprop/run.log)
+	@mkdir -p $(XPROP_WORK)
+	@ls $(SOURCE_HOME)/rtl/*.v $(SOURCE_HOME)/models/*.v > $(XPROP_WORK)/files.f \
+	    && echo $(SOURCE_HOME)/tests/xprop/reset_x_tb.sv >> $(XPROP_WORK)/files.f
+	@$(call four_state_run,$(XPROP_WORK)/files.f,reset_x_tb,1,$(XPROP_WORK)/run.log); \
+	    status=$$?; tail -n 2 $(XPROP_WORK)/run.log; \
+	    [ $$status -eq 0 ] && $(call bench_passed,$(XPROP_WORK)/run.log)
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
