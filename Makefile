@@ -343,6 +343,7 @@ $(LAYOUT_WORK)/equivalence/passed: $(DIGESTS)/equivalence
 	touch $@
 # The tools behind these commands.
 include tools/tools.mk
+include eco/count_hold/sources.mk
 # ==== END OF LAYOUT FLOW ====
 
 include checks.mk
