@@ -95,10 +95,272 @@
      note({"CONTROL written for ", where});
      wait_status(32'hB, {28'h0, 1'b0, 1'b0, 1'b0, eco}, 200, where, busy, closed);
      if (!busy && !idle) fail({"STATUS busy never seen during ", where});
-@@ -1481,6 +1493,263 @@
+@@ -1481,6 +1493,525 @@
      check_counters(0);
    endtask
  
++  // TEST MODE
++  // The main bench's own pass through test mode: the core clock follows scan_clk, capture-mode resets
++  // act without their synchronizers, the time base counts scan_clk, and after the return core resets
++  // cut ring accesses. Both clocks are low at each change of test_mode, and the pulse check is off
++  // from the first change to a settled core clock after the second.
++
++  task automatic follow_scan_clock(input int periods, input string where);
++    int start;
++    @(posedge scan_clk);
++    #(SCAN_PERIOD / 4.0);
++    start = core_cycle;
++    for (int period = 0; period < periods; period++) begin
++      if (clk_core_out !== 1'b1) fail($sformatf("clk_core_out %b a quarter period after a scan_clk rise (%s)", clk_core_out, where));
++      @(negedge scan_clk);
++      #(SCAN_PERIOD / 4.0);
++      if (clk_core_out !== 1'b0) fail($sformatf("clk_core_out %b a quarter period after a scan_clk fall (%s)", clk_core_out, where));
++      @(posedge scan_clk);
++      #(SCAN_PERIOD / 4.0);
++    end
++    if (core_cycle - start != periods)
++      fail($sformatf("clk_core_out rose %0d times in %0d scan_clk periods (%s)", core_cycle - start, periods, where));
++  endtask
++
++  task automatic wait_scan(input int cycles);
++    repeat (cycles) @(posedge scan_clk);
++    #1;
++  endtask
++
++  task automatic set_test_mode(input bit value);
++    @(negedge scan_clk);
++    @(negedge clk_full);
++    #0.25;
++    pulse_watch = 1'b0;
++    test_mode = value;
++    note($sformatf("test_mode %0d", value));
++  endtask
++
++  task automatic read_scan_time(output int value, output int earliest, output int latest, input int frame_edge);
++    logic [31:0] word;
++    earliest = scan_edges - frame_edge;
++    ring_read(ADDRESS_TIME, word);
++    latest = scan_edges - frame_edge;
++    value = int'(word[20:0]);
++  endtask
++
++  int scan_edges = 0;
++  always @(posedge scan_clk) scan_edges++;
++
++  // A CONTROL write of eco closes both idle ports at once, so lte_ready falling shows that the core
++  // performed it. A 1 ns core reset follows after delay ns (and a second one gap ns later), and the
++  // block must then answer and leave the reset in full mode with CONTROL at 0 and its ports open.
++  task automatic control_cut(input real delay, input real gap);
++    int mark;
++    bit arrived;
++    logic [55:0] response;
++    mark = ring_count;
++    ring_send(request(1'b1, 4'd0, ADDRESS_CONTROL, 32'h1));
++    ring_expected++;
++    for (int poll = 0; poll < 2000 && lte_ready; poll++) #0.1;
++    if (lte_ready) fail("a CONTROL write of eco did not close the idle ports");
++    #(delay);
++    core_reset_pulse();
++    if (gap > 0.0) begin
++      #(gap);
++      core_reset_pulse();
++    end
++    ring_wait(mark, 200, arrived);
++    response = ring_received[mark % 256];
++    if (!arrived) fail("no response to a CONTROL write cut by a core reset");
++    else if (!((response[53:52] == STATUS_OK && response[31:0] == 32'h1)
++               || (response[53:52] == STATUS_CORE_RESET && response[31:0] == 32'h0)))
++      fail($sformatf("response %h to a CONTROL write cut by a core reset", response));
++    repeat (17) @(posedge clk_ring);
++    if (!lte_ready || !nr_ready) fail("ports closed after a core reset that followed a CONTROL write");
++    expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL after a core reset that followed its write");
++    note($sformatf("CONTROL write cut %0.1f ns after the ports closed%0s: %0s", delay,
++                   gap > 0.0 ? $sformatf(", again %0.1f ns later", gap) : "",
++                   response[53:52] == STATUS_OK ? "OK" : "CORE_RESET"));
++  endtask
++
++  // Between clock edges, so that the watch at the falling edge sees the forced outputs
++  task automatic core_reset_pulse();
++    #0.25;
++    core_reset_watch = 1'b1;
++    rst_core_n = 1'b0;
++    #1;
++    rst_core_n = 1'b1;
++  endtask
++
++  // A row write whose high half is cut by a core reset: the row holds the old or exactly the new
++  // value, the new one after an OK answer, and the row that differs only in the top row bit keeps its own.
++  task automatic row_cut(input int context_number, input logic [63:0] old_value, input logic [63:0] new_value,
++                         input int other, input logic [63:0] other_value, input real delay);
++    int mark;
++    bit arrived;
++    logic [55:0] response;
++    logic [15:0] base;
++    logic [31:0] low;
++    logic [31:0] high;
++    base = ADDRESS_CONTEXTS + 16'(4 * context_number);
++    ring_write(base, new_value[31:0]);
++    mark = ring_count;
++    ring_send(request(1'b1, 4'd0, base + 16'd1, new_value[63:32]));
++    ring_expected++;
++    #(delay);
++    core_reset_pulse();
++    ring_wait(mark, 200, arrived);
++    response = ring_received[mark % 256];
++    if (!arrived) fail("no response to a row write cut by a core reset");
++    repeat (17) @(posedge clk_ring);
++    ring_read(base, low);
++    ring_read(base + 16'd1, high);
++    if ({high, low} !== old_value && {high, low} !== new_value)
++      fail($sformatf("context %0d config %h after a core reset %0.1f ns into its write, expected %h or %h",
++                     context_number, {high, low}, delay, old_value, new_value));
++    if (response[53:52] == STATUS_OK && {high, low} !== new_value)
++      fail($sformatf("row write answered OK but context %0d config reads %h", context_number, {high, low}));
++    expect_read(ADDRESS_CONTEXTS + 16'(4 * other), other_value[31:0], "config low of the row below");
++    expect_read(ADDRESS_CONTEXTS + 16'(4 * other) + 16'd1, other_value[63:32], "config high of the row below");
++    note($sformatf("row write cut %0.1f ns after its request: %0s, row %0s", delay,
++                   response[53:52] == STATUS_OK ? "OK" : "CORE_RESET", {high, low} === new_value ? "new" : "old"));
++  endtask
++
++  task automatic run_test_mode();
++    logic [31:0] value;
++    logic [63:0] upper;
++    logic [63:0] lower;
++    logic [63:0] written;
++    logic [15:0] scratch;
++    int frame_edge;
++    int first;
++    int earliest;
++    int latest;
++    int later;
++    int later_earliest;
++    int later_latest;
++
++    // the core clock follows scan_clk
++    set_test_mode(1'b1);
++    follow_scan_clock(20, "test_mode 1");
++
++    // capture mode: resets without their synchronizers
++    rst_core_n = 1'b0;
++    rst_rf_n = 1'b0;
++    rst_ring_n = 1'b0;
++    core_reset_watch = 1'b1;
++    wait_scan(3);
++    rst_ring_n = 1'b1;
++    rst_rf_n = 1'b1;
++    rst_core_n = 1'b1;
++    wait_scan(40);
++    core_reset_watch = 1'b0;
++    if (!lte_ready || !nr_ready) fail("ports not ready in capture mode after the reset");
++    expect_read(ADDRESS_ID, ID_VALUE, "ID in capture mode");
++    scratch = ADDRESS_CONTEXTS + 16'(4 * 47 + 2);
++    ring_write(scratch, 32'h5A5A_C3C3);
++    rst_core_n = 1'b0;
++    core_reset_watch = 1'b1;
++    wait_scan(2);
++    if (lte_ready || nr_ready) fail("ports ready during a core reset in capture mode");
++    rst_core_n = 1'b1;
++    wait_scan(40);
++    core_reset_watch = 1'b0;
++    ring_write(scratch + 16'd1, 32'h0000_0001);
++    expect_read(scratch, 32'h0, "staging register after a core reset in capture mode");
++
++    // Core resets of one scan_clk edge, a growing number of cycles after both ports took beat 0 of a
++    // pair that meets the merge with no time base. Every counter must read 0 after each.
++    for (int cut = 0; cut < int'(plan[PLAN_PARAM + 6]); cut++) begin
++      int lte_start;
++      int nr_start;
++      logic [31:0] count;
++      lte_start = lte_source.accepted;
++      nr_start = nr_source.accepted;
++      set_phase(2 + cut);
++      wait (lte_source.accepted > lte_start && nr_source.accepted > nr_start);
++      repeat (cut) @(posedge scan_clk);
++      #3;
++      rst_core_n = 1'b0;
++      core_reset_watch = 1'b1;
++      @(posedge scan_clk);
++      #2;
++      rst_core_n = 1'b1;
++      wait (lte_source.accepted >= lte_start + int'(plan[PLAN_PARAM + 7])
++            && nr_source.accepted >= nr_start + int'(plan[PLAN_PARAM + 7]));
++      wait_scan(40);
++      for (int index = 0; index < COUNTERS; index++) begin
++        ring_read(ADDRESS_COUNTERS + 16'(index), count);
++        if (count != 0)
++          fail($sformatf("counter %h reads %0d after a one-edge core reset %0d scan_clk cycles after beat 0",
++                         ADDRESS_COUNTERS + 16'(index), count, cut));
++      end
++    end
++    core_reset_watch = 1'b0;
++
++    // the time base on scan_clk
++    @(posedge scan_clk);
++    #1;
++    rf_frame_start = 1'b1;
++    @(posedge scan_clk);
++    frame_edge = scan_edges;
++    #1;
++    rf_frame_start = 1'b0;
++    wait_scan(30);
++    read_status(value);
++    if (!value[2]) fail($sformatf("STATUS %h in capture mode after a frame start", value));
++    read_scan_time(first, earliest, latest, frame_edge);
++    if (first < earliest - 6 || first > latest + 2)
++      fail($sformatf("TIME %0d in capture mode, %0d to %0d scan_clk cycles after the frame start", first, earliest, latest));
++    wait_scan(200);
++    read_scan_time(later, later_earliest, later_latest, frame_edge);
++    note($sformatf("TIME %0d and %0d in capture mode, %0d scan_clk cycles apart", first, later, later_earliest - earliest));
++    if (later - first < later_earliest - earliest - 2 || later - first > later_earliest - earliest + 2)
++      fail($sformatf("TIME advanced by %0d in %0d scan_clk cycles of capture mode", later - first, later_earliest - earliest));
++
++    // back to functional mode behind a power-up reset
++    rst_core_n = 1'b0;
++    rst_rf_n = 1'b0;
++    rst_ring_n = 1'b0;
++    core_reset_watch = 1'b1;
++    #20;
++    set_test_mode(1'b0);
++    #150;
++    rst_rf_n = 1'b1;
++    rst_ring_n = 1'b1;
++    #20;
++    rst_core_n = 1'b1;
++    core_reset_watch = 1'b0;
++    measure_core_period(full_period, "after test mode");
++    pulse_watch = 1'b1;
++    repeat (20) @(posedge clk_ring);
++    expect_read(ADDRESS_ID, ID_VALUE, "ID after test mode");
++
++    // core resets across ring writes
++    control_cut(0.0, 0.0);
++    control_cut(5.0, 0.0);
++    control_cut(15.0, 0.0);
++    control_cut(5.0, 35.0);
++    lower = {plan[PLAN_PARAM + 3], plan[PLAN_PARAM + 2]};
++    upper = {plan[PLAN_PARAM + 5], plan[PLAN_PARAM + 4]};
++    write_context(int'(plan[PLAN_PARAM + 1]), lower, 64'h0);
++    write_context(int'(plan[PLAN_PARAM]), ~lower, 64'h0);
++    written = ~lower;
++    for (int step = 0; step < 4; step++) begin
++      logic [15:0] base;
++      logic [31:0] low;
++      logic [31:0] high;
++      row_cut(int'(plan[PLAN_PARAM]), written, upper ^ 64'(step), int'(plan[PLAN_PARAM + 1]), lower, 20.0 + 15.0 * step);
++      base = ADDRESS_CONTEXTS + 16'(4 * plan[PLAN_PARAM]);
++      ring_read(base, low);
++      ring_read(base + 16'd1, high);
++      written = {high, low};
++    end
++    core_reset_watch = 1'b0;
++
++    // traffic after it all
++    start_traffic();
++    set_phase(2 + int'(plan[PLAN_PARAM + 6]));
++    wait_done();
++    check_counters(0);
++  endtask
++
 +  // COUNT HOLD
 +  // CONTROL bit 1 stops all seven counters. The bench sees the register block only at the ports,
 +  // so the counters are read over the ring before, during and after each hold.
@@ -359,12 +621,13 @@
    // MAIN
  
    task automatic run_case();
-@@ -1502,6 +1771,8 @@
+@@ -1502,6 +2033,9 @@
        "rf_edge": run_rf_edge();
        "drop_switch": run_drop_switch();
        "fifo_entries": run_fifo_entries();
 +      "count_hold": run_count_hold();
 +      "hold_edges": run_hold_edges();
++      "test_mode": run_test_mode();
        default: fail({"unknown run ", test_name});
      endcase
    endtask

@@ -86,7 +86,7 @@
       "+test=reset_core",
       "+test=reset_rf +then=rf_edge",
       "+test=reset_ring +then=drop_switch",
-      "+test=frame_wrap",
+      "+test=frame_wrap +then=test_mode",
       "+test=subframes +then=hold_edges",
       "+test=stalls +then=fifo_entries",
       "+test=conflicts +then=nr_priority",
