@@ -486,3 +486,174 @@ Some mutants are caught only by the control bench, because the main bench never 
 test mode (seed 3, 16 and 103), a core-reset answer of the node (seed 2, 8) and a context address
 bit (seed 3, 14). The main bench's share stays lower by them, and test mode in the main bench is
 left open.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``COUNT_HOLD`` (``CONTROL`` bit 1) and reads ``REVISION`` as 0x13. Its RTL, model,
+case generator, cases, unit bench and main bench are patches in ``eco/count_hold`` that
+``make eco-sources`` applies to a copy in ``build/eco/count_hold/src``, and every check below runs
+on that copy. A patch applies with no fuzz or reject, and the new cases must come out of the
+patched generator as the patch holds them.
+
+The model keeps both ``CONTROL`` bits, drops every counter event while the hold is set, still
+clears a counter on a write, and ends the hold at a core reset. The cycle rule is a counter of its
+own in the model, one core cycle at a time, with the event register in front of it. Its tests
+place single events at the execute cycle E of the setting and the clearing write and next to it,
+clear a counter while held, show the change in E + 1 and the stable value from E + 2, and keep a
+saturated counter. ``make eco-vectors`` regenerates every 1.2 case with the patched generator and
+requires each file to equal the committed one byte for byte, apart from the lines that
+``eco/count_hold/vector_changes.txt`` lists with their reason. The only line listed is the
+``REVISION`` word of the ring case's plan, 0x12 to 0x13, which the ring run reads through the
+model. ``make eco-vectors-negative`` shows the comparison failing on subframes regenerated with
+``COUNT_HOLD`` set by its plan, where every counter check reads 0.
+
+The main bench keeps twelve runs, and the new cases follow existing runs.
+
+.. list-table:: Release 1.3 cases of the main bench
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it checks
+   * - count_hold (after ring)
+     - Three rounds of traffic, counted, held and counted again. Each round has conflicts, late
+       symbols, a muted and an invalid context, a lone LTE symbol dropped by the alignment rule,
+       an rf reset with two pairs dropped for the time base, and sink stalls with bank collisions.
+       In the held round all seven counters must keep the values read after the setting write,
+       and three counters cleared while symbols flow must read 0 until the hold ends. A change to
+       eco that waits for two symbols held at the feed gets a ``CONTROL`` write of full with the
+       hold: neither symbol counts, ``CONTROL`` reads back what was written, and the change to eco
+       ends before a change back to full (one pause each way). ``CONTROL`` reads 0x3 and 0x1 in eco
+       mode, and a core reset with the hold set leaves ``CONTROL`` at 0 and the counters counting.
+   * - hold_edges (after subframes)
+     - The sink stops at the first word of every symbol, and the bench lets one symbol go a chosen
+       number of core cycles after the node took a ``CONTROL`` write. ``SYMBOL_COUNT`` then shows
+       on which side of the hold the event fell. Halving from 0 (counted) to the cycle of the
+       response (held) finds the first held offset of a setting write, 32 cycles. Clearing writes
+       must then hold the event at offset 31 and at 0, and count it at 32 and at the response.
+   * - test_mode (after frame_wrap)
+     - ``test_mode`` high: clk_core_out follows scan_clk. In capture mode the resets act without
+       their synchronizers, the ports open, a core reset clears the staging register, and TIME
+       advances by one per scan_clk cycle. Fourteen pairs that meet the merge with no time base
+       are each cut by a core reset of one scan_clk edge, 0 to 13 cycles after both ports took
+       beat 0, and every counter must read 0 after each. Back in functional mode, core resets cut
+       four ``CONTROL`` writes and four row writes of context 40, and context 8, whose rows differ
+       only in the top row bit, must keep its own words. Two symbols are fed at the end.
+
+What is cycle-exact and what is bounded:
+
+* The ring unit bench is cycle-exact. It finds E from the register block's state and holds every
+  counter, in every cycle, to the cycle rule while all seven counters have an event in every
+  cycle across a setting write, two clearing writes and a clearing ``CONTROL`` write. Single events
+  on all counters at E - 2 to E + 2 of each kind of write must count exactly as the rule says. A
+  copy with the hold applied one cycle late failed it. The bench also reads ``REVISION`` as 0x13,
+  both ``CONTROL`` bits with bits 31:2 at 0, and checks that a core reset ends a hold.
+* The main bench sees E only through the ports, where the ring node and the synchronizers put it
+  between the request's last byte and the response. The first held offset of the setting write
+  and the first counted offset of the clearing write are found to the cycle, and must differ by
+  what the model gives (0), so the rule's asymmetry between the two writes is checked exactly.
+  Where E lies is bounded only: the boundary must be after the cycle of the request (offset 0
+  counted) and before the response (138 cycles, held). A copy whose hold lasts one cycle past the
+  clearing write failed hold_edges. A copy with the whole hold one cycle late passes every run of
+  the main bench, and only the unit bench catches it.
+* The bank collisions of the held round cannot be counted at the ports. The same sink pattern gave
+  20 and 23 collisions in the counted rounds, and the held round's count must not move.
+
+Release 1.3 mutant probes
+-------------------------
+
+The seven probe mutants of 1.2 in test mode and core-reset handling were caught only by the
+control bench. We reran the three draws on the 1.3 design (the copy of ``make eco-sources``) with
+the 1.3 benches, before and after the test_mode case. The default draw ran as ``make
+eco-function``, and the seed 2 and seed 3 draws as ``signoff run signoff/gridasm_count_hold.toml
+--only lock,design,bench,mutants --seed N -j 4``, each into a folder of its own. The main bench's
+share is what the sign-off command notes as caught by the design's own bench alone.
+
+.. list-table:: Mutants caught, release 1.3
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Draw
+     - Mutants
+     - Before, main bench
+     - Before, both benches
+     - After, main bench
+     - After, both benches
+   * - default
+     - 30 over all modules
+     - 29
+     - 30
+     - 30
+     - 30
+   * - default
+     - 20 in control logic
+     - 15
+     - 15
+     - 16
+     - 16
+   * - seed 2
+     - 30 over all modules
+     - 23
+     - 25
+     - 25
+     - 25
+   * - seed 2
+     - 20 in control logic
+     - 18
+     - 18
+     - 18
+     - 18
+   * - seed 3
+     - 30 over all modules
+     - 25
+     - 28
+     - 28
+     - 28
+   * - seed 3
+     - 20 in control logic
+     - 18
+     - 19
+     - 19
+     - 19
+
+After the test_mode case the main bench alone catches everything that both benches catch. It
+answers the root test mux (default 19, seed 3 17), the rf clock mux in test mode (seed 2, 17), the
+core reset bypass in test mode (seed 3, 16 and 103), the node's answer after a core reset (seed 2,
+8) and the top row bit of the context macro (seed 3, 14). The seed 2 probe still misses the bar
+over all modules, 25 of 30 where 26 are needed, with the survivors of 1.2.
+
+The 1.3 change moved one mutant of the default draw into the event registers: 106 lets the
+register of TB_DROP_COUNT's events load the event instead of 0 during a core reset. A functional
+core reset lasts at least two cycles behind its synchronizer, and the event registers in front
+are cleared in the first, so the counter still leaves the reset at 0. Only a core reset of one
+edge can show it, which the bypass of test mode allows. The test_mode case's one-edge resets catch
+it when the reset comes 7 scan_clk cycles after beat 0, where the merge drops the pair for the
+time base. No other mutant of the three draws falls on the hold logic, and none survives there.
+Seed 2, 104, a weakness in 1.2, is now caught: with it, count_hold stops in its held round and the
+watchdog ends the run. We did not trace which symbol of that round stalls.
+
+These survivors are left. Each is the one argued under Release 1.2 mutant probes and above for
+1.0 and 1.1, with the same number in its draw, and the 1.3 change does not touch its logic.
+
+.. list-table:: Survivors after the release 1.3 tests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Draw, mutants
+     - Verdict
+   * - default 91, 96, 108, 109
+     - no port shows them within the interface, as argued for 1.0 and 1.1
+   * - seed 2, 5, 9, 13, 15, 24, 99, 100
+     - as in release 1.2 (drain timing, reset values that no read reaches, redundant drain terms,
+       the look-ahead count)
+   * - seed 3, 5, 22, 96
+     - as in release 1.2 (LATE_COUNT saturation after 2\ :sup:`32` late symbols, node request
+       fields, the merge's word count)
+
+All fourteen runs of ``make eco-bench`` pass with the switch check. The twelve runs of the main
+bench take 12.3 s of the sign-off command's 40 s in that run, the longest being ring with
+count_hold (1.8 s), and the control runs 0.9 s. The mutant runs took 4.8 minutes for the default
+draw and 4.1 to 6.4 minutes for the seed draws. Coverage is 97.9% of lines and 96.9% of branches
+with both benches, before and after the test_mode case. With the main bench alone it rises from
+97.4% and 96.4% to the same 97.9% and 96.9%.
