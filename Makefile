@@ -393,6 +393,7 @@ $(LAYOUT_WORK)/equivalence/passed: $(DIGESTS)/equivalence
 # The tools behind these commands.
 include tools/tools.mk
 include eco/count_hold/sources.mk
+include eco/count_hold/layout.mk
 # ==== END OF LAYOUT FLOW ====
 
 include checks.mk

@@ -12,7 +12,8 @@ ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_USED_SPARES := $(ECO_RESULTS)/used_spares.txt
 ECO_OVERRIDES = LAYOUT_WORK=$(ECO_FLOW) LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) \
-    FLOORPLAN_DEF=$(FLOORPLAN_DEF) SYNTH_WORK=$(ECO_SYNTH) USED_SPARES=$(abspath $(ECO_USED_SPARES))
+    FLOORPLAN_DEF=$(FLOORPLAN_DEF) SYNTH_WORK=$(ECO_SYNTH) USED_SPARES=$(abspath $(ECO_USED_SPARES)) \
+    CHECK_WORK=$(ECO_FLOW)/checks
 ECO_SIGNOFF_CONFIG := signoff/gridasm_count_hold.toml
 
 # $(call endpoint_slack,mode,corner,report)
@@ -61,7 +62,7 @@ $(ECO_RESULTS)/6_final.gds: eco/count_hold/eco.tcl scripts/eco_chains.py flow/ro
 	python3 scripts/eco_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_insertions.txt \
 	    $(ECO_RESULTS)/scan_chains.txt
 	@$(MAKE) --no-print-directory eco-finish-stage $(ECO_OVERRIDES)
-	-python3 scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
+	python3 scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
 	    --used-spares $(ECO_USED_SPARES) > $(ECO_FLOW)/reports/6_final_scan_check.rpt 2>&1 \
 	    || (tail -n 20 $(ECO_FLOW)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(ECO_FLOW)/reports/6_final_scan_check.rpt
@@ -73,10 +74,13 @@ $(ECO_RESULTS)/6_final.gds: eco/count_hold/eco.tcl scripts/eco_chains.py flow/ro
 
 endif
 
-# The flow's final stage and GDS merge, run with the ECO's folders.
+# The flow's final stage and GDS merge, run with the ECO's folders. The routed database before the
+# final stage is also written as 5_route.def, which the floorplan check reads as for 1.2.
 eco-finish-stage:
 	$(layout_make) do-6_report do-gds
 	@$(call picture,6_final)
+	@DEF_SOURCE=$(abspath $(LAYOUT_RESULTS))/6_1_fill.odb DEF_RESULT=$(abspath $(LAYOUT_RESULTS))/5_route.def \
+	    $(LAYOUT_TOOL) -exit -no_splash tools/export_def.tcl > $(LAYOUT_WORK)/logs/5_route_def.log 2>&1
 
 ifneq ($(LAYOUT_RESULTS),$(ECO_RESULTS))
 # THE ECO'S HAND-OFF VIEWS
@@ -94,6 +98,19 @@ $(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.
 	@$(MAKE) --no-print-directory eco-equivalence-run SYNTH_WORK=$(ECO_SYNTH)
 	touch $@
 endif
+
+# THE ECO'S OWN CHECKS
+# The 1.2 scripts on the 1.3 layout: SLVT share, floorplan check, clock tree report, the fixed-cell
+# and chain checks with their bad copies, the scan shift test through every chain, equivalence and
+# the function checks of the patched sources.
+eco-own-checks: eco-layout eco-check test-switch
+	@$(MAKE) --no-print-directory layout-checks $(ECO_OVERRIDES)
+	@$(MAKE) --no-print-directory eco-fixed-cells-checks eco-scan-checks USED_SPARES=$(abspath $(ECO_USED_SPARES))
+	@mkdir -p $(ECO_FLOW)/scan_test
+	python3 tests/scan/run_shift_test.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt \
+	    --build $(ECO_FLOW)/scan_test > $(ECO_FLOW)/scan_test.rpt 2>&1 || (tail -n 20 $(ECO_FLOW)/scan_test.rpt; false)
+	@tail -n 2 $(ECO_FLOW)/scan_test.rpt
+	@$(MAKE) --no-print-directory eco-equivalence
 
 .PHONY: eco-equivalence-run
 eco-equivalence-run:
