@@ -110,7 +110,8 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
-ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
+ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early eco-vectors eco-vectors-negative \
+    eco-check eco-function-ci
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the

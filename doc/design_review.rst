@@ -322,3 +322,68 @@ listed below with the test or run that covers each.
        Releases 1.0 and 1.1 are built from their tags.
      - the README's release table with the commands, and CI on the 1.2
        sources without them
+
+The plan of release 1.3 was reviewed in the same way. Its five findings are listed below with the
+test or run that covers each.
+
+.. list-table:: Review findings, release 1.3
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - The fixed-cell check fails every correct 1.3 layout. It requires every
+       spare input on its group's tie and every spare output open, so each
+       used gate and all five pins of the used flop fail, and it compares the
+       revision ties' loads with the resynthesized netlist, whose gate names
+       differ from those of R26.
+     - high
+     - The change writes its list of used spares. With that list the check
+       holds used spares to place and master only, keeps the tie and
+       open-output rule for the rest, and compares the revision ties with the
+       synthesized 1.2 netlist, bit 0's loads now on ``u_high``.
+     - the check on R27 in ``make eco-fixed-cells-checks``, failing on a copy
+       with a used spare back on its tie and on one with bit 0 still on
+       ``u_low``
+   * - With the 1.3 RTL in the sources, ``make final`` would lay out 1.3 from
+       scratch and the 1.2 configuration would sign off that second layout.
+       Pointed at the rebuilt R26 instead, its bench and equivalence would
+       compare a layout that reads 0x12 with 1.3 sources.
+     - high
+     - The layout inputs, model, bench and cases stay at 1.2 and keep
+       building R26, held to a committed digest. The 1.3 changes are patches
+       under ``eco/count_hold/`` applied to a copy, and the 1.3 configuration
+       points at the copy.
+     - ``make check-release-1-2`` before the change (``make
+       test-release-check`` shows it failing on a DEF with one byte
+       changed); ``make signoff`` signs off both R26 and R27
+   * - A thirteenth bench run fails sign-off's design check, which takes
+       twelve runs at most.
+     - medium
+     - The new cases follow existing runs with ``+then``: ``count_hold``
+       after ring, ``hold_edges`` after subframes and ``test_mode`` after
+       frame_wrap, so the 1.3 bench keeps twelve runs.
+     - sign-off's design and bench checks on the patched bench in ``make
+       eco-function`` and in the sign-off of 1.3
+   * - Two 1.2 interface rules contradict the new bit. Unused ``CONTROL``
+       bits read 0 and ignore writes, so 1.2 software may set bit 1 and
+       freeze every counter under 1.3, and a ``CONTROL`` write during a
+       drain or switch was held whole, which the hold bit is not.
+     - medium
+     - Unused ``CONTROL`` bits must be written 0 from 1.3 on. The interface
+       and integration notes say what a 1 in bit 1 does to 1.2 software, and
+       the held-write row covers the mode bit only.
+     - the ``count_hold`` case writes ``CONTROL`` with the hold during a
+       change to eco: the two symbols held at the feed are not counted, and
+       the change ends before the written mode starts the change back
+   * - The scan cut rule allowed a cut behind a synchronizer's first stage,
+       which the chain check then fails.
+     - low
+     - The cut is made between two rising-edge core flops that are no
+       synchronizer stage (``u_regs.control_eco`` and
+       ``u_regs.counter[6].value[8]``), and the new scan enable load goes on
+       ``control_eco``'s scan enable net, 33 of 64 loads.
+     - chain check and shift test on the 1.3 netlist; ``make
+       eco-scan-checks`` fails a copy with the used flop off the chains

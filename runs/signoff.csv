@@ -18,3 +18,23 @@ gridasm,setup_slack_ns,0.053145
 gridasm,synth_cells,30593
 gridasm,timed_endpoints,66073
 gridasm,wire_length_um,271746
+gridasm-count_hold,bench_cycles,23592
+gridasm-count_hold,bench_feed_res_per_kcycle,2000
+gridasm-count_hold,bench_hold_set_edge_cycles,32
+gridasm-count_hold,bench_ingress_res_per_kcycle,2000
+gridasm-count_hold,bench_latency_cycles,5
+gridasm-count_hold,bench_mode_switch_cycles,21515
+gridasm-count_hold,bench_switch_min_pulse_ps,500
+gridasm-count_hold,cell_area_um2,6920.62
+gridasm-count_hold,core_area_um2,41085.3
+gridasm-count_hold,die_area_um2,41990.4
+gridasm-count_hold,excepted_endpoints,3268
+gridasm-count_hold,exceptions,34
+gridasm-count_hold,hold_slack_ns,0.013327
+gridasm-count_hold,max_delays_ns,21.1725
+gridasm-count_hold,period_ns,1
+gridasm-count_hold,power_mw,38.5671
+gridasm-count_hold,setup_slack_ns,0.053145
+gridasm-count_hold,synth_cells,30540
+gridasm-count_hold,timed_endpoints,66079
+gridasm-count_hold,wire_length_um,271999

@@ -103,7 +103,7 @@ endif
 # The 1.2 scripts on the 1.3 layout: SLVT share, floorplan check, clock tree report, the fixed-cell
 # and chain checks with their bad copies, the scan shift test through every chain, equivalence and
 # the function checks of the patched sources.
-eco-own-checks: eco-layout eco-check test-switch
+eco-own-checks: eco-layout eco-check eco-vectors eco-vectors-negative eco-bench test-switch
 	@$(MAKE) --no-print-directory layout-checks $(ECO_OVERRIDES)
 	@$(MAKE) --no-print-directory eco-fixed-cells-checks eco-scan-checks USED_SPARES=$(abspath $(ECO_USED_SPARES))
 	@mkdir -p $(ECO_FLOW)/scan_test
