@@ -442,7 +442,12 @@ The layout of 1.3 is the 1.2 layout with a metal-only change. Spare cells of
 cell is added, moved or removed. The outline, pins, pin order, ports,
 abstract, power grid, supply pins, constraints and port budgets are those of
 1.2. The figures in the sections above come from the layouts they name, and
-the sign-off of 1.3 measures timing and power on the changed layout.
+the sign-off of 1.3 measures timing and power on the changed layout. Its
+worst slacks are those of 1.2 (setup +53.1 ps in full mode at SS, hold
++13.3 ps at FF), the power is 38.6 mW in full mode and 29.9 mW in eco mode
+(estimates, since the SRAM views are typical only), and the static drop is
+0.84%. The change uses one spare flop and eleven spare gates of the three
+groups beside the ring registers and routes 34 nets again.
 Release 1.2 is built from its tag, ``v1.2``.
 
 For the SoC software, 1.3 changes the following:
@@ -454,7 +459,7 @@ For the SoC software, 1.3 changes the following:
 - Software tells 1.3 from 1.2 by ``REVISION`` (0x13 and 0x12).
 
 The ``COUNT_HOLD`` register is one of the spare flops of 1.2, and in 1.3 it
-is on a scan chain between two flops of the same clock tree and edge, so no
+is on scan chain 9 between two flops of the same clock tree and edge, so no
 lockup latch is added. That chain grows from 652 to 653 flops, so 12 chains
 hold 652 flops and 4 hold 653 (10,436 in all), and a load still takes 653
 shift cycles. The other 44 spare flops stay on no chain. The scan chain

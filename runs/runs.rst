@@ -232,6 +232,17 @@ something are linked in the last column.
      - 0
      - 6,920.6
      - ``r10_revision_b.rst``
+   * - R27
+     - release 1.3: R26 with the metal-only change (one spare flop and eleven spare gates wired in,
+       ``REVISION`` bit 0 on its high tie, 34 nets routed again)
+     - final (GDS)
+     - +38.3
+     - 0
+     - +34.4 / +13.4 (FF)
+     - n/a
+     - 0
+     - 6,920.6
+     - ``r11_revision_b1.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -358,3 +369,33 @@ Whole sign-off runs, each with the installed sign-off command:
      - a962095, 2e666bc and e6b70fa, clean clones with an empty HOME, ``.ci/run``
      - passed, 13.3, 15.3 and 12.5 minutes
      - ``r10_revision_b.rst``
+   * - function 1.3
+     - patched sources of 8435e75 and c95ce13, ``--only lock,design,bench,coverage,mutants`` on the
+       1.3 configuration, and the probes ``--seed 2`` and ``--seed 3`` before and after the
+       test_mode case
+     - PASS, 5 of 5 checks; default 30 of 30 / 16 of 20; seed 2 25 of 30 (FAIL, 26 needed), seed 3
+       28 of 30 (partial runs)
+     - ``r11_revision_b1.rst``, *gridasm verification notes*
+   * - R27 logic
+     - uncommitted state of 21878d5 with the ECO's synthesis folder filled by the 1.2 synthesis,
+       R27 with an extra REVISION decode, ``--only frozen,equiv``
+     - frozen PASS, equiv FAIL on ``u_regs.ring_read_data[0]`` and the registers behind the
+       unpaired hold flop, from the wrong reference (partial run)
+     - ``r11_revision_b1.rst``
+   * - R27 logic again
+     - eac3516 (plain tie move), the rightly resynthesized 1.3 RTL, ``--only frozen,equiv``
+     - PASS, 5 and 6 items; 0 cells added, removed, resized or moved, 34 nets rerouted (partial
+       run)
+     - ``r11_revision_b1.rst``
+   * - R27 partial
+     - fdeb9e7, R27, ``--only timing,placement,macros,grid,routing,antenna,drc,lvs,structure,crossings``
+     - PASS, 16 checks, antenna not applicable (partial run)
+     - ``r11_revision_b1.rst``
+   * - S19
+     - fdeb9e7, R27, 1.3 configuration, ``--record`` (17 minutes)
+     - SIGNOFF PASS gridasm-count_hold, 29 passed; ``runs/signoff.csv`` gained its rows
+     - ``r11_revision_b1.rst``
+   * - power 1.3
+     - fdeb9e7, R27, ``--only power`` with the eco workload
+     - PASS, 29.9 mW eco (partial run; full mode 38.6 mW in S19)
+     - ``r11_revision_b1.rst``
