@@ -120,7 +120,7 @@ ci: check check-placed check-floorplan test-scan-checks equivalence signoff-earl
 # layout gets its own sign-off and own scripts. Each step runs even when one before it failed, and
 # any failure fails the target.
 .PHONY: signoff own-checks
-signoff: final handoff eco-handoff
+signoff: final handoff eco-sources eco-synth eco-handoff
 	@status=0; $(MAKE) --no-print-directory check-release-1-2 test-release-check || status=1; \
 	    signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
