@@ -227,6 +227,18 @@ What failed on the way
   the equivalence check now runs in a make of its own. R26 was not changed by the stray run: its
   final DEF and netlist still matched the digests.
 
+- The project's own equivalence check (``make eco-equivalence``, the prover that CI runs on the
+  placed 1.2 netlist) ends undecided on R27 against the patched RTL (exit 2, "no relation between
+  the registers was found", 6,300 registers of the reference left unknown), both with the hints of
+  the 1.3 synthesis and with those of the 1.2 synthesis (6.5 minutes each). The same check proves
+  R26's final netlist equal to the 1.2 RTL in 5 minutes. Sign-off's equivalence check (R27 against
+  the resynthesized 1.3 RTL) and its RTL check pass, but ``make eco-own-checks`` fails on this step,
+  so ``make signoff`` ends with a failure. The cause was not found.
+- S20, the first ``make signoff`` from a clean checkout at ce09345, built both layouts and gave
+  ``SIGNOFF PASS gridasm: 29 passed``, but the 1.3 sign-off failed on 13 checks that read the
+  patched copy and its synthesis: ``make signoff`` did not build them, since the layout of the change
+  needs neither. f4a4738 adds both as prerequisites of ``make signoff``.
+
 What was not run here: a DRC deck on a merged top with the stand-in engine (as for 1.2), and a
 check that the router kept every untouched wire bit for bit beyond sign-off's count of rerouted
 nets.

@@ -399,3 +399,12 @@ Whole sign-off runs, each with the installed sign-off command:
      - fdeb9e7, R27, ``--only power`` with the eco workload
      - PASS, 29.9 mW eco (partial run; full mode 38.6 mW in S19)
      - ``r11_revision_b1.rst``
+   * - S20
+     - ce09345, R26 and R27, clean checkout, ``make signoff``
+     - gridasm: SIGNOFF PASS, 29 passed; gridasm-count_hold: SIGNOFF FAIL, 13 checks could not
+       read the patched copy and its synthesis, which ``make signoff`` did not build (stopped)
+     - ``r11_revision_b1.rst``
+   * - CI
+     - 9b3bbf4, clean clone with an empty HOME, ``.ci/run``
+     - passed, 14 minutes
+     - ``r11_revision_b1.rst``

@@ -69,6 +69,11 @@ Closed in 1.3:
   are caught by a new main-bench case; seed 3's probe now catches 28 of 30 with either bench set.
 
 Open:
+- the project's own equivalence check of the 1.3 layout against the patched RTL
+  (`make eco-equivalence`) ends undecided (exit 2, no relation found between the registers), so
+  `make eco-own-checks` and with it `make signoff` end with a failure; sign-off's equivalence and
+  RTL checks of R27 pass, and the same prover passes R26 against the 1.2 RTL; the cause was not
+  found ([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst));
 - seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
   survivor is argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
