@@ -408,3 +408,13 @@ Whole sign-off runs, each with the installed sign-off command:
      - 9b3bbf4, clean clone with an empty HOME, ``.ci/run``
      - passed, 14 minutes
      - ``r11_revision_b1.rst``
+   * - S21
+     - f4a4738, R26 and R27, clean checkout, ``make signoff`` (the release run of 1.3, 65 minutes)
+     - gridasm: SIGNOFF PASS, 29 passed; gridasm-count_hold: SIGNOFF PASS, 30 passed (record
+       against S19 among them); R26 equal to its digests; own scripts pass but the own
+       equivalence check of R27, which ends undecided
+     - ``r11_revision_b1.rst``
+   * - S22
+     - f4a4738, R27, the build of S21, 1.3 configuration, ``--release``
+     - SIGNOFF PASS gridasm-count_hold, 30 passed, nothing pending
+     - ``r11_revision_b1.rst``

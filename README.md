@@ -36,12 +36,16 @@ the routed R26 (layout R27). The 1.3 sign-off configuration
 unchanged and freezes ports, pins, pin order, outline and base layers of R26, with every cell goal
 at 0 and no exception.
 
-Release 1.3, signed off on R27: the whole sign-off S19 with `--record` at fdeb9e7 gave `SIGNOFF
-PASS gridasm-count_hold: 29 passed` (frozen: 0 cells added, removed, resized or moved, 34 nets
-rerouted; equivalence with the resynthesized 1.3 RTL), and every own script passes on R27. The
-release runs (`make signoff` from a clean checkout at the release commit, then `--release`) are
-recorded in [runs/runs.rst](runs/runs.rst) and in the release table below once made. Figures
-below come from S19 and the own scripts on R27, and for 1.2 from S15 to S18 on R26.
+Release 1.3, signed off on R27: `make signoff` from a clean checkout at the release commit f4a4738
+(S21) rebuilt R26 equal to its digests, gave `SIGNOFF PASS gridasm: 29 passed` on R26, made the
+metal change and gave `SIGNOFF PASS gridasm-count_hold: 30 passed` on R27 (the record check
+against S19 among them; frozen: 0 cells added, removed, resized or moved, 34 nets rerouted;
+equivalence with the resynthesized 1.3 RTL). Every own script passes on both layouts but one: the
+project's own equivalence check of R27 ends undecided (see Open), so `make signoff` ends with a
+failure. The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of
+`runs/signoff.csv`. The release run `signoff run signoff/gridasm_count_hold.toml --release` on S21's build passed
+with nothing pending (S22, 30 passed). Tag v1.3 is on f4a4738; the commits after it add records only. Figures below come from S19 and S21 and the own scripts on R27,
+and for 1.2 from S15 to S18 on R26.
 
 ## Releases
 
@@ -50,7 +54,7 @@ below come from S19 and the own scripts on R27, and for 1.2 from S15 to S18 on R
 | 1.0 | v1.0 | 92fc707 | R24 | S9, S10 (at c6a0c82) | `git checkout v1.0 && make signoff` |
 | 1.1, NR priority as a functional ECO on R24 | v1.1 | 3d64408 | R25 | S12, S14 | `git checkout v1.1 && make signoff` (builds 1.0, checks it against the released digest, then the ECO) |
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
-| 1.3, revision B1, a metal-only change on R26 | v1.3 | see [runs/runs.rst](runs/runs.rst) | R27 | S19 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
+| 1.3, revision B1, a metal-only change on R26 | v1.3 | f4a4738 | R27 | S19, S21, S22 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 
 ## Closed and open
 
