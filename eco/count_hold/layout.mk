@@ -14,7 +14,6 @@ ECO_USED_SPARES := $(ECO_RESULTS)/used_spares.txt
 ECO_OVERRIDES = LAYOUT_WORK=$(ECO_FLOW) LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) \
     FLOORPLAN_DEF=$(FLOORPLAN_DEF) SYNTH_WORK=$(ECO_SYNTH) USED_SPARES=$(abspath $(ECO_USED_SPARES)) \
     CHECK_WORK=$(ECO_FLOW)/checks
-ECO_SIGNOFF_CONFIG := signoff/gridasm_count_hold.toml
 
 # $(call endpoint_slack,mode,corner,report)
 endpoint_slack = REPORT_LIBS="$(call corner_libs,$(2))" REPORT_DB=$(abspath $(ECO_RESULTS))/6_final.odb \
@@ -98,6 +97,43 @@ $(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.
 	@$(MAKE) --no-print-directory eco-equivalence-run SYNTH_WORK=$(ECO_SYNTH)
 	touch $@
 endif
+
+# RELEASE 1.3 LAYOUT CHECKS
+# The metal change of 1.3 on R26, in ECO_RESULTS, with the list of the spares it uses in
+# USED_SPARES. The fixed-cell check holds it to the places of R26 and to the 1.2 synthesized
+# netlist, and takes REVISION from the patched register file. Both checks must pass on the change
+# as it stands before their negatives are made from it.
+ECO_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_CHAINS ?= $(ECO_RESULTS)/scan_chains.txt
+ECO_REGISTER_RTL ?= $(ECO_SOURCE)/rtl/ring_regs.v
+ECO_CHECK_TEST := build/eco_check_test
+ECO_FIXED_CELLS_CHECK = python3 scripts/check_fixed_cells.py $(1) $(2) $(LAYOUT_RESULTS)/fixed_cells.txt \
+    --rtl $(ECO_REGISTER_RTL) --reference $(SYNTH_NETLIST) --used-spares $(USED_SPARES)
+.PHONY: eco-fixed-cells-checks eco-scan-checks
+eco-fixed-cells-checks: $(ECO_DEF) $(ECO_NETLIST) $(USED_SPARES) $(ECO_REGISTER_RTL) $(LAYOUT_RESULTS)/fixed_cells.txt
+	@test -n "$(USED_SPARES)" || { echo "eco-fixed-cells-checks: USED_SPARES names no list of used spares"; exit 1; }
+	@rm -rf $(ECO_CHECK_TEST)/fixed_cells && mkdir -p $(ECO_CHECK_TEST)/fixed_cells
+	@$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_NETLIST)) > $(ECO_CHECK_TEST)/fixed_cells/change.rpt 2>&1; \
+	    status=$$?; tail -n 4 $(ECO_CHECK_TEST)/fixed_cells/change.rpt; exit $$status
+	@python3 scripts/fixed_cells_negatives.py $(ECO_DEF) $(ECO_NETLIST) --used-spares $(USED_SPARES) \
+	    --out $(ECO_CHECK_TEST)/fixed_cells
+	$(call fixed_cells_cases,ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_NETLIST),$(ECO_CHECK_TEST)/fixed_cells)
+	@$(call expect_failure,$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_CHECK_TEST)/fixed_cells/on_tie.v),\
+	    $(ECO_CHECK_TEST)/fixed_cells/on_tie.log,^FAIL used spare spare_[0-9]+_[a-z0-9_]+ is still on its group.s tie,used spare with every input back on its tie)
+	@$(call expect_failure,$(call ECO_FIXED_CELLS_CHECK,$(ECO_DEF),$(ECO_CHECK_TEST)/fixed_cells/bit0_low.v),\
+	    $(ECO_CHECK_TEST)/fixed_cells/bit0_low.log,^FAIL u_regs.u_revision_0.u_low is the open tie of bit 0 but drives,revision bit 0 left on u_low)
+
+eco-scan-checks: $(ECO_NETLIST) $(ECO_CHAINS) $(USED_SPARES)
+	@test -n "$(USED_SPARES)" || { echo "eco-scan-checks: USED_SPARES names no list of used spares"; exit 1; }
+	@rm -rf $(ECO_CHECK_TEST)/scan && mkdir -p $(ECO_CHECK_TEST)/scan
+	@python3 scripts/check_scan.py $(ECO_NETLIST) $(ECO_CHAINS) --max-enable-fanout 64 --used-spares $(USED_SPARES) \
+	    > $(ECO_CHECK_TEST)/scan/change.rpt 2>&1; status=$$?; tail -n 2 $(ECO_CHECK_TEST)/scan/change.rpt; exit $$status
+	@python3 scripts/scan_negatives.py $(ECO_NETLIST) $(ECO_CHAINS) --used-spares $(USED_SPARES) --out $(ECO_CHECK_TEST)/scan
+	$(call scan_check_cases,$(ECO_CHECK_TEST)/scan,--used-spares $(USED_SPARES))
+	@$(call expect_failure,python3 scripts/check_scan.py $(ECO_CHECK_TEST)/scan/used_off_chain.v \
+	    $(ECO_CHECK_TEST)/scan/used_off_chain.txt --used-spares $(USED_SPARES),\
+	    $(ECO_CHECK_TEST)/scan/used_off_chain.log,^FAIL used spare flop spare_[0-9]+_flop is in no chain,used spare flop left off the chains)
 
 # THE ECO'S OWN CHECKS
 # The 1.2 scripts on the 1.3 layout: SLVT share, floorplan check, clock tree report, the fixed-cell
