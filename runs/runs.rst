@@ -387,6 +387,13 @@ Whole sign-off runs, each with the installed sign-off command:
      - PASS, 5 and 6 items; 0 cells added, removed, resized or moved, 34 nets rerouted (partial
        run)
      - ``r11_revision_b1.rst``
+   * - equivalence 1.3
+     - eac3516 to ce09345, R27, the project's own equivalence check (``make eco-equivalence``), once
+       with a reference from the 1.2 RTL by the leaked synthesis folder, then with the hints of the
+       1.3 synthesis and with those of the 1.2 synthesis
+     - three times undecided (exit 2, no relation found between the registers); the same check
+       proves R26 against the 1.2 RTL; open in ``signoff/pending`` as ``eco_equivalence``
+     - ``r11_revision_b1.rst``
    * - R27 partial
      - fdeb9e7, R27, ``--only timing,placement,macros,grid,routing,antenna,drc,lvs,structure,crossings``
      - PASS, 16 checks, antenna not applicable (partial run)

@@ -44,7 +44,7 @@ equivalence with the resynthesized 1.3 RTL). Every own script passes on both lay
 project's own equivalence check of R27 ends undecided (see Open), so `make signoff` ends with a
 failure. The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of
 `runs/signoff.csv`. The release run `signoff run signoff/gridasm_count_hold.toml --release` on S21's build passed
-with nothing pending (S22, 30 passed). Tag v1.3 is on f4a4738; the commits after it add records only. Figures below come from S19 and S21 and the own scripts on R27,
+with nothing pending (S22, 30 passed). Tag v1.3 is on f4a4738. The commits after it add records, the `signoff/pending` row of the undecided own equivalence check (added after S22, so a release run now reads it as open), and 6a34b4c, which moves the 1.3 fixed-cell and chain check targets beside the other rules of the change with the same targets and caught copies. Figures below come from S19 and S21 and the own scripts on R27,
 and for 1.2 from S15 to S18 on R26.
 
 ## Releases
@@ -77,7 +77,8 @@ Open:
   (`make eco-equivalence`) ends undecided (exit 2, no relation found between the registers), so
   `make eco-own-checks` and with it `make signoff` end with a failure; sign-off's equivalence and
   RTL checks of R27 pass, and the same prover passes R26 against the 1.2 RTL; the cause was not
-  found ([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst));
+  found ([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)), and the miss stands in
+  `signoff/pending` as `eco_equivalence`;
 - seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
   survivor is argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
