@@ -425,3 +425,8 @@ Whole sign-off runs, each with the installed sign-off command:
      - f4a4738, R27, the build of S21, 1.3 configuration, ``--release``
      - SIGNOFF PASS gridasm-count_hold, 30 passed, nothing pending
      - ``r11_revision_b1.rst``
+   * - CI
+     - a239ede (the last commit to code and records before this row), clean clone with an empty HOME,
+       ``.ci/run``
+     - passed, 18.3 minutes
+     - ``r11_revision_b1.rst``
