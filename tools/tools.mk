@@ -59,9 +59,10 @@ picture = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/$(1)
 EQUIVALENCE_INPUTS = tools/eqcheck/job.yaml tools/eqcheck/run.sh tools/eqcheck/write_netlist.tcl
 .PHONY: eqcheck
 eqcheck: equivalence
-# $(call equivalence,RTL files,layout database,folder)
+# $(call equivalence,RTL files,layout database,folder[,synthesized netlist[,edit of the layout's netlist]])
+# With a synthesized netlist the proof runs in two steps, through that netlist (tools/eqcheck/run.sh).
 equivalence = THREADS=$(THREADS) SLOW_LIBS="$(SLOW_LIBS)" STAGES=$(abspath $(SYNTH_WORK))/stages \
-    tools/eqcheck/run.sh $(3) $(2) $(1)
+    $(if $(4),MIDDLE=$(abspath $(4))) $(if $(5),CANDIDATE_EDIT="$(5)") tools/eqcheck/run.sh $(3) $(2) $(1)
 
 # REPORTS
 # $(call timing_report,stage,mode,corner,tree built 0 or 1[,extract or a SPEF])
