@@ -228,12 +228,24 @@ What failed on the way
   final DEF and netlist still matched the digests.
 
 - The project's own equivalence check (``make eco-equivalence``, the prover that CI runs on the
-  placed 1.2 netlist) ends undecided on R27 against the patched RTL (exit 2, "no relation between
-  the registers was found", 6,300 registers of the reference left unknown), both with the hints of
-  the 1.3 synthesis and with those of the 1.2 synthesis (6.5 minutes each). The same check proves
-  R26's final netlist equal to the 1.2 RTL in 5 minutes. Sign-off's equivalence check (R27 against
-  the resynthesized 1.3 RTL) and its RTL check pass, but ``make eco-own-checks`` fails on this step,
-  so ``make signoff`` ends with a failure. The cause was not found.
+  placed 1.2 netlist) ended undecided on R27 against the patched RTL (exit 2, "no relation between
+  the registers was found", 6,300 registers of the reference left unknown), with the hints of the
+  1.3 synthesis, with those of the 1.2 synthesis (6.5 minutes each) and with none (8.8 minutes).
+  The same check proves R26's final netlist equal to the 1.2 RTL. Sign-off's equivalence check and
+  its RTL check passed, but ``make eco-own-checks`` failed on this step, so ``make signoff`` ended
+  with a failure in S21. Cause: the prover's hints are the stages of a synthesis, and it proves a
+  layout through the last of them by net names. R26 keeps the names of the 1.2 synthesis; R27 is
+  R26 changed by hand, so its names match neither synthesis, and in one step the prover finds no
+  relation. The check now takes two steps, each of which must pass: the patched RTL against its
+  synthesized netlist with that synthesis's stages as hints (10 s), then that netlist against
+  R27's netlist gate for gate (10 s). Both passed on R27 (the working build, whose final DEF and netlist equal S21's; exit 0, the prover's
+  certificate accepted; tools/README.rst has the settings). ``make test-eco-equivalence`` shows the
+  second step failing on a copy of R27's netlist whose REVISION bit 0 is back on its low tie: the
+  prover names ``u_regs.ring_read_data[0]`` as the point that differs and ``u_revision_0.u_low``
+  as the cell to mend, but ends with exit 2, since no trace from reset reaches a read of REVISION
+  within its search (6.5 minutes). A real difference of this kind therefore fails the check as
+  undecided, not as a difference; either way it fails. The one-step job, which CI and the 1.2
+  flow run, still proves R26's placed netlist against the 1.2 RTL (1 minute).
 - S20, the first ``make signoff`` from a clean checkout at ce09345, built both layouts and gave
   ``SIGNOFF PASS gridasm: 29 passed``, but the 1.3 sign-off failed on 13 checks that read the
   patched copy and its synthesis: ``make signoff`` did not build them, since the layout of the change

@@ -430,3 +430,18 @@ Whole sign-off runs, each with the installed sign-off command:
        ``.ci/run``
      - passed, 18.3 minutes
      - ``r11_revision_b1.rst``
+   * - equivalence 1.3, one step
+     - c2395bd, R27 (final DEF and netlist equal to S21's), the own equivalence job run by hand
+       without hints
+     - undecided (exit 2, no relation found between the registers), 8.8 minutes
+     - ``r11_revision_b1.rst``
+   * - equivalence 1.3, two steps
+     - c2395bd with the two-step check (committed next), R27 as above, ``make eco-equivalence``
+     - patched RTL against its synthesized netlist: equivalent (exit 0); that netlist against
+       R27's: equivalent (exit 0); the copy with REVISION bit 0 on its low tie: fails, the point
+       that differs named, exit 2; 6.1 minutes in all
+     - ``r11_revision_b1.rst``
+   * - equivalence 1.2
+     - the same state, R26's placed netlist, ``make equivalence`` (the one-step job, as CI runs it)
+     - equivalent (exit 0), 1 minute
+     - ``r11_revision_b1.rst``

@@ -88,13 +88,22 @@ $(ECO_HANDOFF)/passed: $(ECO_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIP
 	@$(MAKE) --no-print-directory handoff-views $(ECO_OVERRIDES)
 	touch $@
 
-# The ECO netlist against the patched RTL, with the hints of its synthesis and scan held off as
-# for 1.2. The check runs in a make of its own with the ECO's synthesis folder, which no rule of
-# the 1.2 flow may see.
+# The ECO netlist against the patched RTL, scan held off as for 1.2. The metal change shares no
+# net names with the patched RTL's synthesis, and a proof in one step, with that synthesis's
+# stages as hints, ends undecided (exit 2, no relation found between the registers; S21). The
+# proof therefore runs through the synthesized netlist of the patched RTL: the RTL against that
+# netlist with its stages as hints, then that netlist against the ECO netlist, gate for gate.
+# Both steps must pass. The check runs in a make of its own with the ECO's synthesis folder,
+# which no rule of the 1.2 flow may see. test-eco-equivalence shows the second step failing on a
+# copy of the ECO netlist whose REVISION bit 0 is back on its low tie: the prover names the
+# register that bit 0 loads as the point that differs, and ends with exit 2 (no trace from reset
+# reaches a read of REVISION within its search) or exit 1.
+ECO_EQUIVALENCE_INPUTS := $(EQUIVALENCE_INPUTS) scripts/bit0_low.py scripts/fixed_cells_negatives.py scripts/scan_negatives.py
 eco-equivalence: $(ECO_FLOW)/equivalence/passed
-$(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.synth.v $(EQUIVALENCE_INPUTS)
+$(ECO_FLOW)/equivalence/passed: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/gridasm.synth.v $(ECO_EQUIVALENCE_INPUTS)
 	@rm -f $@
 	@$(MAKE) --no-print-directory eco-equivalence-run SYNTH_WORK=$(ECO_SYNTH)
+	@$(MAKE) --no-print-directory test-eco-equivalence SYNTH_WORK=$(ECO_SYNTH)
 	touch $@
 endif
 
@@ -148,9 +157,16 @@ eco-own-checks: eco-layout eco-check eco-vectors eco-vectors-negative eco-bench 
 	@tail -n 2 $(ECO_FLOW)/scan_test.rpt
 	@$(MAKE) --no-print-directory eco-equivalence
 
-.PHONY: eco-equivalence-run
+.PHONY: eco-equivalence-run test-eco-equivalence
 eco-equivalence-run:
-	@$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence)
+	@$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence,$(SYNTH_NETLIST))
+test-eco-equivalence:
+	@$(call expect_failure,$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,\
+	    $(ECO_FLOW)/equivalence_bit0_low,$(SYNTH_NETLIST),python3 scripts/bit0_low.py),\
+	    $(ECO_FLOW)/equivalence_bit0_low.log,^eqcheck exit [12] in .*/layout$$,REVISION bit 0 back on its low tie)
+	@grep -q -E 'points that differ.*u_regs\.ring_read_data\[0\]' $(ECO_FLOW)/equivalence_bit0_low.log \
+	    && echo "caught: the difference found at u_regs.ring_read_data[0], which bit 0 loads" \
+	    || { echo "NOT CAUGHT: the proof of the bad copy names no difference at u_regs.ring_read_data[0]"; exit 1; }
 
 # The README's picture of the 1.3 layout; it is committed.
 eco-layout-picture: eco-layout

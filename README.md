@@ -36,16 +36,21 @@ the routed R26 (layout R27). The 1.3 sign-off configuration
 unchanged and freezes ports, pins, pin order, outline and base layers of R26, with every cell goal
 at 0 and no exception.
 
-Release 1.3, signed off on R27: `make signoff` from a clean checkout at the release commit f4a4738
-(S21) rebuilt R26 equal to its digests, gave `SIGNOFF PASS gridasm: 29 passed` on R26, made the
-metal change and gave `SIGNOFF PASS gridasm-count_hold: 30 passed` on R27 (the record check
-against S19 among them; frozen: 0 cells added, removed, resized or moved, 34 nets rerouted;
-equivalence with the resynthesized 1.3 RTL). Every own script passes on both layouts but one: the
-project's own equivalence check of R27 ends undecided (see Open), so `make signoff` ends with a
-failure. The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of
-`runs/signoff.csv`. The release run `signoff run signoff/gridasm_count_hold.toml --release` on S21's build passed
-with nothing pending (S22, 30 passed). Tag v1.3 is on f4a4738. The commits after it add records, the `signoff/pending` row of the undecided own equivalence check (added after S22, so a release run now reads it as open), and 6a34b4c, which moves the 1.3 fixed-cell and chain check targets beside the other rules of the change with the same targets and caught copies. Figures below come from S19 and S21 and the own scripts on R27,
-and for 1.2 from S15 to S18 on R26.
+Release 1.3, signed off on R27: `make signoff` from a clean checkout at f4a4738 (S21) rebuilt R26
+equal to its digests, gave `SIGNOFF PASS gridasm: 29 passed` on R26, made the metal change and
+gave `SIGNOFF PASS gridasm-count_hold: 30 passed` on R27 (the record check against S19 among them;
+frozen: 0 cells added, removed, resized or moved, 34 nets rerouted; equivalence with the
+resynthesized 1.3 RTL), and the release run `signoff run signoff/gridasm_count_hold.toml
+--release` on that build passed with nothing pending (S22). Every own script passed on both
+layouts but the project's own equivalence check of R27, which ended undecided, so `make signoff`
+ended with a failure and f4a4738 was not the release. That check now proves R27 in two steps
+through the synthesized netlist of the patched RTL, and passes on R27 as S21 built it
+([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)); `make test-eco-equivalence` shows it
+failing on a copy with REVISION bit 0 back on its low tie. The release commit is the one that
+brought this check and emptied `signoff/pending`; the release runs at it, `make signoff` from a
+clean checkout and `--release`, are recorded in the commits after it. The whole sign-off S19 with
+`--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`. Figures below come from S19 and S21
+and the own scripts on R27, and for 1.2 from S15 to S18 on R26.
 
 ## Releases
 
@@ -54,7 +59,7 @@ and for 1.2 from S15 to S18 on R26.
 | 1.0 | v1.0 | 92fc707 | R24 | S9, S10 (at c6a0c82) | `git checkout v1.0 && make signoff` |
 | 1.1, NR priority as a functional ECO on R24 | v1.1 | 3d64408 | R25 | S12, S14 | `git checkout v1.1 && make signoff` (builds 1.0, checks it against the released digest, then the ECO) |
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
-| 1.3, revision B1, a metal-only change on R26 | v1.3 | f4a4738 | R27 | S19, S21, S22 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
+| 1.3, revision B1, a metal-only change on R26 | v1.3 | the commit that brought the two-step equivalence check (see Status) | R27 | S19; the release runs at the release commit follow | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 
 ## Closed and open
 
@@ -69,16 +74,15 @@ Closed in 1.3:
   register, is in chain 9 between two rising-edge core flops, so the chains hold 652 or 653 flops;
 - the fixed-cell check takes the list of used spares and the flipped revision bit, and the chain
   check takes a used spare flop as a functional one; each is seen failing on its bad copies;
+- the project's own equivalence check proves R27 against the patched RTL in two steps, through
+  the synthesized netlist of the patched RTL, since in one step the prover found no relation
+  between the registers of the RTL and of a layout changed by hand (exit 2); a bad copy with
+  REVISION bit 0 on its low tie fails it, though as undecided (exit 2, the point that differs
+  named) rather than as a difference;
 - the seven probe mutants in test-mode and core-reset handling that only the control bench caught
   are caught by a new main-bench case; seed 3's probe now catches 28 of 30 with either bench set.
 
 Open:
-- the project's own equivalence check of the 1.3 layout against the patched RTL
-  (`make eco-equivalence`) ends undecided (exit 2, no relation found between the registers), so
-  `make eco-own-checks` and with it `make signoff` end with a failure; sign-off's equivalence and
-  RTL checks of R27 pass, and the same prover passes R26 against the 1.2 RTL; the cause was not
-  found ([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)), and the miss stands in
-  `signoff/pending` as `eco_equivalence`;
 - seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
   survivor is argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
@@ -174,6 +178,7 @@ four-state simulation and equivalence checking.
 | `make eco-sources`, `eco-vectors`, `eco-check`, `eco-bench`, `eco-function` | release 1.3's patched copy, its vector comparison with the 1.2 cases, model tests, unit benches and reset check on it, the patched bench with the switch check, and sign-off's function checks of 1.3 |
 | `make eco-layout`, `eco-handoff`, `eco-own-checks` | the metal change on R26 with its reports, the 1.3 hand-off views, and the own scripts on R27 |
 | `make eco-fixed-cells-checks`, `eco-scan-checks`, `test-release-check` | the 1.3 fixed-cell and chain checks and the digest check of R26, each also on bad copies that must fail |
+| `make eco-equivalence` | the own equivalence check of R27 against the patched RTL, in two steps through the synthesized netlist of the patched RTL, and `test-eco-equivalence`, the same check on a copy with REVISION bit 0 on its low tie, which must fail |
 | `make signoff` | every result from a clean checkout to GDS and the hand-off of both releases, the digest check of R26, the whole sign-off of 1.2 and of 1.3, and the project's own scripts on each (about 70 minutes) |
 
 `build/` holds every generated file; nothing in it is committed.
