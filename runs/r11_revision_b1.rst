@@ -246,6 +246,14 @@ What failed on the way
   within its search (6.5 minutes). A real difference of this kind therefore fails the check as
   undecided, not as a difference; either way it fails. The one-step job, which CI and the 1.2
   flow run, still proves R26's placed netlist against the 1.2 RTL (1 minute).
+- S23, ``make signoff`` from a clean checkout at 0d4d0a0, the commit of the two-step check and
+  the empty ``signoff/pending``, ended with exit 0 in 68 minutes: R26 equal to its digests,
+  ``SIGNOFF PASS gridasm: 29 passed``, R27's final DEF and netlist equal to S21's,
+  ``SIGNOFF PASS gridasm-count_hold: 30 passed``, and every own script on both layouts, the
+  equivalence check of R27 in two steps and its bad copy among them. S24, ``--release`` on that
+  build, gave ``SIGNOFF PASS gridasm-count_hold: 30 passed`` with nothing pending. 0d4d0a0 is the
+  release commit of 1.3 and carries tag v1.3; f4a4738, where ``make signoff`` failed on the
+  undecided check (S21), is not a release.
 - S20, the first ``make signoff`` from a clean checkout at ce09345, built both layouts and gave
   ``SIGNOFF PASS gridasm: 29 passed``, but the 1.3 sign-off failed on 13 checks that read the
   patched copy and its synthesis: ``make signoff`` did not build them, since the layout of the change

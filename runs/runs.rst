@@ -445,3 +445,17 @@ Whole sign-off runs, each with the installed sign-off command:
      - the same state, R26's placed netlist, ``make equivalence`` (the one-step job, as CI runs it)
      - equivalent (exit 0), 1 minute
      - ``r11_revision_b1.rst``
+   * - CI
+     - 0d4d0a0, clean clone with an empty HOME, ``.ci/run`` (beside S23)
+     - passed, 16.0 minutes
+     - ``r11_revision_b1.rst``
+   * - S23
+     - 0d4d0a0, R26 and R27, clean checkout, ``make signoff`` (the release run of 1.3, 68 minutes)
+     - gridasm: SIGNOFF PASS, 29 passed; gridasm-count_hold: SIGNOFF PASS, 30 passed; R26 equal to
+       its digests and R27 equal to S21's; every own script passes, the two-step equivalence check
+       of R27 and its bad copy among them; exit 0
+     - ``r11_revision_b1.rst``
+   * - S24
+     - 0d4d0a0, R27, the build of S23, 1.3 configuration, ``--release`` (10 minutes)
+     - SIGNOFF PASS gridasm-count_hold, 30 passed, nothing pending
+     - ``r11_revision_b1.rst``

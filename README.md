@@ -36,21 +36,21 @@ the routed R26 (layout R27). The 1.3 sign-off configuration
 unchanged and freezes ports, pins, pin order, outline and base layers of R26, with every cell goal
 at 0 and no exception.
 
-Release 1.3, signed off on R27: `make signoff` from a clean checkout at f4a4738 (S21) rebuilt R26
-equal to its digests, gave `SIGNOFF PASS gridasm: 29 passed` on R26, made the metal change and
-gave `SIGNOFF PASS gridasm-count_hold: 30 passed` on R27 (the record check against S19 among them;
+Release 1.3, signed off on R27: `make signoff` from a clean checkout at the release commit
+0d4d0a0 (S23, 68 minutes, exit 0) rebuilt R26 equal to its digests, gave `SIGNOFF PASS gridasm:
+29 passed` on R26, made the metal change (R27's final DEF and netlist equal to S21's) and gave
+`SIGNOFF PASS gridasm-count_hold: 30 passed` on R27 (the record check against S19 among them;
 frozen: 0 cells added, removed, resized or moved, 34 nets rerouted; equivalence with the
-resynthesized 1.3 RTL), and the release run `signoff run signoff/gridasm_count_hold.toml
---release` on that build passed with nothing pending (S22). Every own script passed on both
-layouts but the project's own equivalence check of R27, which ended undecided, so `make signoff`
-ended with a failure and f4a4738 was not the release. That check now proves R27 in two steps
-through the synthesized netlist of the patched RTL, and passes on R27 as S21 built it
-([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)); `make test-eco-equivalence` shows it
-failing on a copy with REVISION bit 0 back on its low tie. The release commit is the one that
-brought this check and emptied `signoff/pending`; the release runs at it, `make signoff` from a
-clean checkout and `--release`, are recorded in the commits after it. The whole sign-off S19 with
-`--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`. Figures below come from S19 and S21
-and the own scripts on R27, and for 1.2 from S15 to S18 on R26.
+resynthesized 1.3 RTL), and every own script passed on both layouts. The release run
+`signoff run signoff/gridasm_count_hold.toml --release` on that build passed with nothing pending
+(S24). Tag v1.3 is on 0d4d0a0. An earlier candidate, f4a4738 (S21, S22), passed both sign-offs,
+but the project's own equivalence check of R27 ended undecided there, so its `make signoff` failed;
+that check now proves R27 in two steps through the synthesized netlist of the patched RTL
+([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)), and `make test-eco-equivalence` shows it
+failing on a copy with REVISION bit 0 back on its low tie. The commits after 0d4d0a0 hold records
+only. The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`.
+Figures below come from S19, S21 and S23 and the own scripts on R27, and for 1.2 from S15 to S18
+on R26.
 
 ## Releases
 
@@ -59,7 +59,7 @@ and the own scripts on R27, and for 1.2 from S15 to S18 on R26.
 | 1.0 | v1.0 | 92fc707 | R24 | S9, S10 (at c6a0c82) | `git checkout v1.0 && make signoff` |
 | 1.1, NR priority as a functional ECO on R24 | v1.1 | 3d64408 | R25 | S12, S14 | `git checkout v1.1 && make signoff` (builds 1.0, checks it against the released digest, then the ECO) |
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
-| 1.3, revision B1, a metal-only change on R26 | v1.3 | the commit that brought the two-step equivalence check (see Status) | R27 | S19; the release runs at the release commit follow | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
+| 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 
 ## Closed and open
 
