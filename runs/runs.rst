@@ -459,3 +459,7 @@ Whole sign-off runs, each with the installed sign-off command:
      - 0d4d0a0, R27, the build of S23, 1.3 configuration, ``--release`` (10 minutes)
      - SIGNOFF PASS gridasm-count_hold, 30 passed, nothing pending
      - ``r11_revision_b1.rst``
+   * - CI
+     - b6b803d (records after the release commit), clean clone with an empty HOME, ``.ci/run``
+     - passed, 18.2 minutes
+     - ``r11_revision_b1.rst``
