@@ -463,3 +463,9 @@ Whole sign-off runs, each with the installed sign-off command:
      - b6b803d (records after the release commit), clean clone with an empty HOME, ``.ci/run``
      - passed, 18.2 minutes
      - ``r11_revision_b1.rst``
+   * - negatives, bit 0 copy
+     - ecdea56 with one maker of the bit 0 copy (committed next), R27, ``make eco-fixed-cells-checks``,
+       ``make test-fixed-cells-checks`` and ``make test-eco-equivalence``
+     - every bad copy caught as before; the equivalence copy fails at ``u_regs.ring_read_data[0]``
+       with exit 2 (3.5 minutes)
+     - ``r11_revision_b1.rst``

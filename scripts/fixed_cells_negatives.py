@@ -60,15 +60,6 @@ def connection(text, name, pin):
     return match.group(1) if match and match.group(1) else None
 
 
-def connect(text, name, pin, net):
-    start, end = instance_span(text, name)
-    if pin in PIN.findall(text[start:end]):
-        return set_pin(text, name, pin, net)
-    head = text[start:end - 2].rstrip()
-    separator = "" if head.endswith("(") else ", "
-    return text[:start] + head + f"{separator}.{pin}({net}));" + text[end:]
-
-
 def used_on_tie(text, out, used):
     """A used spare gate with every input back on its group's tie."""
     gates = [name for name in used if not name.endswith(("_tie", "_flop"))] or \
@@ -89,18 +80,25 @@ def used_on_tie(text, out, used):
     print(f"on_tie: {name}/{','.join(pins)} back on {tie_net}")
 
 
-def revision_low(text, out):
-    """Bit 0 of REVISION on its low tie, as in release 1.2."""
+def bit0_on_low(text):
+    """The netlist with REVISION bit 0's read logic on its low tie, as in release 1.2. The two ties
+    of bit 0 swap nets, so no net is added and the copy stays readable by any netlist reader."""
     high = "u_regs.u_revision_0.u_high"
     low = "u_regs.u_revision_0.u_low"
-    net = connection(text, high, "H")
-    if net is None or len(re.findall(rf"\(\s*{re.escape(net)}\s*\)", text)) < 2:
+    high_net = connection(text, high, "H")
+    low_net = connection(text, low, "L")
+    if high_net is None or low_net is None:
+        fail(f"{high} or {low} drives no net")
+    if len(re.findall(rf"\(\s*{re.escape(high_net)}\s*\)", text)) < 2:
         fail(f"{high} drives no read logic, so bit 0 is not on it")
-    text = connect(text, low, "L", net)
-    text = set_pin(text, high, "H", "revision_0_open")
-    text = add_before_end(text, ["wire revision_0_open;"])
-    (out / "bit0_low.v").write_text(text)
-    print(f"bit0_low: the read logic of bit 0 on {low}")
+    text = set_pin(text, low, "L", high_net)
+    return set_pin(text, high, "H", low_net)
+
+
+def revision_low(text, out):
+    """Bit 0 of REVISION on its low tie, as in release 1.2."""
+    (out / "bit0_low.v").write_text(bit0_on_low(text))
+    print("bit0_low: the read logic of bit 0 on u_regs.u_revision_0.u_low")
 
 
 def main():
