@@ -37,7 +37,7 @@ run_job() {
         "$project/tools/eqcheck/job.yaml" > "$1/job.yaml"
     [ -n "$5" ] || sed -i '/^hints:/d' "$1/job.yaml"
     (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || {
-        status=$?; tail -20 "$1/run.log"; echo "eqcheck exit $status in $1"; exit $status; }
+        status=$?; tail -20 "$1/run.log"; echo "proof exit $status in $1"; exit $status; }
     tail -5 "$1/run.log"
 }
 
