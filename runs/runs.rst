@@ -435,6 +435,18 @@ Whole sign-off runs, each with the installed sign-off command:
        without hints
      - undecided (exit 2, no relation found between the registers), 8.8 minutes
      - ``r11_revision_b1.rst``
+   * - equivalence 1.3, two steps by hand
+     - c2395bd, R27 as above, the own job run by hand in two steps: patched RTL against its
+       synthesized netlist (stages as hints), then that netlist against R27's (no hints)
+     - equivalent (exit 0) in each, 11 and 10 seconds; this decided the two-step check
+     - ``r11_revision_b1.rst``
+   * - equivalence 1.3, first negatives
+     - c2395bd with the two-step check, ``make eco-equivalence``, twice
+     - both steps on R27 equivalent; the bad copy refused unread (exit 3: its open net was declared
+       after use), then, with the ties' nets swapped, undecided (exit 2) with the point that
+       differs named, where the test had expected exit 1; the test now asks for exit 1 or 2 and
+       the named point
+     - ``r11_revision_b1.rst``
    * - equivalence 1.3, two steps
      - c2395bd with the two-step check (committed next), R27 as above, ``make eco-equivalence``
      - patched RTL against its synthesized netlist: equivalent (exit 0); that netlist against
@@ -468,4 +480,8 @@ Whole sign-off runs, each with the installed sign-off command:
        ``make test-fixed-cells-checks`` and ``make test-eco-equivalence``
      - every bad copy caught as before; the equivalence copy fails at ``u_regs.ring_read_data[0]``
        with exit 2 (3.5 minutes)
+     - ``r11_revision_b1.rst``
+   * - negative, equivalence
+     - the state after 1e17eaa with the step message renamed (committed next), ``make test-eco-equivalence``
+     - caught, exit 2 at ``u_regs.ring_read_data[0]``
      - ``r11_revision_b1.rst``

@@ -163,7 +163,7 @@ eco-equivalence-run:
 test-eco-equivalence:
 	@$(call expect_failure,$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,\
 	    $(ECO_FLOW)/equivalence_bit0_low,$(SYNTH_NETLIST),python3 scripts/bit0_low.py),\
-	    $(ECO_FLOW)/equivalence_bit0_low.log,^eqcheck exit [12] in .*/layout$$,REVISION bit 0 back on its low tie)
+	    $(ECO_FLOW)/equivalence_bit0_low.log,^proof exit [12] in .*/layout$$,REVISION bit 0 back on its low tie)
 	@grep -q -E 'points that differ.*u_regs\.ring_read_data\[0\]' $(ECO_FLOW)/equivalence_bit0_low.log \
 	    && echo "caught: the difference found at u_regs.ring_read_data[0], which bit 0 loads" \
 	    || { echo "NOT CAUGHT: the proof of the bad copy names no difference at u_regs.ring_read_data[0]"; exit 1; }
