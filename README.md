@@ -47,9 +47,10 @@ resynthesized 1.3 RTL), and every own script passed on both layouts. The release
 but the project's own equivalence check of R27 ended undecided there, so its `make signoff` failed;
 that check now proves R27 in two steps through the synthesized netlist of the patched RTL
 ([runs/r11_revision_b1.rst](runs/r11_revision_b1.rst)), and `make test-eco-equivalence` shows it
-failing on a copy with REVISION bit 0 back on its low tie. The commits after 0d4d0a0 hold records,
-and one change to scripts: the bad copy with bit 0 on its low tie is made by one function for
-both the fixed-cell and the equivalence negatives (each still caught, run after the change). The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`.
+failing on a copy with REVISION bit 0 back on its low tie. The commits after 0d4d0a0 hold records
+and two small changes to checks: the bad copy with bit 0 on its low tie is made by one function for
+both the fixed-cell and the equivalence negatives, and a failed proof step is reported without
+the prover's name (each negative still caught, run after the change; layouts untouched). The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`.
 Figures below come from S19, S21 and S23 and the own scripts on R27, and for 1.2 from S15 to S18
 on R26.
 
