@@ -28,6 +28,12 @@ def tie_loads(netlist, instance):
     return {(plain(load), pin) for load, pin in netlist.loads.get(net, [])} if net else set()
 
 
+def spare_group(name):
+    """The group number of a spare cell, or None for any other cell."""
+    match = SPARE.match(name)
+    return match.group(1) if match else None
+
+
 def used_spare_faults(netlist, cells, name, tie):
     """Why a spare that the change lists as used is not wired into the logic."""
     faults = []
@@ -48,8 +54,7 @@ def used_spare_faults(netlist, cells, name, tie):
         net = netlist.net(cells[name], pin)
         loads = [load for load, _pin in netlist.loads.get(net, [])] if net else []
         if name == tie:
-            loads = [load for load in loads if not (SPARE.match(plain(load))
-                                                    and SPARE.match(plain(load)).group(1) == SPARE.match(name).group(1))]
+            loads = [load for load in loads if spare_group(plain(load)) != spare_group(name)]
         if not loads and net not in netlist.outputs:
             faults.append(f"used spare {name}: output {pin} is open" + (" outside its group" if name == tie else ""))
     if not outputs:
