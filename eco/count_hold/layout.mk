@@ -146,16 +146,33 @@ eco-scan-checks: $(ECO_NETLIST) $(ECO_CHAINS) $(USED_SPARES)
 
 # THE ECO'S OWN CHECKS
 # The 1.2 scripts on the 1.3 layout: SLVT share, floorplan check, clock tree report, the fixed-cell
-# and chain checks with their bad copies, the scan shift test through every chain, equivalence and
-# the function checks of the patched sources.
+# and chain checks with their bad copies, the untouched-wire check of the change with its bad
+# copies, the scan shift test through every chain, equivalence and the function checks of the
+# patched sources.
 eco-own-checks: eco-layout eco-check eco-vectors eco-vectors-negative eco-bench test-switch
 	@$(MAKE) --no-print-directory layout-checks $(ECO_OVERRIDES)
-	@$(MAKE) --no-print-directory eco-fixed-cells-checks eco-scan-checks USED_SPARES=$(abspath $(ECO_USED_SPARES))
+	@$(MAKE) --no-print-directory eco-fixed-cells-checks eco-scan-checks eco-wire-checks USED_SPARES=$(abspath $(ECO_USED_SPARES))
 	@mkdir -p $(ECO_FLOW)/scan_test
 	python3 tests/scan/run_shift_test.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt \
 	    --build $(ECO_FLOW)/scan_test > $(ECO_FLOW)/scan_test.rpt 2>&1 || (tail -n 20 $(ECO_FLOW)/scan_test.rpt; false)
 	@tail -n 2 $(ECO_FLOW)/scan_test.rpt
 	@$(MAKE) --no-print-directory eco-equivalence
+
+# Only the nets that the change touched may differ from R26: every other net keeps its
+# connections and wires byte for byte, and the power nets are unchanged. The touched nets are the
+# old and new nets of the report's rewired pins, as many as its touched-net figure. Seen failing
+# on a copy with one untouched net's route moved and on one with a power stripe moved.
+ECO_WIRE_CHECK = python3 scripts/check_untouched_wires.py $(LAYOUT_RESULTS)/6_final.def $(1) $(ECO_FLOW)/reports/eco.rpt
+.PHONY: eco-wire-checks
+eco-wire-checks: $(ECO_DEF) $(LAYOUT_RESULTS)/6_final.def $(ECO_FLOW)/reports/eco.rpt
+	@rm -rf $(ECO_CHECK_TEST)/wires && mkdir -p $(ECO_CHECK_TEST)/wires
+	@$(call ECO_WIRE_CHECK,$(ECO_DEF)) > $(ECO_CHECK_TEST)/wires/change.rpt 2>&1; \
+	    status=$$?; grep -v '^check_untouched_wires: nets that differ' $(ECO_CHECK_TEST)/wires/change.rpt; exit $$status
+	@python3 scripts/untouched_wires_negatives.py $(ECO_DEF) $(ECO_FLOW)/reports/eco.rpt --out $(ECO_CHECK_TEST)/wires
+	@$(call expect_failure,$(call ECO_WIRE_CHECK,$(ECO_CHECK_TEST)/wires/moved_wire.def),\
+	    $(ECO_CHECK_TEST)/wires/moved_wire.log,^FAIL untouched net .* changed its connections or wires,route of an untouched net moved)
+	@$(call expect_failure,$(call ECO_WIRE_CHECK,$(ECO_CHECK_TEST)/wires/power.def),\
+	    $(ECO_CHECK_TEST)/wires/power.log,^FAIL power nets changed: VDD,power stripe moved)
 
 .PHONY: eco-equivalence-run test-eco-equivalence
 eco-equivalence-run:
