@@ -116,16 +116,17 @@ ci: check check-placed check-floorplan test-scan-checks equivalence signoff-earl
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
 # project's own scripts for the targets that sign-off does not measure. Release 1.3 follows on the
-# same build: the rebuilt 1.2 layout must equal R26, the metal change is made on it, and the 1.3
-# layout gets its own sign-off and own scripts. Each step runs even when one before it failed, and
-# any failure fails the target.
+# same build: the rebuilt 1.2 layout must equal R26, the metal change is made on it, the 1.3
+# layout gets its own sign-off and own scripts, and it must equal R27 as released. Each step runs
+# even when one before it failed, and any failure fails the target.
 .PHONY: signoff own-checks
 signoff: final handoff eco-sources eco-synth eco-handoff
 	@status=0; $(MAKE) --no-print-directory check-release-1-2 test-release-check || status=1; \
 	    signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm-count_hold || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	    $(MAKE) --no-print-directory check-release-1-3 test-release-1-3-check || status=1; exit $$status
 
 # Release 1.3 is a metal change on the 1.2 layout as rebuilt here, whose final DEF and netlist must
 # equal those of R26.

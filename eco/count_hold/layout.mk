@@ -174,6 +174,25 @@ eco-wire-checks: $(ECO_DEF) $(LAYOUT_RESULTS)/6_final.def $(ECO_FLOW)/reports/ec
 	@$(call expect_failure,$(call ECO_WIRE_CHECK,$(ECO_CHECK_TEST)/wires/power.def),\
 	    $(ECO_CHECK_TEST)/wires/power.log,^FAIL power nets changed: VDD,power stripe moved)
 
+# R27 as released: its final DEF and netlist must equal the digests in runs/release_1_3.sha256,
+# taken from S25's build (make signoff from a clean checkout with the layout inputs of the release
+# commit), so that a later change can start from the released layout as 1.3 started from R26. The
+# negative puts R26's final DEF where R27's belongs, beside R27's netlist: the DEF must fail and
+# the netlist pass.
+RELEASE_1_3_TEST := $(ECO_CHECK_TEST)/release_1_3
+RELEASE_1_3_COPY := $(RELEASE_1_3_TEST)/$(ECO_RESULTS)
+.PHONY: check-release-1-3 test-release-1-3-check
+check-release-1-3: $(ECO_DEF) $(ECO_NETLIST) runs/release_1_3.sha256
+	sha256sum --check runs/release_1_3.sha256
+test-release-1-3-check: check-release-1-3
+	@rm -rf $(RELEASE_1_3_TEST) && mkdir -p $(RELEASE_1_3_COPY)
+	@cp $(LAYOUT_RESULTS)/6_final.def $(RELEASE_1_3_COPY)/6_final.def
+	@cp $(ECO_NETLIST) $(RELEASE_1_3_COPY)/6_final.v
+	@$(call expect_failure,( cd $(RELEASE_1_3_TEST) && sha256sum --check $(abspath runs/release_1_3.sha256) ),\
+	    $(RELEASE_1_3_TEST)/check.log,^$(ECO_RESULTS)/6_final.def: FAILED$$,R26's final DEF in place of R27's)
+	@grep -q '^$(ECO_RESULTS)/6_final.v: OK$$' $(RELEASE_1_3_TEST)/check.log \
+	    || { echo "FAIL: R27's netlist copy did not pass, see $(RELEASE_1_3_TEST)/check.log"; exit 1; }
+
 .PHONY: eco-equivalence-run test-eco-equivalence
 eco-equivalence-run:
 	@$(call equivalence,$(SYNTH_RTL),$(abspath $(ECO_RESULTS))/6_final.odb,$(ECO_FLOW)/equivalence,$(SYNTH_NETLIST))
