@@ -112,6 +112,11 @@ four buffered reset nets that the event register gates leave (``net2031``, ``net
 nets of the load enable and its inverse, written bit 1, the inverted reset, the execute decode, the four read selects and the old new value of bit 1.
 The router left no violation (three optimization passes, 2 markers, then 0). Sign-off's frozen
 check reports 34 nets rerouted, so the router rerouted no net that the script did not touch.
+``make eco-wire-checks`` (``scripts/check_untouched_wires.py``, added after the release commit
+and run on S25's build) names them: the nets whose DEF statements differ between R26 and R27 are
+exactly the 34 touched nets that ``eco.rpt`` gives, the other 43,152 nets keep their connections
+and wires byte for byte, and the power nets are unchanged. It fails on a copy with the first point
+of an untouched net's route moved 36 units and on one with a power stripe moved.
 
 .. code-block:: text
 
@@ -209,6 +214,12 @@ Own scripts on R27
   spares (the same cells as R26).
 - Hand-off: notch, abstract (the 82 feed pin openings of 1.2) and the route trial (82 of 82 feed
   nets, no violation) pass; the spare cell table marks the twelve used spares.
+- Equivalence in two steps (see below): in the second step the prover leaves out 61,836 cells of
+  R27's netlist, which are its fill and decap cells exactly (counted in the job's input of S25).
+- Release digest: ``runs/release_1_3.sha256`` holds R27's final DEF and netlist from S25's build,
+  and ``make signoff`` ends with ``check-release-1-3``, which fails with R26's DEF in R27's place.
+  S21 and S23 compared R27 between builds on one machine and recorded no digest; S25 ran on
+  another machine, from the same layout inputs, and rebuilt R26 equal to its 1.2 digests.
 
 What failed on the way
 ----------------------
@@ -259,6 +270,6 @@ What failed on the way
   patched copy and its synthesis: ``make signoff`` did not build them, since the layout of the change
   needs neither. f4a4738 adds both as prerequisites of ``make signoff``.
 
-What was not run here: a DRC deck on a merged top with the stand-in engine (as for 1.2), and a
-check that the router kept every untouched wire bit for bit beyond sign-off's count of rerouted
-nets.
+What was not run here: a DRC deck on a merged top with the stand-in engine (as for 1.2). The
+check that the router kept every untouched wire byte for byte, listed here as not run at the
+release, ran after it on S25's build (above).

@@ -485,3 +485,24 @@ Whole sign-off runs, each with the installed sign-off command:
      - the state after 1e17eaa with the step message renamed (committed next), ``make test-eco-equivalence``
      - caught, exit 2 at ``u_regs.ring_read_data[0]``
      - ``r11_revision_b1.rst``
+   * - S25
+     - 236c55a (the layout inputs of 0d4d0a0), R26 and R27, clean checkout on a replaced machine
+       with an empty build folder, ``make signoff`` (83 minutes)
+     - gridasm: SIGNOFF PASS, 29 passed; gridasm-count_hold: SIGNOFF PASS, 30 passed; R26 equal to
+       its 1.2 digests; every own script passes, both equivalence steps of R27 and the bad copy
+       among them; exit 0; R27's final DEF and netlist give ``runs/release_1_3.sha256``
+     - ``r11_revision_b1.rst``
+   * - fixed-cell check
+     - 49543ba (one reading of a load's spare group), S25's build, ``make eco-fixed-cells-checks``
+       and ``make test-fixed-cells-checks``
+     - same report on R27; the five bad copies of 1.3 and the three of 1.2 caught
+     - ``r11_revision_b1.rst``
+   * - untouched wires
+     - 61fe734, R26 and R27 of S25's build, ``make eco-wire-checks``
+     - passes: 34 nets differ, exactly the touched ones, 43,152 byte-equal, power nets unchanged;
+       copies with an untouched route and a power stripe moved caught
+     - ``r11_revision_b1.rst``
+   * - release digest 1.3
+     - ad46578, S25's build, ``make check-release-1-3 test-release-1-3-check``
+     - R27 equal to the new digests; R26's DEF in R27's place caught
+     - ``r11_revision_b1.rst``

@@ -50,7 +50,17 @@ that check now proves R27 in two steps through the synthesized netlist of the pa
 failing on a copy with REVISION bit 0 back on its low tie. The commits after 0d4d0a0 hold records
 and two small changes to checks: the bad copy with bit 0 on its low tie is made by one function for
 both the fixed-cell and the equivalence negatives, and a failed proof step is reported without
-the prover's name (each negative still caught, run after the change; layouts untouched). The whole sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`.
+the prover's name (each negative still caught, run after the change; layouts untouched). The whole
+sign-off S19 with `--record` at fdeb9e7 set the 1.3 rows of `runs/signoff.csv`.
+
+S25, `make signoff` from a clean checkout at 236c55a (the layout inputs of 0d4d0a0) on a replaced
+machine with an empty build folder, ended with exit 0 in 83 minutes: R26 equal to its 1.2
+digests, `SIGNOFF PASS gridasm: 29 passed`, `SIGNOFF PASS gridasm-count_hold: 30 passed`, and
+every own script on both layouts. Two checks were added after it and run on its build: `make
+eco-wire-checks` shows that only the 34 nets the change touched differ between R26 and R27 (the
+other 43,152 keep their connections and wires byte for byte, the power nets unchanged), and
+`runs/release_1_3.sha256` holds R27's final DEF and netlist from S25, which `make signoff` now
+checks last.
 Figures below come from S19, S21 and S23 and the own scripts on R27, and for 1.2 from S15 to S18
 on R26.
 
@@ -81,6 +91,10 @@ Closed in 1.3:
   between the registers of the RTL and of a layout changed by hand (exit 2); a bad copy with
   REVISION bit 0 on its low tie fails it, though as undecided (exit 2, the point that differs
   named) rather than as a difference;
+- only the nets the change touched differ from R26: every other net keeps its connections and
+  wires byte for byte and the power nets are unchanged (`make eco-wire-checks`, seen failing on a
+  moved route and a moved power stripe); R27's final DEF and netlist are held to a committed
+  digest, as R26's are;
 - the seven probe mutants in test-mode and core-reset handling that only the control bench caught
   are caught by a new main-bench case; seed 3's probe now catches 28 of 30 with either bench set.
 
@@ -180,7 +194,8 @@ four-state simulation and equivalence checking.
 | `make eco-sources`, `eco-vectors`, `eco-check`, `eco-bench`, `eco-function` | release 1.3's patched copy, its vector comparison with the 1.2 cases, model tests, unit benches and reset check on it, the patched bench with the switch check, and sign-off's function checks of 1.3 |
 | `make eco-layout`, `eco-handoff`, `eco-own-checks` | the metal change on R26 with its reports, the 1.3 hand-off views, and the own scripts on R27 |
 | `make eco-fixed-cells-checks`, `eco-scan-checks`, `test-release-check` | the 1.3 fixed-cell and chain checks and the digest check of R26, each also on bad copies that must fail |
+| `make eco-wire-checks`, `check-release-1-3`, `test-release-1-3-check` | the check that only the touched nets differ between R26 and R27, and the digest check of R27, each also on bad copies that must fail |
 | `make eco-equivalence` | the own equivalence check of R27 against the patched RTL, in two steps through the synthesized netlist of the patched RTL, and `test-eco-equivalence`, the same check on a copy with REVISION bit 0 on its low tie, which must fail |
-| `make signoff` | every result from a clean checkout to GDS and the hand-off of both releases, the digest check of R26, the whole sign-off of 1.2 and of 1.3, and the project's own scripts on each (about 70 minutes) |
+| `make signoff` | every result from a clean checkout to GDS and the hand-off of both releases, the digest check of R26, the whole sign-off of 1.2 and of 1.3, the project's own scripts on each, and the digest check of R27 (about 85 minutes) |
 
 `build/` holds every generated file; nothing in it is committed.
