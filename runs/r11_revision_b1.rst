@@ -220,6 +220,10 @@ Own scripts on R27
   and ``make signoff`` ends with ``check-release-1-3``, which fails with R26's DEF in R27's place.
   S21 and S23 compared R27 between builds on one machine and recorded no digest; S25 ran on
   another machine, from the same layout inputs, and rebuilt R26 equal to its 1.2 digests.
+- S26, ``make signoff`` from a clean checkout at e828386 with both added checks, ended with exit 0
+  in 63 minutes: both sign-offs PASS, R26 and R27 equal to their digests, the untouched-wire check
+  and its two bad copies, the R27 digest check and its bad copy, and every other own script as
+  before. S27, ``--release`` on S26's build, passed with nothing pending.
 
 What failed on the way
 ----------------------

@@ -506,3 +506,19 @@ Whole sign-off runs, each with the installed sign-off command:
      - ad46578, S25's build, ``make check-release-1-3 test-release-1-3-check``
      - R27 equal to the new digests; R26's DEF in R27's place caught
      - ``r11_revision_b1.rst``
+   * - CI
+     - 49543ba, clean clone with an empty HOME, ``.ci/run`` (the first on the replaced machine, with
+       its installs)
+     - passed, 20.6 minutes
+     - ``r11_revision_b1.rst``
+   * - S26
+     - e828386, R26 and R27, clean checkout, ``make signoff`` with the untouched-wire check and the
+       R27 digest check (63 minutes)
+     - gridasm: SIGNOFF PASS, 29 passed; gridasm-count_hold: SIGNOFF PASS, 30 passed; R26 equal to
+       its 1.2 digests and R27 to S25's; every own script passes, the untouched-wire check (34
+       nets differ, the touched ones) and every bad copy among them; exit 0
+     - ``r11_revision_b1.rst``
+   * - S27
+     - e828386, R27, the build of S26, 1.3 configuration, ``--release`` (10 minutes)
+     - SIGNOFF PASS gridasm-count_hold, 30 passed (record 22 of 22), nothing pending
+     - ``r11_revision_b1.rst``
