@@ -522,3 +522,7 @@ Whole sign-off runs, each with the installed sign-off command:
      - e828386, R27, the build of S26, 1.3 configuration, ``--release`` (10 minutes)
      - SIGNOFF PASS gridasm-count_hold, 30 passed (record 22 of 22), nothing pending
      - ``r11_revision_b1.rst``
+   * - CI
+     - aeacb5b, clean clone with an empty HOME, ``.ci/run``
+     - passed, 20.1 minutes
+     - ``r11_revision_b1.rst``
