@@ -46,34 +46,38 @@ def read_touched(report):
     return touched
 
 
-def read_section(lines, keyword, path):
-    """The statements of a DEF section by net name, each as its text without spacing changes."""
+def statement_spans(lines, keyword, path):
+    """The statements of a DEF section by net name, each as the range of its lines."""
     starts = [i for i, line in enumerate(lines) if line.startswith(keyword + " ")]
     ends = [i for i, line in enumerate(lines) if line.strip() == "END " + keyword]
     if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
         fail(f"{path}: no single {keyword} section")
     declared = int(lines[starts[0]].split()[1])
-    statements = {}
+    spans = {}
     current = None
-    for line in lines[starts[0] + 1:ends[0]]:
-        text = line.strip()
+    for index in range(starts[0] + 1, ends[0]):
+        text = lines[index].strip()
         if current is None:
             name = NAME.match(text)
             if not name:
                 fail(f"{path}: {keyword}: line not understood: {text[:80]}")
-            if name.group(1) in statements:
+            if name.group(1) in spans:
                 fail(f"{path}: {keyword}: net {name.group(1)} twice")
-            current = [name.group(1), [text]]
-        else:
-            current[1].append(text)
+            current = (name.group(1), index)
         if text.endswith(";"):
-            statements[current[0]] = "\n".join(current[1])
+            spans[current[0]] = range(current[1], index + 1)
             current = None
     if current is not None:
         fail(f"{path}: {keyword}: statement of {current[0]} not ended")
-    if len(statements) != declared:
-        fail(f"{path}: {keyword} declares {declared} nets and holds {len(statements)}")
-    return statements
+    if len(spans) != declared:
+        fail(f"{path}: {keyword} declares {declared} nets and holds {len(spans)}")
+    return spans
+
+
+def read_section(lines, keyword, path):
+    """The statements of a DEF section by net name, each as its text without spacing changes."""
+    return {name: "\n".join(lines[index].strip() for index in span)
+            for name, span in statement_spans(lines, keyword, path).items()}
 
 
 def read_def(path):
