@@ -134,6 +134,14 @@ signoff: final handoff eco-sources eco-synth eco-handoff
 check-release-1-2: final
 	sha256sum --check runs/release_1_2.sha256
 
+# $(call digest_copy_caught,digest file,folder,results folder,case): the digest check run in a
+# folder that holds copies of a layout's final DEF and netlist under the results folder must fail
+# on the DEF and pass the netlist, so the failure is the DEF and not a missing file.
+digest_copy_caught = $(call expect_failure,( cd $(2) && sha256sum --check $(abspath $(1)) ),\
+    $(2)/check.log,^$(3)/6_final.def: FAILED$$,$(4)); \
+    grep -q '^$(3)/6_final.v: OK$$' $(2)/check.log \
+    || { echo "FAIL: the netlist copy did not pass, see $(2)/check.log"; exit 1; }
+
 # The digest check on copies of both files with one byte in the middle of the DEF flipped. The copy
 # of the netlist must still pass, so the failure is the changed byte and not a missing file.
 RELEASE_CHECK_TEST := $(CHECK_WORK)/release_1_2
@@ -145,10 +153,7 @@ test-release-check: check-release-1-2
 	    byte = handle.read(1)[0]; handle.seek(-1, 1); handle.write(bytes([byte ^ 1]))' $(RELEASE_CHECK_COPY)/6_final.def
 	@test "$$(cmp -l $(LAYOUT_RESULTS)/6_final.def $(RELEASE_CHECK_COPY)/6_final.def | wc -l)" = 1 \
 	    || { echo "FAIL: the DEF copy does not differ in exactly one byte"; exit 1; }
-	@$(call expect_failure,( cd $(RELEASE_CHECK_TEST) && sha256sum --check $(abspath runs/release_1_2.sha256) ),\
-	    $(RELEASE_CHECK_TEST)/check.log,^build/flow/results/6_final.def: FAILED$$,final DEF with one byte changed)
-	@grep -q '^build/flow/results/6_final.v: OK$$' $(RELEASE_CHECK_TEST)/check.log \
-	    || { echo "FAIL: the unchanged netlist copy did not pass, see $(RELEASE_CHECK_TEST)/check.log"; exit 1; }
+	@$(call digest_copy_caught,runs/release_1_2.sha256,$(RELEASE_CHECK_TEST),$(LAYOUT_RESULTS),final DEF with one byte changed)
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill.

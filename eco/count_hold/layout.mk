@@ -188,10 +188,7 @@ test-release-1-3-check: check-release-1-3
 	@rm -rf $(RELEASE_1_3_TEST) && mkdir -p $(RELEASE_1_3_COPY)
 	@cp $(LAYOUT_RESULTS)/6_final.def $(RELEASE_1_3_COPY)/6_final.def
 	@cp $(ECO_NETLIST) $(RELEASE_1_3_COPY)/6_final.v
-	@$(call expect_failure,( cd $(RELEASE_1_3_TEST) && sha256sum --check $(abspath runs/release_1_3.sha256) ),\
-	    $(RELEASE_1_3_TEST)/check.log,^$(ECO_RESULTS)/6_final.def: FAILED$$,R26's final DEF in place of R27's)
-	@grep -q '^$(ECO_RESULTS)/6_final.v: OK$$' $(RELEASE_1_3_TEST)/check.log \
-	    || { echo "FAIL: R27's netlist copy did not pass, see $(RELEASE_1_3_TEST)/check.log"; exit 1; }
+	@$(call digest_copy_caught,runs/release_1_3.sha256,$(RELEASE_1_3_TEST),$(ECO_RESULTS),R26's final DEF in place of R27's)
 
 .PHONY: eco-equivalence-run test-eco-equivalence
 eco-equivalence-run:
