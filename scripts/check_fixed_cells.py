@@ -6,7 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_scan import BUFFER, OUTPUT_PINS, TIE, Netlist, plain  # noqa: E402
-from spare_table import SPARE, read_def, read_used_spares  # noqa: E402
+from spare_table import SPARE, read_def, read_used_spares, spare_group  # noqa: E402
 
 REVISION_TIE = re.compile(r"^u_regs\.u_revision_(\d)\.u_(high|low)$")
 ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
@@ -26,12 +26,6 @@ def tie_loads(netlist, instance):
     outputs = [bits for pin, bits in netlist.pins[instance].items() if pin in OUTPUT_PINS]
     net = netlist.resolve(outputs[0][0]) if outputs and len(outputs[0]) == 1 else None
     return {(plain(load), pin) for load, pin in netlist.loads.get(net, [])} if net else set()
-
-
-def spare_group(name):
-    """The group number of a spare cell, or None for any other cell."""
-    match = SPARE.match(name)
-    return match.group(1) if match else None
 
 
 def used_spare_faults(netlist, cells, name, tie):
@@ -116,7 +110,7 @@ def main():
         if name not in cells:
             errors.append(f"{name} is missing from the netlist")
             continue
-        group = SPARE.match(name).group(1)
+        group = spare_group(name)
         groups.add(group)
         tie = f"spare_{group}_tie"
         if name in used:

@@ -10,6 +10,12 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*)$")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?")
 
 
+def spare_group(name):
+    """The group number of a spare cell, as its name writes it, or None for any other cell."""
+    match = SPARE.match(name)
+    return match.group(1) if match else None
+
+
 # DEF
 def read_def(path):
     """Units, and each instance's cell, status, origin and orientation."""
@@ -97,7 +103,7 @@ def main():
         if x is None:
             errors.append(f"{name} has no place")
             continue
-        groups[int(SPARE.match(name).group(1))].append((x, name, cell, y))
+        groups[int(spare_group(name))].append((x, name, cell, y))
     if used:
         rows = ["# spare cells of the final layout: instance, cell, origin x and y in um, and the function of a used one",
                 ""]
