@@ -526,3 +526,12 @@ Whole sign-off runs, each with the installed sign-off command:
      - aeacb5b, clean clone with an empty HOME, ``.ci/run``
      - passed, 20.1 minutes
      - ``r11_revision_b1.rst``
+   * - checks after S26
+     - e5df6e3, b459420 and 8e7158d (the untouched-wire negatives read the DEF through the check's
+       own reader; one macro for both digest bad copies; one spare-group helper), S26's build,
+       ``make eco-wire-checks``, ``test-release-check``, ``test-release-1-3-check``,
+       ``eco-fixed-cells-checks``, ``test-fixed-cells-checks`` and both spare tables
+     - same reports, byte-equal bad copies and spare tables, every bad copy caught; the first
+       form of the digest macro put a space before its pattern and reported R26's bad copy as
+       not caught, mended before the commit
+     - ``r11_revision_b1.rst``

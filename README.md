@@ -62,7 +62,9 @@ other 43,152 keep their connections and wires byte for byte, the power nets unch
 `runs/release_1_3.sha256` holds R27's final DEF and netlist from S25, which `make signoff` now
 checks last. S26, `make signoff` from a clean checkout at e828386 with both checks, ended with
 exit 0 in 63 minutes (both sign-offs PASS, R26 and R27 equal to their digests, every own script
-and bad copy as expected), and `--release` on its build (S27) passed with nothing pending.
+and bad copy as expected), and `--release` on its build (S27) passed with nothing pending. Three later commits (e5df6e3,
+b459420, 8e7158d) share code between checks without changing what they check; they were run on
+S26's build with the same reports and every bad copy caught, not in a whole `make signoff`.
 Figures below come from S19, S21 and S23 and the own scripts on R27, and for 1.2 from S15 to S18
 on R26.
 
