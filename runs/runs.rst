@@ -535,3 +535,7 @@ Whole sign-off runs, each with the installed sign-off command:
        form of the digest macro put a space before its pattern and reported R26's bad copy as
        not caught, mended before the commit
      - ``r11_revision_b1.rst``
+   * - CI
+     - d492a7e, clean clone with an empty HOME, ``.ci/run``
+     - passed, 17.5 minutes
+     - ``r11_revision_b1.rst``
