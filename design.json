@@ -86,11 +86,11 @@
       "+test=reset_core",
       "+test=reset_rf +then=rf_edge",
       "+test=reset_ring +then=drop_switch",
-      "+test=frame_wrap",
-      "+test=subframes",
+      "+test=frame_wrap +then=test_mode",
+      "+test=subframes +then=hold_edges",
       "+test=stalls +then=fifo_entries",
       "+test=conflicts +then=nr_priority",
-      "+test=ring",
+      "+test=ring +then=count_hold",
       "+test=align"
     ]
   },

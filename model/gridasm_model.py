@@ -336,7 +336,7 @@ def assemble(context, lte, nr):
 # REGISTER MAP
 
 BLOCK_ID = 0x47524431
-REVISION = 0x12
+REVISION = 0x20
 
 ADDRESS_ID = 0x0000
 ADDRESS_CONTROL = 0x0001
@@ -349,6 +349,9 @@ ADDRESS_CONTEXTS = 0x1000
 STATUS_OK = 0
 STATUS_CORE_RESET = 1
 STATUS_BAD_ADDRESS = 2
+
+CONTROL_MODE = 0x1
+CONTROL_COUNT_HOLD = 0x2
 
 
 def register_name(address):
@@ -369,8 +372,11 @@ def register_name(address):
 @dataclass
 class Counters:
     values: dict = field(default_factory=lambda: {name: 0 for name in COUNTER_NAMES})
+    held: bool = False
 
     def add(self, name, amount=1):
+        if self.held:
+            return
         self.values[name] = min(self.values[name] + amount, 0xFFFFFFFF)
 
     def clear(self, name=None):
@@ -429,7 +435,8 @@ class Block:
             return STATUS_BAD_ADDRESS
         value &= 0xFFFFFFFF
         if name == "CONTROL":
-            self.control = value & 1
+            self.control = value & (CONTROL_MODE | CONTROL_COUNT_HOLD)
+            self.counters.held = bool(self.control & CONTROL_COUNT_HOLD)
         elif name in COUNTER_NAMES:
             self.counters.clear(name)
         elif name == "CONTEXT":
@@ -448,6 +455,7 @@ class Block:
     def core_reset(self):
         self.mode = 0
         self.control = 0
+        self.counters.held = False
         self.staging = 0
         self.time_base_valid = False
         self.counters.clear()
@@ -517,3 +525,54 @@ class Block:
         for _ in self.waiting:
             self.counters.add("TB_DROP_COUNT")
         self.waiting = []
+
+
+# COUNT HOLD IN CORE CYCLES
+# E is the execute cycle of a CONTROL write: the register block takes the written value at its end.
+# Events pass one event register before they reach a counter, so a counter shows the events of cycle
+# c from cycle c + 2.
+
+def first_held_cycle(set_execute):
+    """First cycle whose events a write that sets COUNT_HOLD in cycle set_execute drops."""
+    return set_execute + 1
+
+
+def last_held_cycle(clear_execute):
+    """Last cycle whose events a write that clears COUNT_HOLD in cycle clear_execute drops."""
+    return clear_execute
+
+
+class CycleCounter:
+    """One counter cycle by cycle: events, clearing writes and CONTROL writes by execute cycle.
+
+    events maps a cycle to the amount of its event (0 to 2), clears is a set of execute cycles of
+    clearing writes to the counter, and control maps execute cycles to written CONTROL values.
+    """
+
+    def __init__(self, events=None, clears=(), control=None, start=0):
+        self.events = dict(events or {})
+        self.clears = set(clears)
+        self.control = dict(control or {})
+        self.start = start
+
+    def held(self, cycle):
+        """True when the events of this cycle are dropped."""
+        hold = False
+        for execute in sorted(self.control):
+            if execute < cycle:
+                hold = bool(self.control[execute] & CONTROL_COUNT_HOLD)
+        return hold
+
+    def values(self, cycles):
+        """The value the counter shows in each cycle 0 .. cycles - 1."""
+        value = self.start
+        amount = 0
+        shown = []
+        for cycle in range(cycles):
+            shown.append(value)
+            if cycle in self.clears:
+                value = amount
+            else:
+                value = min(value + amount, 0xFFFFFFFF)
+            amount = 0 if self.held(cycle) else self.events.get(cycle, 0)
+        return shown

@@ -1,21 +1,27 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+# A patched copy runs from the project's root with the design and sign-off configuration of its
+# release (BENCH_ROOT, BENCH_DESIGN, BENCH_CONFIG); the switch check and macro models are its own.
+here=$(cd "$(dirname "$0")/.." && pwd)
+root=${BENCH_ROOT:-$here}
+export BENCH_DESIGN=${BENCH_DESIGN:-design.json}
+export BENCH_CONFIG=${BENCH_CONFIG:-signoff/gridasm.toml}
 build=${BENCH_BUILD:-/var/cache/gridasm/bench/build}
 period=${PERIOD_NS:-1.0}
 cd "$root"
 mkdir -p "$build"
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-# Benches: the main one from design.json, then each [[extra_bench]] of the sign-off configuration.
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["BENCH_DESIGN"]))["files"]))')
+# Benches: the main one from the design, then each [[extra_bench]] of the sign-off configuration.
 mapfile -t benches < <(python3 - <<'PYTHON'
 import json
+import os
 import tomllib
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["BENCH_DESIGN"]))
 bench = design["bench"]
 print(bench["top"] + "|" + " ".join(bench["files"]) + "|" + ";".join(bench["plusargs"]))
-with open("signoff/gridasm.toml", "rb") as handle:
+with open(os.environ["BENCH_CONFIG"], "rb") as handle:
     config = tomllib.load(handle)
 for extra in config.get("extra_bench", []):
     print(extra["top"] + "|" + " ".join(extra["files"]) + "|" + ";".join(extra["plusargs"]))
@@ -36,7 +42,7 @@ for entry in "${benches[@]}"; do
   IFS=';' read -r -a runs <<< "$plusargs"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --top-module "$top" -Mdir "$build/$top" -j 4 \
-       -DSWITCH_CASE_CHECK tb/switch_case_check.sv $files models/*.v "${sources[@]}" > "$build/$top.build.log" 2>&1; then
+       -DSWITCH_CASE_CHECK "$here/tb/switch_case_check.sv" $files "$here"/models/*.v "${sources[@]}" > "$build/$top.build.log" 2>&1; then
     grep -E '^%Error' "$build/$top.build.log" | head -20
     failed=$((failed + ${#runs[@]}))
     continue

@@ -17,6 +17,7 @@ PLAN_GAP_PERCENT = 8
 PLAN_READY_LOW_PERCENT = 9
 PLAN_WATCHDOG = 10
 PLAN_LONG_STALLS = 11
+PLAN_CONTROL = 12
 PLAN_PARAM = 16
 
 GATE_NONE = 0
@@ -36,6 +37,9 @@ TIME_SPAN = 8000
 WINDOW_EARLY = 2
 WINDOW_LATE = 15
 
+# Runs named here start with COUNT_HOLD set: the bench writes PLAN_CONTROL before the traffic.
+HELD_RUNS = set()
+
 # The runs of release 1.0 drew 15 reserved bits from bit 49 up. They still draw them, so that every
 # later draw is unchanged, and then clear nr_priority (bit 49): those runs keep LTE's priority.
 
@@ -52,6 +56,9 @@ class Run:
         self.plan = {PLAN_WATCHDOG: 60000}
         self.block = Block()
         self.past_entries = []
+        if name in HELD_RUNS:
+            self.plan[PLAN_CONTROL] = model.CONTROL_COUNT_HOLD
+            self.block.write_register(model.ADDRESS_CONTROL, model.CONTROL_COUNT_HOLD)
 
     # CONTEXTS
 
@@ -1040,16 +1047,202 @@ def fifo_entries():
     return run
 
 
+# RELEASE 1.3: COUNT_HOLD
+
+def hold_round(run, subframe, phase, contexts, muted):
+    """One round of traffic with an event for every counter but the bank collisions, which the
+    sink's stalls give. The lone LTE symbol comes 100 cycles before its pair's NR symbol and is
+    dropped by the alignment rule. The bench then resets the rf domain and opens the next phase, whose
+    two pairs meet the merge with no time base."""
+    block = run.block
+    lone = run.make_symbol(contexts[0], 0, subframe)
+    paired = run.make_symbol(contexts[0], 1, subframe, "both")
+    past = [run.make_symbol(contexts[1], 2, subframe), run.make_symbol(contexts[2], 3, subframe, "edges")]
+    muted_pair = run.make_symbol(muted, 4, subframe)
+    invalid_pair = run.make_symbol(50, 5, subframe, "both")
+    stale = [run.make_symbol(contexts[1], 6, subframe), run.make_symbol(contexts[2], 7, subframe)]
+
+    run.send("lte", lone[0], (GATE_PHASE, phase))
+    lte_index = run.send("lte", paired[0])
+    nr_index = run.send("nr", paired[1], (GATE_PHASE, phase), pregap=100)
+    assert block.align([(lone[0], 0), (paired[0], 600)], [(paired[1], 100)]) == (paired[0], paired[1])
+    fed = len(run.past_in_order([paired], [(lte_index, nr_index)], 100))
+    indices = [run.send_pair(pair) for pair in past]
+    fed += len(run.past_in_order(past, indices, 100))
+    for pair in (muted_pair, invalid_pair):
+        run.send_pair(pair)
+        assert run.merge(pair) is None
+    block.time_base_lost()
+    for position, pair in enumerate(stale):
+        run.send_pair(pair, (GATE_PHASE, phase + 1) if position == 0 else (GATE_NONE, 0))
+        assert run.merge(pair) is None
+    block.time_base_valid = True
+    return fed
+
+
+def count_hold():
+    run = Run("count_hold", 118)
+    block = run.block
+    block.time_base_valid = True
+    contexts = (0, 1, 2)
+    for number in contexts:
+        varied_context(run, number)
+    varied_context(run, 7, mute=1)
+    keys = [(c, subframe, symbol) for subframe in range(3) for c, symbol in ((0, 1), (1, 2), (2, 3))]
+    keys += [(1, 3, 0), (2, 3, 1), (0, 3, 2), (1, 3, 3), (2, 3, 4), (0, 3, 5)]
+    run.order_leads(keys)
+
+    # counted: one round, with its stale pairs after the first rf reset
+    first = hold_round(run, 0, 1, contexts, 7)
+    run.checkpoint()
+    stale_ends = [(run.accepted["lte"], run.accepted["nr"])]
+
+    # held: a second round, and clearing writes to three counters in its middle
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_COUNT_HOLD)
+    second = hold_round(run, 1, 3, contexts, 7)
+    stale_ends.append((run.accepted["lte"], run.accepted["nr"]))
+    for name in ("CONFLICT_COUNT", "BANK_COLLISION_COUNT", "SYMBOL_COUNT"):
+        block.write_register(model.ADDRESS_COUNTERS + model.COUNTER_NAMES.index(name), 0)
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_EQUAL})
+
+    # counted again
+    block.write_register(model.ADDRESS_CONTROL, 0)
+    third = hold_round(run, 2, 5, contexts, 7)
+    stale_ends.append((run.accepted["lte"], run.accepted["nr"]))
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_AT_LEAST})
+
+    # A change to eco waits for the held feed. A write of full with the hold set comes during it: the
+    # two symbols fed after it are not counted, and a change back to full follows.
+    pairs = [run.make_symbol(c, l, sf) for c, sf, l in keys[9:11]]
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 7)), run.send_pair(pairs[1])]
+    held_ends = (run.accepted["lte"], run.accepted["nr"])
+    entries = [run.merge(pair) for pair in pairs]
+    for entry in entries:
+        block.make_waiting(entry, 100)
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_SKIP})
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_MODE)
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_COUNT_HOLD)
+    for entry, index in zip(entries, indices):
+        assert block.pick(100) is entry
+        run.expect(entry, index)
+    run.past_entries.extend(entries)
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_SKIP})
+
+    # eco mode with the hold set and then cleared, and two counted symbols
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_MODE | model.CONTROL_COUNT_HOLD)
+    block.mode = 1
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_MODE)
+    pairs = [run.make_symbol(c, l, sf) for c, sf, l in keys[11:13]]
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 8)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_SKIP})
+
+    # full mode, the hold set, and a core reset that clears it with the counters
+    block.write_register(model.ADDRESS_CONTROL, 0)
+    block.mode = 0
+    block.write_register(model.ADDRESS_CONTROL, model.CONTROL_COUNT_HOLD)
+    block.core_reset()
+    block.time_base_valid = True
+    pairs = [run.make_symbol(c, l, sf) for c, sf, l in keys[13:15]]
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 9)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint({"BANK_COLLISION_COUNT": CHECK_SKIP})
+
+    run.plan[PLAN_READY_LOW_PERCENT] = 30
+    run.plan[PLAN_WATCHDOG] = 120000
+    run.plan[PLAN_PARAM] = first
+    run.plan[PLAN_PARAM + 1] = first + second
+    run.plan[PLAN_PARAM + 2] = first + second + third
+    run.plan[PLAN_PARAM + 3] = model.CONTROL_COUNT_HOLD
+    run.plan[PLAN_PARAM + 4] = model.CONTROL_MODE
+    run.plan[PLAN_PARAM + 5] = model.CONTROL_MODE | model.CONTROL_COUNT_HOLD
+    for index, name in enumerate(("CONFLICT_COUNT", "BANK_COLLISION_COUNT", "SYMBOL_COUNT")):
+        run.plan[PLAN_PARAM + 6 + index] = model.ADDRESS_COUNTERS + model.COUNTER_NAMES.index(name)
+    for index, (lte_end, nr_end) in enumerate(stale_ends + [held_ends]):
+        run.plan[PLAN_PARAM + 9 + 2 * index] = lte_end
+        run.plan[PLAN_PARAM + 10 + 2 * index] = nr_end
+    return run
+
+
+def hold_edges():
+    """Symbols for the bench's trials of events around CONTROL writes. The bench stops the feed at
+    every symbol's first word and lets one symbol go at a chosen cycle after a write, so
+    SYMBOL_COUNT shows on which side of the hold each event fell."""
+    run = Run("hold_edges", 119)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(4):
+        varied_context(run, number)
+    plan = [(i % 4, i // 14, i % 14) for i in range(18)]
+    run.order_leads(plan)
+    pairs = [run.make_symbol(c, l, sf, "split") for c, sf, l in plan]
+    indices = [run.send_pair(pair, (GATE_PHASE, 1) if position == 0 else (GATE_NONE, 0))
+               for position, pair in enumerate(pairs)]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint({"LATE_COUNT": CHECK_SKIP, "SYMBOL_COUNT": CHECK_SKIP})
+    run.plan[PLAN_WATCHDOG] = 80000
+    run.plan[PLAN_PARAM] = len(pairs)
+    # From the execute cycle E of each write: the first held cycle of a setting write and the first
+    # counted cycle after a clearing write. The bench finds both boundaries at the ports.
+    run.plan[PLAN_PARAM + 1] = model.first_held_cycle(0)
+    run.plan[PLAN_PARAM + 2] = model.last_held_cycle(0) + 1
+    run.plan[PLAN_PARAM + 3] = model.CONTROL_COUNT_HOLD
+    return run
+
+
+def test_mode():
+    """Two symbols after the bench has taken the block through test mode, capture mode resets and
+    core resets across ring accesses."""
+    run = Run("test_mode", 120)
+    block = run.block
+    for number in (0, 1):
+        varied_context(run, number)
+
+    # In capture mode with no time base, the first beats of a pair, each cut by a core reset at one
+    # scan_clk edge a growing number of cycles after both ports took beat 0
+    cut_beats = 24
+    cuts = 14
+    for cut in range(cuts):
+        pair = run.make_symbol(0, cut % 14, 5 + cut // 14)
+        for stream, symbol in zip(("lte", "nr"), pair):
+            run.streams[stream].append({"beats": symbol.beats()[:cut_beats], "gate": (GATE_PHASE, 2 + cut),
+                                        "pregap": 0, "tailgap": 0})
+            run.accepted[stream] += cut_beats
+    block.core_reset()
+
+    block.time_base_valid = True
+    plan = [(0, 0, 0), (1, 0, 1)]
+    run.order_leads(plan)
+    pairs = past_sequence(run, plan)
+    indices = [run.send_pair(pairs[0], (GATE_PHASE, 2 + cuts)), run.send_pair(pairs[1])]
+    run.past_in_order(pairs, indices, 100)
+    run.checkpoint()
+
+    # Rows written across core resets: a context of 32 or more and the one whose row differs from it
+    # only in the highest row bit, with values that differ.
+    run.plan[PLAN_PARAM] = 40
+    run.plan[PLAN_PARAM + 1] = 40 - 32
+    for index in range(4):
+        run.plan[PLAN_PARAM + 2 + index] = run.random.getrandbits(32) | 1
+    run.plan[PLAN_PARAM + 6] = cuts
+    run.plan[PLAN_PARAM + 7] = cut_beats
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
-        nr_priority, order, rf_edge, drop_switch, fifo_entries]
+        nr_priority, order, rf_edge, drop_switch, fifo_entries,
+        count_hold, hold_edges, test_mode]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("--out", type=Path, default=HERE)
+    parser.add_argument("--held", action="append", default=[], metavar="RUN",
+                        help="start the run with COUNT_HOLD set, as a bad copy for the vector check")
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
+    HELD_RUNS.update(arguments.held)
     for build in RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
