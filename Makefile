@@ -354,8 +354,6 @@ $(LAYOUT_WORK)/equivalence/passed: $(DIGESTS)/equivalence
 	touch $@
 # The tools behind these commands.
 include tools/tools.mk
-include eco/count_hold/sources.mk
-include eco/count_hold/layout.mk
 # ==== END OF LAYOUT FLOW ====
 
 include checks.mk

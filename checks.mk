@@ -21,7 +21,7 @@ test-docs:
 	@echo "documents parse"
 
 # The model, unit benches and reset X check read the sources under SOURCE_HOME, the project's own by
-# default and the patched copy for a release built as an ECO.
+# default.
 SOURCE_HOME ?= .
 MODEL_HOME ?= $(SOURCE_HOME)/model
 UNIT_WORK ?= $(CHECK_WORK)/units
@@ -35,6 +35,21 @@ test-vectors:
 	@rm -rf $(CHECK_WORK)/cases && mkdir -p $(CHECK_WORK)/cases
 	python3 tests/cases/generate.py --out $(CHECK_WORK)/cases
 	diff -r -x generate.py -x README -x __pycache__ tests/cases $(CHECK_WORK)/cases
+
+# Apart from REVISION, the cases must expect exactly what release 1.3's cases expected. The
+# comparison must fail on a copy with one feed beat changed.
+VECTORS_TEST := $(CHECK_WORK)/release_vectors
+COMPARE_VECTORS = python3 scripts/compare_vectors.py $(1) --digests tests/release_1_3_vectors.sha256 \
+    --changes tests/release_1_3_changes.txt
+.PHONY: test-release-vectors
+test-release-vectors:
+	$(call COMPARE_VECTORS,tests/cases)
+	@rm -rf $(VECTORS_TEST) && mkdir -p $(VECTORS_TEST) && cp -r tests/cases $(VECTORS_TEST)/
+	@sed -i '100y/0123456789abcdef/123456789abcdef0/' $(VECTORS_TEST)/cases/workload/feed_beats.hex
+	@test "$$(cmp -l tests/cases/workload/feed_beats.hex $(VECTORS_TEST)/cases/workload/feed_beats.hex | wc -l)" -gt 0 \
+	    || { echo "FAIL: the copy of workload/feed_beats.hex is unchanged"; exit 1; }
+	@$(call expect_failure,$(call COMPARE_VECTORS,$(VECTORS_TEST)/cases),$(VECTORS_TEST)/compare.log,^FAIL workload/feed_beats.hex differs,\
+	    workload with one feed beat changed)
 
 test-units:
 	UNIT_BUILD=$(abspath $(UNIT_WORK)) bash $(SOURCE_HOME)/tests/run_units.sh
@@ -108,57 +123,24 @@ check-floorplan: place
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
-check: test-docs test-model test-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
+check: test-docs test-model test-vectors test-release-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
-ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early eco-vectors eco-vectors-negative \
-    eco-check eco-function-ci
+ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
-# project's own scripts for the targets that sign-off does not measure. Release 1.3 follows on the
-# same build: the rebuilt 1.2 layout must equal R26, the metal change is made on it, the 1.3
-# layout gets its own sign-off and own scripts, and it must equal R27 as released. Each step runs
-# even when one before it failed, and any failure fails the target.
+# project's own scripts for the targets that sign-off does not measure. Each step runs even when
+# one before it failed, and any failure fails the target.
 .PHONY: signoff own-checks
-signoff: final handoff eco-sources eco-synth eco-handoff
-	@status=0; $(MAKE) --no-print-directory check-release-1-2 test-release-check || status=1; \
-	    signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm-count_hold || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	    $(MAKE) --no-print-directory check-release-1-3 test-release-1-3-check || status=1; exit $$status
-
-# Release 1.3 is a metal change on the 1.2 layout as rebuilt here, whose final DEF and netlist must
-# equal those of R26.
-.PHONY: check-release-1-2 test-release-check
-check-release-1-2: final
-	sha256sum --check runs/release_1_2.sha256
-
-# $(call digest_copy_caught,digest file,folder,results folder,case): the digest check run in a
-# folder that holds copies of a layout's final DEF and netlist under the results folder must fail
-# on the DEF and pass the netlist, so the failure is the DEF and not a missing file.
-digest_copy_caught = $(call expect_failure,( cd $(2) && sha256sum --check $(abspath $(1)) ),\
-    $(2)/check.log,^$(3)/6_final.def: FAILED$$,$(4)); \
-    grep -q '^$(3)/6_final.v: OK$$' $(2)/check.log \
-    || { echo "FAIL: the netlist copy did not pass, see $(2)/check.log"; exit 1; }
-
-# The digest check on copies of both files with one byte in the middle of the DEF flipped. The copy
-# of the netlist must still pass, so the failure is the changed byte and not a missing file.
-RELEASE_CHECK_TEST := $(CHECK_WORK)/release_1_2
-RELEASE_CHECK_COPY := $(RELEASE_CHECK_TEST)/build/flow/results
-test-release-check: check-release-1-2
-	@rm -rf $(RELEASE_CHECK_TEST) && mkdir -p $(RELEASE_CHECK_COPY)
-	@cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(RELEASE_CHECK_COPY)/
-	@python3 -c 'import os, sys; handle = open(sys.argv[1], "r+b"); handle.seek(os.path.getsize(sys.argv[1]) // 2); \
-	    byte = handle.read(1)[0]; handle.seek(-1, 1); handle.write(bytes([byte ^ 1]))' $(RELEASE_CHECK_COPY)/6_final.def
-	@test "$$(cmp -l $(LAYOUT_RESULTS)/6_final.def $(RELEASE_CHECK_COPY)/6_final.def | wc -l)" = 1 \
-	    || { echo "FAIL: the DEF copy does not differ in exactly one byte"; exit 1; }
-	@$(call digest_copy_caught,runs/release_1_2.sha256,$(RELEASE_CHECK_TEST),$(LAYOUT_RESULTS),final DEF with one byte changed)
+signoff: final handoff
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
-# final stage adds only fill.
-own-checks: final test-switch test-xprop
+# final stage adds only fill. The chain check and its bad copies run on the final netlist.
+own-checks: final test-switch test-xprop equivalence
 	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks
+	$(MAKE) --no-print-directory test-scan-checks SCAN_CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
 # SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS.
