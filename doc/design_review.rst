@@ -387,3 +387,51 @@ test or run that covers each.
        ``control_eco``'s scan enable net, 33 of 64 loads.
      - chain check and shift test on the 1.3 netlist; ``make
        eco-scan-checks`` fails a copy with the used flop off the chains
+
+The rows above name scripts and targets of release 1.3 (``eco/count_hold/``, ``make
+eco-fixed-cells-checks``, ``make check-release-1-2``), which are in the release commit tagged v1.3
+and no longer in the sources of 2.0.
+
+The plan of release 2.0, the 1.25 GHz speed grade, was reviewed in the same way. Its three findings
+are listed below with the test or run that covers each.
+
+.. list-table:: Review findings, release 2.0
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - The testbench fails every run at 0.8 ns. Its core clock pulse check
+       fails any phase of ``clk_core_out`` under a fixed 0.499 ns once the
+       watch starts, and every full-mode phase is 0.400 ns at 0.8 ns. Locked
+       in that form, the bench could never pass at 1.25 GHz.
+     - high
+     - The groundwork folds 1.3 into the sources and derives every
+       period-dependent figure and floor of the bench from the run's
+       ``+period_ns``. The pulse floor is half the ``clk_full`` period less
+       1 ps. The bench is locked as it lands, before the speed work.
+     - every run of the main and control benches on RTL at 1.0 and at 0.8 ns
+       in ``make test-bench``; sign-off's design and bench checks of both
+       grades
+   * - The locked pending list has one row ``*``, so any item, also of the
+       1.0 GHz grade, can be listed as pending and the work can land with a
+       regression of the standard grade.
+     - low
+     - No change. Both sign-offs of the 2.0 layout are work in progress until
+       the release, and work may land with listed misses. The release bar is
+       ``--release`` on both configurations with nothing pending, and 1.3
+       stays signed off at its release commit.
+     - ``signoff run --release`` of both configurations at the 2.0 release
+       (not run yet)
+   * - The port-register bound moves with the period. Sign-off holds the
+       registers on port paths within the larger of 5% of the period and 30
+       ps of the mean core arrival, which is 50 ps at 1.0 GHz and 40 ps at
+       0.8 ns. A tree that passes at 1.0 GHz can fail at 1.25 GHz on the same
+       layout.
+     - low
+     - The one layout is held to 40 ps from the mean at every corner, the
+       bound of the faster grade, and the tree is balanced to it.
+     - the clock tree report's port-register offsets against 40 ps in the
+       1.25 GHz trial record; sign-off's clock check of both grades

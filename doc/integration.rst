@@ -340,17 +340,26 @@ estimate. Leakage is 1.7 mW of each total at TT, and several times that at SS.
 Scan
 ====
 
-The block has 16 scan chains of 652 or 653 flops (10,435 in all), from
-``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk`` at 100 MHz with
-``test_mode`` and ``scan_en`` at 1. A load takes 6.53 us. ``scan_en`` also
-opens every clock gate. With ``test_mode`` at 1 the three resets reach the
-flops directly and must be held inactive during shift. Chain 0 passes from the
-rf tree to the core tree through one lockup latch. Chain 15 passes from the
-core tree to the ring tree and on to the full side through two latches, and
-from the falling-edge full enable to the eco side without one, so it shifts in
-650 cycles. The other chains stay on the core tree. The 45 spare flops are on
-no chain. The hand-off scan table lists each chain, its pins, its length, the
-trees it passes and its latches.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+shifted by ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
+``scan_en`` also opens every clock gate. With ``test_mode`` at 1 the three
+resets reach the flops directly and must be held inactive during shift. The
+chains are balanced, so the lengths of any two differ by at most one flop.
+A chain changes clock trees only through a lockup latch or straight from a
+falling-edge flop to a rising-edge flop, as given in *gridasm
+specification*, section Test and power. The spare flops are on no chain.
+
+The chains are stitched anew for each layout. The hand-off scan table lists
+each chain, its pins, its length, its shift cycles, the trees it passes and
+its latches, and the SoC test program takes the lengths and the load time
+from the table of the release it tests.
+
+On the 1.2 layout the chains hold 652 or 653 flops (10,435 in all), and a
+load takes 6.53 us. There chain 0 passes from the rf tree to the core tree
+through one lockup latch. Chain 15 passes from the core tree to the ring tree
+and on to the full side through two latches, and from the falling-edge full
+enable to the eco side without one, so it shifts in 650 cycles. The other
+chains stay on the core tree.
 
 Hand-off views
 ==============
@@ -403,8 +412,8 @@ there is committed.
      - the final DEF
    * - spare cell table
      - ``gridasm_spare_cells.txt``
-     - name, cell and location of each of the 495 spare cells in 45 groups,
-       from the final DEF
+     - name, cell and location of each spare cell, by group, from the final
+       DEF (495 cells in 45 groups on the 1.2 layout)
 
 Three checks of the project gate the target. No shape of the GDS on any layer
 lies in the notch. The OVERLAP outline of the abstract equals the L of the
@@ -427,6 +436,47 @@ Known limits of the views:
 Timing through the memories rests on the fakeram Liberty, which has a
 typical view only, so those figures in the views are estimates, and each
 view says so in its header.
+
+Changes in 2.0
+==============
+
+Release 2.0 has the function of 1.3, and ``REVISION`` reads 0x20.
+``COUNT_HOLD`` in ``CONTROL`` bit 1 behaves as in 1.3, as given in *gridasm
+interface*, sections Register map and Earlier releases. In 2.0 it is part of
+the logic that synthesis builds from the sources, rather than wired from
+spare cells as in 1.3.
+
+The layout of 2.0 is a new layout built from these sources. Its outline,
+pins, pin order, ports, macros and floorplan are those of 1.2 and 1.3, and
+so are the outline and openings of the abstract and the port budgets.
+Sign-off times full mode with ``clk_full`` at 1.0 GHz, as for the earlier
+releases. The figures in the sections above come from the layouts they
+name, and the sign-off of 2.0 measures timing, static drop and power again
+on the new layout.
+
+For the SoC software, 2.0 changes the following:
+
+- ``REVISION`` reads 0x20. Software tells 2.0, 1.3 and 1.2 apart by
+  ``REVISION`` (0x20, 0x13 and 0x12).
+- ``CONTROL`` and ``COUNT_HOLD`` behave as in 1.3, so software written for
+  1.3 runs unchanged. The unused bits of ``CONTROL`` (31:2) must still be
+  written 0.
+
+For the SoC test program and the hand-off, 2.0 changes the following:
+
+- The scan chains are stitched anew on the new layout, and the
+  ``COUNT_HOLD`` register is stitched as an ordinary flop. The chain lengths
+  may differ from the 652 and 653 flops of 1.3. The length of each chain and
+  the chain that holds ``COUNT_HOLD`` are given in the scan chain table of
+  the 2.0 hand-off.
+- The spare cells are all unused again. Every spare stays tied with its
+  output open, the spare flops are on no chain, and the spare cell table of
+  2.0 marks no spare as used.
+- Every view of the hand-off is made from the 2.0 layout, under the names
+  and by the steps of the table in Hand-off views, and the same three checks
+  gate it. The views of 1.3 and 2.0 must not be mixed.
+
+Release 1.3 is built from its tag, ``v1.3``.
 
 Changes in 1.3
 ==============
@@ -495,7 +545,7 @@ For the SoC, 1.2 changes the following:
 - A scan chain changes clock trees either through a lockup latch between
   rising-edge flops or straight from a falling-edge flop to a rising-edge
   flop, and no lockup latch follows a falling-edge flop. The chains and
-  latches of 1.2 therefore differ from those given under Scan, and the SoC
+  latches of 1.2 therefore differ from those of 1.0 and 1.1, and the SoC
   test program must use the scan chain table of the release it tests.
 - The standalone constraints of full and eco mode hold the output of the
   idle side's enable flop at 0 (``u_clock_switch.u_eco_enable/QN`` in full

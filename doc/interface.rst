@@ -4,7 +4,7 @@ gridasm interface
 
 This document gives everything that is seen at the ports and registers of
 ``gridasm``, fully enough to verify the block from. It describes release
-1.3, and the design behind it is described in *gridasm specification*. What
+2.0, and the design behind it is described in *gridasm specification*. What
 earlier releases differ in is given at the end, under Earlier releases.
 
 The block takes symbols of LTE and NR resource elements on two ingress
@@ -893,7 +893,7 @@ Addresses count 32-bit words.
    * - 0x0004
      - ``REVISION``
      - read only
-     - bits 7:0 the release as two hex digits, 0x13 for 1.3; bits 31:8 are 0
+     - bits 7:0 the release as two hex digits, 0x20 for 2.0; bits 31:8 are 0
    * - 0x0010
      - ``CONFLICT_COUNT``
      - read, write clears
@@ -992,6 +992,39 @@ Where requests meet
 Earlier releases
 ================
 
+``ID`` reads 0x47524431 in every release. From 1.2 on, ``REVISION`` tells the
+releases apart.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - ``REVISION``
+     - function
+     - layout
+   * - 1.0
+     - none, 0x0004 answers ``BAD_ADDRESS``
+     - the first release, without ``nr_priority``
+     - the first layout
+   * - 1.1
+     - none, 0x0004 answers ``BAD_ADDRESS``
+     - adds ``nr_priority``
+     - a functional ECO on the routed 1.0 layout, with three flops and 17
+       gates added
+   * - 1.2
+     - 0x12
+     - adds ``REVISION``
+     - a new layout of the whole design on the outline and floorplan of 1.0
+   * - 1.3
+     - 0x13
+     - adds ``COUNT_HOLD`` in ``CONTROL`` bit 1
+     - a metal-only change on the 1.2 layout
+   * - 2.0
+     - 0x20
+     - that of 1.3
+     - a new layout built from the sources, with the outline, pins, macros
+       and floorplan of 1.2
+
 Release 1.0 has no ``nr_priority``. In 1.0, bits 63:49 of the configuration
 word are all reserved, any value is allowed in them, and they are stored and
 read back without effect. Every PRB that both streams own goes to LTE and is
@@ -1002,21 +1035,17 @@ register apart from ``REVISION``.
 
 Release 1.1 has ``nr_priority`` as described here, and no ``REVISION``
 register. In 1.0 and 1.1 a read or write of 0x0004 answers ``BAD_ADDRESS``
-with read data 0, like every other unused address. ``ID`` reads 0x47524431 in
-every release, so software tells 1.2 and later from the earlier releases by
-reading ``REVISION``. No register tells 1.0 from 1.1, since both store bit 49
-and read it back.
+with read data 0, like every other unused address, so software takes
+``BAD_ADDRESS`` there as a release before 1.2. No register tells 1.0 from
+1.1, since both store bit 49 and read it back.
 
 Releases 1.0 to 1.2 have no ``COUNT_HOLD``. Their ``CONTROL`` stores bit 0
-only, so bit 1 has no effect and reads back as 0. ``REVISION`` reads 0x12 in
-1.2. Software written for 1.2 that writes 1 to bit 1 freezes every counter
-under 1.3 until it writes the bit 0 again, and reads the bit back as 1, so
-the unused bits of ``CONTROL`` (31:2) must be written 0 from 1.3 on. With
-bit 1 at 0, 1.3 behaves as 1.2 at every port and register apart from
-``REVISION``.
+only, so bit 1 has no effect and reads back as 0. Software written for 1.2
+that writes 1 to bit 1 freezes every counter under 1.3 and 2.0 until it
+writes the bit 0 again, and reads the bit back as 1, so the unused bits of
+``CONTROL`` (31:2) must be written 0 from 1.3 on. With bit 1 at 0, 1.3 and
+2.0 behave as 1.2 at every port and register apart from ``REVISION``.
 
-Release 1.1 was a functional ECO on the routed 1.0 layout, with three flops
-and 17 gates added. Release 1.2 is a new layout of the whole design on the
-outline and floorplan of 1.0. Release 1.3 is a metal-only change on the 1.2
-layout. Releases 1.0, 1.1 and 1.2 are built from their tags, ``v1.0``,
-``v1.1`` and ``v1.2``.
+Release 2.0 behaves as 1.3 at every port and register apart from
+``REVISION``. Releases 1.0 to 1.3 are built from their tags, ``v1.0``,
+``v1.1``, ``v1.2`` and ``v1.3``.

@@ -15,11 +15,11 @@ The block is flat, in ASAP7, and runs at 1.0 GHz at the SS corner (0.63 V,
 100 C). The design, its top module and its sign-off level are all named
 ``gridasm``. Everything seen at the ports and registers is given in
 *gridasm interface*, and what the SoC must provide in *gridasm integration
-notes*. This document describes the design of release 1.3 and derives its
-sizes. Release 1.3 adds a counter hold bit to release 1.2 as a metal-only
-change on the 1.2 layout, as given under Spare cells and revision. What
-earlier releases differ in is given in *gridasm interface*, section Earlier
-releases.
+notes*. This document describes the design of release 2.0 and derives its
+sizes. Release 2.0 has the function of release 1.3, including the counter
+hold bit, and is laid out anew from its sources on the outline and floorplan
+of 1.2. What earlier releases differ in is given in *gridasm interface*,
+section Earlier releases.
 
 Grid and rates
 ==============
@@ -331,7 +331,7 @@ Register map.
 
 - ``CONTROL`` holds the target mode in bit 0 and ``COUNT_HOLD`` in bit 1. A
   write sets both bits, and the core reset clears both.
-- ``REVISION`` reads 0x13 in release 1.3 (0x12 in 1.2).
+- ``REVISION`` reads 0x20 in release 2.0.
 
 Each of the seven counters has an event register, which takes the events of
 one core cycle, and a 32-bit count, which adds them in the next cycle and
@@ -541,11 +541,9 @@ Full scan covers every flop except the reset synchronizers, which
 - With ``DEPTH`` = 24 the design has 10,426 scan flops, so the 16 balanced
   chains hold about 652 flops each and a load takes about 6.5 us at 100 MHz.
   The lengths of any two chains differ by at most one flop.
-- The 1.2 layout has 16 chains of 652 or 653 flops, 10,435 in all, so 13
-  chains hold 652 and 3 hold 653. In 1.3 the ``COUNT_HOLD`` flop joins a
-  chain of 652, so 12 chains hold 652 and 4 hold 653 (10,436 in all). The
-  lengths still differ by at most one, and a load still takes 653 shift
-  cycles.
+- The ``COUNT_HOLD`` register is an ordinary flop of the register block and
+  is stitched with the others. The length of each chain of a layout is
+  given in the scan chain table of its hand-off.
 - The flops are swapped for scan cells after the floorplan and the chains
   are stitched by location after the first global placement.
 - A chain changes clock trees in one of two ways: through a lockup latch
@@ -582,21 +580,17 @@ cell of each value and drives the read mux from one of them. Synthesis,
 placement and repair keep both cells, so a metal-only change can flip a bit
 by moving one connection.
 
-Release 1.3 is such a change on the 1.2 layout. No cell is added, moved or
-removed, and only the nets that the change touches are routed again.
+In 2.0 each bit of ``REVISION`` reads the tie cell that the RTL names for
+0x20. ``COUNT_HOLD`` and the hold of the event registers are logic of the
+register block, built by synthesis from its RTL. No spare cell is used, so
+every spare stays tied with its output open.
 
-- The ``COUNT_HOLD`` register is the spare flop of a group near the ring
-  registers. It takes the clock net and the scan enable of the ``CONTROL``
-  mode register (``control_eco``), so the clock tree keeps its cells.
-- It is joined into a chain by metal between two neighbours of that chain on
-  the same clock tree and edge, so it needs no lockup latch, and it never
-  follows the first stage of a synchronizer.
-- Spare gates of the nearby groups form its next state, the hold of the
-  event registers and bit 1 of the ``CONTROL`` read. Each used spare gate
-  leaves the tie of its group, and every unused spare stays tied with its
-  output open.
-- ``REVISION`` goes from 0x12 to 0x13 by moving the load of bit 0 from the
-  low to the high tie cell of its pair.
+Release 1.3 added ``COUNT_HOLD`` to the 1.2 layout as a metal-only change.
+It wired one spare flop and eleven spare gates of the groups near the ring
+registers into the logic, joined the flop into scan chain 9 and moved the
+load of ``REVISION`` bit 0 to the high tie cell, so that it read 0x13. No
+cell was added, moved or removed. Release 2.0 carries the same function in
+its sources, and its layout is built from them.
 
 Floorplan
 =========
@@ -999,7 +993,9 @@ specification and *gridasm interface*, not from the RTL.
      - Early, due and late symbols on both sides of a frame start.
    * - ``subframes``
      - Normal, MBSFN and PMCH subframes, one and two control symbols, one,
-       two and four CRS ports.
+       two and four CRS ports. The same run then plays the ``hold_edges``
+       case, which finds at the ports the cycle from which a setting and a
+       clearing write of ``COUNT_HOLD`` take effect.
    * - ``stalls``
      - Feed stalls and bank collisions.
    * - ``conflicts``
@@ -1009,7 +1005,9 @@ specification and *gridasm interface*, not from the RTL.
        conflicts in full and eco mode.
    * - ``ring``
      - Every register, the context window, forwarding, bad addresses and a
-       packet arriving while one is held.
+       packet arriving while one is held. The same run then plays the
+       ``count_hold`` case, with the counters held through traffic, clearing
+       writes, an rf reset, a mode change and a core reset.
    * - ``align``
      - Skewed and slipped streams, hunting and the alignment drop.
 
