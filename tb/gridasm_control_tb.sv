@@ -272,8 +272,14 @@ module gridasm_control_tb;
   endtask
 
   // CORE RESET PULSES
+  // Delays and gaps in ns are rounded to whole core periods, so that a pulse keeps its place against
+  // the core clock edges at any period.
 
   real last_release = 0.0;
+
+  function automatic real whole_cycles(input real ns);
+    return $rtoi(ns / full_period + 0.5) * full_period;
+  endfunction
 
   task automatic reset_pulse(input real width);
     rst_core_n = 1'b0;
@@ -286,7 +292,7 @@ module gridasm_control_tb;
     #(delay);
     reset_pulse(1.0);
     if (gap > 0.0) begin
-      #(gap);
+      #(whole_cycles(gap));
       reset_pulse(1.0);
     end
   endtask
@@ -467,7 +473,7 @@ module gridasm_control_tb;
     ring_send(request(1'b1, ADDRESS_CONTROL, 32'h1));
     ring_expected++;
     sent = $realtime;
-    for (int poll = 0; poll < 2000 && lte_ready; poll++) #0.1;
+    while (lte_ready && $realtime - sent < 200.0) #(0.1 * full_period);
     if (lte_ready) begin
       fail("CONTROL write of eco did not close the ports");
       ring_response(mark, 1'b1, ADDRESS_CONTROL, status, value);
@@ -488,7 +494,7 @@ module gridasm_control_tb;
     if (value[1:0] != 2'b00) fail($sformatf("STATUS %h after a reset that followed a CONTROL write", value));
     ready_watch = 1'b0;
     $display("control trial: reset %0.1f ns after the ports closed%s, response %s",
-             delay, gap > 0.0 ? $sformatf(", second reset %0.1f ns later", gap) : "",
+             delay, gap > 0.0 ? $sformatf(", second reset %0.1f ns later", whole_cycles(gap)) : "",
              status_name(status));
   endtask
 
@@ -525,7 +531,7 @@ module gridasm_control_tb;
     row_expected[row] = value;
     staging_probe(32'h0, $sformatf("after a core reset %0.1f ns into a row write", delay));
     $display("table trial: row %0d, reset %0.1f ns after the request%s, response %s, row %s", row, delay,
-             gap > 0.0 ? $sformatf(", second reset %0.1f ns later", gap) : "",
+             gap > 0.0 ? $sformatf(", second reset %0.1f ns later", whole_cycles(gap)) : "",
              status_name(status), performed ? "new" : "old");
   endtask
 
@@ -545,23 +551,24 @@ module gridasm_control_tb;
       ring_write(row_address(row, 1'b1), row_expected[row][63:32]);
     end
 
-    // single and double short resets after the CONTROL write was performed
+    // single resets every core cycle for 30 ns after the CONTROL write was performed, then double ones
     calibration = -1.0;
-    for (int delay = 0; delay <= 30; delay++) begin
-      control_trial(real'(delay), 0.0, executed);
+    for (int cycle = 0; cycle <= $rtoi(30.0 / full_period + 0.001); cycle++) begin
+      control_trial(cycle * full_period, 0.0, executed);
       if (calibration < 0.0) calibration = executed;
     end
     for (int delay = 0; delay <= 20; delay += 5)
       for (int gap = 15; gap <= 75; gap += 10)
-        control_trial(real'(delay), real'(gap), executed);
+        control_trial(whole_cycles(real'(delay)), real'(gap), executed);
     measure_core_period(full_period, "after the CONTROL trials");
     note($sformatf("the CONTROL write closes the ports %0.1f ns after its last request byte", calibration));
 
-    // resets swept across the row write, which the core performs close to the CONTROL write's time
+    // resets swept core cycle by core cycle across the row write, which the core performs close to
+    // the CONTROL write's time
     row = 0;
     performed_count = 0;
     for (int step = -12; step <= 24; step++) begin
-      table_trial(row, calibration + real'(step), 0.0, performed);
+      table_trial(row, calibration + step * full_period, 0.0, performed);
       performed_count += performed;
       row++;
     end

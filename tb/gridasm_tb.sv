@@ -34,7 +34,7 @@ module gridasm_tb;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
   localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd2;
 
-  localparam string CASE_ROOT = "build/eco/count_hold/src/tests/cases/";   // the patched copy
+  localparam string CASE_ROOT = "tests/cases/";
 
   localparam real ECO_PERIOD = 2.0345;
   localparam real RF_PERIOD = 8.138;
@@ -164,6 +164,7 @@ module gridasm_tb;
 
   gridasm_stream_source #(.NAME("lte"), .SALT(32'h1357_9BDF), .CASE_ROOT(CASE_ROOT)) lte_source (
     .clock        (clk_core_out),
+    .period       (full_period),
     .valid        (lte_valid),
     .ready        (lte_ready),
     .data         (lte_data),
@@ -179,6 +180,7 @@ module gridasm_tb;
 
   gridasm_stream_source #(.NAME("nr"), .SALT(32'h2468_ACE0), .CASE_ROOT(CASE_ROOT)) nr_source (
     .clock        (clk_core_out),
+    .period       (full_period),
     .valid        (nr_valid),
     .ready        (nr_ready),
     .data         (nr_data),
@@ -231,16 +233,29 @@ module gridasm_tb;
     return int'(rf_edges - frame_edge[frame]);
   endfunction
 
+  // CORE TIME
+  // A time in ns as a whole number of core periods, so that what follows it keeps its place
+  // between the core clock edges at any period.
+
+  function automatic real whole_cycles(input real ns);
+    return $rtoi(ns / full_period + 0.5) * full_period;
+  endfunction
+
   // CORE CLOCK PULSE WIDTHS
+  // The floor is the shorter phase of the two sources, half the clk_full period, less 1 ps.
 
   real last_core_edge = 0.0;
   real shortest_pulse = 1.0e9;
   bit pulse_watch = 1'b0;
 
+  function automatic real pulse_floor();
+    return (full_period < ECO_PERIOD ? full_period : ECO_PERIOD) / 2.0 - 0.001;
+  endfunction
+
   always @(clk_core_out) begin
     if (pulse_watch && $realtime - last_core_edge < shortest_pulse) shortest_pulse = $realtime - last_core_edge;
-    if (pulse_watch && $realtime - last_core_edge < 0.499)
-      fail($sformatf("clk_core_out pulse of %0.3f ns", $realtime - last_core_edge));
+    if (pulse_watch && $realtime - last_core_edge < pulse_floor())
+      fail($sformatf("clk_core_out pulse of %0.3f ns, floor %0.3f ns", $realtime - last_core_edge, pulse_floor()));
     last_core_edge = $realtime;
   end
 
@@ -380,7 +395,7 @@ module gridasm_tb;
   endfunction
 
   always @(posedge clk_core_out) begin
-    #0.1;
+    #(0.1 * full_period);
     if (hold_ready_low) begin
       ifft_ready = 1'b0;
     end else if (first_word_stop && ifft_valid && ifft_tag[15] && !first_word_pass) begin
@@ -762,7 +777,8 @@ module gridasm_tb;
         || contexts[plan[PLAN_CONTEXTS]] !== '1 || counter_checks[plan[PLAN_CHECKS] * COUNTERS] !== '1)
       fail("case file shorter or longer than its plan");
     gap_percent = int'(plan[PLAN_GAP_PERCENT]);
-    watchdog_cycle = core_cycle + longint'(plan[PLAN_WATCHDOG] != 0 ? plan[PLAN_WATCHDOG] : 60000) + 20000;
+    watchdog_cycle = core_cycle
+                     + watchdog_allowance(longint'(plan[PLAN_WATCHDOG] != 0 ? plan[PLAN_WATCHDOG] : 60000) + 20000);
     ready_low_percent = int'(plan[PLAN_READY_LOW_PERCENT]);
     long_stalls = plan[PLAN_LONG_STALLS] != 0;
     sink_random ^= seed * 32'h0101_0101 + 32'h55;
@@ -770,9 +786,15 @@ module gridasm_tb;
   endtask
 
   // WATCHDOG
-  // Each case gets its own allowance from the cycle at which it is loaded.
+  // Each case gets its own allowance from the cycle at which it is loaded. A case waits on rf and ring
+  // time as well as on core cycles, so the allowance is the larger of its count of core cycles and the
+  // core cycles of as many nanoseconds.
 
   longint watchdog_cycle = 80000;
+
+  function automatic longint watchdog_allowance(input longint cycles);
+    return full_period < 1.0 ? longint'(cycles / full_period) : cycles;
+  endfunction
 
   initial begin
     wait (loaded);
@@ -783,8 +805,9 @@ module gridasm_tb;
     end_run();
   end
 
+  // The larger of 250 us and 250,000 core periods
   initial begin
-    #250_000;
+    #(250_000.0 * (full_period > 1.0 ? full_period : 1.0));
     fail("watchdog: simulated time limit");
     end_run();
   end
@@ -801,11 +824,11 @@ module gridasm_tb;
 
   task automatic assert_core_reset();
     @(posedge clk_core_out);
-    #0.3;
+    #(0.3 * full_period);
     rst_core_n = 1'b0;
     core_reset_watch = 1'b1;
     note("core reset asserted");
-    #0.05;
+    #(0.05 * full_period);
     if (lte_ready || nr_ready || ifft_valid)
       fail("ready or valid still high just after core reset asserted");
   endtask
@@ -1311,7 +1334,7 @@ module gridasm_tb;
     assert_core_reset();
     wait_cycles(40);
     @(posedge clk_core_out);
-    #0.2;
+    #(0.2 * full_period);
     rst_core_n = 1'b1;
     note("core reset released");
     core_reset_watch = 1'b0;
@@ -1336,7 +1359,7 @@ module gridasm_tb;
     assert_core_reset();
     wait_cycles(40);
     @(posedge clk_core_out);
-    #0.2;
+    #(0.2 * full_period);
     rst_core_n = 1'b1;
     note("core reset released");
     core_reset_watch = 1'b0;
@@ -1426,9 +1449,9 @@ module gridasm_tb;
     note("ifft_ready released");
   endtask
 
-  // A 1 ns rf reset 1 ns after the rf edge at which T reaches a waiting release. The flag is cleared
-  // at once and crosses in two flops, while the count crosses in two flops and then passes the time,
-  // distance, compare and pick stages, so the release must not be granted.
+  // A 1 ns rf reset one core period after the rf edge at which T reaches a waiting release. The flag
+  // is cleared at once and crosses in two flops, while the count crosses in two flops and then passes
+  // the time, distance, compare and pick stages, so the release must not be granted.
   task automatic run_rf_edge();
     for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
     start_traffic();
@@ -1436,9 +1459,9 @@ module gridasm_tb;
     if (rf_since_frame >= int'(plan[PLAN_PARAM]) - 20)
       fail($sformatf("symbols waiting only at T = %0d, release at %0d", rf_since_frame, plan[PLAN_PARAM]));
     wait (rf_since_frame >= int'(plan[PLAN_PARAM]));
-    #1;
+    #(full_period);
     rst_rf_n = 1'b0;
-    note($sformatf("rf reset asserted 1 ns after T reached %0d", plan[PLAN_PARAM]));
+    note($sformatf("rf reset asserted %0.3f ns after T reached %0d", full_period, plan[PLAN_PARAM]));
     #1;
     rst_rf_n = 1'b1;
     repeat (6) @(posedge clk_rf);
@@ -1524,7 +1547,7 @@ module gridasm_tb;
   task automatic set_test_mode(input bit value);
     @(negedge scan_clk);
     @(negedge clk_full);
-    #0.25;
+    #(0.25 * full_period);
     pulse_watch = 1'b0;
     test_mode = value;
     note($sformatf("test_mode %0d", value));
@@ -1542,16 +1565,23 @@ module gridasm_tb;
   always @(posedge scan_clk) scan_edges++;
 
   // A CONTROL write of eco closes both idle ports at once, so lte_ready falling shows that the core
-  // performed it. A 1 ns core reset follows after delay ns (and a second one gap ns later), and the
-  // block must then answer and leave the reset in full mode with CONTROL at 0 and its ports open.
-  task automatic control_cut(input real delay, input real gap);
+  // performed it. A 1 ns core reset follows about delay ns later (and a second one about gap ns after
+  // it), and the block must then answer and leave the reset in full mode with CONTROL at 0 and its
+  // ports open. The ports are polled at a tenth of a core period for up to 200 ns.
+  task automatic control_cut(input real delay_ns, input real gap_ns);
     int mark;
     bit arrived;
     logic [55:0] response;
+    real sent;
+    real delay;
+    real gap;
+    delay = whole_cycles(delay_ns);
+    gap = whole_cycles(gap_ns);
     mark = ring_count;
     ring_send(request(1'b1, 4'd0, ADDRESS_CONTROL, 32'h1));
     ring_expected++;
-    for (int poll = 0; poll < 2000 && lte_ready; poll++) #0.1;
+    sent = $realtime;
+    while (lte_ready && $realtime - sent < 200.0) #(0.1 * full_period);
     if (lte_ready) fail("a CONTROL write of eco did not close the idle ports");
     #(delay);
     core_reset_pulse();
@@ -1575,7 +1605,7 @@ module gridasm_tb;
 
   // Between clock edges, so that the watch at the falling edge sees the forced outputs
   task automatic core_reset_pulse();
-    #0.25;
+    #(0.25 * full_period);
     core_reset_watch = 1'b1;
     rst_core_n = 1'b0;
     #1;
@@ -1597,7 +1627,7 @@ module gridasm_tb;
     mark = ring_count;
     ring_send(request(1'b1, 4'd0, base + 16'd1, new_value[63:32]));
     ring_expected++;
-    #(delay);
+    #(whole_cycles(delay));
     core_reset_pulse();
     ring_wait(mark, 200, arrived);
     response = ring_received[mark % 256];
@@ -1607,12 +1637,12 @@ module gridasm_tb;
     ring_read(base + 16'd1, high);
     if ({high, low} !== old_value && {high, low} !== new_value)
       fail($sformatf("context %0d config %h after a core reset %0.1f ns into its write, expected %h or %h",
-                     context_number, {high, low}, delay, old_value, new_value));
+                     context_number, {high, low}, whole_cycles(delay), old_value, new_value));
     if (response[53:52] == STATUS_OK && {high, low} !== new_value)
       fail($sformatf("row write answered OK but context %0d config reads %h", context_number, {high, low}));
     expect_read(ADDRESS_CONTEXTS + 16'(4 * other), other_value[31:0], "config low of the row below");
     expect_read(ADDRESS_CONTEXTS + 16'(4 * other) + 16'd1, other_value[63:32], "config high of the row below");
-    note($sformatf("row write cut %0.1f ns after its request: %0s, row %0s", delay,
+    note($sformatf("row write cut %0.1f ns after its request: %0s, row %0s", whole_cycles(delay),
                    response[53:52] == STATUS_OK ? "OK" : "CORE_RESET", {high, low} === new_value ? "new" : "old"));
   endtask
 
@@ -2121,6 +2151,7 @@ module gridasm_stream_source #(
   parameter string CASE_ROOT = "tests/cases/"
 ) (
   input  logic        clock,
+  input  real         period,
   output logic        valid,
   input  logic        ready,
   output logic [63:0] data,
@@ -2160,7 +2191,7 @@ module gridasm_stream_source #(
   task automatic idle_cycle();
     valid = 1'b0;
     @(posedge clock);
-    #0.1;
+    #(0.1 * period);
   endtask
 
   function automatic bit gate_open(input logic [95:0] entry);
@@ -2195,7 +2226,7 @@ module gridasm_stream_source #(
     if (random_state == 0) random_state = SALT;
     beat = 0;
     @(posedge clock);
-    #0.1;
+    #(0.1 * period);
     for (symbol_index = 0; symbol_index < symbol_count; symbol_index++) begin
       entry = symbols[symbol_index];
       count = int'(entry[63:48]);
@@ -2211,7 +2242,7 @@ module gridasm_stream_source #(
           @(negedge clock);
           taken = valid && ready;
           @(posedge clock);
-          #0.1;
+          #(0.1 * period);
         end
         if (position == 0) first_accept[symbol_index] = core_cycle;
         if (position == count - 1) last_accept[symbol_index] = core_cycle;

@@ -3,12 +3,12 @@
 module clock_switch_tb;
 
   // TIMING (fs)
-  localparam time FULL_HALF = 500000;
+  // clk_full takes its period from +period_ns (1.0 ns by default). No output pulse may be shorter
+  // than the shorter phase of the two sources. A switch takes at most three cycles of each source,
+  // well inside SWITCH_LIMIT for any clk_full period up to about 4 ns.
   localparam time ECO_HALF = 1017250;
-  localparam time MIN_PULSE = 500000;
-  localparam time SETTLE = 3 * 2 * FULL_HALF + 3 * 2 * ECO_HALF;
   localparam time SWITCH_LIMIT = 20000000;
-  localparam time PHASE_STEP_MAX = 300000;
+  localparam time ECO_STEP_MAX = 300000;
   localparam time DWELL_MAX = 40000000;
   localparam time POLL = 10000;
   localparam time NEVER = 64'hFFFFFFFFFFFFFFFF;
@@ -38,6 +38,11 @@ module clock_switch_tb;
     .eco_on     (eco_on)
   );
 
+  real    period_ns;
+  time    full_half;
+  time    min_pulse;
+  time    settle_span;
+  time    full_step_max;
   integer seed;
   integer first_seed;
   reg [31:0] seed_mix;
@@ -67,15 +72,16 @@ module clock_switch_tb;
 
   // SOURCE CLOCKS
   // A phase step only lengthens one low phase, so the sources themselves never carry a short pulse.
+  // The step of clk_full is up to 0.3 of its period, that of clk_eco up to 300 ps.
   initial begin
     clk_full = 1'b0;
     wait (clocks_started === 1'b1);
     #(full_offset);
     forever begin
       clk_full = 1'b1;
-      #(FULL_HALF);
+      #(full_half);
       clk_full = 1'b0;
-      #(FULL_HALF + full_step);
+      #(full_half + full_step);
       full_step = 0;
     end
   end
@@ -160,7 +166,7 @@ module clock_switch_tb;
           end
         end
       end
-      if (width < MIN_PULSE) begin
+      if (width < min_pulse) begin
         $error("%0t fs: %0s pulse of %0d fs on clk_core", $time, last_level ? "high" : "low", width);
         errors = errors + 1;
       end
@@ -256,6 +262,13 @@ module clock_switch_tb;
     toggles = 0;
     longest_switch = 0;
     clocks_started = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    full_half = $rtoi(period_ns * 500000.0 + 0.5);
+    min_pulse = full_half < ECO_HALF ? full_half : ECO_HALF;
+    settle_span = 3 * 2 * full_half + 3 * 2 * ECO_HALF;
+    full_step_max = $rtoi(period_ns * 300000.0 + 0.5);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -268,13 +281,13 @@ module clock_switch_tb;
     end
     seed = seed_mix;
     random_start = $test$plusargs("random_start");
-    full_offset = random_below(2 * FULL_HALF);
+    full_offset = random_below(2 * full_half);
     eco_offset = random_below(2 * ECO_HALF);
     full_step = 0;
     eco_step = 0;
-    settle_time = full_offset + eco_offset + SETTLE;
-    $display("seed %0d, full offset %0d fs, eco offset %0d fs, start %0s", first_seed, full_offset, eco_offset,
-             random_start ? "random" : "X");
+    settle_time = full_offset + eco_offset + settle_span;
+    $display("seed %0d, clk_full period %0.4f ns, full offset %0d fs, eco offset %0d fs, start %0s", first_seed,
+             period_ns, full_offset, eco_offset, random_start ? "random" : "X");
 
     scan_clk = 1'b0;
     test_mode = 1'b0;
@@ -295,11 +308,11 @@ module clock_switch_tb;
     end
     $display("clk_core last unknown at %0.3f ns, settled to full by %0.3f ns", last_unknown / 1.0e6,
              settle_time / 1.0e6);
-    check_follows(1'b0, 10 * 2 * FULL_HALF);
+    check_follows(1'b0, 10 * 2 * full_half);
 
     for (run = 0; run < RUNS; run = run + 1) begin
-      full_step = random_below(PHASE_STEP_MAX);
-      eco_step = random_below(PHASE_STEP_MAX);
+      full_step = random_below(full_step_max);
+      eco_step = random_below(ECO_STEP_MAX);
       for (step = 0; step < TOGGLES_PER_RUN; step = step + 1) begin
         #(random_below(DWELL_MAX / 8) + 1);
         select_eco = ~select_eco;
@@ -313,7 +326,7 @@ module clock_switch_tb;
         // A toggle taken back may still drop or add one whole cycle, so the source is
         // compared only once the switch has been quiet for its settling time.
         wait_switch(select_eco);
-        #(SETTLE);
+        #(settle_span);
         wait_switch(select_eco);
         check_follows(select_eco, random_below(DWELL_MAX) + 4 * ECO_HALF);
       end
@@ -321,8 +334,8 @@ module clock_switch_tb;
 
     $display("toggles %0d, completed switches %0d, longest switch %0.3f ns", toggles, switches,
              longest_switch / 1.0e6);
-    $display("shortest pulse on clk_core: high %0.3f ps, low %0.3f ps",
-             shortest_high / 1.0e3, shortest_low / 1.0e3);
+    $display("shortest pulse on clk_core: high %0.3f ps, low %0.3f ps, floor %0.3f ps",
+             shortest_high / 1.0e3, shortest_low / 1.0e3, min_pulse / 1.0e3);
     $display("handover gaps %0d, shortest %0.3f ps", gaps, shortest_gap / 1.0e3);
     if (switches < SWITCHES_NEEDED) begin
       fail("too few completed switches");

@@ -3,16 +3,23 @@
 module mode_ctrl_tb;
 
   // SOURCE CLOCKS
+  // clk_full takes its period from +period_ns, 1.0 ns by default.
+  localparam real ECO_PERIOD = 2.0345;
+
   reg clk_full = 1'b0;
   reg clk_eco = 1'b0;
   reg rst_core_n = 1'b0;
+  real full_period = 1.0;
 
-  always #0.5 clk_full = ~clk_full;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", full_period)) full_period = 1.0;
+    forever #(full_period / 2.0) clk_full = ~clk_full;
+  end
 
   initial begin
     #0.3;
     forever begin
-      #1.01725 clk_eco = ~clk_eco;
+      #(ECO_PERIOD / 2.0) clk_eco = ~clk_eco;
     end
   end
 
@@ -176,7 +183,7 @@ module mode_ctrl_tb;
         if (eco_mode && !(switch_eco_on && !switch_full_on)) fail("eco mode before the eco side is on alone");
         if (!eco_mode && !(switch_full_on && !switch_eco_on)) fail("full mode before the full side is on alone");
         if (select_eco !== eco_mode) fail("mode differs from the select");
-        #0.01;
+        #(0.01 * full_period);
         if (stop_merge || close_ports) fail("merge or ports not reopened with the mode change");
       end
       last_mode = eco_mode;
@@ -184,7 +191,7 @@ module mode_ctrl_tb;
   end
 
   always @(posedge clk_core) begin
-    #0.01;
+    #(0.01 * full_period);
     if (powered_up && stop_merge !== close_ports) fail("stop_merge and close_ports differ");
     if (powered_up && !core_reset && (stop_merge || target_eco != eco_mode) && !change_busy) begin
       fail("change_busy low during a change");
@@ -192,15 +199,19 @@ module mode_ctrl_tb;
     if (powered_up && switch_full_on && switch_eco_on) fail("both switch sides on");
   end
 
-  // Every pulse on the core clock is at least half a full period.
+  // Every pulse on the core clock is at least the shorter phase of the sources, half a full period.
   real last_core_edge = 0.0;
   real shortest_pulse = 1000.0;
+
+  function automatic real pulse_floor();
+    return (full_period < ECO_PERIOD ? full_period : ECO_PERIOD) / 2.0 - 0.0001;
+  endfunction
 
   always @(clk_core) begin
     if (powered_up && $realtime - last_core_edge < shortest_pulse) begin
       shortest_pulse = $realtime - last_core_edge;
     end
-    if (powered_up && $realtime - last_core_edge < 0.4999) begin
+    if (powered_up && $realtime - last_core_edge < pulse_floor()) begin
       fail($sformatf("pulse of %0.3f ns on clk_core", $realtime - last_core_edge));
     end
     last_core_edge = $realtime;
@@ -209,7 +220,7 @@ module mode_ctrl_tb;
   // TASKS
   task automatic set_target(input reg value);
     @(posedge clk_core);
-    #0.05;
+    #(0.05 * full_period);
     target_eco = value;
   endtask
 
@@ -217,13 +228,13 @@ module mode_ctrl_tb;
     integer waited;
     waited = 0;
     while ((eco_mode !== value || change_busy) && waited < 5000) begin
-      #1;
+      #(full_period);
       waited = waited + 1;
     end
     if (eco_mode !== value || change_busy) fail($sformatf("%s: mode %0d not reached", what, value));
   endtask
 
-  // Core period over four cycles, against the source of the mode.
+  // Core period over four cycles, against the source of the mode, to a hundredth of a full period
   task automatic check_core_period(input real expected, input string what);
     real start;
     real period;
@@ -231,7 +242,7 @@ module mode_ctrl_tb;
     start = $realtime;
     repeat (4) @(posedge clk_core);
     period = ($realtime - start) / 4.0;
-    if (period < expected - 0.01 || period > expected + 0.01) begin
+    if (period < expected - 0.01 * full_period || period > expected + 0.01 * full_period) begin
       fail($sformatf("%s: core period %0.4f ns, expected %0.4f", what, period, expected));
     end
   endtask
@@ -245,14 +256,14 @@ module mode_ctrl_tb;
     rst_core_n = 1'b1;
     repeat (10) @(posedge clk_core);
     if (eco_mode || select_eco || stop_merge || change_busy) fail("not idle in full mode after reset");
-    check_core_period(1.0, "after reset");
+    check_core_period(full_period, "after reset");
 
     // Plain changes with random drain orders
     for (index = 0; index < 6; index = index + 1) begin
       random_delays(1'b0);
       set_target(~eco_mode);
       wait_mode(~eco_mode, "plain change");
-      check_core_period(eco_mode ? 2.0345 : 1.0, "plain change");
+      check_core_period(eco_mode ? ECO_PERIOD : full_period, "plain change");
       repeat ($urandom_range(5, 40)) @(posedge clk_core);
     end
 
@@ -282,23 +293,23 @@ module mode_ctrl_tb;
     random_delays(1'b0);
     set_target(1'b1);
     @(posedge select_eco);
-    #0.2;
+    #(0.2 * full_period);
     target_eco = 1'b0;
     wait_mode(1'b0, "second command during the switch");
     if (mode_history.size() != 2) fail("second command during the switch: not two changes");
-    check_core_period(1.0, "back in full");
+    check_core_period(full_period, "back in full");
 
     // Core reset in eco mode: select to full at once, core on clk_full, control back to full
     random_delays(1'b0);
     set_target(1'b1);
     wait_mode(1'b1, "eco before reset");
-    #0.37;
+    #(0.37 * full_period);
     rst_core_n = 1'b0;
     #0.001;
     if (select_eco !== 1'b0) fail("select not forced to full at once by the reset");
     #30;
     if (!(switch_full_on && !switch_eco_on)) fail("switch not on full during the reset");
-    check_core_period(1.0, "during reset");
+    check_core_period(full_period, "during reset");
     if (eco_mode || stop_merge || change_busy) fail("mode control not reset");
     rst_core_n = 1'b1;
     repeat (20) @(posedge clk_core);
@@ -308,7 +319,7 @@ module mode_ctrl_tb;
     random_delays(1'b0);
     set_target(1'b1);
     @(posedge select_eco);
-    #0.3;
+    #(0.3 * full_period);
     rst_core_n = 1'b0;
     #0.001;
     if (select_eco !== 1'b0) fail("select not forced to full in mid-switch");
@@ -316,7 +327,7 @@ module mode_ctrl_tb;
     rst_core_n = 1'b1;
     repeat (20) @(posedge clk_core);
     if (!(switch_full_on && !switch_eco_on) || eco_mode) fail("not back in full after a reset in mid-switch");
-    check_core_period(1.0, "after a reset in mid-switch");
+    check_core_period(full_period, "after a reset in mid-switch");
 
     // Reset again during the drain, then a change in the first cycle after it
     random_delays(1'b0);
@@ -327,7 +338,7 @@ module mode_ctrl_tb;
     #20;
     rst_core_n = 1'b1;
     @(negedge core_reset);
-    #0.05;
+    #(0.05 * full_period);
     target_eco = 1'b1;
     wait_mode(1'b1, "change right after a reset");
 

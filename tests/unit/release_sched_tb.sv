@@ -12,11 +12,16 @@ module release_sched_tb;
   localparam int READING = 3;
 
   // CLOCKS
+  // The core clock takes its period in ns from +period_ns, 1.0 ns by default.
   logic clk = 1'b0;
   logic clk_rf = 1'b0;
   logic rst = 1'b1;
+  real core_period = 1.0;
 
-  always #500 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    forever #(core_period * 500.0) clk = ~clk;
+  end
 
   // Random phase of clk_rf against the core clock for each seed
   initial begin

@@ -3,12 +3,17 @@
 module ring_tb;
 
   // CLOCKS AND RESETS
+  // clk_core takes its period from +period_ns, 1.0 ns by default.
   reg clk_core = 1'b0;
   reg clk_ring = 1'b0;
   reg rst_core_n = 1'b0;
   reg rst_ring_n = 1'b0;
+  real core_period = 1.0;
 
-  always #0.5 clk_core = ~clk_core;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #1.7;
@@ -282,7 +287,7 @@ module ring_tb;
   task automatic pulse_core(input integer which, input integer times);
     repeat (times) begin
       @(posedge clk_core);
-      #0.1;
+      #(0.1 * core_period);
       case (which)
         0: conflict_inc = 1'b1;
         4: timebase_drop_inc = 2'b11;
@@ -291,7 +296,7 @@ module ring_tb;
         default: late_inc = 1'b1;
       endcase
       @(posedge clk_core);
-      #0.1;
+      #(0.1 * core_period);
       conflict_inc = 1'b0;
       late_inc = 1'b0;
       timebase_drop_inc = 2'd0;
@@ -311,10 +316,10 @@ module ring_tb;
     end
   endtask
 
-  // Core reset pulse of the given number of half nanoseconds
+  // Core reset pulse of the given number of half core periods
   task automatic pulse_core_reset(input integer halves);
     rst_core_n = 1'b0;
-    repeat (halves) #0.5;
+    repeat (halves) #(core_period / 2.0);
     rst_core_n = 1'b1;
   endtask
 
@@ -405,7 +410,7 @@ module ring_tb;
   // An event on every counter in every cycle while every_cycle is set
   always @(posedge clk_core) begin
     if (every_cycle) begin
-      #0.1;
+      #(0.1 * core_period);
       conflict_inc = 1'b1;
       late_inc = 1'b1;
       drop_inc = 1'b1;
@@ -419,7 +424,7 @@ module ring_tb;
   task automatic events_stop;
     every_cycle = 1'b0;
     @(posedge clk_core);
-    #0.1;
+    #(0.1 * core_period);
     conflict_inc = 1'b0;
     late_inc = 1'b0;
     drop_inc = 1'b0;
@@ -464,7 +469,7 @@ module ring_tb;
       begin
         wait (u_regs.access_start);
         repeat (2 + distance) @(posedge clk_core);
-        #0.1;
+        #(0.1 * core_period);
         conflict_inc = 1'b1;
         late_inc = 1'b1;
         drop_inc = 1'b1;
@@ -473,7 +478,7 @@ module ring_tb;
         collision_inc = 1'b1;
         symbol_fed_inc = 1'b1;
         @(posedge clk_core);
-        #0.1;
+        #(0.1 * core_period);
         conflict_inc = 1'b0;
         late_inc = 1'b0;
         drop_inc = 1'b0;
@@ -659,7 +664,7 @@ module ring_tb;
       send_packet(request(1'b1, 4'd0, 16'h1015, 32'h99990009));
       begin
         @(posedge table_request);
-        #3;
+        #(3.0 * core_period);
         pulse_core_reset(8);
       end
     join
@@ -678,7 +683,7 @@ module ring_tb;
       send_packet(request(1'b1, 4'd0, 16'h0001, 32'h00000001));
       begin
         @(posedge ring_request);
-        #0.3;
+        #(0.3 * core_period);
         pulse_core_reset(4);
       end
     join
@@ -703,7 +708,7 @@ module ring_tb;
     fork
       pulse_core_reset(20);
       begin
-        #10.0;
+        #(10.0 * core_period);
         send_packet(request(1'b1, 4'd0, 16'h0001, 32'h00000001));
       end
     join
