@@ -51,22 +51,28 @@ test-release-vectors:
 	@$(call expect_failure,$(call COMPARE_VECTORS,$(VECTORS_TEST)/cases),$(VECTORS_TEST)/compare.log,^FAIL workload/feed_beats.hex differs,\
 	    workload with one feed beat changed)
 
+# The unit benches that read +period_ns, the benches and the switch bench run at clk_full 1.0 and 0.8 ns.
 test-units:
-	UNIT_BUILD=$(abspath $(UNIT_WORK)) bash $(SOURCE_HOME)/tests/run_units.sh
+	UNIT_BUILD=$(abspath $(UNIT_WORK)) PERIOD_NS="1.0 0.8" bash $(SOURCE_HOME)/tests/run_units.sh
 
 test-bench:
-	BENCH_BUILD=$(abspath $(CHECK_WORK))/bench bash tests/run_bench.sh
+	BENCH_BUILD=$(abspath $(CHECK_WORK))/bench PERIOD_NS="1.0 0.8" bash tests/run_bench.sh
 
+# The period reaches the switch bench as a plusarg in a copy of its file list.
 test-switch:
-	@mkdir -p $(CHECK_WORK)/switch
-	@for seed in $(SWITCH_SEEDS); do \
-	    log=$(CHECK_WORK)/switch/seed$$seed.log; \
-	    $(call four_state_run,tests/clock_switch/files.f,clock_switch_tb,$$seed,$$log); \
-	    status=$$?; \
-	    if [ $$status -ne 0 ] || ! ( $(call bench_passed,$$log) ); then echo "clock switch seed $$seed failed, see $$log"; exit 1; fi; \
-	    grep -iE 'shortest' $$log | head -n 2; \
-	done
-	@echo "clock switch bench passed on seeds $(SWITCH_SEEDS)"
+	@failed=0; for period in 1.0 0.8; do \
+	    folder=$(CHECK_WORK)/switch/$${period}ns; mkdir -p $$folder; \
+	    { cat tests/clock_switch/files.f; echo "+period_ns=$$period"; } > $$folder/files.f; \
+	    for seed in $(SWITCH_SEEDS); do \
+	        log=$$folder/seed$$seed.log; \
+	        $(call four_state_run,$$folder/files.f,clock_switch_tb,$$seed,$$log); \
+	        status=$$?; \
+	        if [ $$status -ne 0 ] || ! ( $(call bench_passed,$$log) ); then \
+	            echo "clock switch at $$period ns, seed $$seed failed, see $$log"; failed=1; \
+	        else echo "$$period ns, seed $$seed: $$(grep -i 'shortest pulse' $$log)"; fi; \
+	    done; \
+	done; [ $$failed -eq 0 ]
+	@echo "clock switch bench passed at clk_full 1.0 and 0.8 ns on seeds $(SWITCH_SEEDS)"
 
 # The bench's switch check seen failing once. Taken from the mode register, its window is open when
 # a core reset in eco mode forces the select to full, so the full side's enable rises while the
@@ -76,15 +82,17 @@ SWITCH_CASE_WORK := $(CHECK_WORK)/switch_case
 SWITCH_CASE_BENCH := $(CHECK_WORK)/bench/gridasm_tb/Vgridasm_tb
 SWITCH_CASE_MESSAGE := switch case value broken at .*: idle side full, u_clock_switch.u_full_enable/QN is 1 with select_eco 0
 test-switch-case: test-bench
-	@mkdir -p $(SWITCH_CASE_WORK)
 	@test -x $(SWITCH_CASE_BENCH) || { echo "FAIL: test-bench left no bench at $(SWITCH_CASE_BENCH)"; exit 1; }
-	@$(SWITCH_CASE_BENCH) +test=reset_core +period_ns=1.0 > $(SWITCH_CASE_WORK)/select.log 2>&1 \
-	    && test "$$(grep -v -e '^\s*$$' -e '^- ' $(SWITCH_CASE_WORK)/select.log | tail -n 1)" = "BENCH PASS" \
-	    && grep '^switch case check' $(SWITCH_CASE_WORK)/select.log \
-	    || { echo "FAIL: reset_core with the window from the select, see $(SWITCH_CASE_WORK)/select.log"; exit 1; }
-	@$(call expect_failure,$(SWITCH_CASE_BENCH) +test=reset_core +switch_window=mode +period_ns=1.0,\
-	    $(SWITCH_CASE_WORK)/mode.log,$(SWITCH_CASE_MESSAGE),reset_core with the window from the mode register)
-	@grep -E '$(SWITCH_CASE_MESSAGE)' $(SWITCH_CASE_WORK)/mode.log
+	@for period in 1.0 0.8; do \
+	    folder=$(SWITCH_CASE_WORK)/$${period}ns; mkdir -p $$folder; \
+	    $(SWITCH_CASE_BENCH) +test=reset_core +period_ns=$$period > $$folder/select.log 2>&1 \
+	        && test "$$(grep -v -e '^\s*$$' -e '^- ' $$folder/select.log | tail -n 1)" = "BENCH PASS" \
+	        && grep '^switch case check' $$folder/select.log \
+	        || { echo "FAIL: reset_core at $$period ns with the window from the select, see $$folder/select.log"; exit 1; }; \
+	    $(call expect_failure,$(SWITCH_CASE_BENCH) +test=reset_core +switch_window=mode +period_ns=$$period,\
+	        $$folder/mode.log,$(SWITCH_CASE_MESSAGE),reset_core at $$period ns with the window from the mode register); \
+	    grep -E '$(SWITCH_CASE_MESSAGE)' $$folder/mode.log || exit 1; \
+	done
 
 test-xprop:
 	@mkdir -p $(XPROP_WORK)
@@ -125,16 +133,20 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-release-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
-ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early
+ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early test-grade-design signoff-grade-early
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
-# project's own scripts for the targets that sign-off does not measure. Each step runs even when
-# one before it failed, and any failure fails the target.
+# project's own scripts for the targets that sign-off does not measure, then the 1.25 GHz
+# constraint comparison and the trial timing of the layout at both grades. Each step runs even
+# when one before it failed, and any failure fails the target; the trial's own timing misses do
+# not.
 .PHONY: signoff own-checks
 signoff: final handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    $(MAKE) --no-print-directory grade-constraints test-grade-constraints || status=1; \
+	    $(MAKE) --no-print-directory grade-trial test-grade-trial-tables || status=1; exit $$status
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
 # final stage adds only fill. The chain check and its bad copies run on the final netlist.
@@ -153,3 +165,100 @@ layout-checks:
 	    tail -n 1 $(CHECK_WORK)/floorplan_final.log; exit $$status
 	$(MAKE) --no-print-directory clocks
 # ==== END OF CHECKS ====
+
+# 1.25 GHZ GRADE
+# The one layout is also signed off with clk_full at 0.8 ns, under signoff/gridasm_1g25.toml. Here
+# are the early checks of that configuration, the check that its constraints differ from the
+# 1.0 GHz ones only in the grade's figures, and the trial timing of the final layout at both
+# grades. None of them builds the layout: each reads what the flow left in LAYOUT_RESULTS.
+GRADE_CONFIG := signoff/gridasm_1g25.toml
+GRADE_DESIGN := design_1g25.json
+GRADE_CONSTRAINTS ?= constraints/1g25
+GRADE_WORK ?= $(CHECK_WORK)/grade_1g25
+GRADE_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+GRADE_TIMING := build/signoff/grade_1g25_timing
+STANDARD_TIMING := build/signoff/grade_1g0_timing
+GRADE_TRIAL := $(GRADE_WORK)/trial
+
+.PHONY: check-grade-design test-grade-design signoff-grade-early grade-constraints test-grade-constraints \
+    grade-trial grade-timing standard-timing grade-trial-reports test-grade-trial-tables
+
+# The design file of the grade is design.json with clk_full at 0.8 ns and the grade's mode files.
+check-grade-design:
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN)
+
+test-grade-design:
+	@mkdir -p $(GRADE_WORK)
+	@sed '0,/"period_ns": 0.8,/s//"period_ns": 1.0,/' $(GRADE_DESIGN) > $(GRADE_WORK)/design_slow.json
+	@! cmp -s $(GRADE_DESIGN) $(GRADE_WORK)/design_slow.json
+	@$(call expect_failure,python3 scripts/check_grade_design.py design.json $(GRADE_WORK)/design_slow.json,\
+	    $(GRADE_WORK)/design_slow.log,^FAIL .*: clocks is,design file of the grade with clk_full back at 1.0 ns)
+
+# Sign-off's early checks of the grade, for CI.
+signoff-grade-early: check-grade-design
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff/grade_1g25_early
+
+# Each mode's constraints of both grades on the final layout, summarized as the hand-off does. The
+# 1.25 GHz ones must be the 1.0 GHz ones with only the grade's figures moved, and time the same
+# endpoints from the same reference pins.
+grade-constraints:
+	@rm -rf $(GRADE_WORK)/summaries && mkdir -p $(GRADE_WORK)/summaries
+	@$(foreach mode,$(MODES),\
+	    { $(call handoff_summary,constraints/$(mode).sdc,$(GRADE_SPEF),$(GRADE_WORK)/summaries/one_$(mode)) \
+	        || { tail -n 20 $(GRADE_WORK)/summaries/one_$(mode).log; exit 1; }; } && \
+	    { $(call handoff_summary,$(GRADE_CONSTRAINTS)/$(mode).sdc,$(GRADE_SPEF),$(GRADE_WORK)/summaries/grade_$(mode)) \
+	        || { tail -n 20 $(GRADE_WORK)/summaries/grade_$(mode).log; exit 1; }; } &&) true
+	@status=0; for mode in $(MODES); do python3 scripts/compare_grades.py $$mode $(GRADE_WORK)/summaries/one_$$mode \
+	    $(GRADE_WORK)/summaries/grade_$$mode || status=1; done; exit $$status
+
+# The same on a copy whose 1.25 GHz grade keeps the ifft_ready budget of 1.0 GHz, which must fail.
+test-grade-constraints:
+	@rm -rf $(GRADE_WORK)/bad && mkdir -p $(GRADE_WORK)/bad && cp -r constraints $(GRADE_WORK)/bad/
+	@sed -i 's/^set full_feed_ready_delay 360$$/set full_feed_ready_delay 450/' $(GRADE_WORK)/bad/constraints/1g25/grade.sdc
+	@grep -q '^set full_feed_ready_delay 450$$' $(GRADE_WORK)/bad/constraints/1g25/grade.sdc
+	@$(call expect_failure,$(MAKE) --no-print-directory grade-constraints GRADE_CONSTRAINTS=$(GRADE_WORK)/bad/constraints/1g25 \
+	    GRADE_WORK=$(GRADE_WORK)/bad,$(GRADE_WORK)/bad.log,^FAIL full: the 1.25 GHz constraints differ,grade with ifft_ready at 450 ps)
+
+# TRIAL TIMING
+# Sign-off's timing checks of the final layout under both configurations, each in its own folder.
+# The 1.25 GHz run is a trial, so its failing checks stop nothing, but a run that cannot read its
+# configuration does. Run them side by side with make -j.
+grade-timing:
+	@test -s $(LAYOUT_RESULTS)/6_final.def && test -s $(LAYOUT_RESULTS)/6_final.gds
+	signoff run $(GRADE_CONFIG) --only timing -j 4 --out $(GRADE_TIMING); test $$? -le 1
+
+standard-timing:
+	@test -s $(LAYOUT_RESULTS)/6_final.def && test -s $(LAYOUT_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only timing -j 4 --out $(STANDARD_TIMING)
+
+# With the 1.25 GHz mode constraints: the failing endpoints and the worst path of each unit on
+# sign-off's parasitics, the clock tree report and the flow's timing report of each mode and
+# corner. The tables of the trial record come from these and from both sign-off runs.
+grade-trial-reports:
+	@rm -rf $(GRADE_TRIAL) && mkdir -p $(GRADE_TRIAL)
+	@test -s $(GRADE_TIMING)/parasitics/SS.spef && test -s $(GRADE_TIMING)/parasitics/FF.spef
+	@status=0; $(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(MODES),\
+	    TRIAL_LIBS="$(call corner_libs,$(corner))" TRIAL_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	        TRIAL_SDC=$(GRADE_CONSTRAINTS)/$(mode).sdc TRIAL_OUT=$(GRADE_TRIAL)/$(mode)_$(corner) \
+	        TRIAL_SPEF=$(GRADE_TIMING)/parasitics/$(if $(filter fast,$(corner)),FF,SS).spef PLATFORM_HOME=$(PLATFORM_HOME) \
+	        openroad -exit -no_splash scripts/trial_paths.tcl > $(GRADE_TRIAL)/$(mode)_$(corner).log 2>&1 || status=1; \
+	    $(call clock_tree_report,6_final,1g25/$(mode),$(corner),$(abspath $(GRADE_SPEF))) \
+	        > $(GRADE_TRIAL)/clock_$(mode)_$(corner).rpt 2>&1; \
+	    REPORT_LIBS="$(call corner_libs,$(corner))" REPORT_DB=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
+	        REPORT_SDC=$(abspath $(GRADE_CONSTRAINTS))/$(mode).sdc REPORT_CORNER=$(corner) REPORT_TREE=1 \
+	        REPORT_PARASITICS=$(abspath $(GRADE_SPEF)) PLATFORM_HOME=$(PLATFORM_HOME) \
+	        $(call run_layout_script,flow/report_timing.tcl,$(GRADE_TRIAL)/timing_$(mode)_$(corner).rpt) || status=1;)) \
+	    exit $$status
+
+grade-trial: grade-timing standard-timing
+	@$(MAKE) --no-print-directory grade-trial-reports
+	python3 scripts/trial_endpoints.py --signoff $(GRADE_TIMING) --standard $(STANDARD_TIMING) --work $(GRADE_TRIAL) \
+	    > $(GRADE_WORK)/trial_tables.rst
+	@echo "trial tables in $(GRADE_WORK)/trial_tables.rst"
+
+# The tables must refuse trial files that lack one of the endpoints that sign-off counts.
+test-grade-trial-tables:
+	@rm -rf $(GRADE_WORK)/short_trial && cp -r $(GRADE_TRIAL) $(GRADE_WORK)/short_trial
+	@sed -i '1d' $(GRADE_WORK)/short_trial/full_slow.endpoints
+	@$(call expect_failure,python3 scripts/trial_endpoints.py --signoff $(GRADE_TIMING) --standard $(STANDARD_TIMING) \
+	    --work $(GRADE_WORK)/short_trial,$(GRADE_WORK)/short_trial.log,^FAIL setup/full/SS: sign-off has [0-9]+ failing endpoints,trial files with one failing endpoint left out)

@@ -1,13 +1,13 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk_full -period 1000 [get_ports clk_full]
+create_clock -name clk_full -period $full_period [get_ports clk_full]
 create_clock -name clk_eco -period 2034.5 [get_ports clk_eco]
 create_clock -name clk_rf -period 8138 [get_ports clk_rf]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
-set core_period [expr {$core_clock eq "clk_full" ? 1000 : 2034.5}]
+set core_period [expr {$core_clock eq "clk_full" ? $full_period : 2034.5}]
 
-set_clock_uncertainty -setup 30 [get_clocks clk_full]
+set_clock_uncertainty -setup $full_setup_uncertainty [get_clocks clk_full]
 set_clock_uncertainty -setup 61.1 [get_clocks clk_eco]
 set_clock_uncertainty -setup 244.2 [get_clocks clk_rf]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
@@ -17,7 +17,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # never through the enable flops that feed their other inputs.
 create_generated_clock -name clk_core_out -combinational -source [get_ports $core_clock] \
     -master_clock $core_clock [get_ports clk_core_out]
-set_clock_uncertainty -setup [expr {$core_clock eq "clk_full" ? 30 : 61.1}] [get_clocks clk_core_out]
+set_clock_uncertainty -setup [expr {$core_clock eq "clk_full" ? $full_setup_uncertainty : 61.1}] [get_clocks clk_core_out]
 set_clock_uncertainty -hold 10 [get_clocks clk_core_out]
 
 # SWITCH AND TEST
@@ -48,6 +48,14 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival $core_clock]
+
+# CORE PORT BUDGETS
+# Full mode's are the speed grade's; eco mode's are the same in both grades.
+set full_mode [expr {$core_clock eq "clk_full"}]
+set ingress_delay [expr {$full_mode ? $full_ingress_delay : 915}]
+set ready_delay [expr {$full_mode ? $full_ready_delay : 814}]
+set feed_delay [expr {$full_mode ? $full_feed_delay : 814}]
+set feed_ready_delay [expr {$full_mode ? $full_feed_ready_delay : 915}]
 
 # LTE AND NR INGRESS
 set ingress_inputs [get_ports {lte_valid lte_data* lte_tag* nr_valid nr_data* nr_tag*}]
@@ -96,16 +104,16 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # data of a handshake within one cycle of either side, and its hold check is dropped.
 
 # Switch sides: each side's request reads the other side's enable, and the core select reaches both.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_full] -to [get_clocks clk_eco]
+set_max_delay $full_period -ignore_clock_latency -from [get_clocks clk_full] -to [get_clocks clk_eco]
 # Switch sides in the other direction, as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_eco] -to [get_clocks clk_full]
+set_max_delay $full_period -ignore_clock_latency -from [get_clocks clk_eco] -to [get_clocks clk_full]
 # Launch and capture edges of unrelated clocks have no fixed relation for hold.
 set_false_path -hold -from [get_clocks clk_full] -to [get_clocks clk_eco]
 # As above, eco to full.
 set_false_path -hold -from [get_clocks clk_eco] -to [get_clocks clk_full]
 
 # Radio timer to the core: Gray count, frame capture behind its toggle, and the time-base flag.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rf] -to [get_clocks clk_full]
+set_max_delay $full_period -ignore_clock_latency -from [get_clocks clk_rf] -to [get_clocks clk_full]
 # Radio timer to the core in eco mode, as above.
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_rf] -to [get_clocks clk_eco]
 # Hold between unrelated clocks, rf to full.
@@ -114,11 +122,11 @@ set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_full]
 set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_eco]
 
 # Ring node to the register block: request, held address and data, ring reset state.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_full]
+set_max_delay $full_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_full]
 # Ring node to the register block in eco mode, as above.
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_eco]
 # Register block to the ring node: acknowledge, held read data and the core-reset flag.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_full] -to [get_clocks clk_ring]
+set_max_delay $full_period -ignore_clock_latency -from [get_clocks clk_full] -to [get_clocks clk_ring]
 # Register block to the ring node in eco mode, as above.
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_eco] -to [get_clocks clk_ring]
 # Hold between unrelated clocks, ring to full.

@@ -1,0 +1,7 @@
+# MODE
+set core_clock clk_full
+set idle_side eco
+
+source [file join [file dirname [info script]] grade.sdc]
+
+source [file join [file dirname [info script]] ../functional.sdc]
