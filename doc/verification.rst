@@ -15,7 +15,7 @@ the ring's register map (ID, REVISION, CONTROL, the counters, the context window
 addresses). STATUS and TIME follow the cycle timing, which the model leaves out. Its own tests
 (``make test-model``) compare the Gold sequence with a bit-by-bit form of the recursions, the
 1620-step start matrix, the start-offset sums and the gain rounding, and read and write every
-kind of register, including a write to REVISION that must leave 0x12.
+kind of register, including a write to REVISION that must leave 0x20.
 ``tests/cases/generate.py`` writes each run's stimulus, expected feed beats and counter values,
 and ``make test-vectors`` holds the committed files to what the model makes of them now. The
 ring run also takes its REVISION value from the model, through a word of its plan.
@@ -41,8 +41,9 @@ block only through the ring, and compares every fed beat and tag with the model'
    * - mode_switch
      - full to eco to full between bursts with skewed streams; every beat moves once. During each
        change it times every high and low phase of clk_core_out, prints the shortest as
-       ``FIGURE switch_min_pulse_ps`` and fails under 500 ps, on a pause longer than four periods
-       of the new clock, and on a change that does not show exactly the expected pauses
+       ``FIGURE switch_min_pulse_ps`` and fails under half the clk_full period (500 ps at
+       1.0 ns), on a pause longer than four periods of the new clock, and on a change that does
+       not show exactly the expected pauses
    * - reset_core
      - core reset in mid-traffic; hunting, ready low, counters cleared, no release before a new
        frame start, ring access during and right after the reset
@@ -68,8 +69,8 @@ block only through the ring, and compares every fed beat and tag with the model'
        future releases that come due while the feed is held, and past releases behind a held
        symbol from both branches of the release sum
    * - rf_edge (after reset_rf)
-     - a 1 ns rf reset 1 ns after the rf edge at which T reaches a waiting release; no symbol is
-       released and every waiting one is counted
+     - a 1 ns rf reset one core period after the rf edge at which T reaches a waiting release; no
+       symbol is released and every waiting one is counted
    * - drop_switch (after reset_ring)
      - a change to eco asked for inside a muted symbol; the clock switches only after both ports
        took the symbol's last beat
@@ -235,8 +236,9 @@ Other benches
 
 * ``tests/unit/``: one self-checking bench per unit, each seen to fail on planted faults.
 * ``tests/clock_switch/clock_switch_tb.sv``: about 500 select changes with random phases from an
-  unknown start, in the four-state simulator; it fails on any clock pulse under 500 ps, on an
-  unknown clock after settling, and on both enables high. The shortest pulse seen is 500 ps.
+  unknown start, in the four-state simulator; it fails on any clock pulse under half the clk_full
+  period, on an unknown clock after settling, and on both enables high. The shortest pulse seen is
+  half the clk_full period, 500 ps at 1.0 ns and 400 ps at 0.8 ns.
 * ``tests/xprop/reset_x_tb.sv``: four-state simulation in which no control output may be unknown
   once the resets have acted. It fails when the switch select has no reset.
 * ``tests/scan/``: the shift test of the stitched netlist through every chain, and the chain check.
@@ -490,23 +492,22 @@ left open.
 Release 1.3
 -----------
 
-Release 1.3 adds ``COUNT_HOLD`` (``CONTROL`` bit 1) and reads ``REVISION`` as 0x13. Its RTL, model,
-case generator, cases, unit bench and main bench are patches in ``eco/count_hold`` that
-``make eco-sources`` applies to a copy in ``build/eco/count_hold/src``, and every check below runs
-on that copy. A patch applies with no fuzz or reject, and the new cases must come out of the
-patched generator as the patch holds them.
+Release 1.3 added ``COUNT_HOLD`` (``CONTROL`` bit 1) and read ``REVISION`` as 0x13. Its RTL,
+model, case generator, cases, unit bench and main bench were patches in ``eco/count_hold``, which
+``make eco-sources`` applied to a copy in the build folder, and the checks below ran on that copy.
+The patches are now part of the sources themselves, and ``REVISION`` reads 0x20.
 
 The model keeps both ``CONTROL`` bits, drops every counter event while the hold is set, still
 clears a counter on a write, and ends the hold at a core reset. The cycle rule is a counter of its
 own in the model, one core cycle at a time, with the event register in front of it. Its tests
 place single events at the execute cycle E of the setting and the clearing write and next to it,
 clear a counter while held, show the change in E + 1 and the stable value from E + 2, and keep a
-saturated counter. ``make eco-vectors`` regenerates every 1.2 case with the patched generator and
-requires each file to equal the committed one byte for byte, apart from the lines that
-``eco/count_hold/vector_changes.txt`` lists with their reason. The only line listed is the
-``REVISION`` word of the ring case's plan, 0x12 to 0x13, which the ring run reads through the
-model. ``make eco-vectors-negative`` shows the comparison failing on subframes regenerated with
-``COUNT_HOLD`` set by its plan, where every counter check reads 0.
+saturated counter. For release 1.3, ``make eco-vectors`` regenerated every 1.2 case with the
+patched generator and required each file to equal the committed one byte for byte, apart from the
+lines that a list of changes gave with their reason. The only line listed was the ``REVISION``
+word of the ring case's plan, 0x12 to 0x13, which the ring run reads through the model. ``make
+eco-vectors-negative`` showed the comparison failing on subframes regenerated with ``COUNT_HOLD``
+set by its plan, where every counter check reads 0.
 
 The main bench keeps twelve runs, and the new cases follow existing runs.
 
@@ -547,8 +548,9 @@ What is cycle-exact and what is bounded:
   counter, in every cycle, to the cycle rule while all seven counters have an event in every
   cycle across a setting write, two clearing writes and a clearing ``CONTROL`` write. Single events
   on all counters at E - 2 to E + 2 of each kind of write must count exactly as the rule says. A
-  copy with the hold applied one cycle late failed it. The bench also reads ``REVISION`` as 0x13,
-  both ``CONTROL`` bits with bits 31:2 at 0, and checks that a core reset ends a hold.
+  copy with the hold applied one cycle late failed it. The bench also reads ``REVISION`` (0x13 in
+  release 1.3, 0x20 now), both ``CONTROL`` bits with bits 31:2 at 0, and checks that a core reset
+  ends a hold.
 * The main bench sees E only through the ports, where the ring node and the synchronizers put it
   between the request's last byte and the response. The first held offset of the setting write
   and the first counted offset of the clearing write are found to the cycle, and must differ by
@@ -564,7 +566,7 @@ Release 1.3 mutant probes
 -------------------------
 
 The seven probe mutants of 1.2 in test mode and core-reset handling were caught only by the
-control bench. We reran the three draws on the 1.3 design (the copy of ``make eco-sources``) with
+control bench. We reran the three draws on the 1.3 design (the patched copy of that release) with
 the 1.3 benches, before and after the test_mode case. The default draw ran as ``make
 eco-function``, and the seed 2 and seed 3 draws as ``signoff run signoff/gridasm_count_hold.toml
 --only lock,design,bench,mutants --seed N -j 4``, each into a folder of its own. The main bench's
@@ -651,9 +653,243 @@ These survivors are left. Each is the one argued under Release 1.2 mutant probes
      - as in release 1.2 (LATE_COUNT saturation after 2\ :sup:`32` late symbols, node request
        fields, the merge's word count)
 
-All fourteen runs of ``make eco-bench`` pass with the switch check. The twelve runs of the main
+All fourteen runs of ``make eco-bench`` passed with the switch check. The twelve runs of the main
 bench take 12.3 s of the sign-off command's 40 s in that run, the longest being ring with
 count_hold (1.8 s), and the control runs 0.9 s. The mutant runs took 4.8 minutes for the default
 draw and 4.1 to 6.4 minutes for the seed draws. Coverage is 97.9% of lines and 96.9% of branches
 with both benches, before and after the test_mode case. With the main bench alone it rises from
 97.4% and 96.4% to the same 97.9% and 96.9%.
+
+Release 2.0 testbench for any core period
+-----------------------------------------
+
+The 1.25 GHz grade runs clk_full at 0.8 ns, and the benches are frozen from release 2.0 on, so they
+must hold at any core period. Each run takes the clk_full period P from ``+period_ns``, which the
+sign-off command adds last to every run and ``tests/run_bench.sh`` passes from ``PERIOD_NS`` (1.0
+by default). Before this change every run failed at 0.8 ns, because the pulse check of
+clk_core_out had a fixed floor of 0.499 ns.
+
+We read every absolute time in ``tb/gridasm_tb.sv``, ``tb/gridasm_control_tb.sv``,
+``tb/switch_case_check.sv``, ``tests/clock_switch/`` and ``tests/unit/*_tb.sv``, and how
+``tests/run_bench.sh`` and ``tests/run_units.sh`` run them. Each delay, time-out, polling loop and
+limit that depends on the core period now follows P, and each derived value equals the old one
+at P = 1.0 ns. At 1.0 ns the logs of all fourteen bench runs, of the three unit benches that
+changed and of the switch bench on seeds 1 to 4 are the same as with the old constants, line for
+line. Only source line numbers, wall times, the period and floor now printed, and rf_edge's note
+with its offset in three decimals differ.
+
+.. list-table:: Times that follow the core period (P is the run's clk_full period)
+   :header-rows: 1
+   :widths: 30 17 23 30
+
+   * - Bench and construct
+     - Before
+     - Now
+     - Why
+   * - main, pulse check on every phase of clk_core_out
+     - 0.499 ns
+     - the shorter source phase less 1 ps, P / 2 - 1 ps
+     - the floor of *gridasm interface* under Forwarded core clock
+   * - main, ``ifft_ready`` and both stream sources after a clk_core_out rise
+     - 0.1 ns
+     - 0.1 P
+     - a tenth of a cycle after the edge, well before the falling edge that samples them
+   * - main, core reset after a rise and the check of the forced outputs (``assert_core_reset``)
+     - 0.3 ns, 0.05 ns
+     - 0.3 P, 0.05 P
+     - the reset falls between the rising and the falling edge
+   * - main, release in align, test_mode change, start of a 1 ns reset pulse
+     - 0.2, 0.25, 0.25 ns
+     - 0.2 P, 0.25 P, 0.25 P
+     - clear of both core clock edges
+   * - main and control, poll for the ports closed by a CONTROL write
+     - 0.1 ns steps, 2000 polls
+     - 0.1 P steps for up to 200 ns
+     - the step resolves a core cycle, the time-out covers a ring access
+   * - main, core resets after a performed CONTROL write and after a row write's request
+     - 0, 5, 15 ns, a second 35 ns later, 20 to 65 ns
+     - the same times rounded to whole periods of P
+     - ring handshake times, each pulse kept in its place against the core edges
+   * - control, single resets after a performed CONTROL write
+     - 0 to 30 ns in 1 ns steps
+     - every core cycle over the same 30 ns
+     - the window is a ring handshake time, and the answer turns from CORE_RESET to OK at 4 ns
+       (1.0 ns) and 4.8 ns (0.8 ns)
+   * - control, double resets and the gaps of every second reset
+     - 0 to 20 ns, gaps 10 to 75 ns
+     - rounded to whole periods of P
+     - as for the main bench
+   * - control, row writes swept around the measured execute time
+     - -12 to +24 ns in 1 ns steps
+     - -12 to +24 core cycles
+     - the write takes effect for a reset from 2 core cycles before that time on, at both periods
+   * - main, rf reset after the rf edge at which T reaches a release (rf_edge)
+     - 1 ns
+     - P
+     - the flag's two flops race the count's two flops and four stages, all on the core clock
+   * - main, watchdog of a case
+     - its plan's count + 20,000 core cycles
+     - the larger of that count and as many ns in core cycles
+     - a case waits on rf and ring time too, and order used 77,259 of its 80,000 cycles at 0.8 ns
+       before
+   * - main, simulated time limit
+     - 250 us
+     - the larger of 250 us and 250,000 P
+     - the limit for a stopped core clock
+   * - switch, clk_full half period and pulse floor
+     - 500 ps, 500 ps
+     - P / 2, the shorter source phase
+     - the same floor as the main bench
+   * - switch, settling time and the check after power-up
+     - three cycles of each source, ten of clk_full at 1.0 ns
+     - the same cycles at P
+     - both were already written from the half period
+   * - switch, phase step of clk_full
+     - up to 300 ps
+     - up to 0.3 P
+     - the step keeps its share of the cycle
+   * - ``mode_ctrl_tb``, clk_full, pulse floor and core period checks
+     - 1.0 ns, 0.4999 ns, 1.0 ns within 0.01 ns
+     - P, P / 2 - 0.1 ps, P within 0.01 P
+     - the unit bench of the switch and mode control
+   * - ``mode_ctrl_tb``, offsets after core or select edges and the mode poll
+     - 0.01 to 0.37 ns, 1 ns steps
+     - the same fractions of P, P steps
+     - placed in the core cycle
+   * - ``ring_tb``, core clock, events after a rise, reset pulses, reset 3 ns after a table request
+       and 0.3 ns after a node request, access started as a reset of 20 half periods ends
+     - 1.0 ns, 0.1 ns, half ns, 3 ns, 0.3 ns, 10 ns
+     - P, 0.1 P, half periods of P, 3 P, 0.3 P, 10 P
+     - placed in core cycles against the core's own handshake
+   * - ``release_sched_tb``, core clock
+     - 1.0 ns
+     - P
+     - its rf clock and random rf phase stay
+
+These stay absolute.
+
+* The periods of clk_eco (2.0345 ns), clk_rf (8.138 ns), clk_ring and scan_clk (10 ns), and every
+  wait in their terms: ring bytes 1 ns after a clk_ring rise, response windows of 200 clk_ring
+  cycles, silence checks, the 17 clk_ring cycles after a core reset, core and ring reset releases
+  0.5 ns after a clk_ring rise, ring resets, frame starts and rf resets against clk_rf, scan_clk
+  quarter periods and waits, and the one-edge core resets of test_mode on scan_clk.
+* Reset widths. A core reset pulse lasts 1 ns, the width that *gridasm interface* names as enough
+  for the flops, and the 1 ns rf reset of rf_edge likewise. The 100 ns core resets of reset_core
+  and count_hold span two ring accesses, and power-up resets hold for fixed times.
+* Time-outs of ring, rf or switch work: STATUS polls counted in ring reads, the control bench's
+  600 us limit, the unit benches' watchdogs, ``ring_tb``'s wait of 2000 core cycles for a flag
+  handshake of a few clk_ring cycles, and ``mode_ctrl_tb``'s reset holds of 20 to 40 ns, inside
+  which the switch reaches full in three cycles of each source.
+* In the switch bench, the switch limit of 20 ns, which covers three cycles of each source for any
+  clk_full period up to about 4 ns, the dwell of up to 40 ns, the 10 ps poll, the watchdog and
+  clk_eco's phase step of up to 300 ps.
+* The control bench's scan_clk offset of 0.25 ns. It is a phase of scan_clk, and at 0.8 ns its
+  edges and the checks a quarter period after them still fall 50 ps or more from every clk_full
+  edge. ``ring_tb``'s start of clk_ring at 1.7 ns is a phase of clk_ring too, and keeps its edges
+  100 ps or more from every core edge at 0.8 ns.
+* Limits that the interface sets in core cycles: 12 cycles of latency, 1990 REs per 1000 cycles
+  and 50,000 cycles for mode_switch. The switch checks already written in both sources' periods
+  stay as they were: the pause threshold, the bound of four periods of the new clock, the phase
+  limit, the period measurement to 1% and drop_switch's gap of 1.5 P.
+* ``tb/switch_case_check.sv``, which holds no time and counts three rising edges of each source.
+* The unit benches with one clock (context_table, crs_gen, gain_stage, ifft_feed, ingress_fifo,
+  prb_merge, symbol_buffer) and ``rf_timer_tb`` on clk_rf alone. Every delay there is a fraction
+  or a multiple of the unit's own clock, so with zero-delay RTL the period changes nothing, and
+  they run once without ``+period_ns``. The reset X check and the scan shift test were not part of
+  this pass and keep their own clocks.
+* Delays of 1 ps that stand for "at once".
+
+How the checks run:
+
+* ``tests/run_bench.sh`` builds each bench once and runs it at every period in ``PERIOD_NS``, with
+  each period's logs in a folder of its own under ``BENCH_BUILD``. It also takes the
+  ``[[extra_bench]]`` entries of the files that the sign-off configuration includes, where the
+  control bench now stands.
+* ``tests/run_units.sh`` runs each unit bench that reads ``+period_ns`` at every period in
+  ``PERIOD_NS``. It builds with Verilator's splitting of C functions off, because in
+  ``ring_tb``'s long initial block the split left a fork's join without its counter and the C++
+  build failed.
+* ``make test-units``, ``test-bench``, ``test-switch`` and ``test-switch-case`` run at 1.0 and
+  0.8 ns and fail if either period fails. The switch bench takes its period as a plusarg in a copy
+  of its file list.
+* After the 1.3 sources were taken in, the main bench still read its cases from the patched copy
+  of release 1.3 in the build folder, so every run failed on missing case files. It reads
+  ``tests/cases`` again.
+
+.. list-table:: Runs at both periods, with the switch check, on RTL
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - clk_full 1.0 ns
+     - clk_full 0.8 ns
+   * - ``make test-bench``, main bench
+     - 12 of 12 pass, 15.3 s
+     - 12 of 12 pass, 16.2 s
+   * - ``make test-bench``, control bench
+     - 2 of 2 pass
+     - 2 of 2 pass
+   * - ingress and feed rate, REs per 1000 cycles
+     - 2000 / 2000
+     - 2000 / 2000
+   * - worst latency
+     - 5 cycles
+     - 5 cycles
+   * - mode_switch
+     - 21,515 cycles
+     - 22,912 cycles
+   * - shortest clk_core_out phase during the switches
+     - 500 ps
+     - 400 ps
+   * - longest pause to eco / to full
+     - 6.019 / 2.878 ns
+     - 5.721 / 2.276 ns
+   * - first held offset of a setting write (hold_edges)
+     - 32 cycles
+     - 39 cycles
+   * - ``make test-switch``, seeds 1 to 4
+     - 4 of 4 pass, shortest pulse 500 ps
+     - 4 of 4 pass, shortest pulse 400 ps
+   * - ``make test-units``
+     - 11 of 11 pass
+     - 3 of 3 pass (mode_ctrl, ring, release_sched)
+   * - ``make test-switch-case``
+     - passes with the window from the select, caught with it from the register
+     - the same
+
+The bench is built once for both periods, so ``make test-switch-case`` with ``test-bench`` took
+7.2 minutes here, where the bench at 1.0 ns alone took 5.6 minutes. The unit benches took under a
+minute and the switch bench under a second.
+
+The floor was seen to bite at both periods in copies outside the repository, not kept. With the
+main bench's floor 1 ps above half the period, mode_switch gave BENCH FAIL with ``clk_core_out
+pulse of 0.400 ns, floor 0.401 ns`` at 0.8 ns and on pulses of 0.500 ns at 1.0 ns. With the switch
+bench's floor 1 fs above half the period, seed 1 failed at 0.8 ns on a pulse of 400,000 fs.
+
+Sign-off's function checks ran at 1.0 ns on the sources above. The first figures below are from
+S28, the whole sign-off of R28 with the sources of 998fb3d, and the two probe draws ran beside it, each
+into a folder of its own.
+
+.. list-table:: Sign-off's function checks of the release 2.0 bench
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run and folder
+     - Figures
+   * - S28, ``signoff run signoff/gridasm.toml --record -j 6 --out build/signoff/gridasm_record``
+     - SIGNOFF PASS. Coverage 97.9% of lines and 96.9% of branches, the same with the main bench
+       alone. Mutants 30 of 30 over all modules and 16 of 20 in control logic, the same with the
+       main bench alone, with survivors 91, 96, 108 and 109 as in release 1.3.
+   * - ``signoff run signoff/gridasm.toml --only lock,design,bench,mutants --seed 2 -j 4 --out
+       build/signoff/probe_seed2``
+     - FAIL on the mutant bar over all modules, 25 of 30 where 26 are needed, and 18 of 20 in
+       control logic, as in release 1.3 and the same with the main bench alone, with the same
+       survivors 5, 9, 13, 15, 24, 99 and 100.
+   * - ``signoff run signoff/gridasm.toml --only lock,design,bench,mutants --seed 3 -j 4 --out
+       build/signoff/probe_seed3``
+     - PARTIAL with every check run passing. Mutants 28 of 30 over all modules and 19 of 20 in
+       control logic, as in release 1.3 and the same with the main bench alone, with the same
+       survivors 5, 22 and 96.
+
+An earlier pass of the same three draws on the bench before it was committed, with sign-off's
+configuration split into its common part at the same time, gave the same figures and survivors.
