@@ -354,6 +354,10 @@ each chain, its pins, its length, its shift cycles, the trees it passes and
 its latches, and the SoC test program takes the lengths and the load time
 from the table of the release it tests.
 
+On R28, the layout of the 2.0 sources, the chains hold 652 or 653 flops
+(10,436 in all) and pass the trees as on the 1.2 layout below, with the
+``COUNT_HOLD`` register in chain 9.
+
 On the 1.2 layout the chains hold 652 or 653 flops (10,435 in all), and a
 load takes 6.53 us. There chain 0 passes from the rf tree to the core tree
 through one lockup latch. Chain 15 passes from the core tree to the ring tree

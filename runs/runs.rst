@@ -243,6 +243,17 @@ something are linked in the last column.
      - 0
      - 6,920.6
      - ``r11_revision_b1.rst``
+   * - R28
+     - the sources of 2.0 at 1.0 GHz (1.3's function, ``REVISION`` 0x20): 30,600 cells, 45 spare
+       groups, the 1.2 flow and floorplan
+     - final (GDS)
+     - +53.1
+     - 0
+     - +33.2 / +10.4 (FF)
+     - n/a
+     - 0
+     - 6,884.7
+     - ``r12_release_2_0_base.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -539,3 +550,44 @@ Whole sign-off runs, each with the installed sign-off command:
      - d492a7e, clean clone with an empty HOME, ``.ci/run``
      - passed, 17.5 minutes
      - ``r11_revision_b1.rst``
+   * - S28a
+     - ece86d4, R28, the build of ``make final``, whole run in a clone of its own
+     - SIGNOFF FAIL: every layout and timing check passed (slack 75 of 75, clocks, drc, lvs,
+       equiv); the bench read its cases from the 1.3 copy's folder and every run failed, so
+       bench, coverage, mutants, gatesim, power, ir and goals failed; lock failed on the 1.25 GHz
+       limits not yet copied; record failed on R26's figures
+     - ``r12_release_2_0_base.rst``
+   * - function 2.0, first pass
+     - the bench for any period before its commit, ``--only lock,design,bench,coverage,mutants``
+       and the probes of ``--seed 2`` and ``--seed 3``
+     - coverage 97.9% / 96.9%, mutants 30 of 30 and 16 of 20; seed 2 25 of 30 (bar missed), seed
+       3 28 of 30; the same as the runs below
+     - ``doc/verification.rst``
+   * - grade timing
+     - 2134960 with the constraints of two grades before their commit, R28, ``--only timing`` under
+       both configurations (``build/signoff/grade_1g25_timing``, ``grade_1g0_timing``) and the
+       trial's own reports
+     - 1.25 GHz: slack 74 of 75, setup/full/SS fails on 216 endpoints, worst -128.4 ps, TNS
+       -13.9 ns; 1.0 GHz: all eight timing checks pass
+     - ``r13_trial_1g25.rst``
+   * - S28
+     - 998fb3d (layout inputs), R28 rebuilt by ``make final handoff``, ``--record`` (24 minutes)
+     - SIGNOFF PASS gridasm, 28 passed; ``runs/signoff.csv`` gained R28's rows (d966f58)
+     - ``r12_release_2_0_base.rst``
+   * - probes 2.0
+     - 998fb3d, ``--only lock,design,bench,mutants --seed 2`` and ``--seed 3``, beside S28
+     - seed 2: 25 of 30 and 18 of 20 (FAIL on the bar, 26 needed); seed 3: 28 of 30 and 19 of 20
+     - ``doc/verification.rst``
+   * - S29
+     - d966f58, R28, clean checkout with an empty build folder, ``make signoff`` (67 minutes)
+     - SIGNOFF PASS gridasm, 29 passed (record 22 of 22 against S28); R28 rebuilt with the same
+       synthesized netlist, final DEF and final netlist; every own script and bad copy passes;
+       the grade comparison passes and its bad copy is caught; the 1.25 GHz trial (SIGNOFF FAIL
+       on slack alone, as expected of the trial) wrote the same tables as its record; exit 0
+     - ``r12_release_2_0_base.rst``
+   * - grade early
+     - d966f58, ``make signoff-grade-early`` (``--only lock,design,bench`` of the 1.25 GHz
+       configuration, 1.6 minutes)
+     - SIGNOFF PARTIAL with lock, design and bench passed: every run passes at 0.8 ns, 2000 / 2000
+       REs per 1000 cycles, latency 5, mode_switch 22,911 cycles, shortest switch pulse 400 ps
+     - ``r13_trial_1g25.rst``
