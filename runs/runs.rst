@@ -591,3 +591,7 @@ Whole sign-off runs, each with the installed sign-off command:
      - SIGNOFF PARTIAL with lock, design and bench passed: every run passes at 0.8 ns, 2000 / 2000
        REs per 1000 cycles, latency 5, mode_switch 22,911 cycles, shortest switch pulse 400 ps
      - ``r13_trial_1g25.rst``
+   * - CI
+     - 68e0dfa, clean clone with an empty HOME, ``.ci/run``
+     - passed, 19.8 minutes
+     - ``r12_release_2_0_base.rst``
