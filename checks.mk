@@ -51,16 +51,19 @@ test-release-vectors:
 	@$(call expect_failure,$(call COMPARE_VECTORS,$(VECTORS_TEST)/cases),$(VECTORS_TEST)/compare.log,^FAIL workload/feed_beats.hex differs,\
 	    workload with one feed beat changed)
 
-# The unit benches that read +period_ns, the benches and the switch bench run at clk_full 1.0 and 0.8 ns.
+# The unit benches that read +period_ns, the benches and the switch bench run at each clk_full
+# period of the two speed grades.
+BENCH_PERIODS := 1.0 0.8
+
 test-units:
-	UNIT_BUILD=$(abspath $(UNIT_WORK)) PERIOD_NS="1.0 0.8" bash $(SOURCE_HOME)/tests/run_units.sh
+	UNIT_BUILD=$(abspath $(UNIT_WORK)) PERIOD_NS="$(BENCH_PERIODS)" bash $(SOURCE_HOME)/tests/run_units.sh
 
 test-bench:
-	BENCH_BUILD=$(abspath $(CHECK_WORK))/bench PERIOD_NS="1.0 0.8" bash tests/run_bench.sh
+	BENCH_BUILD=$(abspath $(CHECK_WORK))/bench PERIOD_NS="$(BENCH_PERIODS)" bash tests/run_bench.sh
 
 # The period reaches the switch bench as a plusarg in a copy of its file list.
 test-switch:
-	@failed=0; for period in 1.0 0.8; do \
+	@failed=0; for period in $(BENCH_PERIODS); do \
 	    folder=$(CHECK_WORK)/switch/$${period}ns; mkdir -p $$folder; \
 	    { cat tests/clock_switch/files.f; echo "+period_ns=$$period"; } > $$folder/files.f; \
 	    for seed in $(SWITCH_SEEDS); do \
@@ -72,7 +75,7 @@ test-switch:
 	        else echo "$$period ns, seed $$seed: $$(grep -i 'shortest pulse' $$log)"; fi; \
 	    done; \
 	done; [ $$failed -eq 0 ]
-	@echo "clock switch bench passed at clk_full 1.0 and 0.8 ns on seeds $(SWITCH_SEEDS)"
+	@echo "clock switch bench passed at clk_full $(BENCH_PERIODS) ns on seeds $(SWITCH_SEEDS)"
 
 # The bench's switch check seen failing once. Taken from the mode register, its window is open when
 # a core reset in eco mode forces the select to full, so the full side's enable rises while the
@@ -83,7 +86,7 @@ SWITCH_CASE_BENCH := $(CHECK_WORK)/bench/gridasm_tb/Vgridasm_tb
 SWITCH_CASE_MESSAGE := switch case value broken at .*: idle side full, u_clock_switch.u_full_enable/QN is 1 with select_eco 0
 test-switch-case: test-bench
 	@test -x $(SWITCH_CASE_BENCH) || { echo "FAIL: test-bench left no bench at $(SWITCH_CASE_BENCH)"; exit 1; }
-	@for period in 1.0 0.8; do \
+	@for period in $(BENCH_PERIODS); do \
 	    folder=$(SWITCH_CASE_WORK)/$${period}ns; mkdir -p $$folder; \
 	    $(SWITCH_CASE_BENCH) +test=reset_core +period_ns=$$period > $$folder/select.log 2>&1 \
 	        && test "$$(grep -v -e '^\s*$$' -e '^- ' $$folder/select.log | tail -n 1)" = "BENCH PASS" \
@@ -164,7 +167,6 @@ layout-checks:
 	    > $(CHECK_WORK)/floorplan_final.log 2>&1; status=$$?; grep -E '^(FAIL|FIGURE)' $(CHECK_WORK)/floorplan_final.log; \
 	    tail -n 1 $(CHECK_WORK)/floorplan_final.log; exit $$status
 	$(MAKE) --no-print-directory clocks
-# ==== END OF CHECKS ====
 
 # 1.25 GHZ GRADE
 # The one layout is also signed off with clk_full at 0.8 ns, under signoff/gridasm_1g25.toml. Here
@@ -262,3 +264,4 @@ test-grade-trial-tables:
 	@sed -i '1d' $(GRADE_WORK)/short_trial/full_slow.endpoints
 	@$(call expect_failure,python3 scripts/trial_endpoints.py --signoff $(GRADE_TIMING) --standard $(STANDARD_TIMING) \
 	    --work $(GRADE_WORK)/short_trial,$(GRADE_WORK)/short_trial.log,^FAIL setup/full/SS: sign-off has [0-9]+ failing endpoints,trial files with one failing endpoint left out)
+# ==== END OF CHECKS ====

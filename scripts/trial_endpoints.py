@@ -19,7 +19,7 @@ import sys
 MODES = ("full", "eco", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 PERIOD_PS = {"1g25": 800.0, "1g0": 1000.0}
-PORT_OFFSET_SHARE = 0.05
+ECO_PERIOD_PS = 2034.5
 
 UNITS = [
     ("gain multipliers", ("u_nr_gain", "u_lte_gain")),
@@ -66,6 +66,28 @@ def vt_of(cell):
     return match.group(1) if match else "macro"
 
 
+def port_bound(period_ps):
+    """Sign-off's bound on the port registers' offset from the mean core arrival on ASAP7."""
+    return max(0.05 * period_ps, 30.0)
+
+
+def read_work(work, name):
+    """A file that the trial's reports must have written."""
+    path = os.path.join(work, name)
+    if not os.path.exists(path):
+        sys.exit(f"FAIL {path} is missing: run the trial's reports first")
+    with open(path) as handle:
+        return handle.read()
+
+
+def signoff_item(report, check, name):
+    return next((item for item in report["checks"][check]["items"] if item["name"] == name), None)
+
+
+def item_ps(item):
+    return None if item is None else float(item["text"].split()[0]) * 1000.0
+
+
 def read_report(folder):
     with open(os.path.join(folder, "report.json")) as handle:
         return json.load(handle)
@@ -73,10 +95,9 @@ def read_report(folder):
 
 def read_endpoints(work, mode, corner):
     rows = []
-    with open(os.path.join(work, f"{mode}_{corner}.endpoints")) as handle:
-        for line in handle:
-            side, slack, endpoint, startpoint = line.split()
-            rows.append((side, float(slack), endpoint, startpoint))
+    for line in read_work(work, f"{mode}_{corner}.endpoints").splitlines():
+        side, slack, endpoint, startpoint = line.split()
+        rows.append((side, float(slack), endpoint, startpoint))
     return rows
 
 
@@ -86,11 +107,10 @@ NAMED = re.compile(r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(clock uncertainty|clock reco
                    r"|library hold time|input external delay|output external delay|clock \S+ \((?:rise|fall) edge\))")
 
 
-def parse_paths(path):
+def parse_paths(text):
     """The worst path of each unit, from a .paths file."""
     paths = {}
-    with open(path) as handle:
-        blocks = re.split(r"^TRIAL PATH ", handle.read(), flags=re.M)[1:]
+    blocks = re.split(r"^TRIAL PATH ", text, flags=re.M)[1:]
     for block in blocks:
         lines = block.splitlines()
         side, unit_prefix, endpoint = lines[0].split()
@@ -145,15 +165,13 @@ def parse_paths(path):
     return paths
 
 
-def read_slvt(path):
+def read_slvt(work, name):
     estimates = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                unit_prefix, endpoint, slack, estimate, swapped, restored = line.split()
-                if abs(float(restored) - float(slack)) > 0.01:
-                    sys.exit(f"{path}: {endpoint} has {restored} ps after the SLVT swaps were undone, not {slack}")
-                estimates[endpoint] = (float(estimate), int(swapped))
+    for line in read_work(work, name).splitlines():
+        unit_prefix, endpoint, slack, estimate, swapped, restored = line.split()
+        if abs(float(restored) - float(slack)) > 0.01:
+            sys.exit(f"{name}: {endpoint} has {restored} ps after the SLVT swaps were undone, not {slack}")
+        estimates[endpoint] = (float(estimate), int(swapped))
     return estimates
 
 
@@ -222,14 +240,9 @@ def main():
     endpoints, paths, slvt = {}, {}, {}
     for mode in MODES:
         for corner, name in CORNERS.items():
-            base = os.path.join(arguments.work, f"{mode}_{corner}")
-            if not os.path.exists(base + ".endpoints"):
-                continue
             endpoints[(mode, name)] = read_endpoints(arguments.work, mode, corner)
-            paths[(mode, name)] = parse_paths(base + ".paths")
-            slvt[(mode, name)] = read_slvt(base + ".slvt")
-    if not endpoints:
-        sys.exit(f"no trial files in {arguments.work}")
+            paths[(mode, name)] = parse_paths(read_work(arguments.work, f"{mode}_{corner}.paths"))
+            slvt[(mode, name)] = read_slvt(arguments.work, f"{mode}_{corner}.slvt")
     classes, problems = check_against_signoff(grade, endpoints)
     if problems:
         for problem in problems:
@@ -284,13 +297,12 @@ def main():
 
     # AGAINST R26
     flow = {}
-    report = os.path.join(arguments.work, "timing_full_slow.rpt")
-    if os.path.exists(report):
-        with open(report) as handle:
-            text = handle.read()
-        for key, pattern in (("worst", r"^worst slack max (\S+)"), ("tns", r"^tns max (\S+)")):
-            match = re.search(pattern, text, re.M)
-            flow[key] = float(match.group(1)) if match else None
+    text = read_work(arguments.work, "timing_full_slow.rpt")
+    for key, pattern in (("worst", r"^worst slack max (\S+)"), ("tns", r"^tns max (\S+)")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            sys.exit(f"FAIL timing_full_slow.rpt has no line matching {pattern}")
+        flow[key] = float(match.group(1))
     full = next((entry for entry in classes if entry[0] == "setup/full/SS"), None)
     rows = [["R26", "the layout tool's", R26_TOTAL[0], f"{R26_TOTAL[1]:+.1f}", f"{R26_TOTAL[2]:.1f}"],
             ["R28", "the layout tool's", "n/a", ps(flow.get("worst")),
@@ -342,13 +354,9 @@ def main():
     rows = []
     for mode in ("full", "eco"):
         for corner, name in CORNERS.items():
-            path = os.path.join(arguments.work, f"{mode}_{corner}.macros")
-            if not os.path.exists(path):
-                continue
-            with open(path) as handle:
-                for line in handle:
-                    master, slack, start, end = line.split()
-                    rows.append([mode, name, master, f"{float(slack):+.1f}", literal(start), literal(end)])
+            for line in read_work(arguments.work, f"{mode}_{corner}.macros").splitlines():
+                master, slack, start, end = line.split()
+                rows.append([mode, name, master, f"{float(slack):+.1f}", literal(start), literal(end)])
     out.append(table("Worst setup path through the memories' read pins at 0.8 ns (ps), an estimate from their "
                      "typical view", ["Mode", "Corner", "Memory", "Slack", "From", "To"], rows, [8, 8, 14, 8, 31, 31]))
 
@@ -356,20 +364,17 @@ def main():
     rows = []
     for mode in ("full", "eco"):
         for corner, name in CORNERS.items():
-            report = os.path.join(arguments.work, f"clock_{mode}_{corner}.rpt")
-            offset = None
-            if os.path.exists(report):
-                with open(report) as handle:
-                    match = re.search(rf"^FIGURE port_offset_{mode}_{corner}_ps (\S+)", handle.read(), re.M)
-                    offset = float(match.group(1)) if match else None
+            match = re.search(rf"^FIGURE port_offset_{mode}_{corner}_ps (\S+)",
+                              read_work(arguments.work, f"clock_{mode}_{corner}.rpt"), re.M)
+            if not match:
+                sys.exit(f"FAIL clock_{mode}_{corner}.rpt gives no port register offset")
             core = "clk_full" if mode == "full" else "clk_eco"
-            item = next((item for item in grade["checks"]["clocks"]["items"]
-                         if item["name"] == f"port_skew/{mode}/{name}/{core}"), None)
-            signoff_offset = float(item["text"].split()[0]) * 1000.0 if item else None
-            bound = PORT_OFFSET_SHARE * (PERIOD_PS["1g25"] if mode == "full" else 2034.5)
-            rows.append([mode, name, "n/a" if offset is None else f"{offset:.1f}",
-                         "n/a" if signoff_offset is None else f"{signoff_offset:.1f}", f"{bound:.1f}",
-                         f"{PORT_OFFSET_SHARE * (PERIOD_PS['1g0'] if mode == 'full' else 2034.5):.1f}"])
+            signoff_offset = item_ps(signoff_item(grade, "clocks", f"port_skew/{mode}/{name}/{core}"))
+            grade_period, standard_period = (PERIOD_PS["1g25"], PERIOD_PS["1g0"]) if mode == "full" \
+                else (ECO_PERIOD_PS, ECO_PERIOD_PS)
+            rows.append([mode, name, f"{float(match.group(1)):.1f}",
+                         "n/a" if signoff_offset is None else f"{signoff_offset:.1f}",
+                         f"{port_bound(grade_period):.1f}", f"{port_bound(standard_period):.1f}"])
     out.append(table("Port registers against the mean core arrival (ps)",
                      ["Mode", "Corner", "Clock tree report", "Sign-off", "Bound at 0.8 ns", "Bound at 1.0 ns"], rows))
 
@@ -380,9 +385,7 @@ def main():
             values = []
             for report in (standard, grade):
                 for kind in ("gating_setup", "gating_hold", "pulse_width"):
-                    item = next((item for item in report["checks"]["slack"]["items"]
-                                 if item["name"] == f"{kind}/{mode}/{name}"), None)
-                    values.append("n/a" if item is None else f"{float(item['text'].split()[0]) * 1000.0:+.1f}")
+                    values.append(ps(item_ps(signoff_item(report, "slack", f"{kind}/{mode}/{name}"))))
             rows.append([mode, name] + values)
     out.append(table("Clock gating and pulse-width slack in ps from sign-off, 1.0 GHz then 1.25 GHz",
                      ["Mode", "Corner", "Gating setup", "Gating hold", "Pulse width", "Gating setup", "Gating hold",
@@ -390,14 +393,14 @@ def main():
     rows = []
     for mode in ("full", "eco"):
         for corner in CORNERS:
-            report = os.path.join(arguments.work, f"timing_{mode}_{corner}.rpt")
-            if not os.path.exists(report):
-                continue
-            with open(report) as handle:
-                for match in re.finditer(rf"^switch_cell {mode} {corner} (\S+) min_pulse_width clock (\S+) high (\S+) "
-                                         rf"low (\S+) of (\S+) ps, (\S+) has no limit", handle.read(), re.M):
-                    cell, clock, high, low, half, master = match.groups()
-                    rows.append([mode, corner, literal(cell), master, high, low, half])
+            found = len(rows)
+            for match in re.finditer(rf"^switch_cell {mode} {corner} (\S+) min_pulse_width clock (\S+) high (\S+) "
+                                     rf"low (\S+) of (\S+) ps, (\S+) has no limit",
+                                     read_work(arguments.work, f"timing_{mode}_{corner}.rpt"), re.M):
+                cell, clock, high, low, half, master = match.groups()
+                rows.append([mode, corner, literal(cell), master, high, low, half])
+            if len(rows) == found:
+                sys.exit(f"FAIL timing_{mode}_{corner}.rpt reports no switch cell pulse")
     out.append(table("Output pulses of the switch cells at 0.8 ns from the flow's timing report (ps)",
                      ["Mode", "Corner", "Cell", "Master", "High", "Low", "Half period"], rows))
 

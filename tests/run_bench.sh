@@ -43,8 +43,6 @@ if [ ${#sources[@]} -eq 0 ] || [ ${#benches[@]} -eq 0 ]; then
   exit 1
 fi
 
-passed=0
-failed=0
 declare -A period_passed period_failed
 for period in "${periods[@]}"; do
   mkdir -p "$build/${period}ns"
@@ -63,7 +61,6 @@ for entry in "${benches[@]}"; do
     for period in "${periods[@]}"; do
       period_failed[$period]=$((period_failed[$period] + ${#runs[@]}))
     done
-    failed=$((failed + ${#runs[@]} * ${#periods[@]}))
     continue
   fi
   for period in "${periods[@]}"; do
@@ -80,11 +77,9 @@ for entry in "${benches[@]}"; do
       read -r full_checked eco_checked windows <<< "${switch:-0 0 0}"
       if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" \
          && [ "$full_checked" -gt 0 ] && [ "$eco_checked" -gt 0 ]; then
-        passed=$((passed + 1))
         period_passed[$period]=$((period_passed[$period] + 1))
         verdict=pass
       else
-        failed=$((failed + 1))
         period_failed[$period]=$((period_failed[$period] + 1))
         verdict=FAIL
       fi
@@ -95,8 +90,12 @@ for entry in "${benches[@]}"; do
   done
 done
 
+passed=0
+failed=0
 for period in "${periods[@]}"; do
   echo "clk_full ${period} ns: ${period_passed[$period]} passed, ${period_failed[$period]} failed"
+  passed=$((passed + period_passed[$period]))
+  failed=$((failed + period_failed[$period]))
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
