@@ -105,6 +105,11 @@ memory.
 Results at 0.8 ns
 -----------------
 
+The tables below show sign-off's verdicts as the runs gave them. Since then ``signoff/pending``
+lists the one miss, ``gridasm_1g25:slack:setup/full/SS``, so the same run now reports the slack
+check as open, with the same items (``--only slack``, ``build/signoff/pending_slack``: 74 of 75
+items passed, the miss still failing at -128.45 ps).
+
 .. list-table:: Sign-off's timing checks of the layout at both grades (status, items passed)
    :header-rows: 1
    :widths: 20 40 40

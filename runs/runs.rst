@@ -595,3 +595,9 @@ Whole sign-off runs, each with the installed sign-off command:
      - 68e0dfa, clean clone with an empty HOME, ``.ci/run``
      - passed, 19.8 minutes
      - ``r12_release_2_0_base.rst``
+   * - pending row
+     - bff090a with ``signoff/pending`` listing ``gridasm_1g25:slack:setup/full/SS``, R28,
+       ``signoff run signoff/gridasm_1g25.toml --only slack`` (``build/signoff/pending_slack``)
+     - slack OPEN, 74 of 75 items passed, setup/full/SS still failing at -128.45 ps; the
+       configuration's verdict is PARTIAL with nothing failed
+     - ``r13_trial_1g25.rst``

@@ -56,7 +56,9 @@ of each grade in one file and the rules shared), the locked limits
 design and bench checks pass in CI. R28 timed under it fails setup in full mode at SS on 216
 endpoints, worst -128.4 ps, TNS -13.9 ns (R26 at 0.8 ns: 420 endpoints, worst -156 ps); hold,
 eco, shift and the clock checks pass. The trial record names the cause and planned fix of each
-class.
+class. `signoff/pending` lists this miss as its one row
+(`gridasm_1g25:slack:setup/full/SS`, with its figures), so the grade's slack check reads open
+rather than failed; nothing of the 1.0 GHz configuration is listed.
 
 ## Releases
 
