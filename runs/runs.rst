@@ -601,3 +601,7 @@ Whole sign-off runs, each with the installed sign-off command:
      - slack OPEN, 74 of 75 items passed, setup/full/SS still failing at -128.45 ps; the
        configuration's verdict is PARTIAL with nothing failed
      - ``r13_trial_1g25.rst``
+   * - CI
+     - 77c50b0, clean clone with an empty HOME, ``.ci/run``
+     - passed, 19.4 minutes
+     - ``r12_release_2_0_base.rst``
