@@ -13,7 +13,11 @@ DIGESTS := $(LAYOUT_WORK)/digests
 HANDOFF := build/handoff
 
 RTL := $(sort $(wildcard rtl/*.v))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/1g25/*.sdc))
+# Synthesis and the layout work to the faster grade's full mode, which binds every full-mode path;
+# the flow's own timing reports read that grade's mode files.
+SYNTH_SDC := constraints/1g25/full.sdc
+REPORT_CONSTRAINTS := constraints/1g25
 FLOORPLAN_INPUTS := flow/config.mk flow/clock_unit.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
     flow/pdn.tcl flow/routing.tcl flow/scripts/scan_replace.tcl flow/scripts/strips.tcl flow/scripts/spare_sites.tcl
 PLACE_INPUTS := flow/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/scripts/strips.tcl
@@ -35,7 +39,7 @@ endef
 # brought up to date first without its date counting.
 $(DIGESTS)/synth: always
 	@test -n "$(RTL)" || (echo "no RTL in rtl/" && false)
-	$(call digest,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,$(call synthesize,$(SYNTH_RTL),constraints/full.sdc,$(SYNTH_WORK)))
+	$(call digest,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,$(call synthesize,$(SYNTH_RTL),$(SYNTH_SDC),$(SYNTH_WORK)))
 $(DIGESTS)/floorplan: always | $(LAYOUT_RESULTS)/1_synth.odb
 	$(call digest,floorplan,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(layout_make))
 $(DIGESTS)/place: always | $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -58,7 +62,7 @@ synth: $(LAYOUT_RESULTS)/1_synth.odb
 $(LAYOUT_RESULTS)/1_synth.odb: $(DIGESTS)/synth
 	@mkdir -p $(SYNTH_WORK) $(LAYOUT_RESULTS) $(LAYOUT_WORK)/logs
 	rm -rf $(SYNTH_WORK)/rtl && mkdir -p $(SYNTH_WORK)/rtl && cp $(RTL) $(SYNTH_WORK)/rtl/
-	@$(call synthesize,$(SYNTH_RTL),constraints/full.sdc,$(SYNTH_WORK))
+	@$(call synthesize,$(SYNTH_RTL),$(SYNTH_SDC),$(SYNTH_WORK))
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(abspath constraints/layout.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(layout_make) do-1_synth

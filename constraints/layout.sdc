@@ -1,7 +1,8 @@
-# Constraints of the layout flow only. Full mode's clocks, budgets and exceptions are read first,
+# Constraints of the layout flow only. Full mode's clocks, budgets and exceptions of the 1.25 GHz
+# grade are read first, since they bind every full-mode path of the one layout at both grades,
 # and the case analysis that picks one mode is then taken back, so that the tree carries clk_full,
 # clk_eco and scan_clk at once and every repair step sees the paths of all three modes.
-source [file join [file dirname [info script]] full.sdc]
+source [file join [file dirname [info script]] 1g25/full.sdc]
 
 # MODES
 # Both switch sides stay live, so that eco paths are repaired too. Full mode's budgets are the
@@ -42,3 +43,23 @@ set_input_delay {*}$scan_reference -max 4000 -add_delay $data_inputs
 set_input_delay {*}$scan_reference -min -10 -add_delay $data_inputs
 set_output_delay {*}$scan_reference -max 4000 -add_delay $data_outputs
 set_output_delay {*}$scan_reference -min 0 -add_delay $data_outputs
+
+# CORE RESET INTO SHIFT BOUNDS
+# The core reset reaches lte_ready and nr_ready through logic. Full mode bounds that path to one
+# clk_full period against the outputs' budget; here the outputs also carry shift mode's 4 ns budget
+# against scan_clk, and full mode's bound against it would ask for -3.2 ns. Shift mode bounds the
+# reset to 10 ns (constraints/shift.sdc), so every path of the reset captured by scan_clk takes that
+# bound here, and the full-mode bound stays on every other path.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks scan_clk]
+
+# CORE PORTS ACROSS THE SWITCH SIDES
+# Here clk_full and clk_eco both clock every core register, so a core port that full mode budgets
+# against clk_full would also take the switch sides' bound of one clk_full period, clock latency
+# ignored, into the same registers as clk_eco captures them, and the other way round. No mode has
+# such a path, since one side clocks the core at a time, and eco mode's port budgets are looser
+# than full mode's, which these registers meet as clk_full captures them. Left in, the bound
+# missed by some 95 ps at 0.8 ns without a real path behind it and led the repair.
+set core_port_inputs [get_ports {lte_valid lte_data* lte_tag* nr_valid nr_data* nr_tag* ifft_ready}]
+set core_port_outputs [get_ports {lte_ready nr_ready ifft_valid ifft_data* ifft_tag*}]
+set_false_path -from $core_port_inputs -to [get_clocks clk_eco]
+set_false_path -from [get_clocks clk_eco] -to $core_port_outputs
