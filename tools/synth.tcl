@@ -25,7 +25,8 @@ set_design_rules -same_polarity
 set_clock_gating -off
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A grade's mode file sources the shared rules from the folder above its own, and sign-off's helper.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file join [file dirname $::env(SYNTH_SDC)] ..]] $::env(SYNTH_SDC)
 
 # BUILD
 synthesize -effort medium -stages $out/stages

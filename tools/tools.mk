@@ -67,7 +67,7 @@ equivalence = THREADS=$(THREADS) SLOW_LIBS="$(SLOW_LIBS)" STAGES=$(abspath $(SYN
 # REPORTS
 # $(call timing_report,stage,mode,corner,tree built 0 or 1[,extract or a SPEF])
 timing_report = REPORT_LIBS="$(call corner_libs,$(3))" REPORT_DB=$(abspath $(LAYOUT_RESULTS))/$(1).odb \
-    REPORT_SDC=$(abspath constraints/$(2).sdc) REPORT_CORNER=$(3) REPORT_TREE=$(4) REPORT_PARASITICS=$(5) \
+    REPORT_SDC=$(abspath $(REPORT_CONSTRAINTS)/$(2).sdc) REPORT_CORNER=$(3) REPORT_TREE=$(4) REPORT_PARASITICS=$(5) \
     PLATFORM_HOME=$(PLATFORM_HOME) \
     $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/report_timing.tcl > $(LAYOUT_WORK)/reports/$(1)_$(2)_$(3).rpt 2>&1
 # $(call congestion_report,stage)
