@@ -131,6 +131,22 @@ check-floorplan: place
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_WORK)/floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL)' $(CHECK_WORK)/floorplan.log | tail -n 30; exit $$status
 
+# Outline, pins and macro places of a layout must equal R28's, the layout of 1.2's floorplan from
+# which 2.0 keeps them (tests/floorplan_r28.txt, written by scripts/floorplan_table.py from R28's
+# final DEF). FLOORPLAN_TABLE_DEF picks the layout; the bad copy moves one pin by one track.
+FLOORPLAN_TABLE := tests/floorplan_r28.txt
+FLOORPLAN_TABLE_DEF ?= $(PLACED_DEF)
+.PHONY: check-floorplan-table test-floorplan-table
+check-floorplan-table:
+	python3 scripts/floorplan_table.py check $(FLOORPLAN_TABLE_DEF) $(FLOORPLAN_TABLE)
+test-floorplan-table:
+	@mkdir -p $(CHECK_WORK)
+	perl -pe 'if (/^    - lte_valid / .. /\+ FIXED/) { s/\+ FIXED \( (-?\d+) (-?\d+) \)/"+ FIXED ( $$1 " . ($$2 + 144) . " )"/e }' \
+	    $(FLOORPLAN_TABLE_DEF) > $(CHECK_WORK)/pin_moved.def
+	@! cmp -s $(FLOORPLAN_TABLE_DEF) $(CHECK_WORK)/pin_moved.def
+	@$(call expect_failure,python3 scripts/floorplan_table.py check $(CHECK_WORK)/pin_moved.def $(FLOORPLAN_TABLE),\
+	    $(CHECK_WORK)/pin_moved.log,^FAIL .* differs from,layout with lte_valid moved by one track)
+
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
