@@ -104,7 +104,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(DIGESTS)/cts
 	@$(call export_def,4_cts)
 	@mkdir -p $(LAYOUT_WORK)/reports
 	@$(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),$(call timing_report,4_cts,$(mode),$(corner),1) &&)) true
-	@$(call clock_check,4_cts)
+	@$(call clock_check,4_cts,,1g25)
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 $(LAYOUT_RESULTS)/5_route.odb: $(DIGESTS)/route
@@ -119,7 +119,7 @@ $(LAYOUT_RESULTS)/6_final.gds: $(DIGESTS)/final
 	$(layout_make) do-finish do-gds
 	@$(call picture,6_final)
 	@$(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),$(call timing_report,6_final,$(mode),$(corner),1,$(abspath $(LAYOUT_RESULTS))/6_final.spef) &&)) true
-	@$(call clock_check,6_final,$(abspath $(LAYOUT_RESULTS))/6_final.spef)
+	@$(call clock_check,6_final,$(abspath $(LAYOUT_RESULTS))/6_final.spef,$(GRADES))
 	python3 scripts/check_scan.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt --max-enable-fanout 64 \
 	    > $(LAYOUT_WORK)/reports/6_final_scan_check.rpt 2>&1 || (tail -n 20 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt; false)
 	@tail -n 2 $(LAYOUT_WORK)/reports/6_final_scan_check.rpt
@@ -154,20 +154,26 @@ timing:
 	@grep -H '^worst register slack' $(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),\
 	    $(LAYOUT_WORK)/reports/$(TIMING_STAGE)_$(mode)_$(corner).rpt))
 
-# Insertion, skew and port register offsets in every mode at both corners on the latest tree.
-# $(call clock_check,stage[,SPEF])
+# Insertion, skew and port register offsets in every mode at both corners on the latest tree, with
+# the mode files of each grade named (1g0 in constraints/, 1g25 in constraints/1g25/); the port
+# registers are held to the own 30 ps and to 5% of the grade's core period.
+# $(call clock_check,stage,SPEF or empty,grades)
+GRADES := 1g0 1g25
+grade_sdc_prefix = $(if $(filter 1g25,$(1)),1g25/)
 define clock_check
 	@mkdir -p $(LAYOUT_WORK)/reports
-	@status=0; $(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),\
-	    $(call clock_tree_report,$(1),$(mode),$(corner),$(2)) > $(LAYOUT_WORK)/reports/$(1)_clock_$(mode)_$(corner).rpt 2>&1 \
-	    || status=1; grep -E '^(FIGURE|FAIL|Error)' $(LAYOUT_WORK)/reports/$(1)_clock_$(mode)_$(corner).rpt;)) exit $$status
+	@status=0; $(foreach grade,$(3),$(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),\
+	    $(call clock_tree_report,$(1),$(call grade_sdc_prefix,$(grade))$(mode),$(corner),$(2)) \
+	        > $(LAYOUT_WORK)/reports/$(1)_clock_$(grade)_$(mode)_$(corner).rpt 2>&1 || status=1; \
+	    grep -E '^(FIGURE|FAIL|Error)' $(LAYOUT_WORK)/reports/$(1)_clock_$(grade)_$(mode)_$(corner).rpt | sed 's/^/$(grade) /';))) \
+	    exit $$status
 endef
 clocks:
-	$(call clock_check,$(or $(CLOCK_STAGE),6_final),$(if $(filter 6_final,$(or $(CLOCK_STAGE),6_final)),$(abspath $(LAYOUT_RESULTS))/6_final.spef))
+	$(call clock_check,$(or $(CLOCK_STAGE),6_final),$(if $(filter 6_final,$(or $(CLOCK_STAGE),6_final)),$(abspath $(LAYOUT_RESULTS))/6_final.spef),$(GRADES))
 
 # Views for the SoC, from the final layout: the GDS, the abstract as the L, the parasitics at each
-# corner that sign-off extracts, a timing view for each mode and corner, the final netlist, each
-# mode's constraints standing alone and the scan chain table. Each mode's constraints are read at
+# corner that sign-off extracts, a timing view for each mode and corner of each speed grade, the
+# final netlist, each mode's constraints of each grade standing alone and the scan chain table. Each mode's constraints are read at
 # both corners in one session, which fixes the port reference pins; the standalone file must then
 # leave the timer with the same constraints, endpoints and slacks, and read without a warning. The
 # timing views are written from copies without the port driving cells, which a view would count
@@ -175,6 +181,10 @@ clocks:
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_TEST := build/handoff_test
 HANDOFF_SPEF_CORNERS := slow fast typical
+# Each mode of each grade: the 1.0 GHz files in constraints/, the 1.25 GHz ones in constraints/1g25/,
+# written to the same places under the hand-off's constraints/, with views gridasm_MODE_CORNER.lib
+# and gridasm_1g25_MODE_CORNER.lib.
+HANDOFF_MODES := $(LAYOUT_MODES) $(addprefix 1g25/,$(LAYOUT_MODES))
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef
 IFFT_STANDIN := tests/fixtures/ifft_standin.lef
@@ -204,13 +214,13 @@ $(HANDOFF)/passed: $(LAYOUT_RESULTS)/6_final.gds $(CONSTRAINTS) $(HANDOFF_SCRIPT
 # The views of the final layout in LAYOUT_RESULTS, written to HANDOFF.
 .PHONY: handoff-views
 handoff-views:
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(HANDOFF)/logs
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints/1g25 $(HANDOFF_WORK)/1g25 $(HANDOFF)/logs
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF)/gridasm.gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm.def
 	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/gridasm.v
 	$(call handoff_parasitics,$(HANDOFF_WORK)/gridasm.spef) || { tail -n 20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	for corner in $(HANDOFF_SPEF_CORNERS); do cp $(HANDOFF_WORK)/gridasm.spef $(HANDOFF)/gridasm_$$corner.spef; done
-	@$(foreach mode,$(LAYOUT_MODES),\
+	@$(foreach mode,$(HANDOFF_MODES),\
 	    echo "constraints: $(mode)" && \
 	    { $(call handoff_summary,constraints/$(mode).sdc,$(HANDOFF_WORK)/gridasm.spef,$(HANDOFF_WORK)/$(mode)_original) \
 	        || { tail -n 20 $(HANDOFF_WORK)/$(mode)_original.log; exit 1; }; } && \
@@ -220,17 +230,17 @@ handoff-views:
 	        || { tail -n 20 $(HANDOFF_WORK)/$(mode)_standalone.log; exit 1; }; } && \
 	    $(call same_constraints,$(mode)) && \
 	    cat $(HANDOFF_WORK)/$(mode)_original.pins $(HANDOFF_WORK)/$(mode)_standalone.txt &&) true
-	@$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
-	    { $(call handoff_views,$(mode),$(corner),$(HANDOFF_WORK)/$(mode)_view.sdc,$(HANDOFF)/gridasm_$(corner).spef) \
-	        || { tail -n 20 $(HANDOFF)/logs/views_$(mode)_$(corner).log; exit 1; }; } && \
-	    python3 scripts/liberty_note.py $(HANDOFF)/gridasm_$(mode)_$(corner).lib --sdc $(HANDOFF)/constraints/$(mode).sdc &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
+	    { $(call handoff_views,$(subst /,_,$(mode)),$(corner),$(HANDOFF_WORK)/$(mode)_view.sdc,$(HANDOFF)/gridasm_$(corner).spef) \
+	        || { tail -n 20 $(HANDOFF)/logs/views_$(subst /,_,$(mode))_$(corner).log; exit 1; }; } && \
+	    python3 scripts/liberty_note.py $(HANDOFF)/gridasm_$(subst /,_,$(mode))_$(corner).lib --sdc $(HANDOFF)/constraints/$(mode).sdc &&)) true
 	python3 scripts/lef_overlap.py $(HANDOFF_WORK)/gridasm_blocked.lef $(HANDOFF_WORK)/gridasm_shapes.lef flow/config.mk \
 	    $(HANDOFF)/gridasm.lef --tech $(TECH_LEF)
 	python3 scripts/scan_table.py $(HANDOFF)/gridasm.v $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF)/gridasm_scan_chains.txt
 	python3 scripts/spare_table.py $(LAYOUT_RESULTS)/6_final.def $(HANDOFF)/gridasm_spare_cells.txt $(spare_table_used)
 	@for file in gridasm.gds gridasm.lef gridasm.v gridasm_scan_chains.txt gridasm_spare_cells.txt \
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),gridasm_$(corner).spef) \
-	    $(foreach mode,$(LAYOUT_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(mode)_$(corner).lib)); do \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc $(foreach corner,$(LAYOUT_CORNERS),gridasm_$(subst /,_,$(mode))_$(corner).lib)); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@status=0; for check in check-handoff-notch check-handoff-abstract check-handoff-route; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

@@ -137,9 +137,9 @@ check-floorplan: place
 FLOORPLAN_TABLE := tests/floorplan_r28.txt
 FLOORPLAN_TABLE_DEF ?= $(PLACED_DEF)
 .PHONY: check-floorplan-table test-floorplan-table
-check-floorplan-table:
+check-floorplan-table: place
 	python3 scripts/floorplan_table.py check $(FLOORPLAN_TABLE_DEF) $(FLOORPLAN_TABLE)
-test-floorplan-table:
+test-floorplan-table: place
 	@mkdir -p $(CHECK_WORK)
 	perl -pe 'if (/^    - lte_valid / .. /\+ FIXED/) { s/\+ FIXED \( (-?\d+) (-?\d+) \)/"+ FIXED ( $$1 " . ($$2 + 144) . " )"/e }' \
 	    $(FLOORPLAN_TABLE_DEF) > $(CHECK_WORK)/pin_moved.def
@@ -152,25 +152,28 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-release-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
-ci: check check-placed check-floorplan test-scan-checks equivalence signoff-early test-grade-design signoff-grade-early
+ci: check check-placed check-floorplan check-floorplan-table test-floorplan-table test-scan-checks equivalence signoff-early \
+    test-grade-design signoff-grade-early
 
 # SIGN-OFF
-# Every result from the RTL to GDS and the hand-off views, then the whole sign-off and the
-# project's own scripts for the targets that sign-off does not measure, then the 1.25 GHz
-# constraint comparison and the trial timing of the layout at both grades. Each step runs even
-# when one before it failed, and any failure fails the target; the trial's own timing misses do
-# not.
+# Every result from the RTL to GDS and the hand-off views of both grades, then the whole sign-off of
+# the one layout under each grade's configuration, one after the other, and the project's own
+# scripts for the targets that sign-off does not measure, at both grades where the figure depends
+# on the clock, and the check that the 1.25 GHz constraints differ from the 1.0 GHz ones only in the
+# grade's figures. Each step runs even when one before it failed, and any failure fails the target.
 .PHONY: signoff own-checks
 signoff: final handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/gridasm || status=1; \
+	    signoff run $(GRADE_CONFIG) -j 6 --out build/signoff/gridasm_1g25 || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    $(MAKE) --no-print-directory grade-constraints test-grade-constraints || status=1; \
-	    $(MAKE) --no-print-directory grade-trial test-grade-trial-tables || status=1; exit $$status
+	    $(MAKE) --no-print-directory grade-constraints test-grade-constraints || status=1; exit $$status
 
 # The floorplan check reads the routed DEF, which still carries the notch's routing blockages; the
-# final stage adds only fill. The chain check and its bad copies run on the final netlist.
+# final stage adds only fill. The chain check and its bad copies run on the final netlist. The
+# switch bench and the benches' period checks run at both grades' periods (BENCH_PERIODS).
 own-checks: final test-switch test-xprop equivalence
 	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks
+	$(MAKE) --no-print-directory check-floorplan-table test-floorplan-table FLOORPLAN_TABLE_DEF=$(LAYOUT_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory test-scan-checks SCAN_CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 

@@ -161,6 +161,14 @@ foreach clock $clocks {
 if {!$counted} { error "no port register found in mode $mode" }
 puts [format "FIGURE port_offset_%s_%s_ps %.1f" $mode $corner $worst_offset]
 verdict [expr {$worst_offset <= $limit}] [format "port registers in %s within %.1f ps of their mean, limit %.0f" $mode $worst_offset $limit]
+# The sign-off rule of the grade, 5% of the core clock's period in the constraints read: 40 ps at
+# 0.8 ns, 50 ps at 1.0 ns. The own limit above is the tighter one at both grades.
+set period [get_property [get_clocks $source] period]
+if {![string is double -strict $period] || $period <= 0} { error "no period of $source" }
+set grade_limit [expr {0.05 * $period}]
+puts [format "FIGURE port_offset_bound_%s_%s_ps %.1f" $mode $corner $grade_limit]
+verdict [expr {$worst_offset <= $grade_limit}] [format "port registers in %s within %.1f ps of their mean, 5%% of %s's %.0f ps period is %.1f" \
+    $mode $worst_offset $source $period $grade_limit]
 
 # VERDICT
 if {$failures} {
