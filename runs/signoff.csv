@@ -6,19 +6,19 @@ gridasm,bench_ingress_res_per_kcycle,2000
 gridasm,bench_latency_cycles,5
 gridasm,bench_mode_switch_cycles,21515
 gridasm,bench_switch_min_pulse_ps,500
-gridasm,cell_area_um2,6884.71
+gridasm,cell_area_um2,6960.74
 gridasm,core_area_um2,41085.3
 gridasm,die_area_um2,41990.4
 gridasm,excepted_endpoints,3268
 gridasm,exceptions,34
-gridasm,hold_slack_ns,0.009604
+gridasm,hold_slack_ns,0.009795
 gridasm,max_delays_ns,21.1725
 gridasm,period_ns,1
-gridasm,power_mw,38.6684
-gridasm,setup_slack_ns,0.065552
-gridasm,synth_cells,30600
+gridasm,power_mw,38.401
+gridasm,setup_slack_ns,0.127459
+gridasm,synth_cells,30628
 gridasm,timed_endpoints,66079
-gridasm,wire_length_um,270484
+gridasm,wire_length_um,282467
 gridasm-count_hold,bench_cycles,23592
 gridasm-count_hold,bench_feed_res_per_kcycle,2000
 gridasm-count_hold,bench_hold_set_edge_cycles,32
