@@ -392,8 +392,9 @@ The rows above name scripts and targets of release 1.3 (``eco/count_hold/``, ``m
 eco-fixed-cells-checks``, ``make check-release-1-2``), which are in the release commit tagged v1.3
 and no longer in the sources of 2.0.
 
-The plan of release 2.0, the 1.25 GHz speed grade, was reviewed in the same way. Its three findings
-are listed below with the test or run that covers each.
+The plan of release 2.0, the 1.25 GHz speed grade, was reviewed in the same way: three findings on
+the groundwork, then five on the closure plan that followed the trial. Each is listed below with the
+test or run that covers it.
 
 .. list-table:: Review findings, release 2.0
    :header-rows: 1
@@ -435,3 +436,65 @@ are listed below with the test or run that covers each.
        bound of the faster grade, and the tree is balanced to it.
      - the clock tree report's port-register offsets against 40 ps in the
        1.25 GHz trial record; sign-off's clock check of both grades
+   * - An added gain register was planned in the wrong unit and at the
+       wrong cost. Latency counts from a symbol's last port beat to its
+       first feed word, so it would not grow; what moves is ``prb_merge``'s
+       three-deep pipe, whose ``busy`` is the mode controller's drain
+       condition, so a drain after a lost time base could end with the
+       symbol's last beats in flight.
+     - high
+     - A gain register, if one is needed, is a fourth merge pipe stage with
+       ``busy`` over all four and its own load flop and clock gate. None was
+       needed: the layout synthesized at 0.8 ns meets it with the RTL of
+       1.3, so latency, the merge pipe and ``busy`` are unchanged.
+     - R31 with no failing endpoint in the gain multipliers at 0.8 ns
+       (*R29 to R31: the layout of release 2.0*); the locked bench's
+       mode_switch and rf_edge runs pass at 1.0 and 0.8 ns on the
+       unchanged RTL
+   * - The 37 to 51 ps by which capture precedes launch was blamed on the
+       gain stage's gated branches, but it is on the worst path of every
+       unit, so it is most likely derate on the common tree.
+     - medium
+     - The record breaks one worst path's clock down: 35.5 of its 41.4 ps
+       are the late and early derate on the 248 ps that launch and capture
+       share, which pessimism removal credits (35.6 ps); the leaf buffers
+       differ by 5.9 ps. The tree was not changed.
+     - the breakdown of R29's worst path in *R29 to R31: the layout of
+       release 2.0*; insertion 304.4 ps by the own clock report, hold
+       +9.8 ps at FF in sign-off at both grades
+   * - The plan's opening still named registers in the ring registers'
+       count path and in the scheduler and CRS paths, against its own
+       closure list; a register in the due compare breaks the three-cycle
+       ``valid_history`` guard, one in the counter add the ``COUNT_HOLD``
+       rule.
+     - medium
+     - Synthesis and layout at 0.8 ns first, then Vt and sizing, and a
+       register only where a report calls for it. No register was added in
+       the scheduler, the ring registers or the CRS generator; the
+       specification's scheduler and counter rules are unchanged.
+     - R31 meets 0.8 ns with the RTL of 1.3; the locked bench's rf_edge and
+       hold_edges runs pass at 1.0 and 0.8 ns
+   * - The multiplier register was chosen without trying the fix that the
+       path points to: R28's final add was a ripple because it was
+       synthesized against 1.0 GHz.
+     - high
+     - Synthesis, placement and repair read the 1.25 GHz full mode. The
+       synthesized estimate meets 800 ps (by 1 ps), its latest path is a
+       carry-save row of the multiplier, not the final add, and the routed
+       layout meets 0.8 ns without an RTL change. Two bounds of the layout's
+       own constraints that no mode has held the repair back in R29 and R30
+       and were removed.
+     - synthesized estimate and placed timing by unit against the trial in
+       *R29 to R31: the layout of release 2.0*; sign-off's timing of R31 at
+       both grades
+   * - The grade asked for no switch output pulse under 400 ps, which the
+       root mux's static distortion cannot meet by sizing, and which the
+       1.0 GHz grade judges otherwise.
+     - medium
+     - The criterion is the requirements' one: no short pulse during a
+       switch, from the pulse bench and the mode switch run at each period;
+       the static distortion is judged by the registers' pulse-width checks
+       at both grades; the switch cells are not resized.
+     - switch pulse bench at 1.0 and 0.8 ns on seeds 1 to 4 (shortest 500
+       and 400 ps, ``make own-checks`` on R31); sign-off's pulse-width items
+       (+425.8 ps at 1.0 GHz, +325.8 ps at 1.25 GHz, full mode at SS)

@@ -18,7 +18,7 @@ Clocks
      - source
      - relation
    * - ``clk_full``
-     - 1.000 GHz
+     - 1.000 GHz, or 1.25 GHz in the faster part (section Speed grades)
      - SoC PLL
      - asynchronous to all others
    * - ``clk_eco``
@@ -144,7 +144,8 @@ Port budgets
 
 Each functional port is timed against the clock of its interface, with the
 reference taken at the mean arrival of the registers of that clock. The
-budget is the delay left outside the block.
+budget is the delay left outside the block. The full-mode figures below are those of the 1.0 GHz grade;
+the 1.25 GHz grade's follow the table, in Speed grades.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -194,6 +195,50 @@ The minimum delay outside is 0 for every port. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output carries 4 fF. The resets are
 asynchronous and bounded to one period of their domain up to the
 synchronizer.
+
+Speed grades
+------------
+
+The same layout serves both parts. The 1.25 GHz grade changes only what depends on the
+``clk_full`` period; every other figure above holds at both grades.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``clk_full`` period, setup uncertainty
+     - 1,000 ps, 30 ps
+     - 800 ps, 24 ps
+   * - ``lte_*``, ``nr_*`` data and valid, in, full mode
+     - 450 ps
+     - 360 ps
+   * - ``lte_ready``, ``nr_ready``, out, full mode
+     - 400 ps
+     - 320 ps
+   * - ``ifft_valid``, ``ifft_data``, ``ifft_tag``, out, full mode
+     - 400 ps
+     - 320 ps
+   * - ``ifft_ready``, in, full mode
+     - 450 ps
+     - 360 ps
+   * - crossing bounds with ``clk_full`` on one side, and the core reset and scan ports in full mode
+     - 1,000 ps
+     - 800 ps
+   * - port registers from the mean core arrival (sign-off rule, 5% of the period)
+     - 50 ps
+     - 40 ps
+   * - macro power of the requirements (buffer macro, context macro)
+     - 1.5 mW, 0.6 mW
+     - 1.875 mW, 0.75 mW
+   * - constraints and timing views of the hand-off
+     - ``constraints/MODE.sdc``, ``gridasm_MODE_CORNER.lib``
+     - ``constraints/1g25/MODE.sdc``, ``gridasm_1g25_MODE_CORNER.lib``
+
+Eco and shift mode are the same at both grades, apart from the crossing bounds to ``clk_full``
+in eco mode. Latency stays at most 12 core cycles (5 measured) and throughput two REs a cycle
+each way at either grade.
 
 Register ring
 =============
@@ -390,7 +435,7 @@ there is committed.
        (``make check-handoff-route``) must route every feed net to it
    * - timing views
      - ``gridasm_MODE_CORNER.lib`` for full, eco and shift at slow (SS) and
-       fast (FF)
+       fast (FF) at 1.0 GHz, and ``gridasm_1g25_MODE_CORNER.lib`` at 1.25 GHz
      - one session for each mode and corner, with that corner's Liberty and
        SPEF and the mode's standalone constraints without
        ``set_driving_cell``; each holds the arcs from the core clock to
@@ -403,7 +448,8 @@ there is committed.
      - extracted from the final DEF as sign-off extracts them; ASAP7 has one
        set of extraction rules, so the three files are equal
    * - constraints
-     - ``constraints/full.sdc``, ``eco.sdc``, ``shift.sdc``
+     - ``constraints/full.sdc``, ``eco.sdc``, ``shift.sdc`` at 1.0 GHz and the
+       same names under ``constraints/1g25/`` at 1.25 GHz
      - each mode in one file that sources nothing, with resolved values and the
        reason comment of every exception; the port references are the
        registers nearest the mean clock arrival at both corners
@@ -454,7 +500,7 @@ The layout of 2.0 is a new layout built from these sources. Its outline,
 pins, pin order, ports, macros and floorplan are those of 1.2 and 1.3, and
 so are the outline and openings of the abstract and the port budgets.
 Sign-off times full mode with ``clk_full`` at 1.0 GHz, as for the earlier
-releases. The figures in the sections above come from the layouts they
+releases, and the same layout again at 1.25 GHz (section Speed grades). The figures in the sections above come from the layouts they
 name, and the sign-off of 2.0 measures timing, static drop and power again
 on the new layout.
 

@@ -254,6 +254,49 @@ something are linked in the last column.
      - 0
      - 6,884.7
      - ``r12_release_2_0_base.rst``
+   * - R29a
+     - the sources of 2.0, synthesis against the 1.25 GHz full mode, which could not source its
+       shared rules (a warning only), so no path was timed and the netlist was built for area
+     - stopped during placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r14_release_2_0.rst``
+   * - R29
+     - the same, synthesis timed at 0.8 ns (its estimate met 800 ps by 1 ps), layout constraints on
+       the 1.25 GHz full mode; reports at 0.8 ns from here on
+     - final (GDS)
+     - -45.1
+     - -205.6
+     - +35.1 / +10.6 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r14_release_2_0.rst``
+   * - R30
+     - R29 with the core reset held to shift mode's bound where scan_clk captures it in the layout
+       constraints
+     - final (GDS)
+     - -39.0
+     - -103.8
+     - n/a / +5.8 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r14_release_2_0.rst``
+   * - R31
+     - R30 with no core port path to clk_eco captures in the layout constraints; 41,879 cells
+     - final (GDS)
+     - +17.7
+     - 0
+     - +26.8 / +11.3 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r14_release_2_0.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 

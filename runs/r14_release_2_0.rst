@@ -1,0 +1,197 @@
+R29 to R31: the layout of release 2.0 at 0.8 ns
+===============================================
+
+Release 2.0 is one layout signed off with ``clk_full`` at 1.25 GHz (0.8 ns) and at 1.0 GHz.
+R28, the base of 2.0, was synthesized and laid out for 1.0 GHz, and timed at 0.8 ns it failed
+setup in full mode at SS on 216 endpoints, worst -128.4 ps, TNS -13.9 ns (*R28 at 1.25 GHz:
+timing trial of the speed grade*). The closure plan put synthesis and layout against the faster
+clock first, then Vt and sizing, and RTL changes only where a report of the 0.8 ns netlist calls
+for them. This record gives the runs that made the layout of 2.0 and what each decided.
+
+The bench files are those of the groundwork and were not edited (``signoff lock``: LOCK PASS, the
+three bench files equal to the locked ones). The RTL is that of R28: no report of the 0.8 ns
+netlist called for an RTL change (below).
+
+Runs
+----
+
+All runs use the sources of main with the layout inputs of the commit named; the flow's figures
+are at SS with the 1.25 GHz mode files and the flow's own extraction, sign-off's with its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Run
+     - What changed
+     - Result at 0.8 ns
+   * - R29a
+     - synthesis reads ``constraints/1g25/full.sdc``, the layout constraints source the 1.25 GHz
+       full mode
+     - synthesis could not source the shared rules from the folder above the grade's file (a
+       warning, SDC-002 in ``build/synth/synth.log``), timed no path and built the netlist for
+       area; stopped during placement. The synthesis script now names that folder readable
+       (97b8f35)
+   * - R29
+     - synthesis timed at 0.8 ns
+     - routed: 9 failing endpoints, worst -45.1 ps, TNS -205.6 ps (release scheduler 8, worst
+       -45.1 at ``u_sched.pair_greater[5]``; NR gain 1, -23.3); hold +10.6 ps at FF
+   * - R30
+     - layout constraints: the core reset takes shift mode's 10 ns bound where ``scan_clk``
+       captures it
+     - routed: worst -39.0 ps at ``u_sched.pair_greater[3]``, TNS -103.8 ps; hold +5.1 ps at FF
+   * - R31
+     - layout constraints: no path from a core port to a ``clk_eco`` capture or back
+     - routed: no failing endpoint, +17.7 ps (flow), hold +11.3 ps at FF (flow); sign-off's
+       timing: +23.5 ps setup in full mode at SS, +9.8 ps hold at FF, every timing check passed
+       in both configurations
+
+R31 is the layout of 2.0 (45dd53c for its layout inputs; the commits after it change no input
+of the flow's stages).
+
+Step 1: synthesis and layout at 0.8 ns
+--------------------------------------
+
+Synthesis's estimate of R29's netlist (``build/synth/synth.log``)::
+
+    Note: [FLOW-040] 30641 cells, 10448 of them registers, area 13815.7; the clock of 800 ps is
+    met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+    Note: [FLOW-046] the latest path runs from u_lte_gain.double_reg[0]$_DFF_P_/QN to
+    u_lte_gain.multiplier[2].sum_reg[9]$_DFF_P_/D
+
+No clock was relaxed (no FLOW-042). Its own timing by ideal clocks and fan-out wires, before any
+repair, reads -73.4 ps worst and -5.35 ns total (``results.rpt``). The latest path of the estimate
+is a stage of the multiplier's carry-save rows (three full adders), not the final add that the
+trial found as a ripple of 11 to 13 cells: built against 0.8 ns, the final add is no longer the
+longest path of the gain stage.
+
+Placed timing of R31 at SS at 0.8 ns (3_place, wires estimated from the placement, tree not
+built, ``constraints/1g25/full.sdc``), by unit, against the trial's routed R28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - R31 placed: endpoints, worst (ps), TNS (ps)
+     - R28 trial, routed: endpoints, worst (ps)
+   * - gain multipliers
+     - NR 8, -76.8, -331.1; LTE 3, -28.4, -40.0
+     - 165, -128.4
+   * - release scheduler
+     - 0
+     - 24, -112.8
+   * - ring registers, CRS generator, symbol buffer, merge
+     - 0
+     - 17, 1, 8, 1
+   * - ports
+     - 1, -44.4
+     - 0
+   * - mode controller
+     - 1, -28.8
+     - 0
+
+The repair after the tree (``4_1_cts.log``) closed these and the routed R31 has none. In R29 and
+R30 the repair did not reach them; its log named the cause:
+
+- R29: ``The worst path runs from rst_core_n to lte_ready, with slack -3414.934`` and ``The miss
+  is over 4 % of the period, so it was not closed at higher prices``. The layout constraints hold
+  all three modes at once: full mode bounds the core reset to one ``clk_full`` period, and the
+  same outputs carry shift mode's 4 ns budget against ``scan_clk``, so the reset's path to
+  ``lte_ready`` was asked to arrive 3.2 ns before the edge. No mode has that path; shift mode
+  bounds the reset to 10 ns. The layout constraints now give the reset that bound where
+  ``scan_clk`` captures it (R30).
+- R30: ``The worst path runs from ifft_ready to u_feed.skid_count\[2\]$_DFF_P_/D, with slack
+  -94.509``. Both switch sides clock every core register in the layout constraints, so
+  ``ifft_ready``, budgeted against ``clk_full``, also took the switch sides' bound of one
+  ``clk_full`` period with clock latency ignored into the same register as ``clk_eco`` captures
+  it. One side clocks the core at a time, and eco mode's port budgets are looser, so no mode has
+  that path either. The layout constraints now cut core port paths to and from ``clk_eco``
+  captures (R31). Sign-off's constraints are untouched: both bounds were of the layout's own file.
+
+Clock offset on the worst path (finding 29), R29's worst path with the flow's extraction: the
+launch clock reaches ``u_sched.ahead[1][21]`` at 277.7 ps and the capture clock reaches
+``u_sched.pair_greater[5]`` at 236.3 ps, 41.4 ps earlier. Both run the same buffers down to
+``clkbuf_5_15__f__11276_``, which the late clock passes at 247.9 ps and the early one at 212.4 ps:
+35.5 ps of the offset is the late and early derate on that common 248 ps, and the timer credits
+35.6 ps of clock reconvergence pessimism for it. The rest, 5.9 ps, is the two leaf buffers
+(28.9 ps and 0.9 ps of wire against 23.6 ps and 0.3 ps). So the design-wide offset is derate that
+pessimism removal gives back, not a branch that lags, and the tree was not changed. Insertion
+stays at 304.4 ps of 350 and hold at FF at +9.8 ps in sign-off.
+
+Step 2: RTL
+-----------
+
+No RTL change was made, because no report of the 0.8 ns netlist called for one:
+
+- Gain multipliers: no failing endpoint in the routed R31 at 0.8 ns in sign-off's timing; the
+  worst setup path of full mode at SS is ``ifft_ready`` to ``u_feed.skid_count[2]`` (+23.5 ps).
+  Neither the parallel-prefix form of the final add nor a fourth merge pipe stage was needed, so
+  latency, the merge pipe and ``busy`` are as in 1.3 (finding 28 and 31: no register added).
+- Symbol buffer: no failing endpoint; ``bank_read_select`` was not duplicated.
+- Release scheduler, ring registers, CRS generator, merge: no failing endpoint after the flow's
+  own sizing and Vt choice; no register in the due compare or the counter add (finding 30).
+
+Step 3: the layout
+------------------
+
+Outline, pins, macro places, power grid, clock trunk, spare groups and revision ties come from the
+unchanged floorplan scripts. ``tests/floorplan_r28.txt`` (written from R28's final DEF by
+``scripts/floorplan_table.py``) holds R28's outline, 310 pins with their 332 shapes and 13 macro
+places; R31's final DEF equals it (``make check-floorplan-table``), and a copy with ``lte_valid``
+moved by one track fails it (``make test-floorplan-table``).
+
+Own scripts on R31:
+
+- floorplan check (``scripts/check_floorplan.tcl`` on the routed DEF): pass, 57.9% of the L after
+  placement and repair, 58.1% with the spares (R28: 57.7%), 495 spare cells in 45 groups.
+- SLVT share (``scripts/vt_share.py``): 4.59%, 1,923 of 41,879 cells (RVT 36,910, LVT 3,046),
+  against 5.53% in R28. The flow's repair gives SLVT only where it gains; no share was forced.
+  Leakage was not separated from the power figure in this run.
+- clocks (``make clocks``, both grades' mode files, SS and FF on the flow's SPEF): insertion from
+  ``clk_full`` 304.4 ps and from ``clk_eco`` 302.8 ps at SS (limit 350), core skew 26.7 ps at SS
+  and 23.1 ps at FF (limit 80), port registers within 9.4 ps at SS and 5.9 ps at FF of the mean
+  (own limit 30 ps; 40 ps at 0.8 ns and 50 ps at 1.0 ns from 5% of the period). The grade bound
+  fails on a copy of the constraints with ``clk_full`` at 150 ps (7.5 ps against 9.4 ps).
+- fixed cells and chains on the final netlist (in ``make final``): 495 spare cells and 16
+  revision ties where placement put them; 16 chains of 652 or 653 flops, 10,436 scan flops, 3
+  lockup latches.
+- hand-off (``make handoff``, 2 minutes): GDS, abstract, netlist, parasitics, standalone
+  constraints of each mode of each grade and timing views of each mode and corner of each grade;
+  notch, abstract and route trial checks pass (82 feed nets, 0 violations).
+
+Sign-off of both grades
+-----------------------
+
+- ``signoff run signoff/gridasm_1g25.toml --only timing`` and ``signoff/gridasm.toml --only
+  timing`` on R31, each with its own ``--out``: every timing check of both passed, but the
+  1.25 GHz slack check failed on its pending row, under which nothing failed any more; the row
+  was removed.
+- S30: ``signoff run signoff/gridasm.toml --record`` on R31: SIGNOFF PASS gridasm, 28 passed;
+  setup +127.5 / +322.6 / +476.3 ps full / eco / shift at SS (shift: to ``scan_out[15]``), hold +9.8 ps at FF, IR drop
+  0.86% (VDD) and 0.71% (VSS), 38.4 mW (TT, full mode; estimates through the fakeram views),
+  mutants 30 of 30 and 16 of 20, coverage 97.9% and 96.9%.
+
+Worst slack of each mode from sign-off's slack items of R31 (ps; S30 at 1.0 GHz, the timing run
+``build/signoff/r31_1g25_timing`` at 1.25 GHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0 GHz
+     - 1.25 GHz
+   * - setup, full, SS
+     - +127.5
+     - +23.5 (``ifft_ready`` to ``u_feed.skid_count[2]``)
+   * - setup, eco, SS
+     - +322.6
+     - +228.6
+   * - setup, shift, SS (to ``scan_out[15]``)
+     - +476.3
+     - +476.3
+   * - hold, every mode, FF
+     - +9.8
+     - +9.8
+   * - pulse width, full, SS
+     - +425.8
+     - +325.8
