@@ -39,3 +39,23 @@ gridasm-count_hold,setup_slack_ns,0.053145
 gridasm-count_hold,synth_cells,30540
 gridasm-count_hold,timed_endpoints,66079
 gridasm-count_hold,wire_length_um,271999
+gridasm_1g25,bench_cycles,25365
+gridasm_1g25,bench_feed_res_per_kcycle,2000
+gridasm_1g25,bench_hold_set_edge_cycles,39
+gridasm_1g25,bench_ingress_res_per_kcycle,2000
+gridasm_1g25,bench_latency_cycles,5
+gridasm_1g25,bench_mode_switch_cycles,22911
+gridasm_1g25,bench_switch_min_pulse_ps,400
+gridasm_1g25,cell_area_um2,6960.74
+gridasm_1g25,core_area_um2,41085.3
+gridasm_1g25,die_area_um2,41990.4
+gridasm_1g25,excepted_endpoints,3268
+gridasm_1g25,exceptions,34
+gridasm_1g25,hold_slack_ns,0.009795
+gridasm_1g25,max_delays_ns,20.9725
+gridasm_1g25,period_ns,0.8
+gridasm_1g25,power_mw,46.9327
+gridasm_1g25,setup_slack_ns,0.023459
+gridasm_1g25,synth_cells,30628
+gridasm_1g25,timed_endpoints,66079
+gridasm_1g25,wire_length_um,282467
