@@ -648,3 +648,26 @@ Whole sign-off runs, each with the installed sign-off command:
      - 77c50b0, clean clone with an empty HOME, ``.ci/run``
      - passed, 19.4 minutes
      - ``r12_release_2_0_base.rst``
+   * - R31 timing
+     - 45dd53c (layout inputs), R31, ``--only timing`` of ``signoff/gridasm_1g25.toml`` and of
+       ``signoff/gridasm.toml`` side by side, each with its own ``--out`` (14 minutes)
+     - every timing check of both passed (1.25 GHz: setup +23.5 ps in full mode at SS, hold
+       +9.8 ps at FF); the 1.25 GHz slack check failed only on its pending row, under which nothing
+       failed any more, and the row was removed (cd55435)
+     - ``r14_release_2_0.rst``
+   * - own checks
+     - cd55435, R31's build, ``make handoff`` (2 minutes) and ``make own-checks`` (3.5 minutes)
+     - both passed: views and standalone constraints of both grades, notch, abstract and route
+       trial (82 of 82); switch bench at 1.0 and 0.8 ns (500 / 400 ps), reset X check,
+       equivalence, SLVT 4.59%, floorplan, clocks at both grades, fixed cells, floorplan table,
+       chains and scan shift test with every bad copy caught
+     - ``r14_release_2_0.rst``
+   * - S30
+     - cd55435, R31, ``signoff run signoff/gridasm.toml --record`` (19 minutes)
+     - SIGNOFF PASS gridasm, 28 passed; ``runs/signoff.csv`` gained R31's rows (c3aaee6)
+     - ``r14_release_2_0.rst``
+   * - S31
+     - cd55435, R31, ``signoff run signoff/gridasm_1g25.toml --record`` (25 minutes)
+     - SIGNOFF PASS gridasm_1g25, 28 passed, with the bench at 0.8 ns; ``runs/signoff.csv``
+       gained the grade's rows (cf7c6a0)
+     - ``r14_release_2_0.rst``

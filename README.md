@@ -11,54 +11,46 @@ one (eco mode) through a glitch-free clock switch, has full scan, and is laid ou
 an L-shaped outline around the IFFT engine. Software can freeze the seven event counters with
 `COUNT_HOLD` (`CONTROL` bit 1) to read them as one snapshot.
 
-Release 2.0 is to be one layout signed off at two speed grades, with `clk_full` at 1.0 GHz and at
-1.25 GHz, on the outline, pins, macros and floorplan of 1.2. The sources of main are its base:
-they carry the function of release 1.3 with `REVISION` at 0x20, and lay out R28, which is signed
-off at 1.0 GHz. The 1.25 GHz grade is open; its constraints and sign-off configuration exist, and
-R28 timed under them is the plan of the speed work.
+Release 2.0 is one layout signed off at two speed grades, with `clk_full` at 1.0 GHz and at
+1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3 and
+`REVISION` at 0x20. Main lays out R31 from its sources, synthesized and laid out against the
+1.25 GHz full mode. R31 passes the whole sign-off at 1.0 GHz and every timing check at 1.25 GHz;
+the release steps still open are listed below. The figures of this README come from the runs
+named beside them, made on the sources of cd55435 (layout inputs of 45dd53c).
 
-![Routed layout R28, the base of release 2.0](doc/layout.png)
+![Routed layout R31, the layout of release 2.0](doc/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plans is
 [doc/design_review.rst](doc/design_review.rst), verification is described in
 [doc/verification.rst](doc/verification.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Every layout and sign-off run is in [runs/](runs/runs.rst);
-R28's record is [runs/r12_release_2_0_base.rst](runs/r12_release_2_0_base.rst) and the 1.25 GHz
-trial's [runs/r13_trial_1g25.rst](runs/r13_trial_1g25.rst).
+R28's record is [runs/r12_release_2_0_base.rst](runs/r12_release_2_0_base.rst), the 1.25 GHz
+trial's [runs/r13_trial_1g25.rst](runs/r13_trial_1g25.rst), and the record of R29 to R31, the
+layout of 2.0, is [runs/r14_release_2_0.rst](runs/r14_release_2_0.rst).
 
 ## Status
 
-Release 1.3 is released at 0d4d0a0 (tag v1.3), a metal-only change on the 1.2 layout R26 (layout
-R27). Main has taken its function into the sources: the `COUNT_HOLD` changes to RTL, model, case
-generator, cases and benches are part of them, `REVISION` reads 0x20 from the revision ties, and
-the ECO folder, its sign-off configuration and the scripts that only the metal change used have
-left main. `make test-release-vectors` shows that the regenerated cases expect exactly what 1.3's
-did, apart from the ring case's `REVISION` word, and fails on a copy with one feed beat changed.
+Release 1.3 is released at 0d4d0a0 (tag v1.3). Main carries its function in the sources with
+`REVISION` 0x20 (`make test-release-vectors`: the cases expect what 1.3's did but for `REVISION`).
+The testbench is locked as it stood after the groundwork of 2.0 (`signoff lock` passes; the bench
+files are not edited), and every run passes on RTL at 1.0 and 0.8 ns.
 
-The testbench takes the core period of each run from `+period_ns` and derives every
-period-dependent figure from it; every run of both benches passes on RTL at 1.0 and at 0.8 ns, and
-so do the switch pulse bench and the unit benches. The bench is to be frozen as it stands before
-the speed work starts.
+R31 is the layout of 2.0. Synthesis and the layout flow now work to the 1.25 GHz full mode. The
+first layout so made, R29, missed 0.8 ns by 45.1 ps on 9 endpoints; the flow's repair was held
+back by two bounds of the layout's own constraints that no mode has (the core reset against shift
+mode's output budget, and core ports into `clk_eco` captures), and with both gone R31 meets
+0.8 ns. No RTL change was needed: no report of the 0.8 ns netlist showed a path that the flow's
+sizing and Vt choice could not close, so the multipliers, the merge pipe, latency and every
+cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.rst)).
 
-R28 is the layout of these sources at 1.0 GHz, by the flow and settings of 1.2. S28, the whole
-sign-off of R28 with `--record` at 998fb3d's layout inputs, gave `SIGNOFF PASS gridasm: 28 passed`
-and set the gridasm rows of `runs/signoff.csv`. S29, `make signoff` from a clean checkout at
-d966f58 with an empty build folder, ended with exit 0 in 67 minutes: it rebuilt R28 with the same
-synthesized netlist, final DEF and final netlist, gave `SIGNOFF PASS gridasm: 29 passed` (the
-record check against S28 among them), passed every own script and every bad copy, and ran the
-1.25 GHz comparison and trial, whose tables equal those of the trial record. R28 is the base of
-2.0 and is not a release, so it has no tag.
-
-The 1.25 GHz grade has its own mode constraints (`constraints/1g25/`, with the period and budgets
-of each grade in one file and the rules shared), the locked limits
-`signoff/gridasm_1g25.limits.toml` and the configuration `signoff/gridasm_1g25.toml`, whose lock,
-design and bench checks pass in CI. R28 timed under it fails setup in full mode at SS on 216
-endpoints, worst -128.4 ps, TNS -13.9 ns (R26 at 0.8 ns: 420 endpoints, worst -156 ps); hold,
-eco, shift and the clock checks pass. The trial record names the cause and planned fix of each
-class. `signoff/pending` lists this miss as its one row
-(`gridasm_1g25:slack:setup/full/SS`, with its figures), so the grade's slack check reads open
-rather than failed; nothing of the 1.0 GHz configuration is listed.
+- S30, the whole sign-off of R31 under `signoff/gridasm.toml` with `--record`: `SIGNOFF PASS
+  gridasm: 28 passed`; `runs/signoff.csv` holds its rows.
+- The timing checks of R31 under `signoff/gridasm_1g25.toml` (`--only timing`,
+  `build/signoff/r31_1g25_timing`): all eight passed, setup +23.5 ps in full mode at SS, hold
+  +9.8 ps at FF. `signoff/pending` is empty.
+- S31, the whole sign-off of R31 under `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF
+  PASS gridasm_1g25: 28 passed`, with the bench at 0.8 ns; `runs/signoff.csv` holds its rows.
 
 ## Releases
 
@@ -68,34 +60,43 @@ rather than failed; nothing of the 1.0 GHz configuration is listed.
 | 1.1, NR priority as a functional ECO on R24 | v1.1 | 3d64408 | R25 | S12, S14 | `git checkout v1.1 && make signoff` (builds 1.0, checks it against the released digest, then the ECO) |
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
-| 2.0 base at 1.0 GHz, not a release | none | main | R28 | S28, S29 | `make signoff` |
+| 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
+| 2.0, two speed grades, not yet released | none yet | main | R31 | S30, S31 | `make signoff` |
 
 ## Closed and open
 
-Closed in the 2.0 groundwork:
+Closed for 2.0:
 - the sources carry 1.3's function with `REVISION` 0x20, and their cases equal 1.3's apart from
   `REVISION` (`make test-release-vectors`, seen failing on one changed feed beat);
-- the testbench derives every period-dependent time, floor, time-out and wait from the run's
-  period; the core clock pulse floor is half the shorter source period less 1 ps, 0.499 ns at
-  1.0 ns as before; all runs pass at 1.0 and 0.8 ns, and every check keeps its strength at 1.0 ns
-  (the list of what was read and changed is in [doc/verification.rst](doc/verification.rst));
-- R28 at 1.0 GHz: SIGNOFF PASS gridasm (S28 and S29), and every own script passes (floorplan,
-  SLVT, clocks, fixed cells and chains with their bad copies, scan shift test, equivalence,
-  four-state reset simulation, abstract check and route trial);
-- the 1.0 GHz constraints read from their grade file time R28 exactly as before (the summaries of
-  every mode and corner byte-equal); the 1.25 GHz constraints differ from them only in the grade's
-  figures (`make grade-constraints`, seen failing on a grade with `ifft_ready` at 450 ps);
-- the 1.25 GHz configuration's lock, design and bench checks pass;
-- mutants and coverage on the folded sources at least those of 1.3: 30 of 30 and 16 of 20, 97.9%
-  and 96.9% (S28).
+- the testbench derives every period-dependent figure from the run's period and is locked; all
+  runs pass at 1.0 and 0.8 ns ([doc/verification.rst](doc/verification.rst));
+- synthesis and the layout work to the 1.25 GHz full mode; R31 meets 0.8 ns with no RTL change;
+- R31 at 1.0 GHz: SIGNOFF PASS gridasm (S30, with `--record`);
+- R31 at 1.25 GHz: SIGNOFF PASS gridasm_1g25 (S31, with `--record`; setup +23.5 ps in full mode
+  at SS, hold +9.8 ps at FF); `signoff/pending` is empty;
+- outline, pins and macro places equal R28's (`make check-floorplan-table` against
+  `tests/floorplan_r28.txt`, seen failing on a copy with one pin moved);
+- own scripts on R31: floorplan (57.9% of the L after repair), SLVT 4.59%, clocks at both grades'
+  mode files (insertion 304.4 ps, core skew 26.7 ps, port registers 9.4 ps against 30 ps own,
+  40 ps and 50 ps), fixed cells and chains (16 chains of 652 or 653 flops);
+- the hand-off writes the views and standalone constraints of both grades, and its notch,
+  abstract and route trial checks pass (82 of 82 feed nets);
+- the 1.25 GHz constraints differ from the 1.0 GHz ones only in the grade's figures (`make
+  grade-constraints`, seen failing on a grade with `ifft_ready` at 450 ps);
+- mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S30, and S31 with the bench at
+  0.8 ns).
 
 Open:
-- the 1.25 GHz grade: R28 fails setup in full mode at SS at 0.8 ns (216 endpoints, worst
-  -128.4 ps in the gain multipliers, TNS -13.9 ns); the speed work is planned in
-  [runs/r13_trial_1g25.rst](runs/r13_trial_1g25.rst); the layout constraints are still written for
-  1.0 GHz; sign-off of the grade as a whole, its own scripts at 0.8 ns and its hand-off views are
-  not run;
-- the release bar of 2.0, `--release` on both configurations with nothing pending, is not run;
+- one `make signoff` from a clean checkout of these sources, which builds the layout once and runs
+  both whole sign-offs with their record checks, is not run yet;
+- the release bar of 2.0, `--release` on both configurations with nothing pending, is not run,
+  and 2.0 has no tag;
+- `make own-checks` passed on R31's build (switch bench at both periods, four-state reset
+  simulation, equivalence, SLVT, floorplan, clocks at both grades, fixed cells, floorplan table,
+  chains on the final netlist and the scan shift test, with their bad copies), but not yet inside
+  a clean `make signoff`;
+- the leakage that the SLVT cells cost at each grade is not separated from the power figure;
+- the integration notes give the 1.25 GHz budgets, but the hand-off of 2.0 is not released;
 - seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
   survivor is argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
@@ -108,11 +109,12 @@ Open:
   in CI;
 - the route trial judges the feed routes by the router's violation report and an own check of
   opens and unrouted nets; no DRC deck ran on a merged GDS of its top level;
-- the sign-off command's clock_skew_ns (0.222 ns) spans every register of a mode across the rf,
-  ring and core trees and the lockup latches; the core tree's skew, which the 80 ps target names,
-  is measured by scripts/clock_tree_report.tcl (51.0 ps);
+- the sign-off command's clock_skew_ns spans every register of a mode across the rf, ring and
+  core trees and the lockup latches; the core tree's skew, which the 80 ps target names, is
+  measured by scripts/clock_tree_report.tcl (26.7 ps);
 - the ASAP7 switch cells carry no pulse-width limit in Liberty, so their output pulse widths are
-  reported without a slack;
+  reported without a slack; the registers' pulse-width checks pass at both grades (+425.8 ps at
+  1.0 GHz, +325.8 ps at 1.25 GHz, full mode at SS);
 - the fakeram views are typical only, so every figure through a macro is an estimate;
 - the equivalence check in CI passes only with relaxed settings ([tools/README.rst](tools/README.rst));
 - the functional timing views leave out the scan-output bounds;
@@ -122,52 +124,54 @@ Open:
 
 ## Targets and results
 
-R28 at 1.0 GHz (S28 with the sources of 998fb3d, and the own scripts on its
-build), beside R28 timed at 1.25 GHz (the trial, [runs/r13_trial_1g25.rst](runs/r13_trial_1g25.rst))
-and release 1.3 (R27; S19 at fdeb9e7).
+R31 at both grades (S30 at 1.0 GHz and S31 at 1.25 GHz, whole sign-offs with `--record` on the
+build of 45dd53c's layout inputs, and the own scripts on that build), beside R28, the 2.0 base at
+1.0 GHz (S28).
 
-| Target | Limit | R28, 1.0 GHz | R28, 1.25 GHz trial | 1.3 (R27) | Source |
+| Target | Limit | R31, 1.0 GHz | R31, 1.25 GHz | R28, 1.0 GHz | Source |
 |---|---|---|---|---|---|
-| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +65.6 / +339.2 / +446.6 ps | -128.4 / +245.2 / +446.6 ps | +53.1 / +331.7 / +461.8 ps | S28; trial |
-| hold, every mode, SS and FF | 0 ps | +9.6 ps worst (FF), +33.0 ps at SS | the same | +13.3 / +33.9 ps | S28; trial |
-| throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | 2000 / 2000 on RTL | 2000 / 2000 | S28 bench; RTL bench at 0.8 ns |
-| latency, last RE to first feed beat | 12 cycles | 5 | 5 on RTL | 5 | same |
-| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,912 cycles on RTL | 21,515 | same |
-| switch output pulses | none under half the clk_full period | shortest 500 ps | shortest 400 ps in the switch bench; the root mux at 376.6 ps in timing, no Liberty limit | 500 ps | make test-switch; trial |
-| core insertion from clk_full / clk_eco, SS | 350 ps | 296.8 / 296.0 ps | the same tree | 307.2 / 306.8 ps | scripts/clock_tree_report.tcl |
-| core skew | 80 ps | 51.0 ps (SS), 30.8 ps (FF) | the same tree | 60.6 / 32.9 ps | same |
-| port registers from the mean arrival | the larger of 5% of the period and 30 ps: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz, so 40 ps binds the one layout | 8.8 ps (SS), 4.8 ps (FF), functional modes | 8.8 ps against 40 ps | 13.8 ps | same; trial |
-| SLVT share | 28% | 5.53% | the same cells | 5.27% | scripts/vt_share.py |
-| utilization of the L | 54% at the start | 54.5% at the floorplan, 55.1% placed, 57.7% routed (57.9% with the spares) | the same | 54.5%, 57.8% routed | scripts/check_floorplan.tcl |
-| die area | 41,990.5 um2 | 41,990.4 um2 | the same | 41,990.4 um2 | S28 |
-| static IR drop per rail | 3% | 0.79% | not run | 0.84% | S28 |
-| signal routing | M1 to M7 | M2 to M7, 0 violations, 0 opens, 0 shorts, DRC clean | the same | the same | S28 |
-| coverage, lines / branches | 90% | 97.9% / 96.9% (main bench alone the same) | not run | 97.9% / 96.9% | S28 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | not run | 30 of 30 / 16 of 20 | S28 |
+| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +127.5 / +322.6 / +476.3 ps | +23.5 / +228.6 / +476.3 ps | +65.6 / +339.2 / +446.6 ps | S30; S31 |
+| hold, every mode, SS and FF | 0 ps | +9.8 ps worst (FF), +24.2 ps at SS | the same | +9.6 / +33.0 ps | S30; S31 |
+| throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | 2000 / 2000 | 2000 / 2000 | sign-off's bench at 1.0 / 0.8 ns |
+| latency, last RE to first feed beat | 12 cycles | 5 | 5 | 5 | same |
+| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,911 cycles | 21,515 | same |
+| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps | shortest 400 ps | 500 ps | sign-off's bench; switch pulse bench, seeds 1 to 4 |
+| registers' pulse width, full, SS | 0 ps | +425.8 ps | +325.8 ps | passed | S30; S31 |
+| core insertion from clk_full / clk_eco, SS | 350 ps | 304.4 / 302.8 ps | the same tree | 296.8 / 296.0 ps | scripts/clock_tree_report.tcl |
+| core skew | 80 ps | 26.7 ps (SS), 23.1 ps (FF) | the same tree | 51.0 / 30.8 ps | same |
+| port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 9.4 ps (SS), 5.9 ps (FF) | 9.4 ps against 40 ps | 8.8 ps | same, under each grade's mode files |
+| SLVT share | 28% | 4.59% (1,923 of 41,879 cells) | the same cells | 5.53% | scripts/vt_share.py |
+| utilization of the L | 54% at the start | 57.9% after placement and repair, 58.1% with the spares | the same | 57.7% routed | scripts/check_floorplan.tcl |
+| die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | 41,990.4 um2 | S30; make check-floorplan-table |
+| static IR drop per rail | 3% | 0.86% (VDD), 0.71% (VSS) | 1.06% / 0.88% | 0.79% | S30; S31 |
+| signal routing | M1 to M7 | M2 to M7, DRC clean in sign-off's windows | the same | the same | S30 |
+| coverage, lines / branches | 90% | 97.9% / 96.9% | 97.9% / 96.9% (bench at 0.8 ns) | 97.9% / 96.9% | S30; S31 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | S30; S31 |
 | feed route trial | every feed net routed, no violation | 82 of 82, 0 violations | the same views | 82 of 82 | make handoff |
-| scan chains | balanced, every flop on a chain | 16 chains of 652 or 653 flops (10,436), 3 lockup latches | the same | 652 or 653 | the chain check on the final netlist |
-| placed cells | about 50,000 planned, corrected to about 46,000 | 41,111 cells with 495 spares, 13 macros (taps, fill and decap not counted) | the same | 41,449 cells | S28 |
-| power, full mode (TT, estimate) | none | 38.7 mW | not run | 38.6 mW | S28 |
+| scan chains | balanced, every flop on a chain | 16 chains of 652 or 653 flops (10,436), 3 lockup latches | the same | the same | the chain check on the final netlist |
+| placed cells | about 50,000 planned, corrected to about 46,000 | 41,879 logic cells, 13 macros (taps, fill and decap not counted) | the same | 41,111 | scripts/vt_share.py |
+| power, full mode (TT, estimate) | none | 38.4 mW | 46.9 mW | 38.7 mW | S30; S31 |
 
 ## Exit criteria
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S28 and S29 on R28 at 1.0 GHz, and the own scripts | every target above met at 1.0 GHz; the 1.25 GHz grade is open | d966f58 |
-| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,912 cycles; shortest pulse 500 / 400 ps | 8c58cb0 |
-| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S28's slack check on R28 | 75 of 75 slack items at 1.0 GHz; at 1.25 GHz gating passes and only setup fails (trial) | d966f58 |
-| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, six timing views, SPEF, standalone SDC per mode, scan table, spare cell table | d966f58 |
+| 1. full, eco and shift meet every target on one routed layout | S30 and S31 on R31, and the own scripts | every target above met at both grades | cf7c6a0 |
+| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | cf7c6a0 |
+| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S30's and S31's slack checks on R31 | 75 of 75 slack items at each grade | cf7c6a0 |
+| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | cf7c6a0 |
 
-## Hand-off of R28
+## Hand-off of R31
 
-`make handoff` writes the views of R28 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
-the notch), the L abstract (`gridasm.lef`, the pins and openings of 1.2), six timing views
-(`gridasm_{full,eco,shift}_{slow,fast}.lib`, each written in a session with only its corner
-loaded), the parasitics (`gridasm_{slow,typical,fast}.spef`), the final netlist (`gridasm.v`), the
-standalone constraints of each mode at 1.0 GHz (`constraints/*.sdc`), the scan chain table
-(`gridasm_scan_chains.txt`), the spare cell table (`gridasm_spare_cells.txt`, no spare used) and
-the final DEF. The notch check, the abstract check and the route trial of the feed nets gate the
-target. The views of the 1.25 GHz grade are not written yet.
+`make handoff` writes the views of R31 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
+the notch), the L abstract (`gridasm.lef`, the pins and openings of 1.2), twelve timing views
+(`gridasm_{full,eco,shift}_{slow,fast}.lib` at 1.0 GHz and `gridasm_1g25_{full,eco,shift}_{slow,fast}.lib`
+at 1.25 GHz, each written in a session with only its corner loaded), the parasitics
+(`gridasm_{slow,typical,fast}.spef`), the final netlist (`gridasm.v`), the standalone constraints
+of each mode (`constraints/*.sdc` at 1.0 GHz, `constraints/1g25/*.sdc` at 1.25 GHz), the scan
+chain table, the spare cell table (no spare used) and the final DEF. The notch check, the abstract
+check and the route trial of the feed nets gate the target. What differs between the grades is in
+[doc/integration.rst](doc/integration.rst), section Speed grades.
 
 ## Using it
 
@@ -178,7 +182,7 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (about 20 minutes) |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (about 20 minutes) |
 | `make test-bench` | the twelve top-level runs and the two control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
@@ -191,7 +195,8 @@ four-state simulation and equivalence checking.
 | `make layout-picture` | the picture of the final layout above (doc/layout.png) |
 | `make grade-constraints`, `test-grade-constraints` | the 1.25 GHz constraints against the 1.0 GHz ones on the final layout, and the same with a bad grade file, which must fail |
 | `make grade-trial`, `test-grade-trial-tables` | sign-off's timing checks of the final layout at both grades, the trial's own reports at 0.8 ns and the tables of the trial record, and the tables on trial files with one endpoint left out, which must fail |
+| `make check-floorplan-table`, `test-floorplan-table` | the layout's outline, pins and macro places against R28's table `tests/floorplan_r28.txt` (`FLOORPLAN_TABLE_DEF` picks the DEF, the placed one by default), and the same on a copy with one pin moved, which must fail |
 | `make check-grade-design`, `test-grade-design`, `signoff-grade-early` | the 1.25 GHz design file against `design.json`, the same on a copy with `clk_full` at 1.0 ns, and the grade's lock, design and bench checks |
-| `make signoff` | every result from a clean checkout to GDS and the hand-off, the whole sign-off at 1.0 GHz, the project's own scripts, the grade comparison and the 1.25 GHz trial (67 minutes in S29) |
+| `make signoff` | every result from a clean checkout to GDS and the hand-off of both grades, the whole sign-off of `signoff/gridasm.toml` and of `signoff/gridasm_1g25.toml` one after the other, the project's own scripts (at both grades where the figure depends on the clock) and the grade comparison (about 75 minutes by the parts timed here; not yet run whole at these sources) |
 
 `build/` holds every generated file; nothing in it is committed.
