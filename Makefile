@@ -55,7 +55,7 @@ $(DIGESTS)/equivalence: always | $(LAYOUT_RESULTS)/3_place.odb
 
 # Synthesis, then the netlist in the layout database. Synthesis reads a copy of the RTL, which the
 # equivalence check reads too, so both see the same text while rtl/ moves on. Synthesis times full
-# mode. The layout reads constraints/layout.sdc, which holds all three modes, through a one-line
+# mode of the 1.25 GHz grade (SYNTH_SDC). The layout reads constraints/layout.sdc, which holds all three modes, through a one-line
 # file that sources it, so that the mode files are found beside it.
 SYNTH_RTL = $(addprefix $(SYNTH_WORK)/rtl/,$(notdir $(RTL)))
 synth: $(LAYOUT_RESULTS)/1_synth.odb

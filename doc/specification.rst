@@ -12,7 +12,9 @@ and feeds it to the IFFT, positive-frequency half first. The SoC carries four
 copies of the block.
 
 The block is flat, in ASAP7, and runs at 1.0 GHz at the SS corner (0.63 V,
-100 C). The design, its top module and its sign-off level are all named
+100 C); since release 2.0 the same layout also runs with ``clk_full`` at
+1.25 GHz, with the same function, latency and cycle-exact rules (*gridasm
+integration notes*, section Speed grades). The design, its top module and its sign-off level are all named
 ``gridasm``. Everything seen at the ports and registers is given in
 *gridasm interface*, and what the SoC must provide in *gridasm integration
 notes*. This document describes the design of release 2.0 and derives its
