@@ -159,6 +159,29 @@ Own scripts on R31:
   constraints of each mode of each grade and timing views of each mode and corner of each grade;
   notch, abstract and route trial checks pass (82 feed nets, 0 violations).
 
+Switch pulses. The switch pulse bench passes at 1.0 and 0.8 ns on seeds 1 to 4 (shortest pulse
+on the core clock 500 and 400 ps, ``make own-checks``), and sign-off's bench gives the mode_switch
+run's shortest pulse as 500 and 400 ps. The static distortion of the switch cells, from the flow's
+timing report of R31 at SS in full mode (``flow/report_timing.tcl``, the flow's extraction), with
+no Liberty limit for these cells; the registers' own pulse-width checks pass in sign-off at both
+grades (table below). The switch cells were not resized.
+
+.. list-table:: Output pulses of the switch cells at SS, full mode, R31 (ps)
+   :header-rows: 1
+
+   * - Cell
+     - 1.0 GHz, high / low of 500
+     - 1.25 GHz, high / low of 400
+   * - ``u_full_gate`` (AND2x2, SLVT)
+     - 497.5 / 491.1
+     - 397.5 / 391.1
+   * - ``u_join`` (OR2x2, SLVT)
+     - 497.5 / 485.5
+     - 397.5 / 385.5
+   * - ``u_root_mux`` (AO22x2, SLVT)
+     - 494.5 / 476.0
+     - 394.5 / 376.0
+
 Sign-off of both grades
 -----------------------
 

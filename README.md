@@ -113,7 +113,8 @@ Open:
   core trees and the lockup latches; the core tree's skew, which the 80 ps target names, is
   measured by scripts/clock_tree_report.tcl (26.7 ps);
 - the ASAP7 switch cells carry no pulse-width limit in Liberty, so their output pulse widths are
-  reported without a slack; the registers' pulse-width checks pass at both grades (+425.8 ps at
+  reported without a slack (root mux low pulse 476.0 ps of 500 and 376.0 ps of 400 at SS in the
+  flow's timing of R31); the registers' pulse-width checks pass at both grades (+425.8 ps at
   1.0 GHz, +325.8 ps at 1.25 GHz, full mode at SS);
 - the fakeram views are typical only, so every figure through a macro is an estimate;
 - the equivalence check in CI passes only with relaxed settings ([tools/README.rst](tools/README.rst));
@@ -135,7 +136,7 @@ build of 45dd53c's layout inputs, and the own scripts on that build), beside R28
 | throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | 2000 / 2000 | 2000 / 2000 | sign-off's bench at 1.0 / 0.8 ns |
 | latency, last RE to first feed beat | 12 cycles | 5 | 5 | 5 | same |
 | mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,911 cycles | 21,515 | same |
-| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps | shortest 400 ps | 500 ps | sign-off's bench; switch pulse bench, seeds 1 to 4 |
+| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps; root mux's static low pulse 476.0 ps in timing | shortest 400 ps; root mux 376.0 ps in timing | 500 ps; 476.6 ps | sign-off's bench; switch pulse bench, seeds 1 to 4; the flow's timing report (no Liberty limit) |
 | registers' pulse width, full, SS | 0 ps | +425.8 ps | +325.8 ps | passed | S30; S31 |
 | core insertion from clk_full / clk_eco, SS | 350 ps | 304.4 / 302.8 ps | the same tree | 296.8 / 296.0 ps | scripts/clock_tree_report.tcl |
 | core skew | 80 ps | 26.7 ps (SS), 23.1 ps (FF) | the same tree | 51.0 / 30.8 ps | same |
