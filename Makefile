@@ -55,8 +55,8 @@ $(DIGESTS)/equivalence: always | $(LAYOUT_RESULTS)/3_place.odb
 
 # Synthesis, then the netlist in the layout database. Synthesis reads a copy of the RTL, which the
 # equivalence check reads too, so both see the same text while rtl/ moves on. Synthesis times full
-# mode of the 1.25 GHz grade (SYNTH_SDC). The layout reads constraints/layout.sdc, which holds all three modes, through a one-line
-# file that sources it, so that the mode files are found beside it.
+# mode of the 1.25 GHz grade (SYNTH_SDC). The layout reads constraints/layout.sdc, which holds all
+# three modes, through a one-line file that sources it, so that the mode files are found beside it.
 SYNTH_RTL = $(addprefix $(SYNTH_WORK)/rtl/,$(notdir $(RTL)))
 synth: $(LAYOUT_RESULTS)/1_synth.odb
 $(LAYOUT_RESULTS)/1_synth.odb: $(DIGESTS)/synth
@@ -173,8 +173,8 @@ clocks:
 
 # Views for the SoC, from the final layout: the GDS, the abstract as the L, the parasitics at each
 # corner that sign-off extracts, a timing view for each mode and corner of each speed grade, the
-# final netlist, each mode's constraints of each grade standing alone and the scan chain table. Each mode's constraints are read at
-# both corners in one session, which fixes the port reference pins; the standalone file must then
+# final netlist, each mode's constraints of each grade standing alone and the scan chain table. Each
+# mode's constraints are read at both corners in one session, which fixes the port reference pins; the standalone file must then
 # leave the timer with the same constraints, endpoints and slacks, and read without a warning. The
 # timing views are written from copies without the port driving cells, which a view would count
 # twice. The own checks run to the end and fail the rule together.
