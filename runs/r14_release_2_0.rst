@@ -218,3 +218,14 @@ Worst slack of each mode from sign-off's slack items of R31 (ps; S30 at 1.0 GHz,
    * - pulse width, full, SS
      - +425.8
      - +325.8
+
+Release runs
+------------
+
+- ``signoff run signoff/gridasm_1g25.toml --release`` on R31 with ``signoff/pending`` empty:
+  SIGNOFF PASS gridasm_1g25, 29 passed, the record check 22 of 22 against S31's rows.
+- ``signoff run signoff/gridasm.toml --release`` on R31 with ``signoff/pending`` empty: SIGNOFF
+  PASS gridasm, 29 passed, the record check 22 of 22 against S30's rows.
+
+Not run yet: one ``make signoff`` from a clean checkout of these sources (both whole sign-offs and
+the own checks in one command on a layout built from nothing), and the tag of the release.

@@ -660,7 +660,8 @@ Whole sign-off runs, each with the installed sign-off command:
      - both passed: views and standalone constraints of both grades, notch, abstract and route
        trial (82 of 82); switch bench at 1.0 and 0.8 ns (500 / 400 ps), reset X check,
        equivalence, SLVT 4.59%, floorplan, clocks at both grades, fixed cells, floorplan table,
-       chains and scan shift test with every bad copy caught
+       chains and scan shift test with every bad copy caught; ``make test-handoff-checks`` on the
+       new views: all ten bad copies caught and the touching shapes passed
      - ``r14_release_2_0.rst``
    * - S30
      - cd55435, R31, ``signoff run signoff/gridasm.toml --record`` (19 minutes)
@@ -670,4 +671,24 @@ Whole sign-off runs, each with the installed sign-off command:
      - cd55435, R31, ``signoff run signoff/gridasm_1g25.toml --record`` (25 minutes)
      - SIGNOFF PASS gridasm_1g25, 28 passed, with the bench at 0.8 ns; ``runs/signoff.csv``
        gained the grade's rows (cf7c6a0)
+     - ``r14_release_2_0.rst``
+   * - CI
+     - cf7c6a0, clean clone with an empty HOME, ``.ci/run``, beside the 1.25 GHz release run
+     - passed, 25.0 minutes (the aim is 20; it shared the machine with a whole sign-off)
+     - ``r14_release_2_0.rst``
+   * - release 1.25 GHz
+     - 7e5d5a8 (sources of cf7c6a0 for every input), R31, ``signoff run signoff/gridasm_1g25.toml
+       --release`` with ``signoff/pending`` empty (27 minutes)
+     - SIGNOFF PASS gridasm_1g25, 29 passed, the record check 22 of 22 against S31; the report
+       marks the run as a release run
+     - ``r14_release_2_0.rst``
+   * - release 1.0 GHz
+     - e296a8d (sources of cf7c6a0 for every input), R31, ``signoff run signoff/gridasm.toml
+       --release`` with ``signoff/pending`` empty (25 minutes)
+     - SIGNOFF PASS gridasm, 29 passed, the record check 22 of 22 against S30; the report marks
+       the run as a release run
+     - ``r14_release_2_0.rst``
+   * - CI
+     - e296a8d, clean clone with an empty HOME, ``.ci/run``, beside the 1.0 GHz release run
+     - passed, 23.6 minutes (the aim is 20; it shared the machine with a whole sign-off)
      - ``r14_release_2_0.rst``

@@ -14,9 +14,9 @@ an L-shaped outline around the IFFT engine. Software can freeze the seven event 
 Release 2.0 is one layout signed off at two speed grades, with `clk_full` at 1.0 GHz and at
 1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3 and
 `REVISION` at 0x20. Main lays out R31 from its sources, synthesized and laid out against the
-1.25 GHz full mode. R31 passes the whole sign-off at 1.0 GHz and every timing check at 1.25 GHz;
-the release steps still open are listed below. The figures of this README come from the runs
-named beside them, made on the sources of cd55435 (layout inputs of 45dd53c).
+1.25 GHz full mode. R31 passes the whole sign-off and the release bar under both configurations;
+the step still open before the tag is listed below. The figures of this README come from the runs
+named beside them, made on the sources of cd55435 to e296a8d (layout inputs of 45dd53c).
 
 ![Routed layout R31, the layout of release 2.0](doc/layout.png)
 
@@ -51,6 +51,12 @@ cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.
   +9.8 ps at FF. `signoff/pending` is empty.
 - S31, the whole sign-off of R31 under `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF
   PASS gridasm_1g25: 28 passed`, with the bench at 0.8 ns; `runs/signoff.csv` holds its rows.
+- The release bar: `--release` on both configurations with `signoff/pending` empty gave `SIGNOFF
+  PASS gridasm: 29 passed` and `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check
+  22 of 22.
+
+2.0 is not tagged yet: one `make signoff` from a clean checkout, which builds R31 from nothing and
+runs both whole sign-offs and the own checks in one command, has not run on these sources.
 
 ## Releases
 
@@ -83,14 +89,14 @@ Closed for 2.0:
   abstract and route trial checks pass (82 of 82 feed nets);
 - the 1.25 GHz constraints differ from the 1.0 GHz ones only in the grade's figures (`make
   grade-constraints`, seen failing on a grade with `ifft_ready` at 450 ps);
+- the release bar: `--release` passes on both configurations with nothing pending;
 - mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S30, and S31 with the bench at
   0.8 ns).
 
 Open:
 - one `make signoff` from a clean checkout of these sources, which builds the layout once and runs
   both whole sign-offs with their record checks, is not run yet;
-- the release bar of 2.0, `--release` on both configurations with nothing pending, is not run,
-  and 2.0 has no tag;
+- 2.0 has no tag, since the clean `make signoff` above has not run;
 - `make own-checks` passed on R31's build (switch bench at both periods, four-state reset
   simulation, equivalence, SLVT, floorplan, clocks at both grades, fixed cells, floorplan table,
   chains on the final netlist and the scan shift test, with their bad copies), but not yet inside
