@@ -29,8 +29,7 @@ are at SS with the 1.25 GHz mode files and the flow's own extraction, sign-off's
      - synthesis reads ``constraints/1g25/full.sdc``, the layout constraints source the 1.25 GHz
        full mode
      - synthesis could not source the shared rules from the folder above the grade's file (a
-       warning, SDC-002 in ``build/synth/synth.log``), timed no path and built the netlist for
-       area; stopped during placement. The synthesis script now names that folder readable
+       warning only), timed no path and built the netlist for area; stopped during placement. The synthesis script now names that folder readable
        (97b8f35)
    * - R29
      - synthesis timed at 0.8 ns
@@ -52,14 +51,10 @@ of the flow's stages).
 Step 1: synthesis and layout at 0.8 ns
 --------------------------------------
 
-Synthesis's estimate of R29's netlist (``build/synth/synth.log``)::
-
-    Note: [FLOW-040] 30641 cells, 10448 of them registers, area 13815.7; the clock of 800 ps is
-    met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-    Note: [FLOW-046] the latest path runs from u_lte_gain.double_reg[0]$_DFF_P_/QN to
-    u_lte_gain.multiplier[2].sum_reg[9]$_DFF_P_/D
-
-No clock was relaxed (no FLOW-042). Its own timing by ideal clocks and fan-out wires, before any
+Synthesis's estimate of R29's netlist (its log lines are in ``tools/log_excerpts_2_0.rst``): 30,641
+cells, 10,448 of them registers, 13,815.7 um2, and the 800 ps clock met by 1 ps with wires, tree
+and port buffers estimated; the latest path runs from ``u_lte_gain.double_reg[0]`` to
+``u_lte_gain.multiplier[2].sum_reg[9]``. Synthesis relaxed no clock. Its own timing by ideal clocks and fan-out wires, before any
 repair, reads -73.4 ps worst and -5.35 ns total (``results.rpt``). The latest path of the estimate
 is a stage of the multiplier's carry-save rows (three full adders), not the final add that the
 trial found as a ripple of 11 to 13 cells: built against 0.8 ns, the final add is no longer the
@@ -91,17 +86,18 @@ built, ``constraints/1g25/full.sdc``), by unit, against the trial's routed R28:
      - 0
 
 The repair after the tree (``4_1_cts.log``) closed these and the routed R31 has none. In R29 and
-R30 the repair did not reach them; its log named the cause:
+R30 the repair did not reach them; its log named the cause (the lines are in
+``tools/log_excerpts_2_0.rst``):
 
-- R29: ``The worst path runs from rst_core_n to lte_ready, with slack -3414.934`` and ``The miss
-  is over 4 % of the period, so it was not closed at higher prices``. The layout constraints hold
+- R29: the repair's worst path ran from ``rst_core_n`` to ``lte_ready`` at -3,414.9 ps, and with
+  a miss over 4% of the period it did not close paths at higher cost. The layout constraints hold
   all three modes at once: full mode bounds the core reset to one ``clk_full`` period, and the
   same outputs carry shift mode's 4 ns budget against ``scan_clk``, so the reset's path to
   ``lte_ready`` was asked to arrive 3.2 ns before the edge. No mode has that path; shift mode
   bounds the reset to 10 ns. The layout constraints now give the reset that bound where
   ``scan_clk`` captures it (R30).
-- R30: ``The worst path runs from ifft_ready to u_feed.skid_count\[2\]$_DFF_P_/D, with slack
-  -94.509``. Both switch sides clock every core register in the layout constraints, so
+- R30: the repair's worst path ran from ``ifft_ready`` to ``u_feed.skid_count[2]`` at -94.5 ps.
+  Both switch sides clock every core register in the layout constraints, so
   ``ifft_ready``, budgeted against ``clk_full``, also took the switch sides' bound of one
   ``clk_full`` period with clock latency ignored into the same register as ``clk_eco`` captures
   it. One side clocks the core at a time, and eco mode's port budgets are looser, so no mode has
