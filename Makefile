@@ -174,8 +174,8 @@ clocks:
 # Views for the SoC, from the final layout: the GDS, the abstract as the L, the parasitics at each
 # corner that sign-off extracts, a timing view for each mode and corner of each speed grade, the
 # final netlist, each mode's constraints of each grade standing alone and the scan chain table. Each
-# mode's constraints are read at both corners in one session, which fixes the port reference pins; the standalone file must then
-# leave the timer with the same constraints, endpoints and slacks, and read without a warning. The
+# mode's constraints are read at both corners in one session, which fixes the port reference pins;
+# the standalone file must then leave the timer with the same constraints, endpoints and slacks, and read without a warning. The
 # timing views are written from copies without the port driving cells, which a view would count
 # twice. The own checks run to the end and fail the rule together.
 HANDOFF_WORK := $(HANDOFF)/work
@@ -184,7 +184,7 @@ HANDOFF_SPEF_CORNERS := slow fast typical
 # Each mode of each grade: the 1.0 GHz files in constraints/, the 1.25 GHz ones in constraints/1g25/,
 # written to the same places under the hand-off's constraints/, with views gridasm_MODE_CORNER.lib
 # and gridasm_1g25_MODE_CORNER.lib.
-HANDOFF_MODES := $(LAYOUT_MODES) $(addprefix 1g25/,$(LAYOUT_MODES))
+HANDOFF_MODES := $(foreach grade,$(GRADES),$(addprefix $(call grade_sdc_prefix,$(grade)),$(LAYOUT_MODES)))
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef
 IFFT_STANDIN := tests/fixtures/ifft_standin.lef

@@ -7,7 +7,7 @@
 set insertion_limit 350.0 ;# from the source pin, switch included, late derate in
 set skew_limit 80.0
 set offset_limit 30.0 ;# port registers against their clock's mean arrival, functional modes
-set shift_offset_share 0.05 ;# of the scan period, the sign-off rule at 100 MHz
+set period_share 0.05 ;# sign-off's port register rule, of the core clock's period in the mode
 
 # DESIGN
 foreach library $::env(REPORT_LIBS) { read_liberty $library }
@@ -105,11 +105,16 @@ puts [format "FIGURE core_out_early_latency_%s_%s_ps %.1f" $source $corner $forw
 # PORT REGISTERS
 # Registers that take or drive a budgeted port, against the mean arrival of their clock's rising
 # edge registers (midway between early and late, macros and clock gates left out).
+# Sign-off's rule is 5% of the core clock's period in the constraints read: 40 ps at 0.8 ns,
+# 50 ps at 1.0 ns, 500 ps for the scan clock.
+set period [get_property [get_clocks $source] period]
+if {![string is double -strict $period] || $period <= 0} { error "no period of $source" }
+set grade_limit [expr {$period_share * $period}]
 if {$mode eq "shift"} {
     set port_inputs {scan_in* scan_en}
     set port_outputs {scan_out*}
     set clocks {scan_clk}
-    set limit [expr {$shift_offset_share * 10000}]
+    set limit $grade_limit
 } else {
     set port_inputs {lte_valid lte_data* lte_tag* nr_valid nr_data* nr_tag* ifft_ready rf_frame_start ring_in_valid ring_in*}
     set port_outputs {lte_ready nr_ready ifft_valid ifft_data* ifft_tag* ring_out_valid ring_out*}
@@ -161,14 +166,13 @@ foreach clock $clocks {
 if {!$counted} { error "no port register found in mode $mode" }
 puts [format "FIGURE port_offset_%s_%s_ps %.1f" $mode $corner $worst_offset]
 verdict [expr {$worst_offset <= $limit}] [format "port registers in %s within %.1f ps of their mean, limit %.0f" $mode $worst_offset $limit]
-# The sign-off rule of the grade, 5% of the core clock's period in the constraints read: 40 ps at
-# 0.8 ns, 50 ps at 1.0 ns. The own limit above is the tighter one at both grades.
-set period [get_property [get_clocks $source] period]
-if {![string is double -strict $period] || $period <= 0} { error "no period of $source" }
-set grade_limit [expr {0.05 * $period}]
 puts [format "FIGURE port_offset_bound_%s_%s_ps %.1f" $mode $corner $grade_limit]
-verdict [expr {$worst_offset <= $grade_limit}] [format "port registers in %s within %.1f ps of their mean, 5%% of %s's %.0f ps period is %.1f" \
-    $mode $worst_offset $source $period $grade_limit]
+# In the functional modes the own limit is the tighter one at both grades, and sign-off's rule is
+# held apart; in shift mode the limit is that rule.
+if {$mode ne "shift"} {
+    verdict [expr {$worst_offset <= $grade_limit}] [format "port registers in %s within %.1f ps of their mean, 5%% of %s's %.0f ps period is %.1f" \
+        $mode $worst_offset $source $period $grade_limit]
+}
 
 # VERDICT
 if {$failures} {
