@@ -692,3 +692,8 @@ Whole sign-off runs, each with the installed sign-off command:
      - e296a8d, clean clone with an empty HOME, ``.ci/run``, beside the 1.0 GHz release run
      - passed, 23.6 minutes (the aim is 20; it shared the machine with a whole sign-off)
      - ``r14_release_2_0.rst``
+   * - CI
+     - 530b5a5, clean clone with an empty HOME, ``.ci/run``, alone on the machine
+     - passed, 23.6 minutes, above the 20-minute aim: the bench now runs at both periods and the
+       floorplan table checks were added
+     - ``r14_release_2_0.rst``
