@@ -694,6 +694,6 @@ Whole sign-off runs, each with the installed sign-off command:
      - ``r14_release_2_0.rst``
    * - CI
      - 530b5a5, clean clone with an empty HOME, ``.ci/run``, alone on the machine
-     - passed, 23.6 minutes, above the 20-minute aim: the bench now runs at both periods and the
-       floorplan table checks were added
+     - passed, 23.6 minutes, above the 20-minute aim (19.4 minutes at 77c50b0); where the time
+       went was not measured
      - ``r14_release_2_0.rst``
