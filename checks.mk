@@ -152,8 +152,21 @@ signoff-early: place
 
 check: test-docs test-model test-vectors test-release-vectors test-units test-bench test-switch test-xprop test-switch-case signoff-function
 
-ci: check check-placed check-floorplan check-floorplan-table test-floorplan-table test-scan-checks equivalence signoff-early \
-    test-grade-design signoff-grade-early
+# CI runs two serial makes side by side, which write no file in common: the function checks, and
+# the layout to placement with its checks and the grade's early checks. The second one's output is
+# printed after the first's, and CI fails when either fails.
+CI_FUNCTION := check
+CI_LAYOUT := check-placed check-floorplan check-floorplan-table test-floorplan-table test-scan-checks equivalence \
+    signoff-early test-grade-design signoff-grade-early
+ci:
+	@mkdir -p $(CHECK_WORK)
+	@$(MAKE) --no-print-directory $(CI_LAYOUT) > $(CHECK_WORK)/ci_layout.log 2>&1 & layout=$$!; \
+	    $(MAKE) --no-print-directory $(CI_FUNCTION); function=$$?; \
+	    wait $$layout; layout_status=$$?; \
+	    echo "==== layout and grade checks, run beside the function checks (exit $$layout_status) ===="; \
+	    cat $(CHECK_WORK)/ci_layout.log; \
+	    echo "ci: function checks exit $$function, layout and grade checks exit $$layout_status"; \
+	    [ $$function -eq 0 ] && [ $$layout_status -eq 0 ]
 
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views of both grades, then the whole sign-off of
