@@ -3,7 +3,9 @@
 # when its content changes, so make's date check follows the content of the inputs, and a stage
 # runs again, with all after it, only when something it reads has changed.
 
+# The floorplan and placement checks read FLOW_HOME from the environment, so it is exported.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
 LAYOUT_WORK := build/flow
 SYNTH_WORK := build/synth
