@@ -185,20 +185,34 @@ signoff: final handoff
 # final stage adds only fill. The chain check and its bad copies run on the final netlist. The
 # switch bench and the benches' period checks run at both grades' periods (BENCH_PERIODS).
 own-checks: final test-switch test-xprop equivalence
-	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks
+	@$(MAKE) --no-print-directory layout-checks test-fixed-cells-checks test-vt-leakage
 	$(MAKE) --no-print-directory check-floorplan-table test-floorplan-table FLOORPLAN_TABLE_DEF=$(LAYOUT_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory test-scan-checks SCAN_CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
-# SLVT share, floorplan check and clock tree report of the final layout in LAYOUT_RESULTS.
-.PHONY: layout-checks
+# SLVT share and leakage, floorplan check and clock tree report of the final layout in
+# LAYOUT_RESULTS. The leakage of the SLVT cells, and of the same cells at LVT and RVT, is read from
+# the standard cells' Liberty at TT (25 C), SS (100 C) and FF (0 C).
+LEAKAGE_CORNERS := TT SS FF
+# $(call leakage_libs,corner)
+leakage_libs = $(subst _SS_,_$(1)_,$(filter $(PLATFORM_HOME)/lib/NLDM/asap7sc7p5t_%,$(SLOW_LIBS)))
+.PHONY: layout-checks test-vt-leakage
 layout-checks:
 	@mkdir -p $(CHECK_WORK)
 	python3 scripts/vt_share.py $(LAYOUT_RESULTS)/6_final.def
+	@$(foreach corner,$(LEAKAGE_CORNERS),\
+	    python3 scripts/vt_leakage.py $(LAYOUT_RESULTS)/6_final.def --corner $(corner) --liberty $(call leakage_libs,$(corner)) &&) true
 	CHECK_DEF=$(LAYOUT_RESULTS)/5_route.def openroad -exit -no_splash scripts/check_floorplan.tcl \
 	    > $(CHECK_WORK)/floorplan_final.log 2>&1; status=$$?; grep -E '^(FAIL|FIGURE)' $(CHECK_WORK)/floorplan_final.log; \
 	    tail -n 1 $(CHECK_WORK)/floorplan_final.log; exit $$status
 	$(MAKE) --no-print-directory clocks
+
+# The leakage report must fail when the SLVT Liberty is left out.
+test-vt-leakage:
+	@mkdir -p $(CHECK_WORK)
+	@$(call expect_failure,python3 scripts/vt_leakage.py $(LAYOUT_RESULTS)/6_final.def --corner TT \
+	    --liberty $(filter-out %_SLVT_TT_nldm_211120.lib.gz %_SLVT_TT_nldm_220122.lib.gz %_SLVT_TT_nldm_220123.lib,$(call leakage_libs,TT)),\
+	    $(CHECK_WORK)/vt_leakage_no_slvt.log,^FAIL no Liberty leakage for .*_ASAP7_75t_SL at TT,leakage without the SLVT Liberty)
 
 # 1.25 GHZ GRADE
 # The one layout is also signed off with clk_full at 0.8 ns, under signoff/gridasm_1g25.toml. Here
