@@ -142,7 +142,44 @@ Own scripts on R31:
   placement and repair, 58.1% with the spares (R28: 57.7%), 495 spare cells in 45 groups.
 - SLVT share (``scripts/vt_share.py``): 4.59%, 1,923 of 41,879 cells (RVT 36,910, LVT 3,046),
   against 5.53% in R28. The flow's repair gives SLVT only where it gains; no share was forced.
-  Leakage was not separated from the power figure in this run.
+- SLVT leakage (``scripts/vt_leakage.py``, added after this run and run on R31 at 7606f0a and in
+  S33): each cell's Liberty leakage taken as the mean over its states, every state equally
+  likely; macros, taps, fill and decap left out. The 1,923 SLVT cells leak most of the block's
+  standard-cell leakage, while adding little to its power (38.4 mW at 1.0 GHz, TT):
+
+  .. list-table:: Standard-cell leakage of R31 (uW)
+     :header-rows: 1
+
+     * - Corner
+       - all 41,879 cells
+       - the SLVT cells
+       - the same cells at LVT
+       - the same cells at RVT
+       - cost of SLVT over LVT
+     * - TT, 25 C
+       - 56.7
+       - 45.6
+       - 4.5
+       - 0.5
+       - 41.1
+     * - SS, 100 C
+       - 408.2
+       - 275.3
+       - 43.2
+       - 6.3
+       - 232.1
+     * - FF, 0 C
+       - 36.2
+       - 29.4
+       - 2.5
+       - 0.3
+       - 27.0
+
+  Sign-off's power run of S32 (full mode, TT, states from its simulation) puts the standard
+  cells' leakage at 42.2 uW, of which the SLVT cells 33.7 uW (its per-instance table, summed
+  here); the macros leak 1.68 mW there, all of it through the fakeram's typical-only views (an
+  estimate). The script fails when a cell or its LVT or RVT twin has no leakage in the given
+  Liberty, as on the copy without the SLVT files (``make test-vt-leakage``).
 - clocks (``make clocks``, both grades' mode files, SS and FF on the flow's SPEF): insertion from
   ``clk_full`` 304.4 ps and from ``clk_eco`` 302.8 ps at SS (limit 350), core skew 26.7 ps at SS
   and 23.1 ps at FF (limit 80), port registers within 9.4 ps at SS and 5.9 ps at FF of the mean
@@ -223,5 +260,59 @@ Release runs
 - ``signoff run signoff/gridasm.toml --release`` on R31 with ``signoff/pending`` empty: SIGNOFF
   PASS gridasm, 29 passed, the record check 22 of 22 against S30's rows.
 
-Not run yet: one ``make signoff`` from a clean checkout of these sources (both whole sign-offs and
-the own checks in one command on a layout built from nothing), and the tag of the release.
+These two ran on the working build of R31. The release runs below rebuilt it from nothing.
+
+- S32: ``make signoff`` from a clean clone of c49183f with an empty build folder, 59 minutes,
+  exit 0. R31 came out with the same synthesized netlist, placed DEF, final DEF and final netlist
+  as the working build, byte for byte; the two GDS files differ, and a throwaway record reader
+  (not committed) found only their date records apart. SIGNOFF PASS gridasm, 29 passed, and
+  SIGNOFF PASS gridasm_1g25, 29 passed, each with its record check 22 of 22; the own checks and
+  the grade comparison passed with every bad copy caught. A dry run of ``make signoff`` in the
+  working build at the same time started a whole sign-off there, since make runs a recipe line
+  that holds a sub-make even in a dry run; it was stopped unfinished and nothing of it is used.
+- S33: ``make signoff`` from a clean clone of 7606f0a, the sources of the release (CI's two
+  halves side by side, ``FLOW_HOME`` exported, and the SLVT leakage in the own checks), with an
+  empty build folder: 57 minutes, exit 0. R31 again byte-equal to S32's in its synthesized
+  netlist, placed and final DEF and final netlist; SIGNOFF PASS gridasm, 29 passed, and SIGNOFF
+  PASS gridasm_1g25, 29 passed, each with its record check 22 of 22 and the same summary figures
+  as S30 and S31 (setup +127.5 and +23.5 ps, hold +9.8 ps, 38.4 and 46.9 mW); the own checks passed
+  with every bad copy caught, the SLVT leakage report among them (the table above), and the
+  grade comparison passed with its bad copy caught.
+- The release bar on S33's build, one after the other, with ``signoff/pending`` empty:
+  ``signoff run signoff/gridasm_1g25.toml --release`` (23 minutes): SIGNOFF PASS gridasm_1g25,
+  29 passed, the record check 22 of 22; ``signoff run signoff/gridasm.toml --release`` (22
+  minutes): SIGNOFF PASS gridasm, 29 passed, the record check 22 of 22. Both reports mark the
+  run as a release run.
+
+Excerpts of S33's sign-off reports (``build/signoff/gridasm/report.json`` and
+``build/signoff/gridasm_1g25/report.json``, item name and text as written; 1.0 GHz first, then
+1.25 GHz where they differ)::
+
+    slack   setup/full/SS          0.12746 ns (at least 0), ifft_ready to u_feed.skid_count[2]$_DFF_P_/D
+    slack   setup/full/SS          0.023459 ns (at least 0), ifft_ready to u_feed.skid_count[2]$_DFF_P_/D
+    slack   setup/eco/SS           0.32255 ns (at least 0), u_clock_switch.u_full_sync2/QN to u_clock_switch.u_full_enable/D
+    slack   setup/eco/SS           0.22855 ns (at least 0), u_clock_switch.u_full_sync2/QN to u_clock_switch.u_full_enable/D
+    slack   output_setup/shift/SS  0.47627 ns (at least 0), u_clock_switch.u_eco_enable/QN to scan_out[15]
+    slack   hold/full/FF           0.009795 ns (at least 0), u_lte_fifo.head_beat[90]$_DFF_P_/QN to u_lte_fifo.entry[3].beat_reg[92]$_DFF_P_/SI
+    slack   pulse_width/full/SS    0.42578 ns (at least 0), u_buffer.bank_address[9][2]$_DFFE_PP_/CLK
+    slack   pulse_width/full/SS    0.32578 ns (at least 0), u_buffer.bank_address[9][2]$_DFFE_PP_/CLK
+    clocks  port_skew/full/SS/clk_full  0.0093067 ns (at most 0.05), u_lte_fifo.port_ready_reg$_DFF_P_/CLK at 0.2617, mean 0.271; 0 of 255 port registers over
+    clocks  port_skew/full/SS/clk_full  0.0093067 ns (at most 0.04), ...
+    ir      drop/VDD               0.855 % (at most 3), 5.98 mV at clkbuf_3_1__f__11276_ (73.71, 47.79)
+    ir      drop/VDD               1.0647 % (at most 3), 7.45 mV at clkbuf_3_1__f__11276_ (73.71, 47.79)
+    power   total                  38.4 mW on the run test=workload, mode full, corner TT
+    power   total                  46.93 mW on the run test=workload, mode full, corner TT
+    record  bench_cycles           23592, recorded as 23592 (within 472)
+    record  bench_cycles           25365, recorded as 25365 (within 507)
+    SIGNOFF PASS gridasm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gridasm_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI. At 530b5a5 CI took 23.6 minutes, alone on the machine. Read from the file times of its build
+folder, 6.7 minutes went to building and running the benches (5.2 of them compiling the main
+bench's test program, one coroutine of about 117,000 lines), 6.6 minutes to sign-off's function
+checks, and 9 minutes to the flow to placement, its checks, the equivalence check and the early
+sign-off, all one after the other. ``make ci`` now runs the function checks and the layout and
+grade checks as two serial makes side by side, which write no file in common: 15.5 minutes at
+8ac432e on a machine shared with S32's last quarter hour. Compiling the bench at -O1 did not
+shorten its build (5.7 minutes), and at -O0 it built in 1.1 minutes but ran six times slower;
+neither was kept.

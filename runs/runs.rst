@@ -697,3 +697,50 @@ Whole sign-off runs, each with the installed sign-off command:
      - passed, 23.6 minutes, above the 20-minute aim (19.4 minutes at 77c50b0); where the time
        went was not measured
      - ``r14_release_2_0.rst``
+   * - S32
+     - c49183f, clean clone with an empty build folder, ``make signoff`` (59 minutes)
+     - exit 0: R31 rebuilt with the same synthesized netlist, placed DEF, final DEF and final
+       netlist as the working build (byte-equal; the two GDS files differ, and a throwaway
+       record reader, not committed, found only their date records apart); SIGNOFF PASS gridasm,
+       29 passed, and SIGNOFF PASS gridasm_1g25, 29 passed, each with the record check 22 of 22;
+       every own script passed and every bad copy was caught; setup, hold, power and bench
+       figures equal S30's and S31's
+     - ``r14_release_2_0.rst``
+   * - stopped sign-off
+     - b035019 in the working build, a dry run of ``make signoff`` (``make -n``), beside S32
+     - make runs a recipe line that holds a sub-make even in a dry run, and the sign-off line
+       holds one, so a whole sign-off of ``signoff/gridasm.toml`` started in the working build;
+       it was stopped after 34 minutes, unfinished, and nothing of it is used. Recipes are no
+       longer compared by dry runs here
+     - none
+   * - CI
+     - b035019, clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and
+       an empty HOME, beside S32
+     - failed at the placement check: it reads ``FLOW_HOME`` from the environment, which the
+       Makefile set without exporting; exported since (the next commit)
+     - none
+   * - CI
+     - 8ac432e, the same environment, beside S32's last 15 minutes
+     - passed, 15.5 minutes: the function checks and the layout checks now run side by side
+       (23.6 minutes at 530b5a5, where 6.7 minutes went to building and running the benches and
+       6.6 minutes to sign-off's function checks before the flow began)
+     - ``r14_release_2_0.rst``
+   * - S33
+     - 7606f0a, clean clone with an empty build folder, ``make signoff`` (57 minutes)
+     - exit 0: R31 byte-equal to S32's (synthesized netlist, placed and final DEF, final
+       netlist); SIGNOFF PASS gridasm, 29 passed, and SIGNOFF PASS gridasm_1g25, 29 passed, each
+       with the record check 22 of 22; every own script passed and every bad copy was caught,
+       the SLVT leakage report and its bad copy among them
+     - ``r14_release_2_0.rst``
+   * - release 1.25 GHz, S33
+     - 7606f0a, S33's build, ``signoff run signoff/gridasm_1g25.toml --release`` with
+       ``signoff/pending`` empty (23 minutes)
+     - SIGNOFF PASS gridasm_1g25, 29 passed, the record check 22 of 22; the report marks the run
+       as a release run
+     - ``r14_release_2_0.rst``
+   * - release 1.0 GHz, S33
+     - 7606f0a, S33's build, ``signoff run signoff/gridasm.toml --release`` with
+       ``signoff/pending`` empty, after the one above (22 minutes)
+     - SIGNOFF PASS gridasm, 29 passed, the record check 22 of 22; the report marks the run as a
+       release run
+     - ``r14_release_2_0.rst``

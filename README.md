@@ -14,9 +14,11 @@ an L-shaped outline around the IFFT engine. Software can freeze the seven event 
 Release 2.0 is one layout signed off at two speed grades, with `clk_full` at 1.0 GHz and at
 1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3 and
 `REVISION` at 0x20. Main lays out R31 from its sources, synthesized and laid out against the
-1.25 GHz full mode. R31 passes the whole sign-off and the release bar under both configurations;
-the step still open before the tag is listed below. The figures of this README come from the runs
-named beside them, made on the sources of cd55435 to e296a8d (layout inputs of 45dd53c).
+1.25 GHz full mode. R31 passes the whole sign-off and the release bar under both configurations,
+and is released as 2.0 (tag v2.0). The figures of this README come from the runs named beside
+them: S30 and S31 on the sources of cd55435, and S32 and S33, the clean `make signoff` runs at
+c49183f and 7606f0a, which rebuilt R31 with byte-equal netlists and DEFs (layout inputs of
+45dd53c throughout).
 
 ![Routed layout R31, the layout of release 2.0](doc/layout.png)
 
@@ -44,19 +46,19 @@ mode's output budget, and core ports into `clk_eco` captures), and with both gon
 sizing and Vt choice could not close, so the multipliers, the merge pipe, latency and every
 cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.rst)).
 
-- S30, the whole sign-off of R31 under `signoff/gridasm.toml` with `--record`: `SIGNOFF PASS
-  gridasm: 28 passed`; `runs/signoff.csv` holds its rows.
-- The timing checks of R31 under `signoff/gridasm_1g25.toml` (`--only timing`,
-  `build/signoff/r31_1g25_timing`): all eight passed, setup +23.5 ps in full mode at SS, hold
-  +9.8 ps at FF. `signoff/pending` is empty.
-- S31, the whole sign-off of R31 under `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF
-  PASS gridasm_1g25: 28 passed`, with the bench at 0.8 ns; `runs/signoff.csv` holds its rows.
-- The release bar: `--release` on both configurations with `signoff/pending` empty gave `SIGNOFF
-  PASS gridasm: 29 passed` and `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check
-  22 of 22.
+- S30 and S31, the whole sign-offs of R31 under `signoff/gridasm.toml` and
+  `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF PASS gridasm: 28 passed` and `SIGNOFF
+  PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their rows.
+- S33, `make signoff` from a clean clone of 7606f0a with an empty build folder: R31 rebuilt with
+  the same netlists and DEFs as S32 and the working build, `SIGNOFF PASS gridasm: 29 passed` and
+  `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check 22 of 22, and every own
+  script passed with every bad copy caught (exit 0, 57 minutes). S32, the same at c49183f,
+  passed the same way in 59 minutes.
+- The release bar on S33's build: `--release` on both configurations with `signoff/pending`
+  empty gave `SIGNOFF PASS gridasm_1g25: 29 passed` and `SIGNOFF PASS gridasm: 29 passed`, each
+  with its record check 22 of 22.
 
-2.0 is not tagged yet: one `make signoff` from a clean checkout, which builds R31 from nothing and
-runs both whole sign-offs and the own checks in one command, has not run on these sources.
+The commits after 7606f0a change only this README and the run records.
 
 ## Releases
 
@@ -67,7 +69,7 @@ runs both whole sign-offs and the own checks in one command, has not run on thes
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 | 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
-| 2.0, two speed grades, not yet released | none yet | main | R31 | S30, S31 | `make signoff` |
+| 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | this commit's tag (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
 
 ## Closed and open
 
@@ -89,20 +91,23 @@ Closed for 2.0:
   abstract and route trial checks pass (82 of 82 feed nets);
 - the 1.25 GHz constraints differ from the 1.0 GHz ones only in the grade's figures (`make
   grade-constraints`, seen failing on a grade with `ifft_ready` at 450 ps);
-- the release bar: `--release` passes on both configurations with nothing pending;
+- the release bar: `--release` passes on both configurations with nothing pending (on S33's
+  build);
+- one `make signoff` from a clean checkout builds R31 once and runs both whole sign-offs with
+  their record checks, the own scripts and the grade comparison (S33 at 7606f0a; S32 at c49183f);
+- the leakage that the SLVT cells cost: 41.1 uW over the same cells at LVT at TT, 232.1 uW at SS
+  and 100 C (`scripts/vt_leakage.py`, in the own checks, seen failing without the SLVT Liberty);
+- CI runs its function checks and its layout checks side by side (15.5 minutes at 8ac432e on a
+  shared machine);
 - mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S30, and S31 with the bench at
   0.8 ns).
 
 Open:
-- one `make signoff` from a clean checkout of these sources, which builds the layout once and runs
-  both whole sign-offs with their record checks, is not run yet;
-- 2.0 has no tag, since the clean `make signoff` above has not run;
-- `make own-checks` passed on R31's build (switch bench at both periods, four-state reset
-  simulation, equivalence, SLVT, floorplan, clocks at both grades, fixed cells, floorplan table,
-  chains on the final netlist and the scan shift test, with their bad copies), but not yet inside
-  a clean `make signoff`;
-- the leakage that the SLVT cells cost at each grade is not separated from the power figure;
-- the integration notes give the 1.25 GHz budgets, but the hand-off of 2.0 is not released;
+- the folder name `constraints/1g25` is written in four places of the make files (synthesis's
+  and the reports' constraints, the grade comparison and the grade-to-folder mapping) instead of
+  one;
+- `make grade-trial` and its table test, which repeat the 1.25 GHz trial, stay in the make files
+  but out of `make signoff`;
 - seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
   survivor is argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
@@ -133,7 +138,8 @@ Open:
 
 R31 at both grades (S30 at 1.0 GHz and S31 at 1.25 GHz, whole sign-offs with `--record` on the
 build of 45dd53c's layout inputs, and the own scripts on that build), beside R28, the 2.0 base at
-1.0 GHz (S28).
+1.0 GHz (S28). S33, the clean `make signoff` at 7606f0a, rebuilt R31 with byte-equal netlists and
+DEFs and gave the same sign-off figures and own-script figures.
 
 | Target | Limit | R31, 1.0 GHz | R31, 1.25 GHz | R28, 1.0 GHz | Source |
 |---|---|---|---|---|---|
@@ -148,6 +154,7 @@ build of 45dd53c's layout inputs, and the own scripts on that build), beside R28
 | core skew | 80 ps | 26.7 ps (SS), 23.1 ps (FF) | the same tree | 51.0 / 30.8 ps | same |
 | port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 9.4 ps (SS), 5.9 ps (FF) | 9.4 ps against 40 ps | 8.8 ps | same, under each grade's mode files |
 | SLVT share | 28% | 4.59% (1,923 of 41,879 cells) | the same cells | 5.53% | scripts/vt_share.py |
+| SLVT leakage | recorded, no limit | 45.6 of 56.7 uW at TT (41.1 uW over the same cells at LVT); 275.3 of 408.2 uW at SS, 100 C (232.1 uW over LVT) | the same cells | not measured | scripts/vt_leakage.py (Liberty leakage, states equally likely) on R31 |
 | utilization of the L | 54% at the start | 57.9% after placement and repair, 58.1% with the spares | the same | 57.7% routed | scripts/check_floorplan.tcl |
 | die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | 41,990.4 um2 | S30; make check-floorplan-table |
 | static IR drop per rail | 3% | 0.86% (VDD), 0.71% (VSS) | 1.06% / 0.88% | 0.79% | S30; S31 |
@@ -163,7 +170,7 @@ build of 45dd53c's layout inputs, and the own scripts on that build), beside R28
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S30 and S31 on R31, and the own scripts | every target above met at both grades | cf7c6a0 |
+| 1. full, eco and shift meet every target on one routed layout | S30 and S31 on R31, and the own scripts; S33 from a clean clone | every target above met at both grades | cf7c6a0; 7606f0a |
 | 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | cf7c6a0 |
 | 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S30's and S31's slack checks on R31 | 75 of 75 slack items at each grade | cf7c6a0 |
 | 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | cf7c6a0 |
@@ -189,12 +196,13 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (about 20 minutes) |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 15.5 minutes at 8ac432e on a shared machine) |
 | `make test-bench` | the twelve top-level runs and the two control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; a stage reruns when its inputs' content changes |
 | `make test-scan-checks` | the chain check on a chain with a latch behind a falling-edge flop and on a spare flop with an untied pin, each of which must fail |
+| `make layout-checks`, `test-vt-leakage` | SLVT share and leakage, floorplan check and clock tree report of the final layout, and the leakage report without the SLVT Liberty, which must fail |
 | `make handoff` | the hand-off views into `build/handoff`, gated by the notch and abstract checks and the route trial of the feed nets |
 | `make test-handoff-checks` | the notch and abstract checks and the route trial on bad copies of the views, each of which must fail |
 | `make spare-table` | the spare cell table of the final layout |
@@ -204,6 +212,6 @@ four-state simulation and equivalence checking.
 | `make grade-trial`, `test-grade-trial-tables` | sign-off's timing checks of the final layout at both grades, the trial's own reports at 0.8 ns and the tables of the trial record, and the tables on trial files with one endpoint left out, which must fail |
 | `make check-floorplan-table`, `test-floorplan-table` | the layout's outline, pins and macro places against R28's table `tests/floorplan_r28.txt` (`FLOORPLAN_TABLE_DEF` picks the DEF, the placed one by default), and the same on a copy with one pin moved, which must fail |
 | `make check-grade-design`, `test-grade-design`, `signoff-grade-early` | the 1.25 GHz design file against `design.json`, the same on a copy with `clk_full` at 1.0 ns, and the grade's lock, design and bench checks |
-| `make signoff` | every result from a clean checkout to GDS and the hand-off of both grades, the whole sign-off of `signoff/gridasm.toml` and of `signoff/gridasm_1g25.toml` one after the other, the project's own scripts (at both grades where the figure depends on the clock) and the grade comparison (about 75 minutes by the parts timed here; not yet run whole at these sources) |
+| `make signoff` | every result from a clean checkout to GDS and the hand-off of both grades, the whole sign-off of `signoff/gridasm.toml` and of `signoff/gridasm_1g25.toml` one after the other, the project's own scripts (at both grades where the figure depends on the clock) and the grade comparison (S33: 57 minutes from a clean clone) |
 
 `build/` holds every generated file; nothing in it is committed.
