@@ -313,6 +313,7 @@ bench's test program, one coroutine of about 117,000 lines), 6.6 minutes to sign
 checks, and 9 minutes to the flow to placement, its checks, the equivalence check and the early
 sign-off, all one after the other. ``make ci`` now runs the function checks and the layout and
 grade checks as two serial makes side by side, which write no file in common: 15.5 minutes at
-8ac432e on a machine shared with S32's last quarter hour. Compiling the bench at -O1 did not
+8ac432e on a machine shared with S32's last quarter hour, and 15.2 minutes from a clean clone
+of the tag v2.0 alone on the machine. Compiling the bench at -O1 did not
 shorten its build (5.7 minutes), and at -O0 it built in 1.1 minutes but ran six times slower;
 neither was kept.

@@ -744,3 +744,8 @@ Whole sign-off runs, each with the installed sign-off command:
      - SIGNOFF PASS gridasm, 29 passed, the record check 22 of 22; the report marks the run as a
        release run
      - ``r14_release_2_0.rst``
+   * - CI
+     - f15466f (tag v2.0), clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``,
+       ``PYTHON_EXE`` and an empty HOME, alone on the machine
+     - passed, 15.2 minutes; the function half is the longer one
+     - ``r14_release_2_0.rst``

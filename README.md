@@ -58,7 +58,8 @@ cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.
   empty gave `SIGNOFF PASS gridasm_1g25: 29 passed` and `SIGNOFF PASS gridasm: 29 passed`, each
   with its record check 22 of 22.
 
-The commits after 7606f0a change only this README and the run records.
+The commits from 7606f0a to the release commit f15466f, and after it, change only this README and
+the run records.
 
 ## Releases
 
@@ -69,7 +70,7 @@ The commits after 7606f0a change only this README and the run records.
 | 1.2, revision B | v1.2 | 2e666bc | R26 | S16, S17, S18 | `git checkout v1.2 && make signoff` |
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 | 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
-| 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | this commit's tag (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
+| 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | f15466f (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
 
 ## Closed and open
 
@@ -97,8 +98,8 @@ Closed for 2.0:
   their record checks, the own scripts and the grade comparison (S33 at 7606f0a; S32 at c49183f);
 - the leakage that the SLVT cells cost: 41.1 uW over the same cells at LVT at TT, 232.1 uW at SS
   and 100 C (`scripts/vt_leakage.py`, in the own checks, seen failing without the SLVT Liberty);
-- CI runs its function checks and its layout checks side by side (15.5 minutes at 8ac432e on a
-  shared machine);
+- CI runs its function checks and its layout checks side by side: 15.2 minutes from a clean
+  clone of v2.0, alone on the machine;
 - mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S30, and S31 with the bench at
   0.8 ns).
 
@@ -196,7 +197,7 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 15.5 minutes at 8ac432e on a shared machine) |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 15.2 minutes at v2.0) |
 | `make test-bench` | the twelve top-level runs and the two control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
