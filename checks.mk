@@ -211,7 +211,7 @@ layout-checks:
 test-vt-leakage:
 	@mkdir -p $(CHECK_WORK)
 	@$(call expect_failure,python3 scripts/vt_leakage.py $(LAYOUT_RESULTS)/6_final.def --corner TT \
-	    --liberty $(filter-out %_SLVT_TT_nldm_211120.lib.gz %_SLVT_TT_nldm_220122.lib.gz %_SLVT_TT_nldm_220123.lib,$(call leakage_libs,TT)),\
+	    --liberty $(foreach lib,$(call leakage_libs,TT),$(if $(findstring _SLVT_,$(notdir $(lib))),,$(lib))),\
 	    $(CHECK_WORK)/vt_leakage_no_slvt.log,^FAIL no Liberty leakage for .*_ASAP7_75t_SL at TT,leakage without the SLVT Liberty)
 
 # 1.25 GHZ GRADE

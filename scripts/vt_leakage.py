@@ -13,7 +13,7 @@ import gzip
 import re
 import sys
 
-from vt_share import CELL, PHYSICAL, read_components
+from vt_share import standard_cells
 
 CELL_OPEN = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
 LEAKAGE_OPEN = re.compile(r"^\s*leakage_power\s*\(\s*\)\s*\{")
@@ -92,23 +92,17 @@ def main():
     slvt = 0.0
     as_lvt = 0.0
     as_rvt = 0.0
-    cells = 0
     slvt_cells = 0
-    for master in read_components(arguments.def_file):
-        if master.startswith("fakeram"):
-            continue
-        match = CELL.match(master)
-        if not match:
-            raise ValueError(f"unknown master {master}")
-        if PHYSICAL.match(match.group("base")):
-            continue
-        cells += 1
-        total += of(master)
-        if match.group("flavour") == "SL":
+    logic, _, _ = standard_cells(arguments.def_file)
+    for master, base, flavour in logic:
+        cell_leakage = of(master)
+        total += cell_leakage
+        if flavour == "SL":
             slvt_cells += 1
-            slvt += of(master)
-            as_lvt += of(f"{match.group('base')}_ASAP7_75t_L")
-            as_rvt += of(f"{match.group('base')}_ASAP7_75t_R")
+            slvt += cell_leakage
+            as_lvt += of(f"{base}_ASAP7_75t_L")
+            as_rvt += of(f"{base}_ASAP7_75t_R")
+    cells = len(logic)
     if slvt_cells == 0:
         raise ValueError("no SLVT cell in the DEF")
     print(f"{arguments.corner}: {cells} standard cells leak {total:.3f} uW; the {slvt_cells} SLVT cells "

@@ -40,16 +40,13 @@ def read_components(path):
     return masters
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("--max-pct", type=float, default=28.0)
-    arguments = parser.parse_args()
-
-    counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+def standard_cells(path):
+    """The logic cells of a DEF as (master, base, flavour), with the number of tap, fill and decap
+    cells and of macros left out; an unknown master fails."""
+    cells = []
     macros = 0
     physical = 0
-    for master in read_components(arguments.def_file):
+    for master in read_components(path):
         if master.startswith("fakeram"):
             macros += 1
             continue
@@ -59,7 +56,20 @@ def main():
         if PHYSICAL.match(match.group("base")):
             physical += 1
             continue
-        counts[match.group("flavour")] += 1
+        cells.append((master, match.group("base"), match.group("flavour")))
+    return cells, physical, macros
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--max-pct", type=float, default=28.0)
+    arguments = parser.parse_args()
+
+    counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+    logic, physical, macros = standard_cells(arguments.def_file)
+    for _, _, flavour in logic:
+        counts[flavour] += 1
 
     cells = sum(counts.values())
     if cells == 0:
