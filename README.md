@@ -58,8 +58,9 @@ cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.
   empty gave `SIGNOFF PASS gridasm_1g25: 29 passed` and `SIGNOFF PASS gridasm: 29 passed`, each
   with its record check 22 of 22.
 
-The commits from 7606f0a to the release commit f15466f, and after it, change only this README and
-the run records.
+The commits from 7606f0a to the release commit f15466f change only this README and the run
+records; after it, one commit merged the DEF reading of the SLVT share and leakage scripts and
+the leakage check's library list (same figures and failures on R31), and the rest are records.
 
 ## Releases
 
