@@ -749,3 +749,8 @@ Whole sign-off runs, each with the installed sign-off command:
        ``PYTHON_EXE`` and an empty HOME, alone on the machine
      - passed, 15.2 minutes; the function half is the longer one
      - ``r14_release_2_0.rst``
+   * - CI
+     - 0f78652 (after the merged DEF reading of the SLVT scripts), clean clone, ``.ci/run`` under
+       ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an empty HOME, alone on the machine
+     - passed, 15.8 minutes
+     - none
