@@ -91,7 +91,7 @@ reason = "the asynchronously asserted core reset forces ready low, the switch se
 [[extra_bench]]
 top = "gridasm_control_tb"
 files = ["tb/gridasm_control_tb.sv"]
-plusargs = ["+test=scan_clock", "+test=reset_access"]
+plusargs = ["+test=scan_clock", "+test=reset_access", "+test=reset_pulses", "+test=read_race"]
 
 # SCAN LOCKUP LATCHES
 [[allow]]

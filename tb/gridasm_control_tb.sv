@@ -6,6 +6,7 @@ module gridasm_control_tb;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
   localparam logic [15:0] ADDRESS_TIME = 16'h0003;
+  localparam logic [15:0] ADDRESS_REVISION = 16'h0004;
   localparam logic [15:0] ADDRESS_CONTEXTS = 16'h1000;
   localparam logic [31:0] ID_VALUE = 32'h47524431;
 
@@ -583,6 +584,187 @@ module gridasm_control_tb;
     check_rows("after all resets");
   endtask
 
+  // RUN: RESET PULSES
+  // Resets that hold no edge of their clock. The asynchronous copy must outlast the synchronous one,
+  // so the ports stay closed until the core is out of reset and then stay open, and the ring stays
+  // silent until its next request is answered.
+
+  task automatic enter_eco();
+    logic [31:0] value;
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    for (int poll = 0; poll < 40; poll++) begin
+      ring_read(ADDRESS_STATUS, value);
+      if (value[3:0] == 4'b0001 && lte_ready && nr_ready) return;
+    end
+    fail($sformatf("eco mode with open ports not reached, STATUS %h", value));
+  endtask
+
+  task automatic core_pulse_trial(input real offset, input real width);
+    bit opened;
+    int first_open;
+    enter_eco();
+    @(posedge clk_core_out);
+    #(offset);
+    rst_core_n = 1'b0;
+    #(0.05);
+    if (lte_ready || nr_ready || ifft_valid) fail("ready or ifft_valid still high just after the core reset asserted");
+    #(width - 0.05);
+    rst_core_n = 1'b1;
+    last_release = $realtime;
+
+    // idle ports: once open, they stay open
+    opened = 1'b0;
+    first_open = -1;
+    for (int edge_count = 1; edge_count <= 60; edge_count++) begin
+      @(negedge clk_core_out);
+      if (ifft_valid) fail($sformatf("ifft_valid high %0d core edges after a core reset of %0.2f ns", edge_count, width));
+      if (opened && (!lte_ready || !nr_ready))
+        fail($sformatf("ports closed again %0d core edges after a core reset of %0.2f ns that held no clock edge",
+                       edge_count, width));
+      if (!opened && lte_ready && nr_ready) begin
+        opened = 1'b1;
+        first_open = edge_count;
+      end
+    end
+    if (!opened) fail($sformatf("ports still closed 60 core edges after a core reset of %0.2f ns", width));
+    wait_served();
+    expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL after a short core reset in eco mode");
+    $display("core pulse trial: %0.2f ns low %0.2f ns after an eco edge, ports open from core edge %0d", width, offset,
+             first_open);
+  endtask
+
+  // Edges of clk_ring from the one that takes the last request byte to the first response byte
+  task automatic ring_latency(input bit write, input logic [15:0] address, output int latency);
+    int mark;
+    logic [1:0] status;
+    logic [31:0] value;
+    mark = ring_count;
+    ring_send(request(write, address, 32'h0));
+    ring_expected++;
+    latency = 0;
+    while (!ring_out_valid && latency < 100) begin
+      @(posedge clk_ring);
+      #1;
+      latency++;
+    end
+    ring_response(mark, write, address, status, value);
+  endtask
+
+  task automatic ring_pulse_trial(input bit write, input logic [15:0] address, input int cycles, input real offset,
+                                  input real width);
+    int mark;
+    string kind;
+    if (write) kind = "context write";
+    else kind = "read";
+    mark = ring_count;
+    ring_send(request(write, address, draw()));
+    repeat (cycles) @(posedge clk_ring);
+    #(offset);
+    if (ring_out_valid || ring_count != mark || ring_fill != 0) fail("ring response started before the trial's reset");
+    rst_ring_n = 1'b0;
+    #(width);
+    rst_ring_n = 1'b1;
+    repeat (12) begin
+      @(negedge clk_ring);
+      if (ring_out_valid)
+        fail($sformatf("ring_out_valid high after a ring reset of %0.1f ns, %0d cycles after a %s request", width,
+                       cycles, kind));
+    end
+    if (ring_count != mark) fail($sformatf("%0d packets sent for a request abandoned by a ring reset", ring_count - mark));
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after a short ring reset");
+  endtask
+
+  task automatic run_reset_pulses();
+    int latency;
+    int trials;
+    logic [15:0] window;
+    repeat (20) @(posedge clk_ring);
+    expect_read(ADDRESS_ID, ID_VALUE, "ID");
+
+    // core reset in eco mode, low for 1.0 to 1.9 ns just after a clk_eco edge
+    for (int offset_index = 0; offset_index < 2; offset_index++)
+      for (int width_index = 0; width_index < 4; width_index++)
+        core_pulse_trial(offset_index == 0 ? 0.02 : 0.1, 1.0 + 0.3 * width_index);
+    measure_core_period(full_period, "after the core reset pulses");
+
+    // ring reset, 1 or 6 ns between two clk_ring edges, while a read or a context write is pending
+    trials = 0;
+    window = row_address(SCRATCH_ROW, 1'b1);
+    for (int kind = 0; kind < 2; kind++) begin
+      ring_latency(kind == 1, kind == 1 ? window : ADDRESS_ID, latency);
+      note($sformatf("%s answered %0d clk_ring edges after its last byte", kind == 1 ? "context write" : "ID read", latency));
+      if (latency < 6) fail($sformatf("response after %0d edges leaves no pending cycles to sweep", latency));
+      for (int cycles = 5; cycles < latency && cycles <= 11; cycles++)
+        for (int offset_index = 0; offset_index < 2; offset_index++)
+          for (int width_index = 0; width_index < 2; width_index++) begin
+            ring_pulse_trial(kind == 1, kind == 1 ? window : ADDRESS_ID, cycles, offset_index == 0 ? 1.5 : 3.5,
+                             width_index == 0 ? 1.0 : 6.0);
+            trials++;
+          end
+    end
+    note($sformatf("%0d ring reset trials", trials));
+  endtask
+
+  // RUN: READ RACE
+  // A read whose request is complete when a short core reset arrives is answered with the register's
+  // value and OK, or with CORE_RESET and data 0.
+
+  task automatic read_race_trial(input logic [15:0] address, input logic [31:0] expected, input real delay,
+                                 input real width, inout int answered);
+    int mark;
+    logic [1:0] status;
+    logic [31:0] value;
+    mark = ring_count;
+    ring_send(request(1'b0, address, 32'h0));
+    ring_expected++;
+    #(delay - 1.0);
+    reset_pulse(width);
+    ring_response(mark, 1'b0, address, status, value);
+    if (status == STATUS_OK && value !== expected)
+      fail($sformatf("read of %h answered OK with %h, expected %h (core reset %0.1f ns after the request, %0.1f ns low)",
+                     address, value, expected, delay, width));
+    if (status == STATUS_CORE_RESET && value != 32'h0)
+      fail($sformatf("read of %h answered CORE_RESET with data %h", address, value));
+    if (status != STATUS_OK && status != STATUS_CORE_RESET)
+      fail($sformatf("read of %h cut by a core reset: status %0d", address, status));
+    if (status == STATUS_OK) answered++;
+    wait_served();
+  endtask
+
+  task automatic run_read_race();
+    logic [15:0] addresses [3];
+    logic [31:0] expected [3];
+    int answered;
+    int trials;
+    repeat (20) @(posedge clk_ring);
+    row_expected[0] = {draw() | 32'h1, draw() | 32'h1};
+    ring_write(row_address(0, 1'b0), row_expected[0][31:0]);
+    ring_write(row_address(0, 1'b1), row_expected[0][63:32]);
+    addresses[0] = ADDRESS_ID;
+    addresses[1] = ADDRESS_REVISION;
+    addresses[2] = row_address(0, 1'b1);
+    for (int index = 0; index < 3; index++) begin
+      logic [31:0] value;
+      ring_read(addresses[index], value);
+      expected[index] = value;
+    end
+    if (expected[0] != ID_VALUE || expected[2] != row_expected[0][63:32])
+      fail($sformatf("reads before the race: ID %h, REVISION %h, row %h", expected[0], expected[1], expected[2]));
+
+    // resets from 30 to 70 ns after the last request byte, across the acknowledge
+    answered = 0;
+    trials = 0;
+    for (int index = 0; index < 3; index++)
+      for (int delay = 30; delay <= 70; delay += 2)
+        for (int width_index = 0; width_index < 2; width_index++) begin
+          read_race_trial(addresses[index], expected[index], real'(delay) + 0.5 * width_index,
+                          width_index == 0 ? 1.0 : 100.0, answered);
+          trials++;
+        end
+    note($sformatf("%0d of %0d reads raced by a core reset were answered OK", answered, trials));
+    if (answered == 0 || answered == trials) fail("the resets never split the reads into answered and reset");
+  endtask
+
   // WATCHDOG
 
   initial begin
@@ -628,6 +810,24 @@ module gridasm_control_tb;
         rst_core_n = 1'b1;
         bench_active = 1'b1;
         run_reset_access();
+      end
+      "reset_pulses": begin
+        #20;
+        rst_rf_n = 1'b1;
+        rst_ring_n = 1'b1;
+        #100;
+        rst_core_n = 1'b1;
+        bench_active = 1'b1;
+        run_reset_pulses();
+      end
+      "read_race": begin
+        #20;
+        rst_rf_n = 1'b1;
+        rst_ring_n = 1'b1;
+        #100;
+        rst_core_n = 1'b1;
+        bench_active = 1'b1;
+        run_read_race();
       end
       default: fail({"unknown run ", test_name});
     endcase
