@@ -84,12 +84,13 @@ set_output_delay {*}$ring_reference -max 4000 [get_ports {ring_out_valid ring_ou
 set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out_valid ring_out*}]
 
 # RESETS
-# Each reset asserts asynchronously and is released through its own synchronizer, so only the path to
-# the synchronizer is bounded, to one period of its domain, and its removal is not timed.
+# Each reset port clears the release flops of its synchronizer at once. Their asynchronous copy holds
+# the domain's ports and flags until the synchronous copy has been applied and released, so only the
+# path into the synchronizer is bounded, to one period of its domain, and its removal is not timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Removal of the core reset is left to its synchronizer.
 set_false_path -hold -from [get_ports rst_core_n]
-# The rf reset clears the time-base flag at once and the count through its synchronizer, within one rf period.
+# The rf reset clears the time-base flag at once, and the count and capture through its synchronizer, within one rf period.
 set_max_delay 8138 -ignore_clock_latency -from [get_ports rst_rf_n]
 # Removal of the rf reset is left to its synchronizer.
 set_false_path -hold -from [get_ports rst_rf_n]

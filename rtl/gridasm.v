@@ -122,7 +122,6 @@ module gridasm #(
   );
 
   // INGRESS
-  wire [15:0] arrival_stamp;
   wire        stop_merge;
   wire        close_ports;
   wire        lte_closed;
@@ -135,7 +134,6 @@ module gridasm #(
   wire        lte_head_valid;
   wire [63:0] lte_head_data;
   wire [15:0] lte_head_tag;
-  wire [15:0] lte_head_stamp;
   wire        lte_pop;
 
   wire        nr_first_accepted;
@@ -144,7 +142,6 @@ module gridasm #(
   wire        nr_head_valid;
   wire [63:0] nr_head_data;
   wire [15:0] nr_head_tag;
-  wire [15:0] nr_head_stamp;
   wire        nr_pop;
 
   ingress_fifo #(
@@ -161,14 +158,12 @@ module gridasm #(
     .close            (close_ports),
     .closed           (lte_closed),
     .lookahead_room   (lookahead_room),
-    .stamp_now        (arrival_stamp),
     .first_accepted   (lte_first_accepted),
     .first_context    (lte_first_context),
     .last_accepted    (lte_last_accepted),
     .head_valid       (lte_head_valid),
     .head_data        (lte_head_data),
     .head_tag         (lte_head_tag),
-    .head_stamp       (lte_head_stamp),
     .pop              (lte_pop)
   );
 
@@ -186,14 +181,12 @@ module gridasm #(
     .close            (close_ports),
     .closed           (nr_closed),
     .lookahead_room   (1'b1),
-    .stamp_now        (arrival_stamp),
     .first_accepted   (nr_first_accepted),
     .first_context    (nr_first_context),
     .last_accepted    (nr_last_accepted),
     .head_valid       (nr_head_valid),
     .head_data        (nr_head_data),
     .head_tag         (nr_head_tag),
-    .head_stamp       (nr_head_stamp),
     .pop              (nr_pop)
   );
 
@@ -302,17 +295,14 @@ module gridasm #(
   prb_merge u_merge (
     .clk                  (clk_core),
     .rst                  (core_reset),
-    .arrival_stamp        (arrival_stamp),
     .lte_head_valid       (lte_head_valid),
     .lte_head_data        (lte_head_data),
     .lte_head_tag         (lte_head_tag),
-    .lte_head_stamp       (lte_head_stamp),
     .lte_pop              (lte_pop),
     .lte_last_accepted    (lte_last_accepted),
     .nr_head_valid        (nr_head_valid),
     .nr_head_data         (nr_head_data),
     .nr_head_tag          (nr_head_tag),
-    .nr_head_stamp        (nr_head_stamp),
     .nr_pop               (nr_pop),
     .nr_last_accepted     (nr_last_accepted),
     .context_valid        (context_valid),

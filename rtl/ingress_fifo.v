@@ -13,14 +13,12 @@ module ingress_fifo #(
   input  wire        close,
   output reg         closed,
   input  wire        lookahead_room,
-  input  wire [15:0] stamp_now,
   output wire        first_accepted,
   output wire [5:0]  first_context,
   output wire        last_accepted,
   output reg         head_valid,
   output wire [63:0] head_data,
   output wire [15:0] head_tag,
-  output wire [15:0] head_stamp,
   input  wire        pop
 );
 
@@ -40,7 +38,7 @@ module ingress_fifo #(
   localparam POINTER_WIDTH = width_for(DEPTH - 2);
   localparam QUEUE_WIDTH   = width_for(DEPTH - 1);
   localparam COUNT_WIDTH   = width_for(DEPTH);
-  localparam BEAT_WIDTH    = 96;
+  localparam BEAT_WIDTH    = 80;
   localparam DELAY_STAGES  = 4;
 
   localparam [9:0]               LAST_BEAT   = 10'd599;
@@ -114,12 +112,10 @@ module ingress_fifo #(
 
   // LOOK-AHEAD DELAY
   // The first-beat bit is rewritten from the count, so a stray bit inside a symbol never reaches the merge.
-  // The first delay stage loads every cycle and keeps the symbol's arrival stamp between first beats.
   reg [DELAY_STAGES-1:0]            delay_valid;
   reg [DELAY_STAGES*BEAT_WIDTH-1:0] delay_beat;
 
-  wire [15:0]           beat_stamp = beat_first ? stamp_now : delay_beat[95:80];
-  wire [BEAT_WIDTH-1:0] port_beat  = {beat_stamp, beat_first, port_tag_reg[14:0], port_data_reg};
+  wire [BEAT_WIDTH-1:0] port_beat = {beat_first, port_tag_reg[14:0], port_data_reg};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -251,7 +247,6 @@ module ingress_fifo #(
 
   assign head_data  = head_beat[63:0];
   assign head_tag   = head_beat[79:64];
-  assign head_stamp = head_beat[95:80];
 
   // READY
   // The ready flop decides for the edge after next. The beat that may arrive at the next edge is not

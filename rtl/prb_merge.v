@@ -2,13 +2,11 @@
 module prb_merge (
   input  wire        clk,
   input  wire        rst,
-  output wire [15:0] arrival_stamp,
 
   // LTE STREAM
   input  wire        lte_head_valid,
   input  wire [63:0] lte_head_data,
   input  wire [15:0] lte_head_tag,
-  input  wire [15:0] lte_head_stamp,
   output wire        lte_pop,
   input  wire        lte_last_accepted,
 
@@ -16,7 +14,6 @@ module prb_merge (
   input  wire        nr_head_valid,
   input  wire [63:0] nr_head_data,
   input  wire [15:0] nr_head_tag,
-  input  wire [15:0] nr_head_stamp,
   output wire        nr_pop,
   input  wire        nr_last_accepted,
 
@@ -83,31 +80,17 @@ module prb_merge (
   output reg         timebase_drop_inc
 );
 
-  // ARRIVAL STAMP
-  reg [15:0] stamp_counter;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      stamp_counter <= 16'd0;
-    end else begin
-      stamp_counter <= stamp_counter + 16'd1;
-    end
-  end
-
-  assign arrival_stamp = stamp_counter;
-
   // DECISION STAGE
   // Each stream's oldest beat waits in a register of its own, so the FIFO head already shows the
   // beat behind it. The tag compare for the next boundary is therefore done a cycle early.
   reg         lte_beat_valid;
   reg  [63:0] lte_beat_data;
   reg  [14:0] lte_beat_tag;
-  reg  [15:0] lte_beat_stamp;
   reg         nr_beat_valid;
   reg  [63:0] nr_beat_data;
   reg  [14:0] nr_beat_tag;
-  reg  [15:0] nr_beat_stamp;
   reg         tags_match;          // context, symbol and subframe of both decision beats agree
+  reg         lte_behind;          // the LTE decision beat's symbol comes before the NR one's
 
   // SYMBOL STATE
   reg         at_boundary;
@@ -137,10 +120,6 @@ module prb_merge (
   wire        start_align         = pair_ready & ~tags_match;
   wire        start_pair          = start_merge | start_drop | start_timebase_drop;
 
-  // The stamp difference is read as a signed 16-bit number. Zero means both first beats came in
-  // the same cycle, and NR is dropped then.
-  wire        lte_older = (lte_beat_stamp - nr_beat_stamp) > 16'd32767;
-
   // BEAT CONSUMPTION
   wire        pair_present = lte_beat_valid & nr_beat_valid;
   wire        take_pair    = (merging | discarding) & pair_present;
@@ -169,16 +148,35 @@ module prb_merge (
 
   always @(posedge clk) begin
     if (lte_pop) begin
-      lte_beat_data  <= lte_head_data;
-      lte_beat_tag   <= lte_head_tag[14:0];
-      lte_beat_stamp <= lte_head_stamp;
+      lte_beat_data <= lte_head_data;
+      lte_beat_tag  <= lte_head_tag[14:0];
     end
     if (nr_pop) begin
-      nr_beat_data  <= nr_head_data;
-      nr_beat_tag   <= nr_head_tag[14:0];
-      nr_beat_stamp <= nr_head_stamp;
+      nr_beat_data <= nr_head_data;
+      nr_beat_tag  <= nr_head_tag[14:0];
     end
   end
+
+  // SYMBOL ORDER
+  // Arrival order says nothing under back-pressure, so the stale head is found from the tags. The
+  // streams send in frame order (position 14 subframe + symbol, wrapping at 140) and in rising
+  // context order within a symbol time. The LTE head is stale when the NR one lies 1 to 69 positions
+  // ahead of it, or at the same position with a higher context.
+  function lte_before;
+    input [13:0] lte_fields;
+    input [13:0] nr_fields;
+    reg   [7:0]  lte_position;
+    reg   [7:0]  nr_position;
+    reg   [8:0]  difference;
+    reg   [7:0]  forward;
+    begin
+      lte_position = {lte_fields[13:10], 4'd0} - {3'd0, lte_fields[13:10], 1'b0} + {4'd0, lte_fields[9:6]};
+      nr_position  = {nr_fields[13:10], 4'd0} - {3'd0, nr_fields[13:10], 1'b0} + {4'd0, nr_fields[9:6]};
+      difference   = {1'b0, nr_position} - {1'b0, lte_position};
+      forward      = difference[8] ? difference[7:0] + 8'd140 : difference[7:0];
+      lte_before   = (forward == 8'd0) ? (lte_fields[5:0] < nr_fields[5:0]) : (forward < 8'd70);
+    end
+  endfunction
 
   // Tag compare of the beats the decision stage will hold after this cycle
   wire heads_match    = lte_head_tag[13:0] == nr_head_tag[13:0];
@@ -195,6 +193,16 @@ module prb_merge (
     end
   end
 
+  always @(posedge clk) begin
+    if (lte_pop & nr_pop) begin
+      lte_behind <= lte_before(lte_head_tag[13:0], nr_head_tag[13:0]);
+    end else if (lte_pop) begin
+      lte_behind <= lte_before(lte_head_tag[13:0], nr_beat_tag[13:0]);
+    end else if (nr_pop) begin
+      lte_behind <= lte_before(lte_beat_tag[13:0], nr_head_tag[13:0]);
+    end
+  end
+
   // STATE
   always @(posedge clk) begin
     if (rst) begin
@@ -208,8 +216,8 @@ module prb_merge (
       at_boundary  <= boundary_next;
       merging      <= start_merge | (merging & ~symbol_end);
       discarding   <= start_drop | start_timebase_drop | (discarding & ~symbol_end);
-      dropping_lte <= (start_align & lte_older) | (dropping_lte & ~symbol_end);
-      dropping_nr  <= (start_align & ~lte_older) | (dropping_nr & ~symbol_end);
+      dropping_lte <= (start_align & lte_behind) | (dropping_lte & ~symbol_end);
+      dropping_nr  <= (start_align & ~lte_behind) | (dropping_nr & ~symbol_end);
       stopped      <= stop & boundary_next;
     end
   end

@@ -30,8 +30,13 @@ module reset_sync (
     assert_stage2_reg <= assert_stage1_reg;
   end
 
+  // ASYNCHRONOUS COPY
+  // It asserts with the port and holds until the synchronous copy has been applied and released, so
+  // a pulse that holds no clock edge never unmasks a unit whose state is still from before it.
+  wire reset_async_held = ~release_stage2_reg | assert_stage2_reg;
+
   // TEST BYPASS
-  assign reset_async = test_mode ? ~reset_n_in : ~release_stage2_reg;
+  assign reset_async = test_mode ? ~reset_n_in : reset_async_held;
   assign reset_sync  = test_mode ? ~reset_n_in : assert_stage2_reg;
 
 endmodule

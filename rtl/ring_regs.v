@@ -248,6 +248,19 @@ module ring_regs (
     endcase
   end
 
+  // HELD ANSWER
+  // The answer is loaded only by an access and kept through a core reset. The node may take it in the
+  // ring cycle after the synchronized acknowledge, before it has seen the reset flag, so a reset must
+  // not turn an answer that the acknowledge announced into zeros.
+  always @(posedge clk) begin
+    if (~rst & (state == STATE_EXECUTE)) begin
+      ring_read_data <= read_value;
+      ring_status <= address_bad ? STATUS_BAD_ADDRESS : STATUS_OK;
+    end else if (~rst & (state == STATE_TABLE) & table_done & ~access_write) begin
+      ring_read_data <= access_address[0] ? table_read_data[63:32] : table_read_data[31:0];
+    end
+  end
+
   // ACCESS SEQUENCE
   // Window writes of the low half only load the staging register; every other window access uses the table.
   wire window_table_access;
@@ -258,8 +271,6 @@ module ring_regs (
     if (rst) begin
       state <= STATE_IDLE;
       ring_ack <= 1'b0;
-      ring_read_data <= 32'd0;
-      ring_status <= STATUS_OK;
       control_eco <= 1'b0;
       count_hold <= 1'b0;
       staging <= 32'd0;
@@ -280,8 +291,6 @@ module ring_regs (
         end
 
         STATE_EXECUTE: begin
-          ring_read_data <= read_value;
-          ring_status <= address_bad ? STATUS_BAD_ADDRESS : STATUS_OK;
           if (access_write & (read_select == READ_CONTROL)) begin
             control_eco <= access_data[0];
             count_hold <= access_data[1];
@@ -304,9 +313,6 @@ module ring_regs (
         STATE_TABLE: begin
           if (table_done) begin
             table_request <= 1'b0;
-            if (~access_write) begin
-              ring_read_data <= access_address[0] ? table_read_data[63:32] : table_read_data[31:0];
-            end
             ring_ack <= 1'b1;
             state <= STATE_ACK;
           end

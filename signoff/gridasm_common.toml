@@ -54,8 +54,8 @@ reason = "ring reset port into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rf_reset_sync.release_stage2_reg"]
-reason = "the rf reset clears the time-base flag at once; the core sees the flag through its own synchronizer"
+from = ["u_rf_reset_sync.release_stage2_reg", "u_rf_reset_sync.assert_stage2_reg"]
+reason = "the rf reset's asynchronous copy clears the time-base flag at once and holds it clear until the synchronous copy has cleared the count and capture; the core sees the flag through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,7 +73,7 @@ reason = "ring request fields, held by the node and taken after the synchronized
 scheme = "qualified"
 from = ["u_regs.ring_status", "u_regs.ring_read_data"]
 to = ["u_ring.send_header", "u_ring.send_data"]
-reason = "register answer, held by the core and taken after the synchronized acknowledge rises"
+reason = "register answer, loaded only by an access and kept through a core reset, taken after the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "other"
@@ -83,9 +83,9 @@ reason = "glitch-free clock switch: each side's first stage takes the select wit
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "u_core_reset_sync.release_stage2_reg"]
+from = ["rst_core_n", "u_core_reset_sync.release_stage2_reg", "u_core_reset_sync.assert_stage2_reg"]
 to = ["u_clock_switch.u_full_sync1", "u_clock_switch.u_eco_sync1", "u_lte_fifo.port_valid_reg", "u_nr_fifo.port_valid_reg", "u_ring.u_core_sync.sync_stage1_reg"]
-reason = "the asynchronously asserted core reset forces ready low, the switch select to full and the core-reset flag to the ring at once; the switch and the ring node take them through their own synchronizers, and the port valid flops that see ready fall are cleared by the synchronous reset two cycles later"
+reason = "the core reset's asynchronous copy asserts with the port and holds until the synchronous copy has been applied and released; it forces ready low, the switch select to full and the core-reset flag to the ring; the switch and the ring node take them through their own synchronizers, and a port valid flop that sees ready fall is cleared by the synchronous reset two cycles later, while ready is still held low"
 
 # EXTRA BENCHES
 [[extra_bench]]

@@ -15,7 +15,6 @@ module ingress_fifo_tb #(
   reg  [15:0] port_tag = 16'd0;
   reg         close = 1'b0;
   reg         lookahead_room = 1'b1;
-  reg  [15:0] stamp_now = 16'd0;
   reg         pop = 1'b0;
 
   wire        port_ready;
@@ -26,7 +25,6 @@ module ingress_fifo_tb #(
   wire        head_valid;
   wire [63:0] head_data;
   wire [15:0] head_tag;
-  wire [15:0] head_stamp;
 
   always #0.5 clk = ~clk;
 
@@ -44,20 +42,18 @@ module ingress_fifo_tb #(
     .close           (close),
     .closed          (closed),
     .lookahead_room  (lookahead_room),
-    .stamp_now       (stamp_now),
     .first_accepted  (first_accepted),
     .first_context   (first_context),
     .last_accepted   (last_accepted),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_tag        (head_tag),
-    .head_stamp      (head_stamp),
     .pop             (pop)
   );
 
   // SOURCE AND SINK SETTINGS
   reg [79:0]  source [$];       // {tag, data} still to offer
-  reg [95:0]  expected [$];     // {stamp, tag, data} expected at the head
+  reg [79:0]  expected [$];     // {tag, data} expected at the head
   integer     valid_percent = 100;
   integer     pop_percent = 100;
   integer     errors = 0;
@@ -78,7 +74,6 @@ module ingress_fifo_tb #(
   // Reference port state
   reg         model_hunting = 1'b1;
   integer     model_index = 0;
-  reg  [15:0] model_stamp = 16'd0;
   reg         expect_first_pulse = 1'b0;
   reg         expect_last_pulse = 1'b0;
   reg  [5:0]  expect_context = 6'd0;
@@ -107,7 +102,6 @@ module ingress_fifo_tb #(
   // CHECK (rising edge, values of the cycle that ends)
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    stamp_now <= stamp_now + 16'd1;
 
     if (in_reset && port_ready) begin
       fail("port_ready high during reset");
@@ -145,16 +139,15 @@ module ingress_fifo_tb #(
         if (port_tag[15]) begin
           model_hunting = 1'b0;
           model_index = 1;
-          model_stamp = stamp_now + 16'd1;
           expect_first_pulse = 1'b1;
           expect_context = port_tag[5:0];
           if (expected.size() == 0) begin
             empty_accept_cycle = cycle;
           end
-          expected.push_back({model_stamp, port_tag, port_data});
+          expected.push_back({port_tag, port_data});
         end
       end else begin
-        expected.push_back({model_stamp, 1'b0, port_tag[14:0], port_data});
+        expected.push_back({1'b0, port_tag[14:0], port_data});
         if (model_index == SYMBOL_BEATS - 1) begin
           model_hunting = 1'b1;
           expect_last_pulse = 1'b1;
@@ -180,8 +173,8 @@ module ingress_fifo_tb #(
       end else if (expected.size() == 0) begin
         fail("head holds a beat that was never kept");
       end else begin
-        if ({head_stamp, head_tag, head_data} !== expected[0]) begin
-          fail($sformatf("head %h/%h/%h expected %h", head_stamp, head_tag, head_data, expected[0]));
+        if ({head_tag, head_data} !== expected[0]) begin
+          fail($sformatf("head %h/%h expected %h", head_tag, head_data, expected[0]));
         end
         void'(expected.pop_front());
         popped_count = popped_count + 1;

@@ -15,17 +15,14 @@ module prb_merge_tb;
   always #0.5 clk = ~clk;
 
   // DEVICE UNDER TEST
-  wire [15:0] arrival_stamp;
   reg         lte_head_valid = 1'b0;
   reg  [63:0] lte_head_data = 64'd0;
   reg  [15:0] lte_head_tag = 16'd0;
-  reg  [15:0] lte_head_stamp = 16'd0;
   wire        lte_pop;
   reg         lte_last_accepted = 1'b0;
   reg         nr_head_valid = 1'b0;
   reg  [63:0] nr_head_data = 64'd0;
   reg  [15:0] nr_head_tag = 16'd0;
-  reg  [15:0] nr_head_stamp = 16'd0;
   wire        nr_pop;
   reg         nr_last_accepted = 1'b0;
   reg         context_valid = 1'b0;
@@ -80,17 +77,14 @@ module prb_merge_tb;
   prb_merge dut (
     .clk                  (clk),
     .rst                  (rst),
-    .arrival_stamp        (arrival_stamp),
     .lte_head_valid       (lte_head_valid),
     .lte_head_data        (lte_head_data),
     .lte_head_tag         (lte_head_tag),
-    .lte_head_stamp       (lte_head_stamp),
     .lte_pop              (lte_pop),
     .lte_last_accepted    (lte_last_accepted),
     .nr_head_valid        (nr_head_valid),
     .nr_head_data         (nr_head_data),
     .nr_head_tag          (nr_head_tag),
-    .nr_head_stamp        (nr_head_stamp),
     .nr_pop               (nr_pop),
     .nr_last_accepted     (nr_last_accepted),
     .context_valid        (context_valid),
@@ -149,7 +143,7 @@ module prb_merge_tb;
   int        symbol_ctx [MAX_SYMBOLS];
   int        symbol_number [MAX_SYMBOLS];
   int        symbol_subframe [MAX_SYMBOLS];
-  int        symbol_stamp [MAX_SYMBOLS];
+  int        symbol_first_cycle [MAX_SYMBOLS];
   int        symbol_last_cycle [MAX_SYMBOLS];
   bit [63:0] symbol_config [MAX_SYMBOLS];   // configuration word as read at the look-ahead
   bit        symbol_flip [MAX_SYMBOLS];     // toggle nr_priority of the context after this look-ahead
@@ -244,6 +238,18 @@ module prb_merge_tb;
     return ctx < 48 && ctx_config[ctx][48];
   endfunction
 
+  // Frame order: the head that lies 1 to 69 symbol times behind the other, across the wrap of 140,
+  // or at the same symbol time with the lower context, is the stale one.
+  function automatic bit lte_stale(input int lte_id, input int nr_id);
+    int forward;
+    forward = (14 * symbol_subframe[nr_id] + symbol_number[nr_id] + 140
+               - 14 * symbol_subframe[lte_id] - symbol_number[lte_id]) % 140;
+    if (forward == 0) begin
+      return symbol_ctx[lte_id] < symbol_ctx[nr_id];
+    end
+    return forward < 70;
+  endfunction
+
   task automatic reference_step();
     while (record_ids[LTE].size() > 0 && record_ids[NR].size() > 0) begin
       int lte_id;
@@ -254,9 +260,7 @@ module prb_merge_tb;
       ctx = symbol_ctx[lte_id];
       if (ctx != symbol_ctx[nr_id] || symbol_number[lte_id] != symbol_number[nr_id]
           || symbol_subframe[lte_id] != symbol_subframe[nr_id]) begin
-        bit [15:0] difference;
-        difference = 16'(symbol_stamp[lte_id] - symbol_stamp[nr_id]);
-        if (difference[15]) begin
+        if (lte_stale(lte_id, nr_id)) begin
           void'(record_ids[LTE].pop_front());
           decided_lte = decided_lte + 1;
         end else begin
@@ -519,7 +523,7 @@ module prb_merge_tb;
             pipe_beat[stream].push_back(beat);
             pipe_visible[stream].push_back(cycle + 6);
             if (beat == 0) begin
-              symbol_stamp[id] = arrival_stamp;
+              symbol_first_cycle[id] = cycle;
               record_ids[stream].push_back(id);
               if (stream == LTE) begin
                 lookahead_ctx.push_back(symbol_ctx[id]);
@@ -557,24 +561,20 @@ module prb_merge_tb;
         lte_head_data <= symbol_data[pipe_id[LTE][0]][pipe_beat[LTE][0]];
         lte_head_tag <= {pipe_beat[LTE][0] == 0, symbol_owned[pipe_id[LTE][0]][pipe_beat[LTE][0]],
                          4'(symbol_subframe[pipe_id[LTE][0]]), 4'(symbol_number[pipe_id[LTE][0]]), 6'(symbol_ctx[pipe_id[LTE][0]])};
-        lte_head_stamp <= 16'(symbol_stamp[pipe_id[LTE][0]]);
       end else begin
         lte_head_valid <= 1'b0;
         lte_head_data <= {$urandom, $urandom};
         lte_head_tag <= 16'($urandom);
-        lte_head_stamp <= 16'($urandom);
       end
       if (pipe_id[NR].size() > 0 && pipe_visible[NR][0] <= cycle + 1) begin
         nr_head_valid <= 1'b1;
         nr_head_data <= symbol_data[pipe_id[NR][0]][pipe_beat[NR][0]];
         nr_head_tag <= {pipe_beat[NR][0] == 0, symbol_owned[pipe_id[NR][0]][pipe_beat[NR][0]],
                         4'(symbol_subframe[pipe_id[NR][0]]), 4'(symbol_number[pipe_id[NR][0]]), 6'(symbol_ctx[pipe_id[NR][0]])};
-        nr_head_stamp <= 16'(symbol_stamp[pipe_id[NR][0]]);
       end else begin
         nr_head_valid <= 1'b0;
         nr_head_data <= {$urandom, $urandom};
         nr_head_tag <= 16'($urandom);
-        nr_head_stamp <= 16'($urandom);
       end
 
       // look-ahead head for the next cycle
@@ -601,7 +601,7 @@ module prb_merge_tb;
     symbol_ctx[id] = ctx;
     symbol_number[id] = number;
     symbol_subframe[id] = subframe;
-    symbol_stamp[id] = -1;
+    symbol_first_cycle[id] = -1;
     symbol_last_cycle[id] = -1;
     symbol_flip[id] = 1'b0;
     for (int beat = 0; beat < SYMBOL_BEATS; beat++) begin
@@ -694,7 +694,7 @@ module prb_merge_tb;
   // TESTS
   initial begin
     int  first_output;
-    int  stamp_ties;
+    int  ties;
     int  merged_before;
     int  allocations_before;
     int  drops_before;
@@ -790,27 +790,54 @@ module prb_merge_tb;
     finish_phase("timebase", 20000);
     timebase_valid <= 1'b1;
 
-    // alignment: LTE older, NR older, and equal stamps (NR dropped first)
+    // alignment: a stale symbol on LTE, then on NR, each arriving first
     valid_percent = 100;
     add_single(LTE, 3, 0, 4, 0);
     add_pair(3, 1, 4, 0, 200);
-    finish_phase("lte_older", 20000);
+    finish_phase("lte_stale", 20000);
     add_single(NR, 4, 0, 5, 0);
     add_pair(4, 1, 5, 200, 0);
-    finish_phase("nr_older", 20000);
-    // LTE: A, B. NR: C, A, B. A and C tie, so C goes and both A and B are merged.
+    finish_phase("nr_stale", 20000);
+
+    // LTE: A, B. NR: C, A, B, with C one symbol time before A. The first beats of A and C are taken
+    // in the same cycle, so C goes and both A and B are merged.
     merged_before = output_symbols;
     add_single(LTE, 6, 0, 6, 0);
-    add_single(NR, 8, 3, 6, 0);
+    add_single(NR, 8, 13, 5, 0);
     add_single(NR, 6, 0, 6, 0);
     add_pair(6, 1, 6, 0, 0);
-    stamp_ties = symbol_total - 5;
+    ties = symbol_total - 5;
     finish_phase("tie", 20000);
     if (output_symbols != merged_before + 2) begin
       fail("tie case did not merge both pairs");
     end
-    if (symbol_stamp[stamp_ties] != symbol_stamp[stamp_ties + 1]) begin
-      fail("tie case did not give equal stamps");
+    if (symbol_first_cycle[ties] != symbol_first_cycle[ties + 1]) begin
+      fail("tie case did not take both first beats in one cycle");
+    end
+
+    // The stale symbol arrives last: NR holds it back while LTE has already moved on, as after a core
+    // reset that NR leaves later. The first beat taken earlier belongs to the symbol that must stay.
+    merged_before = output_symbols;
+    add_single(NR, 9, 2, 7, 300);
+    add_pair(9, 3, 7, 0, 0);
+    add_pair(10, 4, 7, 0, 0);
+    finish_phase("late_stale", 20000);
+    if (output_symbols != merged_before + 2) begin
+      fail("late stale symbol: the pairs behind it were not merged");
+    end
+
+    // across the frame wrap, and in one symbol time by context
+    merged_before = output_symbols;
+    add_single(LTE, 11, 13, 9, 300);
+    add_pair(11, 0, 0, 0, 0);
+    add_single(NR, 12, 1, 0, 0);
+    add_pair(14, 1, 0, 300, 0);
+    add_pair(16, 1, 0, 0, 0);
+    add_single(LTE, 13, 2, 0, 0);
+    add_pair(15, 2, 0, 0, 300);
+    finish_phase("wrap", 20000);
+    if (output_symbols != merged_before + 4) begin
+      fail($sformatf("wrap and context order: %0d pairs merged, expected 4", output_symbols - merged_before));
     end
 
     // stop: the current symbol ends, a muted pair is still dropped, the next pair waits
@@ -870,21 +897,23 @@ module prb_merge_tb;
     hold_slots = 1'b0;
     finish_phase("slots", 20000);
 
-    // random mix: drops, skew, gaps, and extra symbols on either stream. An extra symbol is
-    // followed by a pair of another context whose other stream starts a symbol later, so the
-    // extra one is always the older.
+    // random mix in frame order: drops, skew, gaps, and extra symbols on either stream. An extra
+    // symbol comes one symbol time before the pair behind it, which is taken first on either stream.
     valid_percent = 80;
     for (int i = 0; i < 40; i++) begin
       int kind;
       int ctx;
+      int position;
       kind = $urandom_range(0, 9);
       ctx = $urandom_range(0, 63);
+      position = (2 * i + 100) % 140;
       if (kind < 2) begin
-        add_single(kind, ctx, $urandom_range(0, 13), $urandom_range(0, 9), $urandom_range(0, 30));
-        add_pair((ctx + 1 + $urandom_range(0, 61)) % 64, $urandom_range(0, 13), $urandom_range(0, 9),
-                 (kind == NR) ? 800 : 0, (kind == LTE) ? 800 : 0);
+        add_single(kind, ctx, position % 14, position / 14, $urandom_range(0, 30));
+        position = position + 1;
+        add_pair((ctx + 1 + $urandom_range(0, 61)) % 64, position % 14, position / 14,
+                 $urandom_range(0, 1) ? 800 : 0, $urandom_range(0, 1) ? 800 : 0);
       end else begin
-        add_pair(ctx, $urandom_range(0, 13), $urandom_range(0, 9), $urandom_range(0, 30), $urandom_range(0, 30));
+        add_pair(ctx, position % 14, position / 14, $urandom_range(0, 30), $urandom_range(0, 30));
       end
     end
     finish_phase("random", 200000);
