@@ -154,7 +154,8 @@ layout or sign-off timing are still marked planned.
        apart for good.
      - high
      - Each port hunts for a first beat after reset. At each symbol start the
-       merge compares both heads and drops the earlier, stale symbol.
+       merge compares both heads and drops the stale one, the symbol earlier
+       in frame order.
      - ``reset_core``, ``align`` with a reset between streams one symbol
        apart and one with LTE held back by its full FIFO
    * - After an rf reset, held symbols went out exactly one frame late and

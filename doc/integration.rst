@@ -46,6 +46,8 @@ setup uncertainty, which is 3% of each period.
   reset switches the core to ``clk_full`` through the glitch-free switch.
 - ``clk_eco`` must run for as long as it is selected. If it stops in eco
   mode, the core clock stops with it.
+- ``clk_full`` may stop in eco mode. It must run during a core reset and
+  before a ``CONTROL`` write that starts a change to full mode.
 - ``rf_frame_start`` is a pulse of one ``clk_rf`` cycle at every radio frame
   start, every 1,228,800 ``clk_rf`` cycles. It comes from a register on
   ``clk_rf`` and may take up to 3.3 ns to reach the pin.
@@ -277,11 +279,14 @@ and comes back to the master as a request.
      - 0, 1, 2
      - none
 
-A packet passes a node in at most 11 ``clk_ring`` cycles from its first byte
-in to its first byte out, and the addressed copy starts its response at most
-39 cycles after the first byte of the request. A round trip therefore takes
-at most 3 x 11 + 39 + 7 = 79 cycles plus the stages of the ring outside the
-blocks. We suggest a time-out of 128 cycles.
+The bounds of *gridasm interface*, section Register ring, count from the
+edge that samples the last byte of a packet to the edge that launches the
+first byte out: at most 4 cycles for a forward and 32 for a response. From
+the edge at which a node samples the first byte of a packet to the edge at
+which the next stage samples the first byte out, a forward therefore takes
+at most 6 + 4 + 1 = 11 cycles and a response at most 6 + 32 + 1 = 39. A round
+trip takes at most 3 x 11 + 39 + 7 = 79 cycles plus the stages of the ring
+outside the blocks. We suggest a time-out of 128 cycles.
 
 Pins
 ====
@@ -399,9 +404,11 @@ each chain, its pins, its length, its shift cycles, the trees it passes and
 its latches, and the SoC test program takes the lengths and the load time
 from the table of the release it tests.
 
-On R28, the layout of the 2.0 sources, the chains hold 652 or 653 flops
-(10,436 in all) and pass the trees as on the 1.2 layout below, with the
-``COUNT_HOLD`` register in chain 9.
+On R32, the layout of the current sources, the chains hold 593 or 594 flops
+(9,493 in all), so a load takes 594 shift cycles (5.94 us). They pass the
+trees as on the 1.2 layout below, with the ``COUNT_HOLD`` register in chain 9.
+On R28 and R31, the layouts of the 2.0 sources, they held 652 or 653 flops
+(10,436 in all).
 
 On the 1.2 layout the chains hold 652 or 653 flops (10,435 in all), and a
 load takes 6.53 us. There chain 0 passes from the rf tree to the core tree
@@ -486,6 +493,29 @@ Known limits of the views:
 Timing through the memories rests on the fakeram Liberty, which has a
 typical view only, so those figures in the views are estimates, and each
 view says so in its header.
+
+Changes after 2.0
+=================
+
+The current sources mend three faults of 2.0 and are laid out as R32. They
+are not a release, and ``REVISION`` still reads 0x20.
+
+- A reset pulse that holds no edge of its clock now acts as a longer one. In
+  2.0 the ports of its domain (``lte_ready``, ``nr_ready``, ``ifft_valid``,
+  ``ring_out_valid`` and the time-base flag) could come back for one cycle
+  before the logic behind them was reset.
+- After a core reset or a slip of one stream, the merge finds the stale head
+  symbol from frame order instead of the cycle in which its first beat was
+  taken, so the streams line up again under any valid and ready timing. The
+  schedulers must send their symbols in frame order, with the contexts of
+  one symbol time in rising order, as given in *gridasm interface*, section
+  Transfers.
+- A read raced by a core reset is answered with the register's value and OK,
+  or with ``CORE_RESET`` and data 0, never OK with data 0.
+
+The FIFO entries no longer carry an arrival stamp, so the layout has 943
+fewer flops and the scan chains are shorter (section Scan). Outline, pins,
+macros, floorplan, port budgets and abstract are those of 2.0.
 
 Changes in 2.0
 ==============

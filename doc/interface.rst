@@ -200,10 +200,14 @@ is described under Register ring.
   and no beat is lost or repeated.
 
 A symbol is exactly 600 beats on each stream. The first-beat bit is set on
-beat 0 and on no other beat. Symbols may follow each other without a gap, and
-valid may drop anywhere inside a symbol. Both schedulers send their symbols in
-the same order, and the two copies of a symbol carry the same context, symbol
-and subframe.
+beat 0. It may take any value on beats 1 to 599, except 0 on the remaining
+beats of a symbol interrupted by a core reset. Symbols may follow each other
+without a gap, and valid may drop anywhere inside a symbol. Both schedulers
+send their symbols in the same order, and the two copies of a symbol carry
+the same context, symbol and subframe. That order is frame order (subframe,
+then symbol, from subframe 9 symbol 13 on to subframe 0 symbol 0), with the
+contexts of one symbol time in rising order. The merge relies on it to find
+a stale symbol, as given under Ingress alignment and look-ahead.
 
 A port hunts after a core reset and after each beat 599. While it hunts it
 accepts beats without the first-beat bit and discards them without a count.
@@ -251,7 +255,9 @@ positive-frequency half.
      - PRB owned by this scheduler
      - beats ``6p`` (the first beat of each PRB)
    * - 15
-     - first beat of the symbol
+     - first beat of the symbol, set on beat 0. Any value on beats 1 to 599,
+       except 0 on the remaining beats of a symbol interrupted by a core
+       reset.
      - every beat, while hunting
 
 Tag bits that are not read on a beat may hold any value. A symbol field
@@ -503,17 +509,22 @@ from 8193, and cell 503 in ``ns`` 5, ``lslot`` 4 from 48,465,903.
 Ingress alignment and look-ahead
 ================================
 
-Each port stamps a symbol with a free-running 16-bit count of core cycles,
-taken when its beat 0 is accepted. At each symbol start the merge waits until
-both FIFO heads hold a beat 0 and compares their context, symbol and
-subframe.
+At each symbol start the merge waits until both FIFO heads hold a beat 0 and
+compares their context, symbol and subframe. The position of a head in the
+frame is P = 14 x subframe + symbol (0 to 139).
 
 - With equal fields the pair is processed.
-- With different fields the symbol on the stream whose beat 0 was accepted
-  earlier is dropped whole (600 beats from that FIFO only) and
-  ``ALIGN_DROP_COUNT`` increments. Earlier means a negative signed 16-bit
-  difference of the stamps. Equal stamps drop the NR symbol. The merge then
-  compares again.
+- With different fields the stale head is dropped whole (600 beats from that
+  FIFO only), ``ALIGN_DROP_COUNT`` increments and the merge compares again.
+- The LTE head is stale when (P(NR) - P(LTE)) mod 140 is 1 to 69, or 0 with
+  a lower LTE context. Otherwise the NR head is stale.
+
+With both streams in the order given under Transfers, each drop removes a
+symbol that the other stream no longer holds, so after a core reset or a
+symbol that one scheduler left out, the streams are in line again at the
+first symbol that both still hold, whatever the valid and ready timing. With
+the contexts of one symbol time in another order, the streams are in line
+again by the first symbol of the next symbol time.
 
 When the LTE port accepts beat 0 of a symbol, the context table reads the
 configuration word and then the timing word of its context on two consecutive
@@ -538,7 +549,7 @@ counted once.
      - counter
    * - 1
      - heads differ (alignment)
-     - the earlier symbol of one stream
+     - the stale symbol of one stream, earlier in frame order
      - ``ALIGN_DROP_COUNT``
    * - 2
      - context 48 or more, ``mute`` set, or context 24 or more in eco mode
@@ -683,7 +694,8 @@ cycles after that edge.
 
 While the core time base is invalid, no symbol is released, every waiting
 symbol is freed and counted, every symbol reaching the merge is dropped and
-counted, and a symbol already being fed finishes.
+counted, and a symbol already being fed finishes. A symbol is being fed from
+its grant, which comes during the last 12 reads of the symbol before it.
 
 Symbol buffer and feed
 ======================
@@ -751,7 +763,8 @@ ingress and feed ports from it.
   starts with a full pulse. No high or low phase is shorter than the shorter
   phase of the source clocks, which is half the ``clk_full`` period (500 ps)
   for sources with an even duty cycle.
-- A core reset in eco mode switches it to ``clk_full`` in the same way.
+- A core reset in eco mode switches it to ``clk_full`` in the same way. A
+  core reset during a switch to ``clk_eco`` may let it finish first.
 - Its delay to the port registers of the block is given in the timing views.
 
 Resets
@@ -775,33 +788,38 @@ of a clock edge.
        ``CONTROL``, the staging register and the core time-base valid bit
        cleared. Ring accesses answered ``CORE_RESET``.
      - context table, rf time base. The ring node keeps running.
-     - Ready rises within 8 ``clk_full`` cycles and the ports hunt. The time
-       base stays invalid until a frame capture completes after the release,
-       so every symbol until then is dropped and counted in
-       ``TB_DROP_COUNT``. Ring accesses starting 16 or more ``clk_ring``
-       cycles after the release are served.
+     - Ready rises within 8 ``clk_full`` cycles, counted from the later of
+       the release and the first ``clk_full`` pulse on ``clk_core_out``, and
+       the ports hunt. The time base stays invalid until a frame capture
+       completes after the release, so every symbol until then is dropped and
+       counted in ``TB_DROP_COUNT``. A frame start sampled at the first
+       ``clk_rf`` edge after the release, or earlier, may be ignored; one
+       sampled at the second or later completes the capture. Ring accesses
+       starting 16 or more ``clk_ring`` cycles after the release are served.
    * - ``rst_rf_n``
      - rf time-base valid flag cleared at once, count and capture cleared
        through the synchronizer. The core sees the flag low, frees and counts
        every waiting symbol, drops and counts symbols at the merge, and
        finishes a symbol being fed.
      - core state, counters, context table
-     - A frame start sampled at edge 1 or 2 is ignored, one at edge 4 or
-       later is captured and sets the flag, and edge 3 may go either way. The
-       core time base becomes valid once that capture has reached the core.
+     - A frame start sampled at edge 1 to 4 is ignored, and one at edge 5 or
+       later is captured and sets the flag. The core time base becomes valid
+       once that capture has reached the core.
    * - ``rst_ring_n``
      - ``ring_out_valid`` low at once. The packet held or being received is
        dropped without a response. A pending core access is abandoned, and
        the core either completes it once or ignores it.
      - every register, counter and the context table
-     - A packet whose first byte comes at edge 1 or 2 is dropped whole. One
-       whose first byte comes at edge 4 or later, after a cycle with
-       ``ring_in_valid`` low, is served. Edge 3 may go either way.
+     - A packet whose first byte is sampled at edge 1 to 4 is dropped whole.
+       One whose first byte is sampled at edge 5 or later, after a cycle with
+       ``ring_in_valid`` low, is served.
 
 At power-up all three resets must be asserted, and ``rst_core_n`` must stay
 low for at least 100 ns with ``clk_full`` and ``clk_eco`` running. In
 operation a low pulse of any width that the flops accept (1 ns) is enough,
-and the synchronizers stretch it to whole cycles.
+and the synchronizers stretch it to whole cycles. A pulse that holds no clock
+edge has the same effect: the ports of its domain stay as at assertion until
+the logic behind them has been reset.
 
 Register ring
 =============
@@ -838,16 +856,18 @@ The ring carries 8-bit bytes. A packet is 7 bytes on 7 consecutive cycles of
 The node counts bytes in runs of consecutive ``ring_in_valid`` cycles. Each
 run is cut into packets of 7 bytes from its first byte, and bytes at the end
 of a run that do not complete a packet are discarded. The node holds a packet
-from its first byte until the last byte of what it sends has left.
+from its first byte until the edge that launches the last byte of what it
+sends. A packet whose first byte is sampled at that edge or later is taken.
 
 - A request with hop count 0 is for this block. The node performs the access
   and sends a response of the same length, with type 2 or 3, the status, the
   same address, hop count 0, and the read data or the write data (0 with
-  ``CORE_RESET``). Its first byte leaves at most 32 ``clk_ring`` cycles after
-  the last byte of the request.
+  ``CORE_RESET``). Its first byte is launched at most 32 ``clk_ring`` edges
+  after the edge that samples the last byte of the request.
 - A request with a hop count above 0 is forwarded whole with the hop count
-  less one. A response is forwarded whole and unchanged. A forwarded packet
-  starts at most 4 ``clk_ring`` cycles after its last byte was received.
+  less one. A response is forwarded whole and unchanged. The first byte of a
+  forwarded packet is launched at most 4 ``clk_ring`` edges after the edge
+  that samples its last byte.
 - The status of a request is ignored and forwarded as it came.
 - A packet that starts while the node holds one is dropped whole without a
   response, and the held packet is not affected.
@@ -974,13 +994,14 @@ Where requests meet
    * - packet starting while the node holds one
      - The new packet is dropped whole without a response.
    * - ring reset with an access pending in the core
-     - No response. The access is performed once or not at all.
+     - No response. The access is performed once, before any later request,
+       or not at all.
    * - ring access during a core reset
      - ``CORE_RESET`` as given under Register ring.
    * - two due symbols with equal distance
      - Fed in the order in which they became waiting.
-   * - two differing head symbols with equal stamps
-     - The NR symbol is dropped.
+   * - two differing head symbols whose first beats were taken in one cycle
+     - The stale one is dropped, as for any other timing.
    * - frame start and ``rst_rf_n`` in the same cycle
      - The reset wins and the frame start is ignored.
    * - frame capture while a symbol is fed
@@ -1048,4 +1069,12 @@ writes the bit 0 again, and reads the bit back as 1, so the unused bits of
 
 Release 2.0 behaves as 1.3 at every port and register apart from
 ``REVISION``. Releases 1.0 to 1.3 are built from their tags, ``v1.0``,
-``v1.1``, ``v1.2`` and ``v1.3``.
+``v1.1``, ``v1.2`` and ``v1.3``, and 2.0 from ``v2.0``.
+
+This document describes the current sources, which are not a release and
+keep ``REVISION`` at 0x20. They differ from 2.0 only where 2.0 broke the
+rules given here: a reset pulse that held no clock edge could let the ports
+of its domain come back for one cycle before its logic was reset, the stale
+head symbol was chosen by the cycle in which its first beat was taken, which
+back-pressure or first beats taken in one cycle could get wrong for good, and
+a read raced by a core reset could be answered OK with data 0.

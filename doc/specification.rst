@@ -82,7 +82,7 @@ Units and data flow
      - ``ingress_fifo``
      - core
      - port register, four delay stages, FIFO of ``DEPTH`` beats of 80 bits,
-       hunting, arrival stamps
+       hunting
      - 2 x 2,800
    * - gain stage, x2
      - ``gain_stage``
@@ -180,10 +180,14 @@ Datapath
 ========
 
 The ingress FIFOs absorb the skew between the two schedulers. Each port hunts
-for a first beat after reset, counts 600 beats from it and stamps the symbol
-with the core cycle of its first beat. At a symbol start the merge compares
-the two head symbols and drops the stale one if they differ. This keeps the
-streams aligned for good after a reset or a slip.
+for a first beat after reset and counts 600 beats from it. At a symbol start
+the merge compares the two head symbols and, if they differ, drops the stale
+one, which is the one earlier in frame order. The order in which the first
+beats arrived cannot tell it, because under back-pressure a port takes a
+first beat when its FIFO has room, not when the symbol was sent. The frame
+order brings the streams back in line after a reset or a slip, at the first
+symbol that both still hold. The decision is registered when a first beat
+enters the decision stage, as the tag compare is.
 
 Each gain stage multiplies I and Q of both REs by the gain of its source
 (signed Q2.13), rounds to nearest and saturates to 16 bits. The multiply
@@ -481,7 +485,7 @@ Crossings and resets
      - request and acknowledge handshake with held data
    * - register block
      - ring node
-     - acknowledge with held read data
+     - acknowledge with the answer held, kept through a core reset
    * - ``rf_timer`` Gray count
      - release scheduler
      - two-flop synchronizer per bit
@@ -511,20 +515,28 @@ The two-flop synchronizers outside the switch are ``sync_cell`` instances
 whose flops are named ``sync_stage1_reg`` and ``sync_stage2_reg``, so the
 crossing check and the scan stitching find them by name.
 
-Each domain has its own reset port and a ``reset_sync`` on its own clock (two
-flops, asynchronous assertion, synchronous release, bypassed when
-``test_mode`` is 1).
+Each domain has its own reset port and a ``reset_sync`` on its own clock. Two
+release flops are cleared by the port at once and released on the clock. Two
+more flops pass their output on, so the synchronous copy asserts and
+releases on the clock and every path into flops and macro pins is timed. The
+asynchronous copy is asserted while the release flops are clear or the
+synchronous copy is asserted. It therefore asserts with the port and holds
+until the synchronous copy has been applied and released, also for a pulse
+that holds no clock edge, so no unit shows its outputs while its state is
+still from before the reset. ``test_mode`` bypasses both copies.
 
-- Core. The output of the synchronizer asserts at once and is used only to
-  force ``lte_ready``, ``nr_ready`` and ``ifft_valid`` low and the switch
-  select to full. Every other core flop, and the chip and write enables of
-  the context macro, use a second copy that passes the reset through two more
-  core flops, so assertion and release are both on the clock and every path
-  into flops and macro pins is timed.
-- rf. The reset clears the time-base valid flag at once and the count and the
-  capture through the synchronizer.
-- Ring. The reset drops the packet that the node holds or is receiving and
-  abandons its pending access without a phantom transfer.
+- Core. The asynchronous copy forces ``lte_ready``, ``nr_ready`` and
+  ``ifft_valid`` low, the switch select to full and the core-reset flag to
+  the ring. Every other core flop, and the chip and write enables of the
+  context macro, use the synchronous copy. The answer of a ring access (read
+  data and status) is loaded only by the access and kept through a core
+  reset, because the node may take it one ring cycle before it sees the
+  reset flag.
+- rf. The asynchronous copy clears the time-base valid flag, and the
+  synchronous copy the count and the capture.
+- Ring. The asynchronous copy forces ``ring_out_valid`` low. The synchronous
+  copy drops the packet that the node holds or is receiving and abandons its
+  pending access without a phantom transfer.
 
 The switch flops carry no reset. From any power-up state they settle to the
 full side within three cycles of each source clock, because the eco request
@@ -540,8 +552,8 @@ Test and power
 Full scan covers every flop except the reset synchronizers, which
 ``test_mode`` bypasses, and the unused spare flops.
 
-- With ``DEPTH`` = 24 the design has 10,426 scan flops, so the 16 balanced
-  chains hold about 652 flops each and a load takes about 6.5 us at 100 MHz.
+- With ``DEPTH`` = 24 the design has 9,493 scan flops, so the 16 balanced
+  chains hold 593 or 594 flops each and a load takes about 5.9 us at 100 MHz.
   The lengths of any two chains differ by at most one flop.
 - The ``COUNT_HOLD`` register is an ordinary flop of the register block and
   is stitched with the others. The length of each chain of a layout is
