@@ -333,6 +333,26 @@ def assemble(context, lte, nr):
     return beats, conflicts
 
 
+# SYMBOL ORDER
+# Both schedulers send their symbols in frame order, and within one symbol time in rising context
+# order. Of two heads that differ, the one that comes first in that order is stale.
+
+FRAME_POSITIONS = 140
+HALF_POSITIONS = FRAME_POSITIONS // 2
+
+
+def frame_position(symbol):
+    return 14 * symbol.subframe + symbol.symbol
+
+
+def lte_is_stale(lte, nr):
+    """True when the LTE head comes before the NR head, so the LTE symbol is dropped."""
+    forward = (frame_position(nr) - frame_position(lte)) % FRAME_POSITIONS
+    if forward == 0:
+        return lte.context < nr.context
+    return forward < HALF_POSITIONS
+
+
 # REGISTER MAP
 
 BLOCK_ID = 0x47524431
@@ -387,8 +407,8 @@ class Counters:
 class Block:
     """Symbol-level model of the block: alignment, drops, merge, release order and counters.
 
-    Timing enters only through what the caller states: the stamps of first beats,
-    whether the time base is valid when a symbol meets the merge or becomes waiting,
+    Timing enters only through what the caller states: which symbol heads meet at the
+    merge, whether the time base is valid when a symbol meets the merge or becomes waiting,
     and the time base value used to order waiting slots.
     """
 
@@ -473,16 +493,15 @@ class Block:
         return None
 
     def align(self, lte_queue, nr_queue):
-        """Pairs the heads of both queues of (Symbol, stamp); returns the pair or None."""
+        """Pairs the heads of both queues of Symbols; returns the pair or None."""
         while lte_queue and nr_queue:
-            lte, lte_stamp = lte_queue[0]
-            nr, nr_stamp = nr_queue[0]
+            lte = lte_queue[0]
+            nr = nr_queue[0]
             if lte.key() == nr.key():
                 lte_queue.pop(0)
                 nr_queue.pop(0)
                 return lte, nr
-            distance = wrap16(lte_stamp - nr_stamp)
-            if distance < 0:
+            if lte_is_stale(lte, nr):
                 lte_queue.pop(0)
             else:
                 nr_queue.pop(0)

@@ -376,22 +376,85 @@ class CountHold(unittest.TestCase):
 
 
 class Alignment(unittest.TestCase):
-    def test_earlier_stream_is_dropped(self):
+    def symbol(self, context, symbol, subframe):
+        return model.Symbol(context, symbol, subframe, [0] * 600, [0] * 600)
+
+    def test_frame_position(self):
+        self.assertEqual(model.frame_position(self.symbol(0, 0, 0)), 0)
+        self.assertEqual(model.frame_position(self.symbol(5, 13, 0)), 13)
+        self.assertEqual(model.frame_position(self.symbol(5, 0, 1)), 14)
+        self.assertEqual(model.frame_position(self.symbol(47, 13, 9)), 139)
+
+    def test_stale_head_of_either_stream(self):
         block = model.Block()
-        a = model.Symbol(1, 0, 0, [0] * 600, [0] * 600)
-        b = model.Symbol(1, 1, 0, [0] * 600, [0] * 600)
-        lte = [(a, 100), (b, 700)]
-        nr = [(b, 150)]
-        self.assertEqual(block.align(lte, nr), (b, b))
+        a = self.symbol(1, 0, 0)
+        b = self.symbol(1, 1, 0)
+        self.assertEqual(block.align([a, b], [b]), (b, b))
         self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 1)
-        lte = [(a, 5)]
-        nr = [(b, 5), (a, 610)]
-        self.assertEqual(block.align(lte, nr), (a, a))
-        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 2)
-        lte = [(a, 0xFFF0)]
-        nr = [(b, 0x0010), (a, 0x0300)]
+        lte = [a]
+        nr = [b, a]
         self.assertEqual(block.align(lte, nr), None)
-        self.assertEqual(lte, [])
+        self.assertEqual((lte, nr), ([], [b, a]))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 2)
+
+    def test_back_pressure(self):
+        # After a core reset LTE's port takes beat 0 of symbol 6 long before NR's port takes beat 0 of
+        # symbol 5. The earlier acceptance would drop LTE's 6, then NR's 5 and so on without end; the
+        # frame position drops NR's 5 alone.
+        block = model.Block()
+        symbols = [self.symbol(0, l, 0) for l in range(5, 12)]
+        lte = symbols[1:]
+        nr = symbols[:]
+        self.assertEqual(block.align(lte, nr), (symbols[1], symbols[1]))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 1)
+        for symbol in symbols[2:]:
+            self.assertEqual(block.align(lte, nr), (symbol, symbol))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 1)
+
+    def test_equal_first_beat_cycles(self):
+        # NR leaves out b and both beats 0 come in one cycle. Equal acceptance dropped NR's c; b is
+        # stale and LTE's alone is dropped.
+        block = model.Block()
+        a, b, c, d = (self.symbol(0, l, 3) for l in (4, 5, 6, 7))
+        lte = [a, b, c, d]
+        nr = [a, c, d]
+        self.assertEqual(block.align(lte, nr), (a, a))
+        self.assertEqual(block.align(lte, nr), (c, c))
+        self.assertEqual(block.align(lte, nr), (d, d))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 1)
+
+    def test_frame_wrap(self):
+        last = self.symbol(2, 13, 9)
+        first = self.symbol(2, 0, 0)
+        self.assertTrue(model.lte_is_stale(last, first))
+        self.assertFalse(model.lte_is_stale(first, last))
+        block = model.Block()
+        self.assertEqual(block.align([first], [last, first]), (first, first))
+        self.assertEqual(block.align([last, first], [first]), (first, first))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 2)
+
+    def test_half_frame(self):
+        lte = self.symbol(0, 0, 0)
+        self.assertTrue(model.lte_is_stale(lte, self.symbol(0, 69 % 14, 69 // 14)))
+        self.assertFalse(model.lte_is_stale(lte, self.symbol(0, 70 % 14, 70 // 14)))
+        self.assertTrue(model.lte_is_stale(lte, self.symbol(0, 1, 0)))
+        self.assertFalse(model.lte_is_stale(lte, self.symbol(0, 13, 9)))
+
+    def test_contexts_in_one_symbol_time(self):
+        low = self.symbol(3, 6, 2)
+        high = self.symbol(17, 6, 2)
+        self.assertTrue(model.lte_is_stale(low, high))
+        self.assertFalse(model.lte_is_stale(high, low))
+        block = model.Block()
+        self.assertEqual(block.align([low, high], [high]), (high, high))
+        self.assertEqual(block.align([high], [low, high]), (high, high))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 2)
+        first, left_out, last = (self.symbol(c, 6, 2) for c in (0, 1, 2))
+        lte = [first, left_out, last]
+        nr = [first, last]
+        self.assertEqual(block.align(lte, nr), (first, first))
+        self.assertEqual(block.align(lte, nr), (last, last))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 3)
 
 
 if __name__ == "__main__":

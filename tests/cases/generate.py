@@ -735,15 +735,15 @@ def align():
     z = run.make_symbol(2, 11, 0)
     w = run.make_symbol(2, 12, 0)
     p = run.make_symbol(0, 0, 1)
-    q = run.make_symbol(0, 1, 1)
+    q = run.make_symbol(0, 13, 0)
 
     indices = [run.send_pair(s[0], nr_pregap=15), run.send_pair(s[1])]
     run.past_in_order(s[:2], indices, 100)
     run.send_pair(s[2], (GATE_FED, 2), nr_pregap=15)
     trigger = run.accepted["lte"] + 1
     run.send_pair(s[3])
-    lte_ready = [(s[4][0], 600)]
-    nr_ready = [(s[3][1], 10), (s[4][1], 700)]
+    lte_ready = [s[4][0]]
+    nr_ready = [s[3][1], s[4][1]]
     block.core_reset()
     block.time_base_valid = True
     pair = block.align(lte_ready, nr_ready)
@@ -754,19 +754,20 @@ def align():
     run.send("lte", x[0], (GATE_FED, 5))
     lte_y = run.send("lte", y[0])
     nr_y = run.send("nr", y[1], (GATE_FED, 5), pregap=100)
-    assert block.align([(x[0], 0), (y[0], 600)], [(y[1], 100)]) == (y[0], y[1])
+    assert block.align([x[0], y[0]], [y[1]]) == (y[0], y[1])
     run.past_in_order([y], [(lte_y, nr_y)], 100)
 
     run.send("nr", z[1], (GATE_FED, 6))
     nr_w = run.send("nr", w[1])
     lte_w = run.send("lte", w[0], (GATE_FED, 6), pregap=100)
-    assert block.align([(w[0], 100)], [(z[1], 0), (w[1], 600)]) == (w[0], w[1])
+    assert block.align([w[0]], [z[1], w[1]]) == (w[0], w[1])
     run.past_in_order([w], [(lte_w, nr_w)], 100)
 
+    # LTE leaves out q, which NR sends one symbol time before p
     lte_p = run.send("lte", p[0], (GATE_FED, 7))
     run.send("nr", q[1], (GATE_FED, 7))
     nr_p = run.send("nr", p[1])
-    assert block.align([(p[0], 0)], [(q[1], 0), (p[1], 600)]) == (p[0], p[1])
+    assert block.align([p[0]], [q[1], p[1]]) == (p[0], p[1])
     run.past_in_order([p], [(lte_p, nr_p)], 100)
     run.checkpoint()
 
@@ -782,7 +783,7 @@ def align():
     run.send_pair(v)
     block.core_reset()
     block.time_base_valid = True
-    assert block.align([(x2[0], 600)], [(v[1], 100), (x2[1], 700)]) == (x2[0], x2[1])
+    assert block.align([x2[0]], [v[1], x2[1]]) == (x2[0], x2[1])
     indices = [run.send_pair(x2), run.send_pair(y2)]
     run.past_in_order([x2, y2], indices, 100)
     run.checkpoint()
@@ -1065,7 +1066,7 @@ def hold_round(run, subframe, phase, contexts, muted):
     run.send("lte", lone[0], (GATE_PHASE, phase))
     lte_index = run.send("lte", paired[0])
     nr_index = run.send("nr", paired[1], (GATE_PHASE, phase), pregap=100)
-    assert block.align([(lone[0], 0), (paired[0], 600)], [(paired[1], 100)]) == (paired[0], paired[1])
+    assert block.align([lone[0], paired[0]], [paired[1]]) == (paired[0], paired[1])
     fed = len(run.past_in_order([paired], [(lte_index, nr_index)], 100))
     indices = [run.send_pair(pair) for pair in past]
     fed += len(run.past_in_order(past, indices, 100))
@@ -1229,10 +1230,150 @@ def test_mode():
     return run
 
 
+# REALIGNMENT AND SHORT RESETS
+
+def realign():
+    """Both streams at full rate over three contexts a symbol time. A core reset cuts them a symbol
+    apart with LTE far ahead, and later NR leaves out one symbol that LTE sends; every symbol that
+    both still send after each must be fed."""
+    run = Run("realign", 121)
+    block = run.block
+    block.time_base_valid = True
+    for number in range(3):
+        varied_context(run, number)
+    keys = [(c, 0, l) for l in range(10) for c in range(3)]
+    cut = 4
+    lte_resumes = 24
+    left_out = 25
+    fed = [key for n, key in enumerate(keys) if n < cut or (cut + 2 <= n and n != left_out)]
+    run.order_leads(fed)
+    pairs = past_sequence(run, keys)
+
+    # fed before the core reset
+    indices = [run.send_pair(pair, (GATE_PHASE, 1) if n == 0 else (GATE_NONE, 0))
+               for n, pair in enumerate(pairs[:cut])]
+    run.past_in_order(pairs[:cut], indices, 100)
+
+    # NR waits before the last beat of the cut symbol and resumes about 1000 cycles after the
+    # reset. LTE waits before the next symbol, so the feed is idle when its beat 0 is taken.
+    run.send_pair(pairs[cut], nr_tailgap=1100)
+    nr_waiting = run.accepted["nr"] - 1
+    run.send_pair(pairs[cut + 1], lte_pregap=30)
+    trigger = run.accepted["lte"] - BEATS + 1
+    block.core_reset()
+
+    # The hunting ports discard the rest of each interrupted symbol. LTE's next head waits at the
+    # merge long before NR's head of the symbol before it arrives.
+    block.time_base_valid = True
+    ahead = pairs[cut + 2]
+    assert block.align([ahead[0]], [pairs[cut + 1][1], ahead[1]]) == tuple(ahead)
+    after = pairs[cut + 2:lte_resumes]
+    indices = [run.send_pair(pair) for pair in after]
+    run.past_in_order(after, indices, 100)
+    run.checkpoint()
+    fed_after_reset = len(run.feed)
+
+    # NR leaves out a symbol of the same symbol time, and both ports then take a beat 0 in one cycle
+    first = pairs[lte_resumes]
+    run.past_in_order([first], [run.send_pair(first, (GATE_PHASE, 2))], 100)
+    lte_start = run.accepted["lte"]
+    nr_start = run.accepted["nr"]
+    lte_index = run.send("lte", pairs[left_out][0])
+    nr_index = len(run.streams["nr"])
+    rest = pairs[left_out + 1:]
+    indices = [run.send_pair(pair) for pair in rest]
+    assert block.align([pairs[left_out][0], rest[0][0]], [rest[0][1]]) == tuple(rest[0])
+    run.past_in_order(rest, indices, 100)
+    run.checkpoint()
+
+    run.plan[PLAN_PARAM] = trigger
+    run.plan[PLAN_PARAM + 1] = nr_waiting
+    run.plan[PLAN_PARAM + 2] = cut
+    run.plan[PLAN_PARAM + 3] = fed_after_reset
+    run.plan[PLAN_PARAM + 4] = lte_start
+    run.plan[PLAN_PARAM + 5] = nr_start
+    run.plan[PLAN_PARAM + 6] = lte_index
+    run.plan[PLAN_PARAM + 7] = nr_index
+    return run
+
+
+# Start after a clk_core_out rise and width of each core reset pulse, in ps. Each ends before the
+# next clk_eco rise.
+CORE_PULSES = [(20, 1000), (20, 1900), (500, 1400)]
+
+
+def reset_pulses():
+    """Core reset pulses that hold no core clock edge in eco mode. Each comes right after the edge at
+    which both ports took the last beat of a symbol, while the symbol before it is fed and both
+    schedulers offer the next beat 0."""
+    run = Run("reset_pulses", 122)
+    block = run.block
+    block.time_base_valid = True
+    for number in (0, 1):
+        varied_context(run, number)
+    keys = [(n % 2, subframe, 3 * n) for subframe in range(len(CORE_PULSES)) for n in range(4)]
+    run.order_leads([key for n, key in enumerate(keys) if n % 4 in (0, 3)])
+    pairs = past_sequence(run, keys)
+    for number, (start, width) in enumerate(CORE_PULSES):
+        fed_first, lost, dropped, fed_last = pairs[4 * number:4 * number + 4]
+
+        # The pulse cuts the feed of the first symbol and the second one is lost with the datapath.
+        block.mode = 1
+        index = run.send_pair(fed_first, (GATE_PHASE, 1 + 2 * number))
+        run.past_in_order([fed_first], [index], 100)
+        run.send_pair(lost)
+        lost_end = run.accepted["lte"]
+        block.core_reset()
+
+        # dropped for the time base
+        run.send_pair(dropped)
+        assert run.merge(dropped) is None
+        block.time_base_valid = True
+        index = run.send_pair(fed_last, (GATE_PHASE, 2 + 2 * number))
+        run.past_in_order([fed_last], [index], 100)
+        run.checkpoint()
+        run.plan[PLAN_PARAM + 1 + 3 * number] = lost_end
+        run.plan[PLAN_PARAM + 2 + 3 * number] = start
+        run.plan[PLAN_PARAM + 3 + 3 * number] = width
+    run.plan[PLAN_PARAM] = len(CORE_PULSES)
+    return run
+
+
+# Time from the fall of each rf reset to the phase that lets its symbol go, in ps
+RF_PULSE_STEPS = [6000, 8000, 10000, 12000, 14000, 16000, 18000]
+
+
+def rf_pulses():
+    """Short rf resets, each with the time base valid before it. The symbol let go at a stepped time
+    after each reset meets the merge after the core has seen the flag low, and a frame start follows
+    while it is still taken. Every one is dropped and counted and none is fed; two symbols after the
+    last frame start are fed."""
+    run = Run("rf_pulses", 123)
+    block = run.block
+    block.time_base_valid = True
+    for number in (0, 1):
+        varied_context(run, number)
+    trials = len(RF_PULSE_STEPS)
+    keys = [(n % 2, 0, n) for n in range(trials + 2)]
+    run.order_leads(keys[trials:])
+    pairs = past_sequence(run, keys)
+    for number, pair in enumerate(pairs[:trials]):
+        block.time_base_lost()
+        run.send_pair(pair, (GATE_PHASE, 2 + number))
+        assert run.merge(pair) is None
+        block.time_base_valid = True
+        run.plan[PLAN_PARAM + 1 + number] = RF_PULSE_STEPS[number]
+    indices = [run.send_pair(pairs[trials], (GATE_PHASE, 2 + trials)), run.send_pair(pairs[trials + 1])]
+    run.past_in_order(pairs[trials:], indices, 100)
+    run.checkpoint()
+    run.plan[PLAN_PARAM] = trials
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
         nr_priority, order, rf_edge, drop_switch, fifo_entries,
-        count_hold, hold_edges, test_mode]
+        count_hold, hold_edges, test_mode, realign, reset_pulses, rf_pulses]
 
 
 def main():
