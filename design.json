@@ -82,8 +82,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=order",
-      "+test=mode_switch",
-      "+test=reset_core",
+      "+test=mode_switch +then=rf_pulses",
+      "+test=reset_core +then=reset_pulses",
       "+test=reset_rf +then=rf_edge",
       "+test=reset_ring +then=drop_switch",
       "+test=frame_wrap +then=test_mode",
@@ -91,7 +91,7 @@
       "+test=stalls +then=fifo_entries",
       "+test=conflicts +then=nr_priority",
       "+test=ring +then=count_hold",
-      "+test=align"
+      "+test=align +then=realign"
     ]
   },
   "spec": "doc/specification.rst",

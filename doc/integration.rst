@@ -506,10 +506,10 @@ are not a release, and ``REVISION`` still reads 0x20.
   before the logic behind them was reset.
 - After a core reset or a slip of one stream, the merge finds the stale head
   symbol from frame order instead of the cycle in which its first beat was
-  taken, so the streams line up again under any valid and ready timing. The
-  schedulers must send their symbols in frame order, with the contexts of
-  one symbol time in rising order, as given in *gridasm interface*, section
-  Transfers.
+  taken, so the streams line up again under any valid and ready timing. For
+  that, the schedulers must send their symbols in frame order, with the
+  contexts of one symbol time in rising order, as given in *gridasm
+  interface*, section Transfers.
 - A read raced by a core reset is answered with the register's value and OK,
   or with ``CORE_RESET`` and data 0, never OK with data 0.
 

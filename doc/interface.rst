@@ -204,10 +204,11 @@ beat 0. It may take any value on beats 1 to 599, except 0 on the remaining
 beats of a symbol interrupted by a core reset. Symbols may follow each other
 without a gap, and valid may drop anywhere inside a symbol. Both schedulers
 send their symbols in the same order, and the two copies of a symbol carry
-the same context, symbol and subframe. That order is frame order (subframe,
-then symbol, from subframe 9 symbol 13 on to subframe 0 symbol 0), with the
-contexts of one symbol time in rising order. The merge relies on it to find
-a stale symbol, as given under Ingress alignment and look-ahead.
+the same context, symbol and subframe. For the streams to line up again after
+a core reset or a slip, that order must be frame order (subframe, then
+symbol, from subframe 9 symbol 13 on to subframe 0 symbol 0), with the
+contexts of one symbol time in rising order, as given under Ingress
+alignment and look-ahead.
 
 A port hunts after a core reset and after each beat 599. While it hunts it
 accepts beats without the first-beat bit and discards them without a count.
@@ -524,7 +525,10 @@ symbol that the other stream no longer holds, so after a core reset or a
 symbol that one scheduler left out, the streams are in line again at the
 first symbol that both still hold, whatever the valid and ready timing. With
 the contexts of one symbol time in another order, the streams are in line
-again by the first symbol of the next symbol time.
+again by the first symbol of the next symbol time. Streams in another frame
+order, as per-context leads can give, are processed as usual while they are
+in line, but after a reset or a slip the rule can drop the wrong head, and
+the streams are not sure to line up again.
 
 When the LTE port accepts beat 0 of a symbol, the context table reads the
 configuration word and then the timing word of its context on two consecutive

@@ -64,6 +64,19 @@ block only through the ring, and compares every fed beat and tag with the model'
        forwarding with hop count, a ring write of a context row while its symbols flow
    * - align
      - core resets with the streams a symbol apart; the alignment rule and its count
+   * - realign (after align)
+     - realignment at full rate: a core reset while LTE has taken beat 0 of the next symbol and
+       NR still waits before the last beat of the one before, NR resuming about 1,000 cycles
+       after LTE, three contexts a symbol time; then a symbol that NR leaves out, with both next
+       beats 0 taken in one cycle. Every later symbol must be fed, with one alignment drop each
+   * - reset_pulses (after reset_core)
+     - core resets of 1.0 to 1.9 ns between two clk_eco edges, right after the edge at which both
+       ports took beat 599, while the symbol before is fed: no feed beat or ``ifft_valid`` after
+       the pulse, the next symbol counted in ``TB_DROP_COUNT``, the core back on clk_full
+   * - rf_pulses (after mode_switch)
+     - rf resets of 1.7 ns between two clk_rf edges with the time base valid, each symbol let go
+       6 to 18 ns after the fall and a frame start while it is taken: every such symbol dropped
+       and counted, none fed
    * - order (after latency)
      - release order over all five slots: equal future releases that come due in one cycle,
        future releases that come due while the feed is held, and past releases behind a held
@@ -81,12 +94,21 @@ block only through the ring, and compares every fed beat and tag with the model'
      - the root test mux puts scan_clk on the core tree in test mode
    * - reset_access (second bench)
      - core resets swept across context-table writes and across a pending CONTROL write
+   * - reset_pulses (second bench)
+     - core resets of 1.0 to 1.9 ns between two clk_eco edges in eco mode with the ports idle: the
+       ports stay closed until the core is out of reset and then stay open. Ring resets of 1 or
+       6 ns between two clk_ring edges while a read or a context write is pending, swept over
+       the pending cycles: ``ring_out_valid`` stays low until the next request is answered
+   * - read_race (second bench)
+     - reads of ID, REVISION and a context word with a core reset of 1 or 100 ns from 30 to
+       70 ns after the last request byte: an OK answer carries the register's value
 
-Figures from the last run of ``make test-bench``: 2000 REs per 1000 cycles each way, worst
-latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase of 500 ps
-during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and 2.9 ns at a
-switch to full (bound 4 ns). All fourteen runs take about 5 s, and the twelve runs of the main
-bench about 3.8 s of the sign-off command's 40 s.
+Figures from ``make check`` on the sources of R32 at 1.0 ns: 2000 REs per 1000 cycles each way,
+worst latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase of
+500 ps during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and 2.9 ns
+at a switch to full (bound 4 ns). The simulator's wall times of all sixteen runs add up to 22.3 s
+at 1.0 ns and 25.0 s at 0.8 ns, of which the twelve runs of the main bench take 20.3 s and 23.3 s,
+on a machine shared with other runs. The sign-off command allows 40 s for the main bench's runs.
 
 The pulse check was seen to fail in modified copies of the bench outside the repository. A limit
 raised to 501 ps, a 200 ps glitch added to the watched clock, a pause bound of two periods and a
@@ -103,7 +125,7 @@ opened, and on a missing bind. The sign-off command allows no bench to look insi
 its bench runs leave the check out. ``tests/run_bench.sh`` compiles the check's file with each
 bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the end of a run.
 
-.. list-table:: Edges checked by the switch check in the last run of ``make test-bench``
+.. list-table:: Edges checked by the switch check at 1.0 ns in ``make check`` on the sources of R32
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -115,61 +137,69 @@ bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the 
      - 23,590
      - 11,597
      - 1
-   * - latency
-     - 15,780
-     - 7,758
+   * - latency, then order
+     - 77,710
+     - 38,205
      - 1
-   * - mode_switch
-     - 27,129
-     - 13,336
+   * - mode_switch, then rf_pulses
+     - 41,359
+     - 20,332
      - 5
-   * - reset_core
-     - 38,189
-     - 18,774
-     - 3
-   * - reset_rf
-     - 27,180
-     - 13,362
+   * - reset_core, then reset_pulses
+     - 61,869
+     - 30,413
+     - 9
+   * - reset_rf, then rf_edge
+     - 42,320
+     - 20,806
      - 1
-   * - reset_ring
-     - 13,750
-     - 6,760
+   * - reset_ring, then drop_switch
+     - 27,165
+     - 13,354
+     - 2
+   * - frame_wrap, then test_mode
+     - 49,095
+     - 24,134
+     - 5
+   * - subframes, then hold_edges
+     - 63,160
+     - 31,052
      - 1
-   * - frame_wrap
-     - 29,770
-     - 14,636
-     - 1
-   * - subframes
-     - 35,700
-     - 17,551
-     - 1
-   * - stalls
-     - 24,900
-     - 12,241
+   * - stalls, then fifo_entries
+     - 80,130
+     - 39,395
      - 1
    * - conflicts, then nr_priority
      - 73,239
      - 36,006
      - 3
-   * - ring
-     - 32,060
-     - 15,762
-     - 1
-   * - align
-     - 23,570
-     - 11,587
+   * - ring, then count_hold
+     - 97,318
+     - 47,844
+     - 5
+   * - align, then realign
+     - 52,960
+     - 26,037
      - 1
    * - scan_clock (second bench)
-     - 607
-     - 299
+     - 610
+     - 300
      - 1
    * - reset_access (second bench)
-     - 192,404
-     - 94,521
-     - 131
+     - 192,734
+     - 94,684
+     - 103
+   * - reset_pulses (second bench)
+     - 15,149
+     - 7,439
+     - 17
+   * - read_race (second bench)
+     - 46,290
+     - 22,758
+     - 1
 
-A window opens at power-up and after each select change. The core resets of align come in full
-mode and leave the select at full, so that run has one window.
+A window opens at power-up and after each select change. The core resets of align and realign
+come in full mode and leave the select at full, so that run has one window.
 
 ``make test-switch-case`` shows the check failing. With ``+switch_window=mode`` the window
 follows the mode register (STATUS bit 0) instead of the select at the switch. In reset_core the
@@ -243,6 +273,49 @@ Other benches
   once the resets have acted. It fails when the switch select has no reset.
 * ``tests/scan/``: the shift test of the stitched netlist through every chain, and the chain check.
 
+Short resets, realignment and answers across a core reset
+----------------------------------------------------------
+
+Five runs test three faults of release 2.0 at the ports. Each was seen failing on the RTL of
+2.0 and passing on the current RTL, at 1.0 and 0.8 ns, in builds outside the repository with
+the 2.0 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - On the RTL of 2.0
+   * - realign
+     - ``4 of 22 symbols fed within 20000 core cycles after the core reset``, with
+       ``ALIGN_DROP_COUNT`` at 33 and rising
+   * - reset_pulses (main bench)
+     - in every round ``ifft_valid high while the core time base must be invalid``, ``1 feed
+       beats taken after core reset pulse N`` and ``TB_DROP_COUNT = 0, expected 1``; after the
+       first pulse the core clock period measured 1.195 ns instead of 1.0 ns
+   * - rf_pulses
+     - a symbol fed that should have been dropped; ``TB_DROP_COUNT`` 2 of 7 at 1.0 ns and 3 of 7
+       at 0.8 ns
+   * - reset_pulses (second bench)
+     - ``ports closed again 3 core edges after a core reset of 1.00 ns that held no clock edge``
+       in every core trial, and ``ring packet of 1 bytes`` after ring resets 5 cycles after the
+       last request byte
+   * - read_race
+     - ``read of 0000 answered OK with 00000000, expected 47524431`` for resets from 40 to 54 ns
+       after the last request byte
+
+Some checks of these runs also pass on the RTL of 2.0: the STATUS and CONTROL reads after a
+pulse, and the checks that a trial took place where it should. They stay as checks of the run.
+The symbol that NR leaves out in realign was seen failing alone only in a copy of the bench and
+case outside the repository (``1 of 5 symbols fed``); in the run it follows the core reset, which
+already fails on 2.0. On the current RTL, the ring node answers a read 7 clk_ring edges after
+the edge that takes its last byte, so the ring trials cover 5 and 6 edges. Of the 126 raced
+reads at 1.0 ns, 96 are answered OK with the register's value and 30 with ``CORE_RESET``.
+
+The merge unit bench follows the new rule, with a stale symbol that arrives last, the frame wrap
+and the context order at one symbol time. A copy of the RTL in which the lower context does not
+decide at one symbol time fails it in the wrap phase.
+
 What is not verified
 --------------------
 
@@ -252,6 +325,15 @@ What is not verified
   answers is seen at one phase.
 * Counter saturation, the 24-bit time count's wrap and times near the frame length are beyond the
   runs' length; the unit benches reach some of them by setting registers directly.
+* Streams whose contexts come out of rising order within a symbol time are not sent by any
+  top-level run. The interface bounds their realignment by the next symbol time, which only the
+  merge unit bench's reference follows.
+* Six cases (workload, order, frame_wrap, subframes, reset_core and drop_switch) send streams
+  that are not in frame order, because the leads of their contexts order the releases. Their
+  streams never differ at the merge, so the alignment rule does not act on them. No run
+  misaligns streams in such an order, for which the interface promises no realignment.
+* The short reset pulses are placed at a few phases of their clock (two to four offsets and
+  widths each), not swept over the whole period.
 
 NR priority
 -----------

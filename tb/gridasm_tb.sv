@@ -495,15 +495,17 @@ module gridasm_tb;
   // The output register loads only with a beat, so ifft_data and ifft_tag keep the last beat while
   // ifft_valid is low. The interface leaves them open then, so this check follows the design, which
   // keeps the feed pins quiet between beats. Core resets are left out, because the forced low valid
-  // hides a register that may still move for two cycles.
+  // hides a register that may still move for two cycles. A reset pulse shorter than those cycles is
+  // left out while reset_settling is set.
   logic [79:0] feed_last = 80'h0;
   bit feed_last_known = 1'b0;
+  bit reset_settling = 1'b0;
 
   always @(negedge clk_core_out) begin
     if (bench_active && feed_last_known && rst_core_n && !ifft_valid && {ifft_tag, ifft_data} !== feed_last)
       fail($sformatf("feed changed to %h while ifft_valid was low, last %h", {ifft_tag, ifft_data}, feed_last));
     feed_last = {ifft_tag, ifft_data};
-    feed_last_known = bench_active && rst_core_n;
+    feed_last_known = bench_active && rst_core_n && !reset_settling;
   end
 
   // RING MONITOR
@@ -2042,6 +2044,172 @@ module gridasm_tb;
       fail($sformatf("SYMBOL_COUNT %0d after %0d symbols of which %0d were held", value, plan[PLAN_PARAM], held_trials));
   endtask
 
+  // REALIGNMENT
+  // Streams that stay out of step drop every symbol for good, so the run ends at the first wait
+  // that sees too few symbols fed rather than at the watchdog.
+
+  task automatic wait_fed_within(input int symbols, input int cycles, input string where);
+    longint limit;
+    limit = core_cycle + cycles;
+    wait (fed_symbols >= symbols || core_cycle > limit);
+    if (fed_symbols < symbols) begin
+      fail($sformatf("%0d of %0d symbols fed within %0d core cycles %0s", fed_symbols, symbols, cycles, where));
+      report_align_drops();
+
+      // past the sources' count of the last beat moved, so that the ports and the sources agree
+      @(posedge clk_core_out);
+      #(0.2 * full_period);
+      end_run();
+    end
+  endtask
+
+  task automatic report_align_drops();
+    logic [31:0] value;
+    ring_read(ADDRESS_COUNTERS + 16'd3, value);
+    $display("ALIGN_DROP_COUNT %0d with %0d LTE and %0d NR beats taken", value, lte_source.accepted, nr_source.accepted);
+  endtask
+
+  task automatic run_realign();
+    int lte_first;
+    int nr_first;
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+
+    // core reset with LTE one beat into the next symbol
+    wait_accepted(int'(plan[PLAN_PARAM]), 0);
+    if (lte_source.accepted != int'(plan[PLAN_PARAM]) || nr_source.accepted != int'(plan[PLAN_PARAM + 1]))
+      fail($sformatf("streams not where the run needs them at the core reset: LTE %0d NR %0d beats, expected %0d and %0d",
+                     lte_source.accepted, nr_source.accepted, plan[PLAN_PARAM], plan[PLAN_PARAM + 1]));
+    if (fed_symbols != int'(plan[PLAN_PARAM + 2]) || fed_beats % 600 != 0)
+      fail($sformatf("%0d beats fed before the core reset, expected %0d symbols", fed_beats, plan[PLAN_PARAM + 2]));
+    assert_core_reset();
+    wait_cycles(25);
+    @(posedge clk_core_out);
+    #(0.2 * full_period);
+    rst_core_n = 1'b1;
+    core_reset_watch = 1'b0;
+    note("core reset released");
+    frame_start(1'b1);
+    wait_time_base();
+    wait_fed_within(int'(plan[PLAN_PARAM + 3]), 20000, "after the core reset");
+    wait_cycles(100);
+    check_counters(0);
+
+    // a symbol that NR leaves out
+    set_phase(2);
+    wait_accepted(int'(plan[PLAN_PARAM + 4]) + 1, int'(plan[PLAN_PARAM + 5]) + 1);
+    lte_first = int'(lte_source.first_accept[int'(plan[PLAN_PARAM + 6])]);
+    nr_first = int'(nr_source.first_accept[int'(plan[PLAN_PARAM + 7])]);
+    note($sformatf("LTE took beat 0 of the symbol that NR leaves out at core cycle %0d, NR its next beat 0 at %0d",
+                   lte_first, nr_first));
+    if (lte_first != nr_first) fail("the two beats 0 after the symbol that NR leaves out were not taken in one cycle");
+    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), 10000, "after the symbol that NR leaves out");
+    wait_done();
+    check_counters(1);
+  endtask
+
+  // SHORT RESET PULSES
+  // A core reset pulse between two clk_eco edges, right after the edge at which both ports took the
+  // last beat of a symbol. The feed of the symbol before it is cut, so the bench passes over the rest
+  // of that symbol's beats once the reset has acted.
+
+  task automatic core_pulse_round(input int number);
+    int lost_end;
+    int cut;
+    real start;
+    real width;
+    logic [31:0] value;
+    lost_end = int'(plan[PLAN_PARAM + 1 + 3 * number]);
+    start = real'(plan[PLAN_PARAM + 2 + 3 * number]) / 1000.0;
+    width = real'(plan[PLAN_PARAM + 3 + 3 * number]) / 1000.0;
+    switch_mode(1'b1, $sformatf("full to eco before core reset pulse %0d", number), 1'b1);
+    if (number == 0) start_traffic();
+    else set_phase(1 + 2 * number);
+
+    wait (lte_source.accepted >= lost_end - 1 && nr_source.accepted >= lost_end - 1);
+    @(negedge clk_core_out);
+    if (!(lte_valid && lte_ready && nr_valid && nr_ready) || lte_source.accepted != lost_end - 1
+        || nr_source.accepted != lost_end - 1)
+      fail($sformatf("ports not taking the last beat of a symbol together before core reset pulse %0d: LTE %0d NR %0d beats",
+                     number, lte_source.accepted, nr_source.accepted));
+    @(posedge clk_core_out);
+    #(start);
+    cut = fed_beats;
+    if (!ifft_valid || cut % 600 == 0) fail($sformatf("no symbol being fed at core reset pulse %0d", number));
+    rst_core_n = 1'b0;
+    core_reset_watch = 1'b1;
+    feed_must_idle = 1'b1;
+    reset_settling = 1'b1;
+    #(width);
+    rst_core_n = 1'b1;
+    note($sformatf("core reset pulse %0d of %0.3f ns, %0.3f ns after a clk_core_out rise, with %0d beats of fed symbol %0d fed",
+                   number, width, start, cut % 600, cut / 600));
+
+    measure_core_period(full_period, $sformatf("after core reset pulse %0d", number));
+    if (fed_beats != cut) fail($sformatf("%0d feed beats taken after core reset pulse %0d", fed_beats - cut, number));
+    fed_beats = (cut / 600 + 1) * 600;
+    fed_symbols = fed_beats / 600;
+    core_reset_watch = 1'b0;
+    reset_settling = 1'b0;
+    repeat (17) @(posedge clk_ring);
+    read_status(value);
+    if (value[0] || value[2]) fail($sformatf("STATUS %h after core reset pulse %0d", value, number));
+    expect_read(ADDRESS_CONTROL, 32'h0, "CONTROL after a core reset pulse");
+
+    // next symbol dropped for the time base
+    wait_accepted(lost_end + 600, lost_end + 600);
+    wait_cycles(100);
+    frame_start(1'b1);
+    wait_time_base();
+    feed_must_idle = 1'b0;
+    set_phase(2 + 2 * number);
+    wait_fed(fed_symbols + 1);
+    wait_cycles(100);
+    check_counters(number);
+  endtask
+
+  task automatic run_reset_pulses();
+    for (int number = 0; number < int'(plan[PLAN_PARAM]); number++) core_pulse_round(number);
+    wait_done();
+  endtask
+
+  // An rf reset pulse between two clk_rf edges, 5.8 ns before the next one, with the time base valid.
+  // A flop that the pulse reaches only through the synchronizer keeps its old state up to the third
+  // rf edge, so each trial lets its symbol go at another time after the fall and over the trials a
+  // beat 0 meets the merge in every core cycle up to then. A frame start follows while the symbol is
+  // still taken, so a symbol written into a slot would be fed.
+  task automatic run_rf_pulses();
+    real step;
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    for (int trial = 0; trial < int'(plan[PLAN_PARAM]); trial++) begin
+      step = real'(plan[PLAN_PARAM + 1 + trial]) / 1000.0;
+      wait_accepted(600 * trial, 600 * trial);
+      wait_time_base();
+      @(posedge clk_rf);
+      #(RF_PERIOD - 5.8);
+      rst_rf_n = 1'b0;
+      note($sformatf("rf reset pulse %0d, its symbol let go %0.1f ns after the fall", trial, step));
+      fork
+        begin
+          #1.7;
+          rst_rf_n = 1'b1;
+        end
+        begin
+          #(step);
+          set_phase(2 + trial);
+        end
+      join
+      wait_accepted(600 * trial + 1, 600 * trial + 1);
+      wait_cycles(40);
+      frame_start(1'b1);
+    end
+    wait_time_base();
+    set_phase(2 + int'(plan[PLAN_PARAM]));
+    wait_done();
+    check_counters(0);
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -2066,6 +2234,9 @@ module gridasm_tb;
       "count_hold": run_count_hold();
       "hold_edges": run_hold_edges();
       "test_mode": run_test_mode();
+      "realign": run_realign();
+      "reset_pulses": run_reset_pulses();
+      "rf_pulses": run_rf_pulses();
       default: fail({"unknown run ", test_name});
     endcase
   endtask
