@@ -6,19 +6,19 @@ gridasm,bench_ingress_res_per_kcycle,2000
 gridasm,bench_latency_cycles,5
 gridasm,bench_mode_switch_cycles,21515
 gridasm,bench_switch_min_pulse_ps,500
-gridasm,cell_area_um2,6960.74
+gridasm,cell_area_um2,6559.59
 gridasm,core_area_um2,41085.3
 gridasm,die_area_um2,41990.4
-gridasm,excepted_endpoints,3268
+gridasm,excepted_endpoints,3240
 gridasm,exceptions,34
-gridasm,hold_slack_ns,0.009795
+gridasm,hold_slack_ns,0.010222
 gridasm,max_delays_ns,21.1725
 gridasm,period_ns,1
-gridasm,power_mw,38.401
-gridasm,setup_slack_ns,0.127459
-gridasm,synth_cells,30628
-gridasm,timed_endpoints,66079
-gridasm,wire_length_um,282467
+gridasm,power_mw,38.113
+gridasm,setup_slack_ns,0.137292
+gridasm,synth_cells,29977
+gridasm,timed_endpoints,60423
+gridasm,wire_length_um,270397
 gridasm-count_hold,bench_cycles,23592
 gridasm-count_hold,bench_feed_res_per_kcycle,2000
 gridasm-count_hold,bench_hold_set_edge_cycles,32
@@ -46,16 +46,16 @@ gridasm_1g25,bench_ingress_res_per_kcycle,2000
 gridasm_1g25,bench_latency_cycles,5
 gridasm_1g25,bench_mode_switch_cycles,22911
 gridasm_1g25,bench_switch_min_pulse_ps,400
-gridasm_1g25,cell_area_um2,6960.74
+gridasm_1g25,cell_area_um2,6559.59
 gridasm_1g25,core_area_um2,41085.3
 gridasm_1g25,die_area_um2,41990.4
-gridasm_1g25,excepted_endpoints,3268
+gridasm_1g25,excepted_endpoints,3240
 gridasm_1g25,exceptions,34
-gridasm_1g25,hold_slack_ns,0.009795
+gridasm_1g25,hold_slack_ns,0.010222
 gridasm_1g25,max_delays_ns,20.9725
 gridasm_1g25,period_ns,0.8
-gridasm_1g25,power_mw,46.9327
-gridasm_1g25,setup_slack_ns,0.023459
-gridasm_1g25,synth_cells,30628
-gridasm_1g25,timed_endpoints,66079
-gridasm_1g25,wire_length_um,282467
+gridasm_1g25,power_mw,46.5743
+gridasm_1g25,setup_slack_ns,0.033292
+gridasm_1g25,synth_cells,29977
+gridasm_1g25,timed_endpoints,60423
+gridasm_1g25,wire_length_um,270397
