@@ -157,7 +157,8 @@ layout or sign-off timing are still marked planned.
        merge compares both heads and drops the stale one, the symbol earlier
        in frame order.
      - ``reset_core``, ``align`` with a reset between streams one symbol
-       apart and one with LTE held back by its full FIFO
+       apart and one with LTE held back by its full FIFO, ``realign`` with
+       NR resuming after LTE at full rate and with a symbol that NR leaves out
    * - After an rf reset, held symbols went out exactly one frame late and
        were not counted.
      - high

@@ -630,6 +630,9 @@ cells and macros over the core L.
   That adds 760 um2.
 - The total is 14,550 um2, and at 54% the core L needs 26,944 um2.
 
+The outline was sized from these figures and is kept. Without the arrival stamps the current
+sources synthesize to 29,990 cells, 9,505 of them registers (R32), so the L is used less.
+
 The die is the bounding box, and the core is inset 1.08 um (four rows) from
 every die edge and from the notch. The core L is therefore
 (W - 2.16)(H - 2.16) - W H / 3. Setting this to 26,944 um2 gives
