@@ -1234,18 +1234,19 @@ def test_mode():
 
 def realign():
     """Both streams at full rate over three contexts a symbol time. A core reset cuts them a symbol
-    apart with LTE far ahead, and later NR leaves out one symbol that LTE sends; every symbol that
-    both still send after each must be fed."""
+    apart with LTE far ahead, later NR leaves out one symbol that LTE sends, and then LTE leaves out
+    one that NR sends; every symbol that both still send after each must be fed."""
     run = Run("realign", 121)
     block = run.block
     block.time_base_valid = True
     for number in range(3):
         varied_context(run, number)
-    keys = [(c, 0, l) for l in range(10) for c in range(3)]
+    keys = [(c, 0, l) for l in range(12) for c in range(3)]
     cut = 4
     lte_resumes = 24
     left_out = 25
-    fed = [key for n, key in enumerate(keys) if n < cut or (cut + 2 <= n and n != left_out)]
+    lte_left_out = 31
+    fed = [key for n, key in enumerate(keys) if n < cut or (cut + 2 <= n and n not in (left_out, lte_left_out))]
     run.order_leads(fed)
     pairs = past_sequence(run, keys)
 
@@ -1280,10 +1281,17 @@ def realign():
     nr_start = run.accepted["nr"]
     lte_index = run.send("lte", pairs[left_out][0])
     nr_index = len(run.streams["nr"])
-    rest = pairs[left_out + 1:]
+    rest = pairs[left_out + 1:lte_left_out]
     indices = [run.send_pair(pair) for pair in rest]
     assert block.align([pairs[left_out][0], rest[0][0]], [rest[0][1]]) == tuple(rest[0])
     run.past_in_order(rest, indices, 100)
+
+    # LTE leaves out a symbol of the same symbol time, so the stale head is NR's, of the lower context
+    run.send("nr", pairs[lte_left_out][1])
+    tail = pairs[lte_left_out + 1:]
+    indices = [run.send_pair(pair) for pair in tail]
+    assert block.align([tail[0][0]], [pairs[lte_left_out][1], tail[0][1]]) == tuple(tail[0])
+    run.past_in_order(tail, indices, 100)
     run.checkpoint()
 
     run.plan[PLAN_PARAM] = trigger
