@@ -2095,7 +2095,7 @@ module gridasm_tb;
     wait_cycles(100);
     check_counters(0);
 
-    // a symbol that NR leaves out, then one that LTE leaves out
+    // symbols that NR and LTE leave out
     set_phase(2);
     wait_accepted(int'(plan[PLAN_PARAM + 4]) + 1, int'(plan[PLAN_PARAM + 5]) + 1);
     lte_first = int'(lte_source.first_accept[int'(plan[PLAN_PARAM + 6])]);
@@ -2103,7 +2103,7 @@ module gridasm_tb;
     note($sformatf("LTE took beat 0 of the symbol that NR leaves out at core cycle %0d, NR its next beat 0 at %0d",
                    lte_first, nr_first));
     if (lte_first != nr_first) fail("the two beats 0 after the symbol that NR leaves out were not taken in one cycle");
-    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), 12000, "after the symbols that NR and then LTE leave out");
+    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), 16000, "after the symbols that NR and LTE leave out");
     wait_done();
     check_counters(1);
   endtask

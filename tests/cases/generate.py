@@ -1234,19 +1234,23 @@ def test_mode():
 
 def realign():
     """Both streams at full rate over three contexts a symbol time. A core reset cuts them a symbol
-    apart with LTE far ahead, later NR leaves out one symbol that LTE sends, and then LTE leaves out
-    one that NR sends; every symbol that both still send after each must be fed."""
+    apart with LTE far ahead, later NR leaves out one symbol that LTE sends, and then each leaves out
+    symbols of one symbol time, with the stale copy arriving with, after or before the other
+    stream's head; every symbol that both still send after each must be fed."""
     run = Run("realign", 121)
     block = run.block
     block.time_base_valid = True
     for number in range(3):
         varied_context(run, number)
-    keys = [(c, 0, l) for l in range(12) for c in range(3)]
+    keys = [(c, 0, l) for l in range(14) for c in range(3)]
     cut = 4
     lte_resumes = 24
     left_out = 25
     lte_left_out = 31
-    fed = [key for n, key in enumerate(keys) if n < cut or (cut + 2 <= n and n not in (left_out, lte_left_out))]
+    lte_left_out_late = 34
+    nr_left_out_late = 37
+    skipped = (left_out, lte_left_out, lte_left_out_late, nr_left_out_late)
+    fed = [key for n, key in enumerate(keys) if n < cut or (cut + 2 <= n and n not in skipped)]
     run.order_leads(fed)
     pairs = past_sequence(run, keys)
 
@@ -1286,11 +1290,25 @@ def realign():
     assert block.align([pairs[left_out][0], rest[0][0]], [rest[0][1]]) == tuple(rest[0])
     run.past_in_order(rest, indices, 100)
 
-    # LTE leaves out a symbol of the same symbol time, so the stale head is NR's, of the lower context
+    # LTE leaves out a symbol of the same symbol time, so the stale head is NR's, of the lower
+    # context. Its first beat comes with LTE's next one, then 100 cycles after it. Last, NR leaves
+    # out one and LTE's stale copy comes 100 cycles after NR's next first beat.
     run.send("nr", pairs[lte_left_out][1])
-    tail = pairs[lte_left_out + 1:]
+    tail = pairs[lte_left_out + 1:lte_left_out_late]
     indices = [run.send_pair(pair) for pair in tail]
     assert block.align([tail[0][0]], [pairs[lte_left_out][1], tail[0][1]]) == tuple(tail[0])
+    run.past_in_order(tail, indices, 100)
+
+    run.send("nr", pairs[lte_left_out_late][1], pregap=100)
+    tail = pairs[lte_left_out_late + 1:nr_left_out_late]
+    indices = [run.send_pair(pair) for pair in tail]
+    assert block.align([tail[0][0]], [pairs[lte_left_out_late][1], tail[0][1]]) == tuple(tail[0])
+    run.past_in_order(tail, indices, 100)
+
+    run.send("lte", pairs[nr_left_out_late][0], pregap=100)
+    tail = pairs[nr_left_out_late + 1:]
+    indices = [run.send_pair(pair) for pair in tail]
+    assert block.align([pairs[nr_left_out_late][0], tail[0][0]], [tail[0][1]]) == tuple(tail[0])
     run.past_in_order(tail, indices, 100)
     run.checkpoint()
 
