@@ -68,8 +68,9 @@ block only through the ring, and compares every fed beat and tag with the model'
      - realignment at full rate: a core reset while LTE has taken beat 0 of the next symbol and
        NR still waits before the last beat of the one before, NR resuming about 1,000 cycles
        after LTE, three contexts a symbol time; then a symbol that NR leaves out, with both next
-       beats 0 taken in one cycle; then one that LTE leaves out, so that the stale head at one
-       symbol time is NR's. Every later symbol must be fed, with one alignment drop each
+       beats 0 taken in one cycle; then symbols of one symbol time that LTE or NR leave out,
+       with the stale copy's beat 0 arriving with, after or before the other stream's. Every
+       later symbol must be fed, with one alignment drop each
    * - reset_pulses (after reset_core)
      - core resets of 1.0 to 1.9 ns between two clk_eco edges, right after the edge at which both
        ports took beat 599, while the symbol before is fed: no feed beat or ``ifft_valid`` after
@@ -313,11 +314,14 @@ already fails on 2.0. On the current RTL, the ring node answers a read 7 clk_rin
 the edge that takes its last byte, so the ring trials cover 5 and 6 edges. Of the 126 raced
 reads at 1.0 ns, 96 are answered OK with the register's value and 30 with ``CORE_RESET``.
 
-The third part of realign, a symbol that LTE leaves out, was added for mutant 105 of the seed 2
-probe (``'forward == 8'd0' stuck at 0`` in ``prb_merge.v``, which drops the LTE head at one symbol
-time whatever the contexts): with a slip of NR alone the mutant drops the right head and survives.
-A copy of the RTL with that mutant fails realign at the symbol after LTE's slip, and the current
-RTL passes it at 1.0 and 0.8 ns.
+The slips at one symbol time were added for mutant 105 of the seed 2 probe (``'forward == 8'd0'
+stuck at 0`` in ``prb_merge.v``, which drops the LTE head at one symbol time whatever the
+contexts). The decision is computed in three copies, one for each way the last first beat enters
+the decision stage (both at once, LTE's alone, NR's alone), and the mutant sits in the copy for
+NR's alone. With a slip of NR alone it drops the right head, so realign lets each stream leave
+out a symbol with the stale copy arriving with, after and before the other stream's head. A copy
+of the RTL with the mutant in all three copies fails realign at the symbol after LTE's first
+slip, and the current RTL passes at 1.0 and 0.8 ns.
 
 The merge unit bench follows the new rule, with a stale symbol that arrives last, the frame wrap
 and the context order at one symbol time. A copy of the RTL in which the lower context does not

@@ -297,6 +297,17 @@ something are linked in the last column.
      - 0
      - n/a
      - ``r14_release_2_0.rst``
+   * - R32
+     - the sources of aacbdd5: short reset pulses, alignment by frame position, register answer
+       kept through a core reset; no arrival stamps; 40,410 cells, 9,493 scan flops
+     - final (GDS)
+     - +32.7
+     - 0
+     - +39.3 / +10.8 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r15_reset_align_mends.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -754,3 +765,46 @@ Whole sign-off runs, each with the installed sign-off command:
        ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an empty HOME, alone on the machine
      - passed, 15.8 minutes
      - none
+   * - probe on R32
+     - aacbdd5 with the control bench's new runs but not yet the main bench's, the working build
+       (``signoff run signoff/gridasm.toml``, not recorded)
+     - SIGNOFF FAIL: bench, gatesim and mutants on the rows of ``tb/pending`` under which nothing
+       failed any more, and record on the figures that the new layout moves; every other check
+       passed. Not used for any figure
+     - ``r15_reset_align_mends.rst``
+   * - S34
+     - 1e849aa, R32, ``signoff run signoff/gridasm.toml --record`` (12 minutes)
+     - SIGNOFF PASS gridasm, 28 passed; set the gridasm rows of ``runs/signoff.csv``
+     - ``r15_reset_align_mends.rst``
+   * - S35
+     - 1e849aa, R32, ``signoff run signoff/gridasm_1g25.toml --record``, after S34 (14 minutes)
+     - SIGNOFF PASS gridasm_1g25, 28 passed; set the gridasm_1g25 rows of ``runs/signoff.csv``
+     - ``r15_reset_align_mends.rst``
+   * - CI
+     - 1e849aa, clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an
+       empty HOME, beside S34 and S35
+     - passed, 18.5 minutes
+     - none
+   * - S36
+     - c83e58e, clean clone with an empty build folder, ``make signoff`` (53 minutes)
+     - exit 0: R32 byte-equal to the working build (synthesized netlist, placed and final DEF,
+       final netlist); SIGNOFF PASS gridasm, 29 passed, and SIGNOFF PASS gridasm_1g25, 29 passed,
+       each with the record check 22 of 22; every own script passed and every bad copy was caught
+     - ``r15_reset_align_mends.rst``
+   * - mutants, seed 2
+     - c83e58e, 5069672 and 9f737b7, the working build, ``signoff run signoff/gridasm.toml --only
+       mutants --seed 2``, each with its own ``--out``
+     - PASS all three (26 of 30 with both benches, 25 with the main bench alone); 17 of 20 in
+       control logic at c83e58e and at 5069672 with survivor 105 in the alignment decision, 18 of
+       20 at 9f737b7 with it caught
+     - ``r15_reset_align_mends.rst``
+   * - S37
+     - 9f737b7 (realign with the slips of one symbol time), R32, the working build,
+       ``signoff run signoff/gridasm.toml`` (11 minutes)
+     - SIGNOFF PASS gridasm, 29 passed, the record check 22 of 22
+     - ``r15_reset_align_mends.rst``
+   * - S38
+     - 9f737b7, R32, the working build, ``signoff run signoff/gridasm_1g25.toml``, after S37
+       (10 minutes)
+     - SIGNOFF PASS gridasm_1g25, 29 passed, the record check 22 of 22
+     - ``r15_reset_align_mends.rst``

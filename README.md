@@ -11,56 +11,61 @@ one (eco mode) through a glitch-free clock switch, has full scan, and is laid ou
 an L-shaped outline around the IFFT engine. Software can freeze the seven event counters with
 `COUNT_HOLD` (`CONTROL` bit 1) to read them as one snapshot.
 
-Release 2.0 is one layout signed off at two speed grades, with `clk_full` at 1.0 GHz and at
-1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3 and
-`REVISION` at 0x20. Main lays out R31 from its sources, synthesized and laid out against the
-1.25 GHz full mode. R31 passes the whole sign-off and the release bar under both configurations,
-and is released as 2.0 (tag v2.0). The figures of this README come from the runs named beside
-them: S30 and S31 on the sources of cd55435, and S32 and S33, the clean `make signoff` runs at
-c49183f and 7606f0a, which rebuilt R31 with byte-equal netlists and DEFs (layout inputs of
-45dd53c throughout).
+Release 2.0 is one layout (R31) signed off at two speed grades, with `clk_full` at 1.0 GHz and
+at 1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3
+and `REVISION` at 0x20 (tag v2.0). Main holds the sources of 2.0 with three faults mended: reset
+pulses that hold no clock edge, the realignment of the two streams after a core reset or a slip,
+and register reads raced by a core reset. Main lays them out as R32, on the same outline, pins,
+macros and floorplan, and R32 passes the whole sign-off under both configurations. Main is not
+a release, and `REVISION` still reads 0x20. The figures of this README come from the runs named
+beside them: S34 and S35 at 1e849aa on the layout inputs of aacbdd5 (R32), the own scripts on
+the same build, S36, the clean `make signoff` at c83e58e, and S37 and S38 at 9f737b7, which gave
+the same sign-off figures on the final benches; figures of R31 are named so.
 
-![Routed layout R31, the layout of release 2.0](doc/layout.png)
+![Routed layout R32, the layout of main](doc/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plans is
 [doc/design_review.rst](doc/design_review.rst), verification is described in
 [doc/verification.rst](doc/verification.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Every layout and sign-off run is in [runs/](runs/runs.rst);
-R28's record is [runs/r12_release_2_0_base.rst](runs/r12_release_2_0_base.rst), the 1.25 GHz
-trial's [runs/r13_trial_1g25.rst](runs/r13_trial_1g25.rst), and the record of R29 to R31, the
-layout of 2.0, is [runs/r14_release_2_0.rst](runs/r14_release_2_0.rst).
+the record of R29 to R31, the layout of 2.0, is [runs/r14_release_2_0.rst](runs/r14_release_2_0.rst),
+and that of the mends and R32 is [runs/r15_reset_align_mends.rst](runs/r15_reset_align_mends.rst).
 
 ## Status
 
-Release 1.3 is released at 0d4d0a0 (tag v1.3). Main carries its function in the sources with
-`REVISION` 0x20 (`make test-release-vectors`: the cases expect what 1.3's did but for `REVISION`).
-The testbench is locked as it stood after the groundwork of 2.0 (`signoff lock` passes; the bench
-files are not edited), and every run passes on RTL at 1.0 and 0.8 ns.
+The mends, each in one module:
 
-R31 is the layout of 2.0. Synthesis and the layout flow now work to the 1.25 GHz full mode. The
-first layout so made, R29, missed 0.8 ns by 45.1 ps on 9 endpoints; the flow's repair was held
-back by two bounds of the layout's own constraints that no mode has (the core reset against shift
-mode's output budget, and core ports into `clk_eco` captures), and with both gone R31 meets
-0.8 ns. No RTL change was needed: no report of the 0.8 ns netlist showed a path that the flow's
-sizing and Vt choice could not close, so the multipliers, the merge pipe, latency and every
-cycle-exact rule are as in 1.3 ([runs/r14_release_2_0.rst](runs/r14_release_2_0.rst)).
+- `rtl/reset_sync.v`: the asynchronous copy of each reset now holds until the synchronous copy
+  has been applied and released. A pulse with no clock edge inside used to unmask the ports of
+  its domain for one cycle on the state from before the reset (`lte_ready`, `nr_ready`,
+  `ifft_valid`, the rf time-base flag, `ring_out_valid`, the switch select).
+- `rtl/prb_merge.v`: the stale head at a symbol start is the one earlier in frame order
+  (14 subframe + symbol, forward across the wrap), and at one symbol time the lower context,
+  instead of the one whose first beat was taken earlier, which back-pressure could get wrong for
+  good. The arrival stamps are gone from the FIFOs (943 flops fewer).
+- `rtl/ring_regs.v`: the answer of an access is kept through a core reset, so a raced read is no
+  longer answered OK with data 0.
 
-- S30 and S31, the whole sign-offs of R31 under `signoff/gridasm.toml` and
+Each fault has tests in the project's own benches (realign, reset_pulses and rf_pulses in the main
+bench, reset_pulses and read_race in the control bench), each seen failing on the RTL of 2.0 and
+passing on main at 1.0 and 0.8 ns ([doc/verification.rst](doc/verification.rst)). The main
+bench keeps twelve runs. The interface states the new alignment rule, the order that the
+schedulers keep for it, and the reset and ring edges as the design has them.
+
+- S34 and S35, the whole sign-offs of R32 under `signoff/gridasm.toml` and
   `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF PASS gridasm: 28 passed` and `SIGNOFF
   PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their rows.
-- S33, `make signoff` from a clean clone of 7606f0a with an empty build folder: R31 rebuilt with
-  the same netlists and DEFs as S32 and the working build, `SIGNOFF PASS gridasm: 29 passed` and
-  `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check 22 of 22, and every own
-  script passed with every bad copy caught (exit 0, 57 minutes). S32, the same at c49183f,
-  passed the same way in 59 minutes.
-- The release bar on S33's build: `--release` on both configurations with `signoff/pending`
-  empty gave `SIGNOFF PASS gridasm_1g25: 29 passed` and `SIGNOFF PASS gridasm: 29 passed`, each
-  with its record check 22 of 22.
-
-The commits from 7606f0a to the release commit f15466f change only this README and the run
-records; after it, one commit merged the DEF reading of the SLVT share and leakage scripts and
-the leakage check's library list (same figures and failures on R31), and the rest are records.
+- S36, `make signoff` from a clean clone of c83e58e with an empty build folder: exit 0 in 53
+  minutes. R32 rebuilt with the same synthesized netlist, placed and final DEF and final netlist
+  as the working build (the GDS files differ and were not compared further), `SIGNOFF PASS
+  gridasm: 29 passed` and `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check 22
+  of 22; every own script passed with every bad copy caught.
+- S37 and S38, the whole sign-offs of R32 on the final benches (9f737b7, with the realign slips
+  added after S34 to S36), without `--record`: `SIGNOFF PASS gridasm: 29 passed` and `SIGNOFF
+  PASS gridasm_1g25: 29 passed`, each with its record check 22 of 22 against the rows of S34 and
+  S35.
+- CI from a clean clone of 1e849aa under `env -i` passed in 18.5 minutes, beside S34 and S35.
 
 ## Releases
 
@@ -72,46 +77,69 @@ the leakage check's library list (same figures and failures on R31), and the res
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 | 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
 | 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | f15466f (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
+| main, 2.0 with the three mends, not a release | none | this branch | R32 | S34, S35, S36 | `make signoff` |
+
+R32 is a new layout, so main needs no ECO or metal-change script. The functional ECO of 1.1 and
+the metal-only change of 1.3 run at their tags, v1.1 and v1.3, by the commands above; none of
+their scripts is in main, its build or CI.
 
 ## Closed and open
 
-Closed for 2.0:
-- the sources carry 1.3's function with `REVISION` 0x20, and their cases equal 1.3's apart from
-  `REVISION` (`make test-release-vectors`, seen failing on one changed feed beat);
-- the testbench derives every period-dependent figure from the run's period and is locked; all
-  runs pass at 1.0 and 0.8 ns ([doc/verification.rst](doc/verification.rst));
-- synthesis and the layout work to the 1.25 GHz full mode; R31 meets 0.8 ns with no RTL change;
-- R31 at 1.0 GHz: SIGNOFF PASS gridasm (S30, with `--record`);
-- R31 at 1.25 GHz: SIGNOFF PASS gridasm_1g25 (S31, with `--record`; setup +23.5 ps in full mode
-  at SS, hold +9.8 ps at FF); `signoff/pending` is empty;
-- outline, pins and macro places equal R28's (`make check-floorplan-table` against
-  `tests/floorplan_r28.txt`, seen failing on a copy with one pin moved);
-- own scripts on R31: floorplan (57.9% of the L after repair), SLVT 4.59%, clocks at both grades'
-  mode files (insertion 304.4 ps, core skew 26.7 ps, port registers 9.4 ps against 30 ps own,
-  40 ps and 50 ps), fixed cells and chains (16 chains of 652 or 653 flops);
-- the hand-off writes the views and standalone constraints of both grades, and its notch,
-  abstract and route trial checks pass (82 of 82 feed nets);
-- the 1.25 GHz constraints differ from the 1.0 GHz ones only in the grade's figures (`make
-  grade-constraints`, seen failing on a grade with `ifft_ready` at 450 ps);
-- the release bar: `--release` passes on both configurations with nothing pending (on S33's
-  build);
-- one `make signoff` from a clean checkout builds R31 once and runs both whole sign-offs with
-  their record checks, the own scripts and the grade comparison (S33 at 7606f0a; S32 at c49183f);
-- the leakage that the SLVT cells cost: 41.1 uW over the same cells at LVT at TT, 232.1 uW at SS
-  and 100 C (`scripts/vt_leakage.py`, in the own checks, seen failing without the SLVT Liberty);
-- CI runs its function checks and its layout checks side by side: 15.2 minutes from a clean
-  clone of v2.0, alone on the machine;
-- mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S30, and S31 with the bench at
-  0.8 ns).
+Closed on main (R32):
+- short reset pulses: the asynchronous copy holds until the synchronous one has acted, in every
+  domain; the control bench's reset_pulses (core pulses in eco mode, ring pulses while an access
+  is pending) and the main bench's reset_pulses and rf_pulses fail on the RTL of 2.0 and pass;
+- realignment: the stale head found from frame order, in the RTL, the model and the interface;
+  realign (a core reset with NR resuming about 1,000 cycles after LTE, then symbols that NR or
+  LTE leave out, at full rate) fails on the RTL of 2.0 and passes;
+- register answers kept through a core reset; read_race fails on the RTL of 2.0 and passes;
+- the crossing waivers of both resets and of the register answer, the reset comment of the
+  constraints and the specification's section Crossings and resets say what the design does
+  (sign-off's crossing check passes with the new source listed);
+- the interface's reset, ring and transfer rules as the design has them: rf frame starts and
+  ring packets sampled at edges 1 to 4 after a release ignored and from edge 5 taken (a sweep on
+  both RTLs, outside the repository), ready counted from the first `clk_full` pulse, both ring
+  bounds counted between named edges with the integration notes' round trip following from them,
+  the first-beat bit, the grant, `clk_full` in eco mode and abandoned accesses;
+- the main bench keeps twelve runs, every run passes at 1.0 and 0.8 ns (`make check` at
+  1e849aa: 32 of 32; CI at the last commit), and `tb/pending` is empty (`signoff lock`: LOCK
+  PASS);
+- R32 at 1.0 GHz: SIGNOFF PASS gridasm (S34, with `--record`), and at 1.25 GHz: SIGNOFF PASS
+  gridasm_1g25 (S35, with `--record`);
+- one `make signoff` from a clean checkout builds R32 once and runs both whole sign-offs with
+  their record checks, the own scripts and the grade comparison (S36 at c83e58e);
+- outline, pins and macro places equal R28's (`make check-floorplan-table`);
+- own scripts on R32: floorplan (56.5% of the L after repair), SLVT 4.73%, clocks at both
+  grades' mode files (insertion 301.5 ps, core skew 30.3 ps, port registers 7.6 ps against 30 ps
+  own, 40 ps and 50 ps), fixed cells and chains (16 chains of 593 or 594 flops), SLVT leakage,
+  the scan shift test, the equivalence check;
+- the hand-off of R32 writes the views and standalone constraints of both grades, and its notch,
+  abstract and route trial checks pass;
+- mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S34, and S37 on the final
+  benches).
+
+Release 2.0 (R31) closed what its README lists at v2.0; its figures below are those of S30, S31
+and S33.
 
 Open:
+- the realignment is promised only for streams in frame order with rising contexts at one symbol
+  time. Six cases send streams in another order (their context leads order the releases); they
+  never misalign, and no run misaligns such streams. A rule by release time would need the NR
+  context's lead, a second read of the context table;
+- the short reset pulses are tested at a few phases and widths of their clock, not swept over
+  the period; the symbol that NR leaves out in realign was seen failing on its own only in a
+  copy of the bench outside the repository;
+- `REVISION` reads 0x20 on main as on 2.0, so software cannot tell them apart;
 - the folder name `constraints/1g25` is written in four places of the make files (synthesis's
   and the reports' constraints, the grade comparison and the grade-to-folder mapping) instead of
   one;
 - `make grade-trial` and its table test, which repeat the 1.25 GHz trial, stay in the make files
   but out of `make signoff`;
-- seed 2's probe still misses the mutant bar over all modules (25 of 30, 26 needed); each
-  survivor is argued in [doc/verification.rst](doc/verification.rst);
+- seed 2's mutant probe on main catches 26 of 30 over all modules with both benches, but 25 with
+  the main bench alone, which is what binds at a release (26 needed), as on R31's sources, and
+  18 of 20 in control logic. Its one survivor in the alignment decision (mutant 105) is now
+  caught by realign; the six others lie outside the mended logic, and the earlier ones are
+  argued in [doc/verification.rst](doc/verification.rst);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
   finds the boundary at the ports, but can place the write's execute cycle only between the ring
   request and the response;
@@ -124,11 +152,10 @@ Open:
   opens and unrouted nets; no DRC deck ran on a merged GDS of its top level;
 - the sign-off command's clock_skew_ns spans every register of a mode across the rf, ring and
   core trees and the lockup latches; the core tree's skew, which the 80 ps target names, is
-  measured by scripts/clock_tree_report.tcl (26.7 ps);
+  measured by scripts/clock_tree_report.tcl (30.3 ps on R32);
 - the ASAP7 switch cells carry no pulse-width limit in Liberty, so their output pulse widths are
-  reported without a slack (root mux low pulse 476.0 ps of 500 and 376.0 ps of 400 at SS in the
-  flow's timing of R31); the registers' pulse-width checks pass at both grades (+425.8 ps at
-  1.0 GHz, +325.8 ps at 1.25 GHz, full mode at SS);
+  reported without a slack (root mux low pulse 476.6 ps of 500 and 376.6 ps of 400 at SS in the
+  flow's timing of R32); the registers' pulse-width checks pass at both grades;
 - the fakeram views are typical only, so every figure through a macro is an estimate;
 - the equivalence check in CI passes only with relaxed settings ([tools/README.rst](tools/README.rst));
 - the functional timing views leave out the scan-output bounds;
@@ -138,48 +165,47 @@ Open:
 
 ## Targets and results
 
-R31 at both grades (S30 at 1.0 GHz and S31 at 1.25 GHz, whole sign-offs with `--record` on the
-build of 45dd53c's layout inputs, and the own scripts on that build), beside R28, the 2.0 base at
-1.0 GHz (S28). S33, the clean `make signoff` at 7606f0a, rebuilt R31 with byte-equal netlists and
-DEFs and gave the same sign-off figures and own-script figures.
+R32 at both grades (S34 at 1.0 GHz and S35 at 1.25 GHz, whole sign-offs with `--record`, and the
+own scripts on the same build; S37 and S38 on the final benches gave the same sign-off figures),
+beside R31, the layout of release 2.0 (S30 and S31).
 
-| Target | Limit | R31, 1.0 GHz | R31, 1.25 GHz | R28, 1.0 GHz | Source |
+| Target | Limit | R32, 1.0 GHz | R32, 1.25 GHz | R31, 1.0 / 1.25 GHz | Source |
 |---|---|---|---|---|---|
-| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +127.5 / +322.6 / +476.3 ps | +23.5 / +228.6 / +476.3 ps | +65.6 / +339.2 / +446.6 ps | S30; S31 |
-| hold, every mode, SS and FF | 0 ps | +9.8 ps worst (FF), +24.2 ps at SS | the same | +9.6 / +33.0 ps | S30; S31 |
+| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +137.3 / +327.6 / +408.4 ps | +33.3 / +233.6 / +408.4 ps | +127.5 / +322.6 / +476.3 ps; +23.5 / +228.6 / +476.3 ps | S34; S35 |
+| hold, every mode, SS and FF | 0 ps | +10.2 ps worst (FF), +39.7 ps at SS | the same | +9.8 ps (FF), +24.2 ps at SS | S34; S35 |
 | throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | 2000 / 2000 | 2000 / 2000 | sign-off's bench at 1.0 / 0.8 ns |
 | latency, last RE to first feed beat | 12 cycles | 5 | 5 | 5 | same |
-| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,911 cycles | 21,515 | same |
-| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps; root mux's static low pulse 476.0 ps in timing | shortest 400 ps; root mux 376.0 ps in timing | 500 ps; 476.6 ps | sign-off's bench; switch pulse bench, seeds 1 to 4; the flow's timing report (no Liberty limit) |
-| registers' pulse width, full, SS | 0 ps | +425.8 ps | +325.8 ps | passed | S30; S31 |
-| core insertion from clk_full / clk_eco, SS | 350 ps | 304.4 / 302.8 ps | the same tree | 296.8 / 296.0 ps | scripts/clock_tree_report.tcl |
-| core skew | 80 ps | 26.7 ps (SS), 23.1 ps (FF) | the same tree | 51.0 / 30.8 ps | same |
-| port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 9.4 ps (SS), 5.9 ps (FF) | 9.4 ps against 40 ps | 8.8 ps | same, under each grade's mode files |
-| SLVT share | 28% | 4.59% (1,923 of 41,879 cells) | the same cells | 5.53% | scripts/vt_share.py |
-| SLVT leakage | recorded, no limit | 45.6 of 56.7 uW at TT (41.1 uW over the same cells at LVT); 275.3 of 408.2 uW at SS, 100 C (232.1 uW over LVT) | the same cells | not measured | scripts/vt_leakage.py (Liberty leakage, states equally likely) on R31 |
-| utilization of the L | 54% at the start | 57.9% after placement and repair, 58.1% with the spares | the same | 57.7% routed | scripts/check_floorplan.tcl |
-| die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | 41,990.4 um2 | S30; make check-floorplan-table |
-| static IR drop per rail | 3% | 0.86% (VDD), 0.71% (VSS) | 1.06% / 0.88% | 0.79% | S30; S31 |
-| signal routing | M1 to M7 | M2 to M7, DRC clean in sign-off's windows | the same | the same | S30 |
-| coverage, lines / branches | 90% | 97.9% / 96.9% | 97.9% / 96.9% (bench at 0.8 ns) | 97.9% / 96.9% | S30; S31 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | S30; S31 |
+| mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,911 cycles | 21,515 / 22,911 cycles | same |
+| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps; root mux's static low pulse 476.6 ps in timing | shortest 400 ps; root mux 376.6 ps in timing | 500 / 400 ps; 476.0 / 376.0 ps | sign-off's bench; switch pulse bench, seeds 1 to 4; the flow's timing report (no Liberty limit) |
+| registers' pulse width, full, SS | 0 ps | +415.9 ps | +315.9 ps | +425.8 / +325.8 ps | S34; S35 |
+| core insertion from clk_full / clk_eco, SS | 350 ps | 301.5 / 300.7 ps | the same tree | 304.4 / 302.8 ps | scripts/clock_tree_report.tcl |
+| core skew | 80 ps | 30.3 ps (SS), 19.4 ps (FF) | the same tree | 26.7 / 23.1 ps | same |
+| port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 7.6 ps (SS), 5.3 ps (FF) | 7.6 ps against 40 ps | 9.4 / 5.9 ps | same, under each grade's mode files |
+| SLVT share | 28% | 4.73% (1,913 of 40,410 cells) | the same cells | 4.59% | scripts/vt_share.py |
+| SLVT leakage | recorded, no limit | 43.5 of 55.1 uW at TT (39.2 uW over the same cells at LVT); 262.2 of 399.2 uW at SS, 100 C (221.0 uW over LVT) | the same cells | 45.6 of 56.7 uW at TT; 275.3 of 408.2 uW at SS | scripts/vt_leakage.py (Liberty leakage, states equally likely) |
+| utilization of the L | 54% at the start | 56.5% after placement and repair, 56.7% with the spares | the same | 57.9% | scripts/check_floorplan.tcl |
+| die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | the same | S34; make check-floorplan-table |
+| static IR drop per rail | 3% | 0.72% (VDD), 0.71% (VSS) | 0.89% (VDD), 0.88% (VSS) | 0.86% / 1.06% (VDD) | S34; S35 |
+| signal routing | M1 to M7 | M2 to M7, DRC clean in sign-off's windows | the same | the same | S34 |
+| coverage, lines / branches | 90% | 97.9% / 96.9% | 97.9% / 96.9% (bench at 0.8 ns) | 97.9% / 96.9% | S34; S35 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | S34; S35 |
 | feed route trial | every feed net routed, no violation | 82 of 82, 0 violations | the same views | 82 of 82 | make handoff |
-| scan chains | balanced, every flop on a chain | 16 chains of 652 or 653 flops (10,436), 3 lockup latches | the same | the same | the chain check on the final netlist |
-| placed cells | about 50,000 planned, corrected to about 46,000 | 41,879 logic cells, 13 macros (taps, fill and decap not counted) | the same | 41,111 | scripts/vt_share.py |
-| power, full mode (TT, estimate) | none | 38.4 mW | 46.9 mW | 38.7 mW | S30; S31 |
+| scan chains | balanced, every flop on a chain | 16 chains of 593 or 594 flops (9,493), 3 lockup latches | the same | 652 or 653 (10,436) | the chain check on the final netlist |
+| placed cells | about 50,000 planned, corrected to about 46,000 | 40,410 logic cells, 13 macros (taps, fill and decap not counted) | the same | 41,879 | scripts/vt_share.py |
+| power, full mode (TT, estimate) | none | 38.1 mW | 46.6 mW | 38.4 / 46.9 mW | S34; S35 |
 
 ## Exit criteria
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S30 and S31 on R31, and the own scripts; S33 from a clean clone | every target above met at both grades | cf7c6a0; 7606f0a |
-| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | cf7c6a0 |
-| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S30's and S31's slack checks on R31 | 75 of 75 slack items at each grade | cf7c6a0 |
-| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | cf7c6a0 |
+| 1. full, eco and shift meet every target on one routed layout | S34 and S35 on R32, and the own scripts; S36 from a clean clone | every target above met at both grades | 1e849aa; c83e58e |
+| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | 1e849aa |
+| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S34's and S35's slack checks on R32 | 75 of 75 slack items at each grade | 1e849aa |
+| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | 1e849aa |
 
-## Hand-off of R31
+## Hand-off of R32
 
-`make handoff` writes the views of R31 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
+`make handoff` writes the views of R32 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
 the notch), the L abstract (`gridasm.lef`, the pins and openings of 1.2), twelve timing views
 (`gridasm_{full,eco,shift}_{slow,fast}.lib` at 1.0 GHz and `gridasm_1g25_{full,eco,shift}_{slow,fast}.lib`
 at 1.25 GHz, each written in a session with only its corner loaded), the parasitics
@@ -187,7 +213,8 @@ at 1.25 GHz, each written in a session with only its corner loaded), the parasit
 of each mode (`constraints/*.sdc` at 1.0 GHz, `constraints/1g25/*.sdc` at 1.25 GHz), the scan
 chain table, the spare cell table (no spare used) and the final DEF. The notch check, the abstract
 check and the route trial of the feed nets gate the target. What differs between the grades is in
-[doc/integration.rst](doc/integration.rst), section Speed grades.
+[doc/integration.rst](doc/integration.rst), section Speed grades, and what differs from 2.0 in its
+section Changes after 2.0.
 
 ## Using it
 
@@ -198,8 +225,8 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 15.2 minutes at v2.0) |
-| `make test-bench` | the twelve top-level runs and the two control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 18.5 minutes at 1e849aa beside the whole sign-offs S34 and S35, 15.2 minutes at v2.0 alone on the machine) |
+| `make test-bench` | the twelve top-level runs and the four control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; a stage reruns when its inputs' content changes |
