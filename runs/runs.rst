@@ -808,3 +808,8 @@ Whole sign-off runs, each with the installed sign-off command:
        (10 minutes)
      - SIGNOFF PASS gridasm_1g25, 29 passed, the record check 22 of 22
      - ``r15_reset_align_mends.rst``
+   * - CI
+     - 1300410, clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an
+       empty HOME, alone on the machine
+     - passed, 13.4 minutes
+     - none
