@@ -802,32 +802,18 @@ module gridasm_control_tb;
         #20;
         run_scan_clock();
       end
-      "reset_access": begin
+      "reset_access", "reset_pulses", "read_race": begin
         #20;
         rst_rf_n = 1'b1;
         rst_ring_n = 1'b1;
         #100;
         rst_core_n = 1'b1;
         bench_active = 1'b1;
-        run_reset_access();
-      end
-      "reset_pulses": begin
-        #20;
-        rst_rf_n = 1'b1;
-        rst_ring_n = 1'b1;
-        #100;
-        rst_core_n = 1'b1;
-        bench_active = 1'b1;
-        run_reset_pulses();
-      end
-      "read_race": begin
-        #20;
-        rst_rf_n = 1'b1;
-        rst_ring_n = 1'b1;
-        #100;
-        rst_core_n = 1'b1;
-        bench_active = 1'b1;
-        run_read_race();
+        case (test_name)
+          "reset_access": run_reset_access();
+          "reset_pulses": run_reset_pulses();
+          "read_race": run_read_race();
+        endcase
       end
       default: fail({"unknown run ", test_name});
     endcase
