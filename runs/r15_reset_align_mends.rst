@@ -37,10 +37,11 @@ core's synchronous reset, and the ring node could take them in the ring cycle af
 synchronized acknowledge, before it saw the core-reset flag. A read raced by a core reset was then
 answered OK with data 0. The answer is now loaded only by an access and kept through a core reset.
 
-The sign-off crossing check found the synchronous copy's last flop as a new source into the switch
-and ring synchronizers (core) and into the core's flag synchronizer (rf); both reset entries of
-``signoff/gridasm_common.toml`` list it, with reasons that say what the design now does, and the
-register answer's entry names the kept answer. The reset comment of the functional constraints
+A first ``--only crossings`` run on R32 failed on three unlisted crossings, each from the
+synchronous copy's last flop: into the switch and ring synchronizers (core) and into the core's
+flag synchronizer (rf). Both reset entries of ``signoff/gridasm_common.toml`` now list it, with
+reasons that say what the design does, the register answer's entry names the kept answer, and
+the second run passed (14 of 14). The reset comment of the functional constraints
 was mended the same way.
 
 Tests
@@ -255,8 +256,8 @@ Not done or not checked
   promises no realignment; six cases send such streams and never misalign.
 - The short pulses are placed at a few phases and widths of their clock. The symbol that NR
   leaves out was seen failing alone only in a copy of the bench outside the repository.
-- Synthesis warns that ``test_mode`` reaches the clock, set or reset of several registers by two
-  ways, among them ``ring_read_data`` and ``ring_status``; it warned the same of other registers
-  before (``sync_cell``, ``reset_sync``, ``ring_node``). The warning concerns a change of
-  ``test_mode``, which is static in every mode. Whether 2.0's synthesis warned of the answer
-  registers was not compared.
+- Synthesis's log names ``ring_read_data`` and ``ring_status`` among the registers whose clock or
+  reset a change of ``test_mode`` reaches two ways; the same log names registers of
+  ``sync_cell``, ``reset_sync`` and ``ring_node`` too (lines in ``tools/log_excerpts_r32.rst``).
+  ``test_mode`` is static in every mode. Whether 2.0's synthesis named the answer registers was
+  not compared.

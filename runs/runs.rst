@@ -765,6 +765,20 @@ Whole sign-off runs, each with the installed sign-off command:
        ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an empty HOME, alone on the machine
      - passed, 15.8 minutes
      - none
+   * - R31 again
+     - 6ae3cf8 (the sources of 2.0), ``make final`` in the new, empty working build
+     - stopped at its last report, because the mended RTL was ready; nothing of it is used
+     - none
+   * - timing on R32
+     - aacbdd5 before the constraints comment, R32, ``--only timing`` under each configuration, each
+       with its own ``--out``
+     - PASS at both grades (slack 75 of 75, setup +137.3 and +33.3 ps in full mode at SS); a rerun
+       of the flow with the comment gave the same layout figures
+     - ``r15_reset_align_mends.rst``
+   * - crossings on R32
+     - aacbdd5's RTL before and after the waiver mend, ``--only crossings``
+     - FAIL, 12 of 14: three crossings from ``assert_stage2_reg`` unlisted; then PASS, 14 of 14
+     - ``r15_reset_align_mends.rst``
    * - probe on R32
      - aacbdd5 with the control bench's new runs but not yet the main bench's, the working build
        (``signoff run signoff/gridasm.toml``, not recorded)
