@@ -827,3 +827,8 @@ Whole sign-off runs, each with the installed sign-off command:
        empty HOME, alone on the machine
      - passed, 13.4 minutes
      - none
+   * - CI
+     - ea71dbc (after the control bench's shared start-up), clean clone, ``.ci/run`` under
+       ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an empty HOME, alone on the machine
+     - passed, 13.9 minutes
+     - none

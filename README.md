@@ -66,7 +66,7 @@ schedulers keep for it, and the reset and ring edges as the design has them.
   PASS gridasm_1g25: 29 passed`, each with its record check 22 of 22 against the rows of S34 and
   S35.
 - CI from a clean clone under `env -i`: passed in 18.5 minutes at 1e849aa beside S34 and S35,
-  and in 13.4 minutes at 1300410 alone on the machine.
+  in 13.4 minutes at 1300410 and in 13.9 minutes at ea71dbc, both alone on the machine.
 
 ## Releases
 
@@ -226,7 +226,7 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 13.4 minutes at 1300410 alone on the machine) |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 13.9 minutes at ea71dbc alone on the machine) |
 | `make test-bench` | the twelve top-level runs and the four control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
