@@ -80,7 +80,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=realign_leads",
       "+test=latency +then=order",
       "+test=mode_switch +then=rf_pulses",
       "+test=reset_core +then=reset_pulses",

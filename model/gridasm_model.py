@@ -334,23 +334,22 @@ def assemble(context, lte, nr):
 
 
 # SYMBOL ORDER
-# Both schedulers send their symbols in frame order, and within one symbol time in rising context
-# order. Of two heads that differ, the one that comes first in that order is stale.
-
-FRAME_POSITIONS = 140
-HALF_POSITIONS = FRAME_POSITIONS // 2
+# Both schedulers send their symbols in release order: rising release time R, each with its own
+# context's lead, and rising context at equal R. Of two heads that differ, the one that comes first in
+# that order is stale. A context of 48 or more counts with lead 0 and normal subframes.
 
 
-def frame_position(symbol):
-    return 14 * symbol.subframe + symbol.symbol
+def order_release(table, symbol):
+    context = table[symbol.context] if symbol.context < CONTEXTS else Context()
+    return release_time(context, symbol.subframe, symbol.symbol)
 
 
-def lte_is_stale(lte, nr):
+def lte_is_stale(table, lte, nr):
     """True when the LTE head comes before the NR head, so the LTE symbol is dropped."""
-    forward = (frame_position(nr) - frame_position(lte)) % FRAME_POSITIONS
+    forward = (order_release(table, nr) - order_release(table, lte)) % FRAME
     if forward == 0:
         return lte.context < nr.context
-    return forward < HALF_POSITIONS
+    return forward < HALF_FRAME
 
 
 # REGISTER MAP
@@ -501,7 +500,7 @@ class Block:
                 lte_queue.pop(0)
                 nr_queue.pop(0)
                 return lte, nr
-            if lte_is_stale(lte, nr):
+            if lte_is_stale(self.table, lte, nr):
                 lte_queue.pop(0)
             else:
                 nr_queue.pop(0)

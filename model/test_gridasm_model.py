@@ -379,11 +379,39 @@ class Alignment(unittest.TestCase):
     def symbol(self, context, symbol, subframe):
         return model.Symbol(context, symbol, subframe, [0] * 600, [0] * 600)
 
-    def test_frame_position(self):
-        self.assertEqual(model.frame_position(self.symbol(0, 0, 0)), 0)
-        self.assertEqual(model.frame_position(self.symbol(5, 13, 0)), 13)
-        self.assertEqual(model.frame_position(self.symbol(5, 0, 1)), 14)
-        self.assertEqual(model.frame_position(self.symbol(47, 13, 9)), 139)
+    def stale(self, lte, nr, table=None):
+        return model.lte_is_stale(table or model.Block().table, lte, nr)
+
+    def test_release_order_with_leads(self):
+        # Six contexts whose leads lie up to 906,600 rf cycles apart, one symbol time in release order,
+        # the releases 768,014 to 773,367
+        leads = {10: 411_593, 40: 353_537, 20: 912_923, 28: 1_030_893, 26: 124_293, 12: 706_546}
+        block = model.Block()
+        for context, lead in leads.items():
+            block.write_context(context, model.Context(lead=lead))
+        sent = [self.symbol(12, 0, 2), self.symbol(28, 9, 4), self.symbol(40, 2, 9),
+                self.symbol(26, 4, 7), self.symbol(20, 10, 3), self.symbol(10, 9, 9)]
+        releases = [model.order_release(block.table, symbol) for symbol in sent]
+        self.assertEqual(releases, [768_014, 768_467, 769_983, 771_003, 772_325, 773_367])
+        for first, second in zip(sent, sent[1:]):
+            self.assertTrue(self.stale(first, second, block.table))
+            self.assertFalse(self.stale(second, first, block.table))
+        # LTE leaves out context 40's symbol: NR's copy is dropped alone and the rest pair up
+        lte = [s for s in sent if s.context != 40]
+        nr = list(sent)
+        for symbol in list(lte):
+            self.assertEqual(block.align(lte, nr), (symbol, symbol))
+        self.assertEqual(block.counters.values["ALIGN_DROP_COUNT"], 1)
+
+    def test_release_time_of_tables_contexts_only(self):
+        # A context of 48 or more counts with lead 0 and normal subframes
+        block = model.Block()
+        self.assertEqual(model.order_release(block.table, self.symbol(50, 3, 1)),
+                         model.SUBFRAME + model.normal_offset(3))
+        block.write_context(5, model.Context(lead=1000, mbsfn_mask=2, pmch_mask=2, control_symbols=1))
+        self.assertEqual(model.order_release(block.table, self.symbol(5, 3, 1)),
+                         model.SUBFRAME + 3 * model.EXTENDED_SYMBOL - 1000)
+        self.assertTrue(self.stale(self.symbol(50, 3, 1), self.symbol(5, 3, 1), block.table))
 
     def test_stale_head_of_either_stream(self):
         block = model.Block()
@@ -400,7 +428,7 @@ class Alignment(unittest.TestCase):
     def test_back_pressure(self):
         # After a core reset LTE's port takes beat 0 of symbol 6 long before NR's port takes beat 0 of
         # symbol 5. The earlier acceptance would drop LTE's 6, then NR's 5 and so on without end; the
-        # frame position drops NR's 5 alone.
+        # release order drops NR's 5 alone.
         block = model.Block()
         symbols = [self.symbol(0, l, 0) for l in range(5, 12)]
         lte = symbols[1:]
@@ -426,8 +454,8 @@ class Alignment(unittest.TestCase):
     def test_frame_wrap(self):
         last = self.symbol(2, 13, 9)
         first = self.symbol(2, 0, 0)
-        self.assertTrue(model.lte_is_stale(last, first))
-        self.assertFalse(model.lte_is_stale(first, last))
+        self.assertTrue(self.stale(last, first))
+        self.assertFalse(self.stale(first, last))
         block = model.Block()
         self.assertEqual(block.align([first], [last, first]), (first, first))
         self.assertEqual(block.align([last, first], [first]), (first, first))
@@ -435,16 +463,16 @@ class Alignment(unittest.TestCase):
 
     def test_half_frame(self):
         lte = self.symbol(0, 0, 0)
-        self.assertTrue(model.lte_is_stale(lte, self.symbol(0, 69 % 14, 69 // 14)))
-        self.assertFalse(model.lte_is_stale(lte, self.symbol(0, 70 % 14, 70 // 14)))
-        self.assertTrue(model.lte_is_stale(lte, self.symbol(0, 1, 0)))
-        self.assertFalse(model.lte_is_stale(lte, self.symbol(0, 13, 9)))
+        self.assertTrue(self.stale(lte, self.symbol(0, 69 % 14, 69 // 14)))
+        self.assertFalse(self.stale(lte, self.symbol(0, 70 % 14, 70 // 14)))
+        self.assertTrue(self.stale(lte, self.symbol(0, 1, 0)))
+        self.assertFalse(self.stale(lte, self.symbol(0, 13, 9)))
 
     def test_contexts_in_one_symbol_time(self):
         low = self.symbol(3, 6, 2)
         high = self.symbol(17, 6, 2)
-        self.assertTrue(model.lte_is_stale(low, high))
-        self.assertFalse(model.lte_is_stale(high, low))
+        self.assertTrue(self.stale(low, high))
+        self.assertFalse(self.stale(high, low))
         block = model.Block()
         self.assertEqual(block.align([low, high], [high]), (high, high))
         self.assertEqual(block.align([high], [low, high]), (high, high))

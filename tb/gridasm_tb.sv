@@ -2210,6 +2210,23 @@ module gridasm_tb;
     check_counters(0);
   endtask
 
+  // RELEASE ORDER WITH PER-CONTEXT LEADS
+  // Both streams in release order over contexts whose leads lie more than half a frame apart, at
+  // full rate. Six contexts with symbols left out by LTE, by NR and twice in a row by NR, then three
+  // contexts with two in a row left out by LTE; every symbol that both send is fed.
+
+  task automatic run_realign_leads();
+    for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
+    start_traffic();
+    wait_fed_within(int'(plan[PLAN_PARAM]), int'(plan[PLAN_PARAM + 1]), "over the six contexts");
+    wait_cycles(100);
+    check_counters(0);
+    set_phase(2);
+    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), int'(plan[PLAN_PARAM + 2]), "over the three contexts");
+    wait_done();
+    check_counters(1);
+  endtask
+
   // MAIN
 
   task automatic run_case();
@@ -2237,6 +2254,7 @@ module gridasm_tb;
       "realign": run_realign();
       "reset_pulses": run_reset_pulses();
       "rf_pulses": run_rf_pulses();
+      "realign_leads": run_realign_leads();
       default: fail({"unknown run ", test_name});
     endcase
   endtask

@@ -1396,10 +1396,89 @@ def rf_pulses():
     return run
 
 
+# RELEASE ORDER WITH PER-CONTEXT LEADS
+
+def release_ordered(run, starts, symbol_times):
+    """Keys (context, subframe, symbol) of symbol_times consecutive symbols of each context from its
+    start (subframe, symbol), in release order: rising R, and rising context at equal R."""
+    keys = []
+    for context, (subframe, symbol) in starts.items():
+        position = 14 * subframe + symbol
+        for step in range(symbol_times):
+            subframe, symbol = divmod((position + step) % 140, 14)
+            keys.append((context, subframe, symbol))
+    releases = {key: model.release_time(run.contexts[key[0]], key[1], key[2]) for key in keys}
+    ordered = sorted(keys, key=lambda key: (releases[key], key[0]))
+    span = releases[ordered[-1]] - releases[ordered[0]]
+    assert 0 < span < model.HALF_FRAME, f"{run.name}: releases wrap or spread over half a frame"
+    return ordered
+
+
+def slipped_streams(run, keys, lte_left_out, nr_left_out, gate):
+    """Sends keys on both streams at full rate, each leaving out the symbols at its positions, and
+    expects every symbol that both send to be fed; returns how many are fed."""
+    pairs = past_sequence(run, keys)
+    indices = {}
+    for n, pair in enumerate(pairs):
+        first = gate if n == 0 else (GATE_NONE, 0)
+        lte_index = None if n in lte_left_out else run.send("lte", pair[0], first)
+        nr_index = None if n in nr_left_out else run.send("nr", pair[1], first)
+        indices[n] = (lte_index, nr_index)
+    lte_queue = [pair[0] for n, pair in enumerate(pairs) if n not in lte_left_out]
+    nr_queue = [pair[1] for n, pair in enumerate(pairs) if n not in nr_left_out]
+    both = [n for n in range(len(keys)) if n not in lte_left_out and n not in nr_left_out]
+    for n in both:
+        assert run.block.align(lte_queue, nr_queue) == tuple(pairs[n]), f"{run.name}: {keys[n]} not paired"
+        run.past_in_order([pairs[n]], [indices[n]], 100)
+    assert not lte_queue and not nr_queue
+    return len(both)
+
+
+# Leads in clk_rf cycles that lie up to 906,600 apart (context: lead), and where each context's
+# symbols start so that one symbol time carries them in this release order
+LEADS_SIX = {10: 411_593, 40: 353_537, 20: 912_923, 28: 1_030_893, 26: 124_293, 12: 706_546}
+STARTS_SIX = {12: (2, 0), 28: (4, 9), 40: (9, 2), 26: (7, 4), 20: (3, 10), 10: (9, 9)}
+# 0, 3 and 72 symbol times apart
+LEADS_THREE = {3: 56_861, 7: 83_195, 45: 688_877}
+STARTS_THREE = {45: (2, 11), 7: (7, 12), 3: (7, 9)}
+
+
+def realign_leads():
+    """Both streams in release order over contexts whose leads lie more than half a frame apart, at
+    full rate with every release past. Over six contexts LTE leaves out one symbol, then NR one, then
+    NR two in a row; over three contexts LTE leaves out two in a row. Every symbol that both send is
+    fed, and each left-out symbol costs one alignment drop."""
+    run = Run("realign_leads", 124)
+    block = run.block
+    block.time_base_valid = True
+    for number, lead in list(LEADS_SIX.items()) + list(LEADS_THREE.items()):
+        varied_context(run, number).lead = lead
+
+    # The stream sources hold 54 symbols each, so five symbol times of six contexts and eight of three
+    six = release_ordered(run, STARTS_SIX, 5)
+    assert six[:6] == [(c, sf, l) for c, (sf, l) in STARTS_SIX.items()]
+    lte_slip = six.index((40, 9, 3))
+    nr_slip = lte_slip + 9
+    nr_pair = nr_slip + 7
+    fed_six = slipped_streams(run, six, {lte_slip}, {nr_slip, nr_pair, nr_pair + 1}, (GATE_PHASE, 1))
+    run.checkpoint()
+
+    three = release_ordered(run, STARTS_THREE, 8)
+    lte_pair = 6
+    fed_three = slipped_streams(run, three, {lte_pair, lte_pair + 1}, set(), (GATE_PHASE, 2))
+    run.checkpoint()
+
+    run.plan[PLAN_WATCHDOG] = 80000
+    run.plan[PLAN_PARAM] = fed_six
+    run.plan[PLAN_PARAM + 1] = 700 * (len(six) + 4)
+    run.plan[PLAN_PARAM + 2] = 700 * (len(three) + 4)
+    return run
+
+
 RUNS = [workload, latency, mode_switch, reset_core, reset_rf, reset_ring,
         frame_wrap, subframes, stalls, conflicts, ring, align,
         nr_priority, order, rf_edge, drop_switch, fifo_entries,
-        count_hold, hold_edges, test_mode, realign, reset_pulses, rf_pulses]
+        count_hold, hold_edges, test_mode, realign, reset_pulses, rf_pulses, realign_leads]
 
 
 def main():
