@@ -9,6 +9,7 @@
     "rtl/sram_128x64.v",
     "rtl/ingress_fifo.v",
     "rtl/gain_stage.v",
+    "rtl/symbol_start.v",
     "rtl/context_table.v",
     "rtl/prb_merge.v",
     "rtl/crs_gen.v",

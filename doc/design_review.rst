@@ -155,10 +155,14 @@ layout or sign-off timing are still marked planned.
      - high
      - Each port hunts for a first beat after reset. At each symbol start the
        merge compares both heads and drops the stale one, the symbol earlier
-       in frame order.
+       in release order, with each head's release time from its own
+       context's lead.
      - ``reset_core``, ``align`` with a reset between streams one symbol
        apart and one with LTE held back by its full FIFO, ``realign`` with
-       NR resuming after LTE at full rate and with a symbol that NR leaves out
+       NR resuming after LTE at full rate and with a symbol that NR leaves
+       out, ``realign_leads`` with streams in release order over contexts
+       whose leads lie more than half a frame apart, symbols left out by
+       either stream and two in a row, at full rate
    * - After an rf reset, held symbols went out exactly one frame late and
        were not counted.
      - high

@@ -497,7 +497,7 @@ view says so in its header.
 Changes after 2.0
 =================
 
-The current sources mend three faults of 2.0 and are laid out as R32. They
+The current sources mend three faults of 2.0 and are laid out as R33. They
 are not a release, and ``REVISION`` still reads 0x20.
 
 - A reset pulse that holds no edge of its clock now acts as a longer one. In
@@ -505,11 +505,14 @@ are not a release, and ``REVISION`` still reads 0x20.
   ``ring_out_valid`` and the time-base flag) could come back for one cycle
   before the logic behind them was reset.
 - After a core reset or a slip of one stream, the merge finds the stale head
-  symbol from frame order instead of the cycle in which its first beat was
-  taken, so the streams line up again under any valid and ready timing. For
-  that, the schedulers must send their symbols in frame order, with the
-  contexts of one symbol time in rising order, as given in *gridasm
-  interface*, section Transfers.
+  symbol from release order, with each head's release time from its own
+  context's lead, instead of the cycle in which its first beat was taken, so
+  the streams line up again under any leads and any valid and ready timing.
+  For that, the schedulers send their symbols in release order, as given in
+  *gridasm interface*, section Transfers; with one lead for all contexts and
+  no PMCH subframe that is frame order. Differing heads now cost a read of
+  the NR head's timing word, in a cycle that the look-ahead and the ring leave
+  free, and the drop starts 7 cycles after the heads meet at the earliest.
 - A read raced by a core reset is answered with the register's value and OK,
   or with ``CORE_RESET`` and data 0, never OK with data 0.
 

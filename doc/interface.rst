@@ -204,11 +204,12 @@ beat 0. It may take any value on beats 1 to 599, except 0 on the remaining
 beats of a symbol interrupted by a core reset. Symbols may follow each other
 without a gap, and valid may drop anywhere inside a symbol. Both schedulers
 send their symbols in the same order, and the two copies of a symbol carry
-the same context, symbol and subframe. For the streams to line up again after
-a core reset or a slip, that order must be frame order (subframe, then
-symbol, from subframe 9 symbol 13 on to subframe 0 symbol 0), with the
-contexts of one symbol time in rising order, as given under Ingress
-alignment and look-ahead.
+the same context, symbol and subframe. That order is release order: rising
+release time R (section Time base and release), each symbol with its own
+context's lead and prefix schedule, across the wrap of F, and at equal R
+rising context. With one lead for all contexts and no PMCH subframe, release
+order is frame order. The merge lines the streams up again by this order, as
+given under Ingress alignment and look-ahead.
 
 A port hunts after a core reset and after each beat 599. While it hunts it
 accepts beats without the first-beat bit and discards them without a count.
@@ -511,24 +512,28 @@ Ingress alignment and look-ahead
 ================================
 
 At each symbol start the merge waits until both FIFO heads hold a beat 0 and
-compares their context, symbol and subframe. The position of a head in the
-frame is P = 14 x subframe + symbol (0 to 139).
+compares their context, symbol and subframe.
 
 - With equal fields the pair is processed.
 - With different fields the stale head is dropped whole (600 beats from that
   FIFO only), ``ALIGN_DROP_COUNT`` increments and the merge compares again.
-- The LTE head is stale when (P(NR) - P(LTE)) mod 140 is 1 to 69, or 0 with
-  a lower LTE context. Otherwise the NR head is stale.
+- The stale head is the one earlier in release order. With R(LTE) and R(NR)
+  the release times of the two heads, each from its own context's timing
+  word, the LTE head is stale when (R(NR) - R(LTE)) mod F is 1 to F/2 - 1,
+  or 0 with a lower LTE context. Otherwise the NR head is stale. A context of
+  48 or more counts with lead 0 and normal subframes.
 
-With both streams in the order given under Transfers, each drop removes a
-symbol that the other stream no longer holds, so after a core reset or a
-symbol that one scheduler left out, the streams are in line again at the
-first symbol that both still hold, whatever the valid and ready timing. With
-the contexts of one symbol time in another order, the streams are in line
-again by the first symbol of the next symbol time. Streams in another frame
-order, as per-context leads can give, are processed as usual while they are
-in line, but after a reset or a slip the rule can drop the wrong head, and
-the streams are not sure to line up again.
+With both streams in release order, each drop removes a symbol that the other
+stream no longer holds, so after a core reset or symbols that one scheduler
+left out, the streams are in line again at the first symbol that both still
+hold, whatever the leads in the field's range and whatever the valid and
+ready timing, as long as the release times of the two heads lie less than F/2
+apart. Every later symbol that both streams send is then processed.
+
+Heads that differ cost time: the context table reads the timing word of the
+NR head's context in a cycle that the look-ahead and the ring leave free, and
+the drop starts 7 cycles after the heads meet at the earliest. The LTE head's
+timing word is the one read at its look-ahead, the NR head's is read then.
 
 When the LTE port accepts beat 0 of a symbol, the context table reads the
 configuration word and then the timing word of its context on two consecutive
@@ -553,7 +558,7 @@ counted once.
      - counter
    * - 1
      - heads differ (alignment)
-     - the stale symbol of one stream, earlier in frame order
+     - the stale symbol of one stream, earlier in release order
      - ``ALIGN_DROP_COUNT``
    * - 2
      - context 48 or more, ``mute`` set, or context 24 or more in eco mode
@@ -981,6 +986,9 @@ Where requests meet
    * - ring access and datapath look-ahead on the context macro
      - The look-ahead goes first and keeps the macro for its two reads. The
        ring access takes the next free cycle.
+   * - timing-word read for differing heads and other context macro users
+     - The look-ahead and then the ring go first. The read takes the next
+       cycle that both leave free.
    * - ring write of a context while its symbols are in flight
      - Each symbol uses the words of its own look-ahead. A look-ahead between
        the writes of the two rows sees one new and one old row, so a context

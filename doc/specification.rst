@@ -92,8 +92,8 @@ Units and data flow
    * - PRB merge
      - ``prb_merge``
      - core
-     - alignment check, drops, owner choice per PRB with NR priority,
-       conflict count
+     - alignment check by release order, drops, owner choice per PRB with
+       NR priority, conflict count
      - 600
    * - CRS generator
      - ``crs_gen``
@@ -108,7 +108,8 @@ Units and data flow
    * - release scheduler
      - ``release_sched``
      - core
-     - slot states, release times, core time base
+     - slot states, release times (symbol start from ``symbol_start``,
+       shared with the merge), core time base
      - 3,500
    * - context table
      - ``context_table``
@@ -182,12 +183,21 @@ Datapath
 The ingress FIFOs absorb the skew between the two schedulers. Each port hunts
 for a first beat after reset and counts 600 beats from it. At a symbol start
 the merge compares the two head symbols and, if they differ, drops the stale
-one, which is the one earlier in frame order. The order in which the first
-beats arrived cannot tell it, because under back-pressure a port takes a
-first beat when its FIFO has room, not when the symbol was sent. The frame
-order brings the streams back in line after a reset or a slip, at the first
-symbol that both still hold. The decision is registered when a first beat
-enters the decision stage, as the tag compare is.
+one, which is the one earlier in release order: the order of the release
+times R, each with its own context's lead, in which the schedulers send. The
+order in which the first beats arrived cannot tell it, because under
+back-pressure a port takes a first beat when its FIFO has room, not when the
+symbol was sent, and the frame positions cannot either, because contexts
+whose leads differ by more than half a frame are sent together. Release order
+brings the streams back in line after a reset or a slip, at the first symbol
+that both still hold. The LTE head's timing word is the look-ahead queue
+head; for the NR head's, the merge reads its context's timing word from the
+context table in a free cycle. Both release times are then computed in
+registered stages, as the release scheduler computes them (one module gives
+both the symbol's start in the frame), and the decision comes 7 cycles after
+the heads meet at the earliest. Differing heads are rare, so the wait costs
+no throughput in line. The tag compare is registered when a first beat
+enters the decision stage.
 
 Each gain stage multiplies I and Q of both REs by the gain of its source
 (signed Q2.13), rounds to nearest and saturates to 16 bits. The multiply
@@ -320,6 +330,9 @@ CRS amplitude). Rows 96 to 127 are unused.
 - Ring accesses use the free cycles. In a cycle where both want the macro the
   datapath goes first, and a ring access never falls between the two reads
   of one look-ahead.
+- When the two head symbols differ, the merge reads the timing word of the NR
+  head's context in a cycle that the look-ahead and the ring leave free, so
+  ring latency is unchanged.
 - A ring write is one 32-bit half at a time. A staging register holds the low
   half until the high half completes the 64-bit row.
 - Chip and write enables come from logic reset by the fully synchronous reset

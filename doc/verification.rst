@@ -71,6 +71,14 @@ block only through the ring, and compares every fed beat and tag with the model'
        beats 0 taken in one cycle; then symbols of one symbol time that LTE or NR leave out,
        with the stale copy's beat 0 arriving with, after or before the other stream's. Every
        later symbol must be fed, with one alignment drop each
+   * - realign_leads (after workload)
+     - realignment of streams in release order over contexts whose leads lie more than half a
+       frame apart, at full rate with every release past: six contexts with leads from 124,293 to
+       1,030,893 rf cycles, one symbol time carrying them in release order and not in frame
+       order, with a symbol that LTE leaves out, then one that NR leaves out, then two in a row
+       that NR leaves out; then three contexts 0, 3 and 72 symbol times apart with two in a row
+       that LTE leaves out. Every symbol that both streams send must be fed, with one alignment
+       drop for each symbol left out
    * - reset_pulses (after reset_core)
      - core resets of 1.0 to 1.9 ns between two clk_eco edges, right after the edge at which both
        ports took beat 599, while the symbol before is fed: no feed beat or ``ifft_valid`` after
@@ -105,12 +113,13 @@ block only through the ring, and compares every fed beat and tag with the model'
      - reads of ID, REVISION and a context word with a core reset of 1 or 100 ns from 30 to
        70 ns after the last request byte: an OK answer carries the register's value
 
-Figures from ``make check`` on the sources of R32 at 1.0 ns: 2000 REs per 1000 cycles each way,
-worst latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase of
-500 ps during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and 2.9 ns
-at a switch to full (bound 4 ns). The simulator's wall times of all sixteen runs add up to 22.3 s
-at 1.0 ns and 25.0 s at 0.8 ns, of which the twelve runs of the main bench take 20.3 s and 23.3 s,
-on a machine shared with other runs. The sign-off command allows 40 s for the main bench's runs.
+Figures from ``make test-bench`` on the sources of R33 at 1.0 ns: 2000 REs per 1000 cycles each
+way, worst latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase
+of 500 ps during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and
+2.9 ns at a switch to full (bound 4 ns). The simulator's wall times of all sixteen runs add up to
+22.8 s at 1.0 ns and 22.7 s at 0.8 ns, of which the twelve runs of the main bench take 20.6 s and
+20.9 s, on a machine shared with a layout run. The sign-off command allows 40 s for the main
+bench's runs.
 
 The pulse check was seen to fail in modified copies of the bench outside the repository. A limit
 raised to 501 ps, a 200 ps glitch added to the watched clock, a pause bound of two periods and a
@@ -127,7 +136,7 @@ opened, and on a missing bind. The sign-off command allows no bench to look insi
 its bench runs leave the check out. ``tests/run_bench.sh`` compiles the check's file with each
 bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the end of a run.
 
-.. list-table:: Edges checked by the switch check at 1.0 ns in ``make check`` on the sources of R32
+.. list-table:: Edges checked by the switch check at 1.0 ns in ``make test-bench`` on the sources of R33
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -135,9 +144,9 @@ bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the 
      - clk_full
      - clk_eco
      - windows
-   * - workload
-     - 23,590
-     - 11,597
+   * - workload, then realign_leads
+     - 71,580
+     - 35,191
      - 1
    * - latency, then order
      - 77,710
@@ -180,8 +189,8 @@ bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the 
      - 47,844
      - 5
    * - align, then realign
-     - 52,960
-     - 26,037
+     - 60,380
+     - 29,685
      - 1
    * - scan_clock (second bench)
      - 610
@@ -314,18 +323,33 @@ already fails on 2.0. On the current RTL, the ring node answers a read 7 clk_rin
 the edge that takes its last byte, so the ring trials cover 5 and 6 edges. Of the 126 raced
 reads at 1.0 ns, 96 are answered OK with the register's value and 30 with ``CORE_RESET``.
 
-The slips at one symbol time were added for mutant 105 of the seed 2 probe (``'forward == 8'd0'
-stuck at 0`` in ``prb_merge.v``, which drops the LTE head at one symbol time whatever the
-contexts). The decision is computed in three copies, one for each way the last first beat enters
-the decision stage (both at once, LTE's alone, NR's alone), and the mutant sits in the copy for
-NR's alone. With a slip of NR alone it drops the right head, so realign lets each stream leave
-out a symbol with the stale copy arriving with, after and before the other stream's head. A copy
-of the RTL with the mutant in all three copies fails realign at the symbol after LTE's first
-slip, and the current RTL passes at 1.0 and 0.8 ns.
+realign also lets each stream leave out a symbol of one symbol time, with the stale copy's beat
+0 arriving with, after and before the other stream's head, so that the decision is taken in each
+way that the last beat 0 can enter the decision stage (both at once, LTE's alone, NR's alone).
 
-The merge unit bench follows the new rule, with a stale symbol that arrives last, the frame wrap
-and the context order at one symbol time. A copy of the RTL in which the lower context does not
-decide at one symbol time fails it in the wrap phase.
+Realignment of streams in release order
+---------------------------------------
+
+realign_leads was seen failing on the RTL whose stale head came from the frame positions (the
+RTL of main before the change, built outside the repository at 1.0 ns):
+``BENCH FAIL``, 13 of 48 symbols fed and ``ALIGN_DROP_COUNT 25``, the feed giving context 28,
+subframe 4, symbol 12 where context 26, subframe 7, symbol 5 was due. It passes on the current
+RTL at 1.0 and 0.8 ns.
+
+The merge unit bench holds the merge to the release-order rule with a stand-in for the context
+table that answers each timing-word read 1 to 4 cycles after the request, and checks that the
+request holds its context until the answer, falls in the cycle after it, and that every
+alignment drop costs exactly one read. Besides the stale symbol that arrives last, the frame
+wrap and the context order at one symbol time (with lead 0 and normal subframes, where release
+order is frame order), it sends release-ordered streams over six contexts whose leads lie up to
+906,600 rf cycles apart, one of them in a PMCH subframe and one a context of 48 or more (lead 0,
+normal subframes, while the table stand-in returns random words for it), at full rate and with
+gaps and skew, and three contexts with two symbols left out in a row by each stream. Copies of
+the RTL outside the repository with the decision inverted, and with the NR lead taken unmasked
+for a context of 48 or more, fail it. The context table unit bench checks that the timing-word
+read takes the row of the asked context, returns in two cycles on an idle macro, waits for the
+look-ahead and the ring, sees a ring write done before it, and leaves the ring's worst wait at
+5 cycles; a copy of the RTL that lets the read take a cycle that the ring wants fails it.
 
 What is not verified
 --------------------
@@ -336,13 +360,9 @@ What is not verified
   answers is seen at one phase.
 * Counter saturation, the 24-bit time count's wrap and times near the frame length are beyond the
   runs' length; the unit benches reach some of them by setting registers directly.
-* Streams whose contexts come out of rising order within a symbol time are not sent by any
-  top-level run. The interface bounds their realignment by the next symbol time, which only the
-  merge unit bench's reference follows.
-* Six cases (workload, order, frame_wrap, subframes, reset_core and drop_switch) send streams
-  that are not in frame order, because the leads of their contexts order the releases. Their
-  streams never differ at the merge, so the alignment rule does not act on them. No run
-  misaligns streams in such an order, for which the interface promises no realignment.
+* No run sends streams out of release order; the interface promises no realignment for them.
+* The release times of the two heads lie at most a few symbol times apart in every run. The
+  rule holds up to F/2, which no run approaches.
 * The short reset pulses are placed at a few phases of their clock (two to four offsets and
   widths each), not swept over the whole period.
 

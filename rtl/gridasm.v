@@ -201,6 +201,10 @@ module gridasm #(
   wire [63:0] table_write_data;
   wire        table_done;
   wire [63:0] table_read_data;
+  wire        order_request;
+  wire [5:0]  order_context;
+  wire        order_return;
+  wire [63:0] order_timing;
 
   context_table u_context (
     .clk                (clk_core),
@@ -212,6 +216,10 @@ module gridasm #(
     .head_config        (context_config),
     .head_timing        (context_timing),
     .head_pop           (context_pop),
+    .order_request      (order_request),
+    .order_context      (order_context),
+    .order_return       (order_return),
+    .order_timing       (order_timing),
     .access_request     (table_request),
     .access_write       (table_write),
     .access_row         (table_row),
@@ -309,6 +317,10 @@ module gridasm #(
     .context_config       (context_config),
     .context_timing       (context_timing),
     .context_pop          (context_pop),
+    .order_request        (order_request),
+    .order_context        (order_context),
+    .order_return         (order_return),
+    .order_timing         (order_timing),
     .eco_mode             (eco_mode),
     .stop                 (stop_merge),
     .stopped              (merge_stopped),

@@ -23,6 +23,12 @@ module prb_merge (
   input  wire [63:0] context_timing,
   output wire        context_pop,
 
+  // TIMING WORD OF THE NR HEAD'S CONTEXT
+  output reg         order_request,
+  output wire [5:0]  order_context,
+  input  wire        order_return,
+  input  wire [63:0] order_timing,
+
   // MODE AND TIME BASE
   input  wire        eco_mode,
   input  wire        stop,
@@ -90,7 +96,6 @@ module prb_merge (
   reg  [63:0] nr_beat_data;
   reg  [14:0] nr_beat_tag;
   reg         tags_match;          // context, symbol and subframe of both decision beats agree
-  reg         lte_behind;          // the LTE decision beat's symbol comes before the NR one's
 
   // SYMBOL STATE
   reg         at_boundary;
@@ -98,6 +103,9 @@ module prb_merge (
   reg         discarding;
   reg         dropping_lte;
   reg         dropping_nr;
+  reg         ordering;            // heads differ; their order is being found
+  reg         order_decided;       // last stage of the order decision: lte_stale is valid
+  reg         lte_stale;           // the LTE head comes first in release order
   reg  [9:0]  beat_count;
   reg  [2:0]  prb_phase;
   reg         use_lte;
@@ -117,8 +125,10 @@ module prb_merge (
   wire        start_drop          = pair_matched & drop_symbol;
   wire        start_timebase_drop = pair_matched & ~drop_symbol & ~timebase_valid;
   wire        start_merge         = pair_matched & ~drop_symbol & timebase_valid & ~stop & slot_free;
-  wire        start_align         = pair_ready & ~tags_match;
+  wire        start_order         = pair_ready & ~tags_match & ~ordering;
+  wire        start_align         = ordering & order_decided;
   wire        start_pair          = start_merge | start_drop | start_timebase_drop;
+  wire        ordering_next       = start_order | (ordering & ~order_decided);
 
   // BEAT CONSUMPTION
   wire        pair_present = lte_beat_valid & nr_beat_valid;
@@ -157,27 +167,6 @@ module prb_merge (
     end
   end
 
-  // SYMBOL ORDER
-  // Arrival order says nothing under back-pressure, so the stale head is found from the tags. The
-  // streams send in frame order (position 14 subframe + symbol, wrapping at 140) and in rising
-  // context order within a symbol time. The LTE head is stale when the NR one lies 1 to 69 positions
-  // ahead of it, or at the same position with a higher context.
-  function lte_before;
-    input [13:0] lte_fields;
-    input [13:0] nr_fields;
-    reg   [7:0]  lte_position;
-    reg   [7:0]  nr_position;
-    reg   [8:0]  difference;
-    reg   [7:0]  forward;
-    begin
-      lte_position = {lte_fields[13:10], 4'd0} - {3'd0, lte_fields[13:10], 1'b0} + {4'd0, lte_fields[9:6]};
-      nr_position  = {nr_fields[13:10], 4'd0} - {3'd0, nr_fields[13:10], 1'b0} + {4'd0, nr_fields[9:6]};
-      difference   = {1'b0, nr_position} - {1'b0, lte_position};
-      forward      = difference[8] ? difference[7:0] + 8'd140 : difference[7:0];
-      lte_before   = (forward == 8'd0) ? (lte_fields[5:0] < nr_fields[5:0]) : (forward < 8'd70);
-    end
-  endfunction
-
   // Tag compare of the beats the decision stage will hold after this cycle
   wire heads_match    = lte_head_tag[13:0] == nr_head_tag[13:0];
   wire lte_head_match = lte_head_tag[13:0] == nr_beat_tag[13:0];
@@ -193,13 +182,106 @@ module prb_merge (
     end
   end
 
+  // SYMBOL ORDER
+  // Arrival order says nothing under back-pressure, so the stale head is found from the tags. Both
+  // streams send in release order: rising R = (subframe start + symbol offset - lead) mod F, each
+  // with its own context's lead, and rising context at equal R. When the heads differ, the NR
+  // head's timing word is read from the table (the LTE head's is the look-ahead queue head), and
+  // the LTE head is stale when (R(NR) - R(LTE)) mod F is 1 to F/2 - 1, or 0 with a lower LTE
+  // context. A context of 48 or more counts with lead 0 and normal subframes. The decision takes
+  // four stages after the read returns; the heads cannot move meanwhile, because nothing is taken
+  // at a boundary until a start.
+  localparam [20:0] FRAME_TIME = 21'd1228800;
+  localparam [21:0] HALF_FRAME = 22'd614400;
+
+  reg         order_loaded;        // stage 1: the NR head's lead and subframe bits are held
+  reg         order_started;       // stage 2: both symbol starts are held
+  reg         order_released;      // stage 3: both release times are held
+  reg  [25:0] nr_timing;
+  reg  [19:0] nr_lead;
+  reg  [20:0] lte_start;
+  reg  [20:0] nr_start;
+  reg  [20:0] lte_release;
+  reg  [20:0] nr_release;
+
+  wire        lte_table_context = ~context_invalid;
+  wire        nr_table_context  = ~(nr_beat_tag[5] & nr_beat_tag[4]);
+  wire [25:0] lte_timing = context_timing[25:0] & {26{lte_table_context}};
+  wire [19:0] lte_lead   = context_timing[41:22] & {20{lte_table_context}};
+  wire [20:0] lte_subframe_start;
+  wire [16:0] lte_symbol_offset;
+  wire [20:0] nr_subframe_start;
+  wire [16:0] nr_symbol_offset;
+
+  assign order_context = nr_beat_tag[5:0];
+
+  symbol_start u_lte_start (
+    .subframe       (lte_beat_tag[13:10]),
+    .symbol         (lte_beat_tag[9:6]),
+    .timing         (lte_timing),
+    .subframe_start (lte_subframe_start),
+    .symbol_offset  (lte_symbol_offset)
+  );
+
+  symbol_start u_nr_start (
+    .subframe       (nr_beat_tag[13:10]),
+    .symbol         (nr_beat_tag[9:6]),
+    .timing         (nr_timing),
+    .subframe_start (nr_subframe_start),
+    .symbol_offset  (nr_symbol_offset)
+  );
+
+  // start - lead, or start - lead + F where that is negative
+  function [20:0] release_of;
+    input [20:0] start;
+    input [19:0] lead;
+    reg   [21:0] early;
+    reg   [20:0] wrapped;
+    begin
+      early      = {1'b0, start} - {2'd0, lead};
+      wrapped    = start + (FRAME_TIME - {1'b0, lead});
+      release_of = early[21] ? wrapped : early[20:0];
+    end
+  endfunction
+
+  wire [21:0] release_difference = {1'b0, nr_release} - {1'b0, lte_release};
+  wire        releases_equal     = release_difference == 22'd0;
+  wire        nr_later           = release_difference[21] ? (release_difference < (22'd0 - HALF_FRAME))
+                                                           : (release_difference < HALF_FRAME);
+
   always @(posedge clk) begin
-    if (lte_pop & nr_pop) begin
-      lte_behind <= lte_before(lte_head_tag[13:0], nr_head_tag[13:0]);
-    end else if (lte_pop) begin
-      lte_behind <= lte_before(lte_head_tag[13:0], nr_beat_tag[13:0]);
-    end else if (nr_pop) begin
-      lte_behind <= lte_before(lte_beat_tag[13:0], nr_head_tag[13:0]);
+    if (rst) begin
+      ordering       <= 1'b0;
+      order_request  <= 1'b0;
+      order_loaded   <= 1'b0;
+      order_started  <= 1'b0;
+      order_released <= 1'b0;
+      order_decided  <= 1'b0;
+    end else begin
+      ordering       <= ordering_next;
+      order_request  <= start_order | (order_request & ~order_return);
+      order_loaded   <= order_return;
+      order_started  <= order_loaded;
+      order_released <= order_started;
+      order_decided  <= order_released;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (order_return) begin
+      nr_timing <= order_timing[25:0] & {26{nr_table_context}};
+      nr_lead   <= order_timing[41:22] & {20{nr_table_context}};
+    end
+    if (order_loaded) begin
+      lte_start <= lte_subframe_start + {4'd0, lte_symbol_offset};
+      nr_start  <= nr_subframe_start + {4'd0, nr_symbol_offset};
+    end
+    if (order_started) begin
+      lte_release <= release_of(lte_start, lte_lead);
+      nr_release  <= release_of(nr_start, nr_lead);
+    end
+    if (order_released) begin
+      lte_stale <= releases_equal ? (lte_beat_tag[5:0] < nr_beat_tag[5:0]) : nr_later;
     end
   end
 
@@ -216,9 +298,9 @@ module prb_merge (
       at_boundary  <= boundary_next;
       merging      <= start_merge | (merging & ~symbol_end);
       discarding   <= start_drop | start_timebase_drop | (discarding & ~symbol_end);
-      dropping_lte <= (start_align & lte_behind) | (dropping_lte & ~symbol_end);
-      dropping_nr  <= (start_align & ~lte_behind) | (dropping_nr & ~symbol_end);
-      stopped      <= stop & boundary_next;
+      dropping_lte <= (start_align & lte_stale) | (dropping_lte & ~symbol_end);
+      dropping_nr  <= (start_align & ~lte_stale) | (dropping_nr & ~symbol_end);
+      stopped      <= stop & boundary_next & ~ordering_next;
     end
   end
 

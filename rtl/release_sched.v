@@ -37,69 +37,6 @@ module release_sched (
   localparam [20:0] FRAME_TIME = 21'd1228800;
   localparam [20:0] HALF_FRAME = 21'd614400;
 
-  // Start of a subframe in clk_rf cycles
-  function [20:0] subframe_start;
-    input [3:0] subframe;
-    begin
-      case (subframe)
-        4'd1:    subframe_start = 21'd122880;
-        4'd2:    subframe_start = 21'd245760;
-        4'd3:    subframe_start = 21'd368640;
-        4'd4:    subframe_start = 21'd491520;
-        4'd5:    subframe_start = 21'd614400;
-        4'd6:    subframe_start = 21'd737280;
-        4'd7:    subframe_start = 21'd860160;
-        4'd8:    subframe_start = 21'd983040;
-        4'd9:    subframe_start = 21'd1105920;
-        default: subframe_start = 21'd0;
-      endcase
-    end
-  endfunction
-
-  // Start of a symbol in its subframe, normal prefix schedule
-  function [16:0] normal_offset;
-    input [3:0] symbol;
-    begin
-      case (symbol)
-        4'd1:    normal_offset = 17'd8832;
-        4'd2:    normal_offset = 17'd17600;
-        4'd3:    normal_offset = 17'd26368;
-        4'd4:    normal_offset = 17'd35136;
-        4'd5:    normal_offset = 17'd43904;
-        4'd6:    normal_offset = 17'd52672;
-        4'd7:    normal_offset = 17'd61440;
-        4'd8:    normal_offset = 17'd70272;
-        4'd9:    normal_offset = 17'd79040;
-        4'd10:   normal_offset = 17'd87808;
-        4'd11:   normal_offset = 17'd96576;
-        4'd12:   normal_offset = 17'd105344;
-        4'd13:   normal_offset = 17'd114112;
-        default: normal_offset = 17'd0;
-      endcase
-    end
-  endfunction
-
-  // Start of a symbol after the control region of a PMCH subframe (extended prefix)
-  function [16:0] extended_offset;
-    input [3:0] symbol;
-    begin
-      case (symbol)
-        4'd1:    extended_offset = 17'd10240;
-        4'd2:    extended_offset = 17'd20480;
-        4'd3:    extended_offset = 17'd30720;
-        4'd4:    extended_offset = 17'd40960;
-        4'd5:    extended_offset = 17'd51200;
-        4'd6:    extended_offset = 17'd61440;
-        4'd7:    extended_offset = 17'd71680;
-        4'd8:    extended_offset = 17'd81920;
-        4'd9:    extended_offset = 17'd92160;
-        4'd10:   extended_offset = 17'd102400;
-        4'd11:   extended_offset = 17'd112640;
-        default: extended_offset = 17'd0;
-      endcase
-    end
-  endfunction
-
   // Lowest set bit of a slot vector, one-hot
   function [4:0] lowest_bit;
     input [4:0] slots;
@@ -364,15 +301,16 @@ module release_sched (
 
   // RELEASE TIME PIPELINE
   // R = (subframe start + symbol offset - lead) mod F, five stages after the allocation.
-  // Two control symbols are coded 2 and 3, one control symbol 0 and 1, so only bit 21 counts.
-  wire        pmch_subframe;
-  wire        extended_symbol;
-  wire [5:0]  subframe_bit;
+  wire [20:0] alloc_subframe_start;
+  wire [16:0] alloc_symbol_offset;
 
-  assign subframe_bit = {2'd0, alloc_subframe};
-  assign pmch_subframe = alloc_timing[subframe_bit] & alloc_timing[subframe_bit + 6'd10];
-  assign extended_symbol = pmch_subframe & (alloc_symbol <= 4'd11)
-                         & ((alloc_symbol >= 4'd2) | ((alloc_symbol == 4'd1) & ~alloc_timing[21]));
+  symbol_start u_alloc_start (
+    .subframe       (alloc_subframe),
+    .symbol         (alloc_symbol),
+    .timing         (alloc_timing[25:0]),
+    .subframe_start (alloc_subframe_start),
+    .symbol_offset  (alloc_symbol_offset)
+  );
 
   reg         release_valid_a;
   reg  [2:0]  release_slot_a;
@@ -391,8 +329,8 @@ module release_sched (
   always @(posedge clk) begin
     if (take) begin
       release_slot_a <= offer_slot;
-      release_subframe_a <= subframe_start(alloc_subframe);
-      release_offset_a <= extended_symbol ? extended_offset(alloc_symbol) : normal_offset(alloc_symbol);
+      release_subframe_a <= alloc_subframe_start;
+      release_offset_a <= alloc_symbol_offset;
       release_lead_a <= alloc_timing[41:22];
     end
   end

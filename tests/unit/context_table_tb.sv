@@ -1,4 +1,5 @@
-// Unit test of the context table: look-ahead order and latency, ring access in free cycles, reset.
+// Unit test of the context table: look-ahead order and latency, ring access in free cycles, the merge's
+// timing-word reads in cycles that both leave free, reset.
 `timescale 1ns/1ps
 
 module context_table_tb;
@@ -12,6 +13,8 @@ module context_table_tb;
   reg         access_write = 1'b0;
   reg  [6:0]  access_row = 7'd0;
   reg  [63:0] access_write_data = 64'd0;
+  reg         order_request = 1'b0;
+  reg  [5:0]  order_context = 6'd0;
 
   wire        lookahead_room;
   wire        head_valid;
@@ -19,6 +22,8 @@ module context_table_tb;
   wire [63:0] head_timing;
   wire        access_done;
   wire [63:0] access_read_data;
+  wire        order_return;
+  wire [63:0] order_timing;
 
   always #0.5 clk = ~clk;
 
@@ -32,6 +37,10 @@ module context_table_tb;
     .head_config        (head_config),
     .head_timing        (head_timing),
     .head_pop           (head_pop),
+    .order_request      (order_request),
+    .order_context      (order_context),
+    .order_return       (order_return),
+    .order_timing       (order_timing),
     .access_request     (access_request),
     .access_write       (access_write),
     .access_row         (access_row),
@@ -77,6 +86,23 @@ module context_table_tb;
   integer     ring_op_count = 0;
   integer     ring_request_cycle = -1;
   reg         previous_head_valid = 1'b0;
+  // A macro cycle that is not the look-ahead's is the merge's when order_return follows it, else
+  // the ring's, so it is judged in the next cycle.
+  reg         other_pending = 1'b0;
+  reg  [6:0]  other_address;
+  reg         other_write;
+  reg  [63:0] other_write_data;
+  reg         other_ring_request;
+  reg  [6:0]  other_ring_row;
+  reg         other_ring_write;
+  reg  [63:0] other_ring_data;
+  reg         other_order_request;
+  reg  [5:0]  other_order_context;
+  integer     order_reads = 0;
+  integer     order_returns = 0;
+  integer     order_request_cycle = -1;
+  integer     worst_order_wait = 0;
+  reg  [63:0] order_value = 64'd0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -87,6 +113,10 @@ module context_table_tb;
       end
       lookahead_stage1 = 1'b0;
       lookahead_stage2 = 1'b0;
+      other_pending = 1'b0;
+      if (order_return !== 1'b0) begin
+        fail("order_return during reset");
+      end
       reserved_model = 0;
       expected_heads.delete();
       request_cycle.delete();
@@ -106,23 +136,57 @@ module context_table_tb;
         config_read = table_model[{context_stage1, 1'b0}];
       end
 
-      // Any other macro cycle belongs to the ring
-      if (macro_enable && !lookahead_stage1 && !lookahead_stage2) begin
-        ring_op_count = ring_op_count + 1;
-        if (!access_request) begin
-          fail("macro access without a request");
-        end
-        if (macro_address !== access_row || macro_write !== access_write) begin
-          fail("ring access with the wrong row or direction");
-        end
-        if (macro_write) begin
-          if (macro_write_data !== access_write_data) begin
-            fail("ring write data mismatch");
+      // The other macro cycle of the cycle before: the merge's read or the ring's access
+      if (other_pending) begin
+        other_pending = 1'b0;
+        if (order_return) begin
+          order_reads = order_reads + 1;
+          if (!other_order_request || other_write || other_address !== {other_order_context, 1'b1}) begin
+            fail("order read with the wrong row or direction, or without a request");
           end
-          table_model[macro_address] = macro_write_data;
+          order_value = table_model[other_address];
         end else begin
-          ring_read_value = table_model[macro_address];
+          ring_op_count = ring_op_count + 1;
+          if (!other_ring_request) begin
+            fail("macro access without a request");
+          end
+          if (other_address !== other_ring_row || other_write !== other_ring_write) begin
+            fail("ring access with the wrong row or direction");
+          end
+          if (other_write) begin
+            if (other_write_data !== other_ring_data) begin
+              fail("ring write data mismatch");
+            end
+            table_model[other_address] = other_write_data;
+          end else begin
+            ring_read_value = table_model[other_address];
+          end
         end
+      end else if (order_return) begin
+        fail("order_return without an order read");
+      end
+      if (order_return) begin
+        order_returns = order_returns + 1;
+        if (order_timing !== order_value) begin
+          fail($sformatf("order timing word %h expected %h", order_timing, order_value));
+        end
+        if (order_request_cycle >= 0 && cycle - order_request_cycle > worst_order_wait) begin
+          worst_order_wait = cycle - order_request_cycle;
+        end
+      end
+
+      // Look-ahead reads are checked above; any other macro cycle is judged in the next one
+      if (macro_enable && !lookahead_stage1 && !lookahead_stage2) begin
+        other_pending = 1'b1;
+        other_address = macro_address;
+        other_write = macro_write;
+        other_write_data = macro_write_data;
+        other_ring_request = access_request;
+        other_ring_row = access_row;
+        other_ring_write = access_write;
+        other_ring_data = access_write_data;
+        other_order_request = order_request;
+        other_order_context = order_context;
       end
 
       lookahead_stage2 = lookahead_stage1;
@@ -205,6 +269,22 @@ module context_table_tb;
     ring_accesses = ring_accesses + 1;
   endtask
 
+  // As the merge does: the request holds until the cycle after order_return.
+  task automatic order_read(input [5:0] context_id);
+    integer returns_before;
+    returns_before = order_returns;
+    @(negedge clk);
+    order_request = 1'b1;
+    order_context = context_id;
+    order_request_cycle = cycle;
+    while (order_returns == returns_before) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    order_request = 1'b0;
+    order_context = 6'($urandom);
+  endtask
+
   task automatic lookahead(input [5:0] context_id);
     @(negedge clk);
     lookahead_request = 1'b1;
@@ -242,6 +322,13 @@ module context_table_tb;
     end
   endtask
 
+  task automatic random_order(input integer count);
+    for (integer index = 0; index < count; index = index + 1) begin
+      order_read(6'($urandom_range(63)));
+      repeat ($urandom_range(0, 12)) @(negedge clk);
+    end
+  endtask
+
   task automatic random_ring(input integer count);
     for (integer index = 0; index < count; index = index + 1) begin
       ring_access(1'($urandom_range(1)), 7'($urandom_range(95)), {$urandom, $urandom});
@@ -258,8 +345,10 @@ module context_table_tb;
     // Requests during reset must not reach the macro
     access_request = 1'b1;
     access_write = 1'b1;
+    order_request = 1'b1;
     repeat (3) lookahead(6'd3);
     access_request = 1'b0;
+    order_request = 1'b0;
     repeat (2) @(negedge clk);
     rst = 1'b0;
 
@@ -273,6 +362,26 @@ module context_table_tb;
     $display("ring: %0d accesses, worst wait %0d cycles", ring_accesses, worst_ring_wait);
     if (worst_ring_wait != 3) begin
       fail("ring access on an idle macro not done in 3 cycles");
+    end
+
+    // Order reads on an idle macro and on one the ring and the look-ahead keep busy
+    order_read(6'd33);
+    if (worst_order_wait != 2 || order_value !== table_model[67]) begin
+      fail($sformatf("order read on an idle macro answered after %0d cycles", worst_order_wait));
+    end
+    fork
+      order_read(6'd12);
+      ring_access(1'b1, 7'd25, 64'hfeed_face_0000_0001);
+      lookahead(6'd12);
+    join
+    $display("order reads: %0d, worst wait %0d cycles", order_reads, worst_order_wait);
+    if (worst_order_wait < 5) begin
+      fail("order read not held back by the look-ahead and the ring");
+    end
+    pop_head();
+    order_read(6'd12);
+    if (order_value !== 64'hfeed_face_0000_0001) begin
+      fail("order read does not see the ring write");
     end
 
     // Single look-ahead and its latency
@@ -317,13 +426,18 @@ module context_table_tb;
     fork
       random_lookahead(400);
       random_ring(1500);
+      random_order(600);
     join
     random_running = 1'b0;
     repeat (10) @(negedge clk);
     while (head_valid) begin
       pop_head();
     end
-    $display("random: %0d look-aheads, %0d ring accesses, %0d ring macro cycles, worst ring wait %0d cycles", lookahead_count, ring_accesses, ring_op_count, worst_ring_wait);
+    $display("random: %0d look-aheads, %0d ring accesses, %0d ring macro cycles, worst ring wait %0d cycles, %0d order reads, worst order wait %0d cycles",
+             lookahead_count, ring_accesses, ring_op_count, worst_ring_wait, order_reads, worst_order_wait);
+    if (order_reads != order_returns) begin
+      fail($sformatf("%0d order reads at the macro for %0d answers", order_reads, order_returns));
+    end
     if (worst_ring_wait != 5) begin
       fail("ring access not served in the first free cycle, or never delayed by a look-ahead");
     end

@@ -1,4 +1,5 @@
 // Unit test of the merge: pairing, drops, alignment, PRB selection, NR priority, boundaries, completion and stop.
+// Alignment follows release order, with the timing word of each head's context.
 `timescale 1ns/1ps
 
 module prb_merge_tb;
@@ -29,6 +30,10 @@ module prb_merge_tb;
   reg  [63:0] context_config = 64'd0;
   reg  [63:0] context_timing = 64'd0;
   wire        context_pop;
+  wire        order_request;
+  wire [5:0]  order_context;
+  reg         order_return = 1'b0;
+  reg  [63:0] order_timing = 64'd0;
   reg         eco_mode = 1'b0;
   reg         stop = 1'b0;
   wire        stopped;
@@ -91,6 +96,10 @@ module prb_merge_tb;
     .context_config       (context_config),
     .context_timing       (context_timing),
     .context_pop          (context_pop),
+    .order_request        (order_request),
+    .order_context        (order_context),
+    .order_return         (order_return),
+    .order_timing         (order_timing),
     .eco_mode             (eco_mode),
     .stop                 (stop),
     .stopped              (stopped),
@@ -183,6 +192,14 @@ module prb_merge_tb;
   int  lookahead_requests = 0;
   int  lookahead_pops = 0;
 
+  // CONTEXT TABLE STAND-IN FOR THE ORDER READ
+  // Answers each request 1 to order_latency + 1 cycles after it rises with the timing word of the
+  // context asked for, random for a context of 48 or more, and random words in every other cycle.
+  int  order_wait = -1;            // -1 idle, 0 or more cycles to the answer, -2 answering, -3 after it
+  int  order_latency = 3;
+  int  order_reads = 0;
+  int  order_asked = 0;
+
   // SCHEDULER STAND-IN
   localparam SLOT_FREE = 0;
   localparam SLOT_FILLING = 1;
@@ -238,16 +255,42 @@ module prb_merge_tb;
     return ctx < 48 && ctx_config[ctx][48];
   endfunction
 
-  // Frame order: the head that lies 1 to 69 symbol times behind the other, across the wrap of 140,
-  // or at the same symbol time with the lower context, is the stale one.
+  // Release order: R = (subframe start + symbol offset - lead) mod F with the timing word of the
+  // symbol's context, a context of 48 or more with lead 0 and normal subframes. The head that comes
+  // first, 1 to F/2 - 1 before the other, or at equal R with the lower context, is the stale one.
+  function automatic bit [63:0] timing_of(input int ctx);
+    return ctx < 48 ? ctx_timing[ctx] : 64'd0;
+  endfunction
+
+  function automatic bit extended_symbol(input bit [63:0] timing, input int number, input int subframe);
+    return timing[subframe] && timing[subframe + 10] && number >= (timing[21] ? 2 : 1) && number <= 11;
+  endfunction
+
+  function automatic int symbol_offset(input int number, input bit extended);
+    int in_slot;
+    if (extended) begin
+      return 10240 * number;
+    end
+    in_slot = number % 7;
+    return (number >= 7 ? 61440 : 0) + (in_slot == 0 ? 0 : 8832 + 8768 * (in_slot - 1));
+  endfunction
+
+  function automatic int release_of(input int ctx, input int number, input int subframe);
+    bit [63:0] timing;
+    int value;
+    timing = timing_of(ctx);
+    value = 122880 * subframe + symbol_offset(number, extended_symbol(timing, number, subframe)) - int'(timing[41:22]);
+    return value < 0 ? value + 1228800 : value;
+  endfunction
+
   function automatic bit lte_stale(input int lte_id, input int nr_id);
     int forward;
-    forward = (14 * symbol_subframe[nr_id] + symbol_number[nr_id] + 140
-               - 14 * symbol_subframe[lte_id] - symbol_number[lte_id]) % 140;
+    forward = (release_of(symbol_ctx[nr_id], symbol_number[nr_id], symbol_subframe[nr_id]) + 1228800
+               - release_of(symbol_ctx[lte_id], symbol_number[lte_id], symbol_subframe[lte_id])) % 1228800;
     if (forward == 0) begin
       return symbol_ctx[lte_id] < symbol_ctx[nr_id];
     end
-    return forward < 70;
+    return forward < 614400;
   endfunction
 
   task automatic reference_step();
@@ -482,6 +525,39 @@ module prb_merge_tb;
         fail("merged_first or merged_last without merged_valid");
       end
 
+      // order reads
+      order_return <= 1'b0;
+      order_timing <= {$urandom, $urandom};
+      if (order_wait == -2) begin
+        if (!order_request) begin
+          fail("order_request fell before its answer");
+        end
+        order_wait = -3;
+      end else if (order_wait == -3) begin
+        if (order_request) begin
+          fail("order_request still high in the cycle after its answer");
+        end
+        order_wait = -1;
+      end else if (order_request) begin
+        if (order_wait == -1) begin
+          order_wait = $urandom_range(0, order_latency);
+          order_asked = order_context;
+          if (expected_align_drops <= seen_align_drops) begin
+            fail("order_request with no alignment drop due");
+          end
+        end else if (order_context != order_asked) begin
+          fail($sformatf("order_context moved from %0d to %0d during a request", order_asked, order_context));
+        end
+        if (order_wait == 0) begin
+          order_return <= 1'b1;
+          order_timing <= order_asked < 48 ? ctx_timing[order_asked] : {$urandom, $urandom};
+          order_reads = order_reads + 1;
+          order_wait = -2;
+        end else begin
+          order_wait = order_wait - 1;
+        end
+      end
+
       // event pulses
       seen_drops = seen_drops + drop_inc;
       seen_timebase_drops = seen_timebase_drops + timebase_drop_inc;
@@ -657,6 +733,98 @@ module prb_merge_tb;
     return ctx;
   endfunction
 
+  // Symbols of some contexts in release order: count consecutive symbols of each from its start
+  // (14 subframe + symbol), passing over symbols 12 and 13 of PMCH subframes, by R and then context.
+  int  sequence_ctx [$];
+  int  sequence_number [$];
+  int  sequence_subframe [$];
+
+  task automatic release_sequence(input int contexts [], input int starts [], input int count);
+    int release_times [$];
+    int lowest;
+    int highest;
+    sequence_ctx.delete();
+    sequence_number.delete();
+    sequence_subframe.delete();
+    for (int c = 0; c < contexts.size(); c++) begin
+      int position;
+      int made;
+      position = starts[c];
+      made = 0;
+      while (made < count) begin
+        int subframe;
+        int number;
+        bit [63:0] timing;
+        subframe = (position / 14) % 10;
+        number = position % 14;
+        timing = timing_of(contexts[c]);
+        if (!(timing[subframe] && timing[subframe + 10] && number >= 12)) begin
+          sequence_ctx.push_back(contexts[c]);
+          sequence_number.push_back(number);
+          sequence_subframe.push_back(subframe);
+          release_times.push_back(release_of(contexts[c], number, subframe));
+          made = made + 1;
+        end
+        position = position + 1;
+      end
+    end
+    for (int i = 1; i < release_times.size(); i++) begin
+      for (int j = i; j > 0 && (release_times[j] < release_times[j - 1]
+                                || (release_times[j] == release_times[j - 1] && sequence_ctx[j] < sequence_ctx[j - 1])); j--) begin
+        int held;
+        held = release_times[j]; release_times[j] = release_times[j - 1]; release_times[j - 1] = held;
+        held = sequence_ctx[j]; sequence_ctx[j] = sequence_ctx[j - 1]; sequence_ctx[j - 1] = held;
+        held = sequence_number[j]; sequence_number[j] = sequence_number[j - 1]; sequence_number[j - 1] = held;
+        held = sequence_subframe[j]; sequence_subframe[j] = sequence_subframe[j - 1]; sequence_subframe[j - 1] = held;
+      end
+    end
+    lowest = release_times[0];
+    highest = release_times[release_times.size() - 1];
+    if (highest - lowest >= 614400) begin
+      fail("release sequence spreads over half a frame");
+    end
+  endtask
+
+  function automatic bit listed(input int values [], input int value);
+    foreach (values[i]) begin
+      if (values[i] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The sequence on both streams, each leaving out the symbols at its positions. Every symbol that
+  // both send is paired, and each left-out one costs one alignment drop.
+  task automatic slipped_phase(input string name, input int lte_out [], input int nr_out [], input int max_gap);
+    int both;
+    int merged_before;
+    int drops_before;
+    int align_before;
+    both = 0;
+    merged_before = output_symbols;
+    drops_before = seen_drops;
+    align_before = seen_align_drops;
+    for (int n = 0; n < sequence_ctx.size(); n++) begin
+      if (listed(lte_out, n)) begin
+        add_single(NR, sequence_ctx[n], sequence_number[n], sequence_subframe[n], $urandom_range(0, max_gap));
+      end else if (listed(nr_out, n)) begin
+        add_single(LTE, sequence_ctx[n], sequence_number[n], sequence_subframe[n], $urandom_range(0, max_gap));
+      end else begin
+        add_pair(sequence_ctx[n], sequence_number[n], sequence_subframe[n], $urandom_range(0, max_gap),
+                 $urandom_range(0, max_gap));
+        both = both + 1;
+      end
+    end
+    finish_phase(name, 200000);
+    if (output_symbols - merged_before + seen_drops - drops_before != both
+        || seen_align_drops - align_before != lte_out.size() + nr_out.size()) begin
+      fail($sformatf("%s: %0d merged and %0d dropped of %0d sent on both, %0d alignment drops for %0d left out", name,
+                     output_symbols - merged_before, seen_drops - drops_before, both, seen_align_drops - align_before,
+                     lte_out.size() + nr_out.size()));
+    end
+  endtask
+
   function automatic bit all_done();
     return source_ids[LTE].size() == 0 && source_ids[NR].size() == 0 && pipe_id[LTE].size() == 0 && pipe_id[NR].size() == 0
            && record_ids[LTE].size() == 0 && record_ids[NR].size() == 0 && expected_pairs[LTE].size() == 0
@@ -683,6 +851,9 @@ module prb_merge_tb;
                      seen_drops, expected_drops, seen_timebase_drops, expected_timebase_drops, seen_align_drops,
                      expected_align_drops, seen_conflicts, expected_conflicts));
     end
+    if (order_reads != expected_align_drops) begin
+      fail($sformatf("%s: %0d order reads for %0d alignment drops", name, order_reads, expected_align_drops));
+    end
     if (allocations != completions || lookahead_pops != lookahead_requests || decided_lte != lookahead_requests) begin
       fail($sformatf("%s: %0d allocations, %0d completions, %0d look-ahead requests, %0d pops, %0d LTE symbols decided",
                      name, allocations, completions, lookahead_requests, lookahead_pops, decided_lte));
@@ -703,6 +874,9 @@ module prb_merge_tb;
       ctx_config[ctx] = {$urandom, $urandom};
       ctx_config[ctx][48] = 1'b0;
       ctx_timing[ctx] = {$urandom, $urandom};
+      // lead 0 and no PMCH subframe until the release-order phases, so that release order is frame order
+      ctx_timing[ctx][41:22] = 20'd0;
+      ctx_timing[ctx][19:10] = 10'd0;
     end
     ctx_config[5][48] = 1'b1;
     ctx_config[40][48] = 1'b1;
@@ -917,6 +1091,31 @@ module prb_merge_tb;
       end
     end
     finish_phase("random", 200000);
+
+    // release order over contexts whose leads lie more than half a frame apart: six with one in a
+    // PMCH subframe and one of 48 or more, first at full rate, then with gaps and skew
+    ctx_timing[17][41:22] = 20'd411593;
+    ctx_timing[41][41:22] = 20'd353537;
+    ctx_timing[20][41:22] = 20'd912923;
+    ctx_timing[28][41:22] = 20'd1030893;
+    ctx_timing[26][41:22] = 20'd124293;
+    ctx_timing[18][41:22] = 20'd706546;
+    ctx_timing[26][7] = 1'b1;
+    ctx_timing[26][17] = 1'b1;
+    ctx_timing[26][21] = 1'b0;
+    release_sequence('{18, 28, 41, 26, 20, 17, 52}, '{28, 65, 128, 102, 52, 135, 88}, 4);
+    valid_percent = 100;
+    slipped_phase("release_full", '{9, 20, 21}, '{15, 26}, 0);
+    valid_percent = 75;
+    slipped_phase("release_gaps", '{3, 4}, '{11, 22}, 200);
+
+    // three contexts 0, 3 and 72 symbol times apart, two left out in a row by each stream
+    ctx_timing[3][41:22] = 20'd56861;
+    ctx_timing[7][41:22] = 20'd83195;
+    ctx_timing[45][41:22] = 20'd688877;
+    release_sequence('{45, 7, 3}, '{39, 110, 107}, 8);
+    valid_percent = 100;
+    slipped_phase("release_three", '{6, 7}, '{15, 16}, 0);
 
     $display("prb_merge_tb: %0d symbols merged, %0d allocations, %0d errors", output_symbols, allocations, errors);
     if (errors == 0) begin
