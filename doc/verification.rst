@@ -77,8 +77,11 @@ block only through the ring, and compares every fed beat and tag with the model'
        1,030,893 rf cycles, one symbol time carrying them in release order and not in frame
        order, with a symbol that LTE leaves out, then one that NR leaves out, then two in a row
        that NR leaves out; then three contexts 0, 3 and 72 symbol times apart with two in a row
-       that LTE leaves out. Every symbol that both streams send must be fed, with one alignment
-       drop for each symbol left out
+       that LTE leaves out; then four contexts whose heads differ where a symbol of a PMCH
+       subframe releases 16 rf cycles before the other head, and where two contexts with one lead
+       release together (each stream leaving out one of them, with starts before the lead). Every
+       symbol that both streams send must be fed, with one alignment drop for each symbol left
+       out
    * - reset_pulses (after reset_core)
      - core resets of 1.0 to 1.9 ns between two clk_eco edges, right after the edge at which both
        ports took beat 599, while the symbol before is fed: no feed beat or ``ifft_valid`` after
@@ -331,10 +334,12 @@ Realignment of streams in release order
 ---------------------------------------
 
 realign_leads was seen failing on the RTL whose stale head came from the frame positions (the
-RTL of main before the change, built outside the repository at 1.0 ns):
-``BENCH FAIL``, 13 of 48 symbols fed and ``ALIGN_DROP_COUNT 25``, the feed giving context 28,
-subframe 4, symbol 12 where context 26, subframe 7, symbol 5 was due. It passes on the current
-RTL at 1.0 and 0.8 ns.
+RTL of main before the change, built outside the repository at 1.0 ns): ``8 of 20 symbols fed
+within 19600 core cycles over the six contexts``, ``ALIGN_DROP_COUNT`` 25. It passes on the
+current RTL at 1.0 and 0.8 ns. Its last part answers two survivors of sign-off's default mutant
+draw on the new logic, each seen failing the run in a copy of the RTL with the mutant written in:
+bit 5 of the LTE head's extended symbol offset inverted (mutant 10, 4,800 feed beats wrong) and
+bit 0 of the NR head's wrapped release time stuck at 1 (mutant 24, 4,200 wrong).
 
 The merge unit bench holds the merge to the release-order rule with a stand-in for the context
 table that answers each timing-word read 1 to 4 cycles after the request, and checks that the

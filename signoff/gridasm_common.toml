@@ -100,12 +100,12 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
 # POWER
-# Full mode by default. Eco mode's figure comes from the same workload after a switch to clk_eco,
-# in either grade:
-# signoff run signoff/gridasm.toml --only power -D power_mode=eco -D "power_workload=test=workload +eco=1"
+# Full mode by default, from the workload case alone (its bench run plays realign_leads after it).
+# Eco mode's figure comes from the same workload after a switch to clk_eco, in either grade:
+# signoff run signoff/gridasm.toml --only power -D power_mode=eco -D "power_workload=+test=workload +eco=1"
 [vars]
 power_mode = "full"
-power_workload = "test=workload"
+power_workload = "+test=workload"
 
 [power]
 mode = "$power_mode"

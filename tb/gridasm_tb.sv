@@ -2213,7 +2213,8 @@ module gridasm_tb;
   // RELEASE ORDER WITH PER-CONTEXT LEADS
   // Both streams in release order over contexts whose leads lie more than half a frame apart, at
   // full rate. Six contexts with symbols left out by LTE, by NR and twice in a row by NR, then three
-  // contexts with two in a row left out by LTE; every symbol that both send is fed.
+  // contexts with two in a row left out by LTE, then four contexts whose heads differ where their
+  // releases lie 16 rf cycles apart or together; every symbol that both send is fed.
 
   task automatic run_realign_leads();
     for (int index = 0; index < COUNTERS; index++) ring_write(ADDRESS_COUNTERS + 16'(index), 32'h0);
@@ -2222,9 +2223,13 @@ module gridasm_tb;
     wait_cycles(100);
     check_counters(0);
     set_phase(2);
-    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), int'(plan[PLAN_PARAM + 2]), "over the three contexts");
-    wait_done();
+    wait_fed_within(int'(plan[PLAN_PARAM + 3]), int'(plan[PLAN_PARAM + 2]), "over the three contexts");
+    wait_cycles(100);
     check_counters(1);
+    set_phase(3);
+    wait_fed_within(int'(plan[PLAN_FEED_SYMBOLS]), int'(plan[PLAN_PARAM + 4]), "over the four contexts");
+    wait_done();
+    check_counters(2);
   endtask
 
   // MAIN

@@ -157,7 +157,8 @@ class Run:
         for entry, distance in zip(entries, distances):
             assert distance >= TIME_SPAN, f"{self.name}: {entry['key']} is not past at T=0"
             assert distance + TIME_SPAN < model.HALF_FRAME, f"{self.name}: {entry['key']} leaves the due range"
-        assert all(a > b for a, b in zip(distances, distances[1:])), \
+        # Equal releases are fed in the order in which they became waiting, which is arrival order.
+        assert all(a >= b for a, b in zip(distances, distances[1:])), \
             f"{self.name}: releases do not rise in arrival order"
 
     def checkpoint(self, modes=None):
@@ -1441,37 +1442,63 @@ STARTS_SIX = {12: (2, 0), 28: (4, 9), 40: (9, 2), 26: (7, 4), 20: (3, 10), 10: (
 # 0, 3 and 72 symbol times apart
 LEADS_THREE = {3: 56_861, 7: 83_195, 45: 688_877}
 STARTS_THREE = {45: (2, 11), 7: (7, 12), 3: (7, 9)}
+# Context 33 in a PMCH subframe, whose symbol 3 releases 16 rf cycles before context 34's symbol 5,
+# and contexts 35 and 36 with one lead, so that their symbols release together, each start in the
+# frame before its lead
+LEADS_CLOSE = {33: 1_036_800, 34: 558_448, 35: 389_680, 36: 389_680}
+STARTS_CLOSE = {33: (6, 3), 34: (2, 5), 35: (1, 0), 36: (1, 0)}
 
 
 def realign_leads():
     """Both streams in release order over contexts whose leads lie more than half a frame apart, at
     full rate with every release past. Over six contexts LTE leaves out one symbol, then NR one, then
-    NR two in a row; over three contexts LTE leaves out two in a row. Every symbol that both send is
-    fed, and each left-out symbol costs one alignment drop."""
+    NR two in a row; over three contexts LTE leaves out two in a row. Last, over four contexts, the
+    heads differ where an extended-prefix symbol releases 16 rf cycles before the other head, and
+    where two contexts release together, with a head whose start lies before its lead. Every symbol
+    that both send is fed, and each left-out symbol costs one alignment drop."""
     run = Run("realign_leads", 124)
     block = run.block
     block.time_base_valid = True
-    for number, lead in list(LEADS_SIX.items()) + list(LEADS_THREE.items()):
+    for number, lead in list(LEADS_SIX.items()) + list(LEADS_THREE.items()) + list(LEADS_CLOSE.items()):
         varied_context(run, number).lead = lead
+    run.contexts[33].mbsfn_mask = 1 << 6
+    run.contexts[33].pmch_mask = 1 << 6
+    run.contexts[33].control_symbols = 1
+    block.write_context(33, run.contexts[33])
 
-    # The stream sources hold 54 symbols each, so five symbol times of six contexts and eight of three
-    six = release_ordered(run, STARTS_SIX, 5)
+    # The stream sources hold 54 symbols each: four symbol times of six contexts, six of three and
+    # three of four
+    six = release_ordered(run, STARTS_SIX, 4)
     assert six[:6] == [(c, sf, l) for c, (sf, l) in STARTS_SIX.items()]
     lte_slip = six.index((40, 9, 3))
-    nr_slip = lte_slip + 9
-    nr_pair = nr_slip + 7
+    nr_slip = lte_slip + 6
+    nr_pair = nr_slip + 5
     fed_six = slipped_streams(run, six, {lte_slip}, {nr_slip, nr_pair, nr_pair + 1}, (GATE_PHASE, 1))
     run.checkpoint()
 
-    three = release_ordered(run, STARTS_THREE, 8)
+    three = release_ordered(run, STARTS_THREE, 6)
     lte_pair = 6
     fed_three = slipped_streams(run, three, {lte_pair, lte_pair + 1}, set(), (GATE_PHASE, 2))
+    run.checkpoint()
+
+    close = release_ordered(run, STARTS_CLOSE, 3)
+    releases = [model.release_time(run.contexts[c], sf, l) for c, sf, l in close]
+    extended, after = close.index((33, 6, 3)), close.index((34, 2, 5))
+    assert after == extended + 1 and releases[after] - releases[extended] == 16
+    tie = close.index((35, 1, 0))
+    assert close[tie + 1] == (36, 1, 0) and releases[tie] == releases[tie + 1]
+    assert model.SUBFRAME + model.normal_offset(0) < LEADS_CLOSE[35], "the tied heads start before their lead"
+    later_tie = close.index((35, 1, 1))
+    assert close[later_tie + 1] == (36, 1, 1)
+    fed_close = slipped_streams(run, close, {tie}, {extended, later_tie}, (GATE_PHASE, 3))
     run.checkpoint()
 
     run.plan[PLAN_WATCHDOG] = 80000
     run.plan[PLAN_PARAM] = fed_six
     run.plan[PLAN_PARAM + 1] = 700 * (len(six) + 4)
     run.plan[PLAN_PARAM + 2] = 700 * (len(three) + 4)
+    run.plan[PLAN_PARAM + 3] = fed_six + fed_three
+    run.plan[PLAN_PARAM + 4] = 700 * (len(close) + 4)
     return run
 
 
