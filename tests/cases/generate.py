@@ -1470,9 +1470,11 @@ def realign_leads():
     # three of four
     six = release_ordered(run, STARTS_SIX, 4)
     assert six[:6] == [(c, sf, l) for c, (sf, l) in STARTS_SIX.items()]
+    # NR's first slip leaves context 28 at its head, whose lead is larger than its start
     lte_slip = six.index((40, 9, 3))
-    nr_slip = lte_slip + 6
-    nr_pair = nr_slip + 5
+    nr_slip = lte_slip + 4
+    nr_pair = nr_slip + 7
+    assert six[nr_slip + 1][0] == 28
     fed_six = slipped_streams(run, six, {lte_slip}, {nr_slip, nr_pair, nr_pair + 1}, (GATE_PHASE, 1))
     run.checkpoint()
 
