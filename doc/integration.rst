@@ -404,8 +404,8 @@ each chain, its pins, its length, its shift cycles, the trees it passes and
 its latches, and the SoC test program takes the lengths and the load time
 from the table of the release it tests.
 
-On R32, the layout of the current sources, the chains hold 593 or 594 flops
-(9,493 in all), so a load takes 594 shift cycles (5.94 us). They pass the
+On R33, the layout of the current sources, the chains hold 602 flops each
+(9,632 in all), so a load takes 602 shift cycles (6.02 us). They pass the
 trees as on the 1.2 layout below, with the ``COUNT_HOLD`` register in chain 9.
 On R28 and R31, the layouts of the 2.0 sources, they held 652 or 653 flops
 (10,436 in all).

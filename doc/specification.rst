@@ -643,8 +643,9 @@ cells and macros over the core L.
   That adds 760 um2.
 - The total is 14,550 um2, and at 54% the core L needs 26,944 um2.
 
-The outline was sized from these figures and is kept. Without the arrival stamps the current
-sources synthesize to 29,990 cells, 9,505 of them registers (R32), so the L is used less.
+The outline was sized from these figures and is kept. Without the arrival stamps and with the
+release-order decision the current sources synthesize to 29,989 cells, 9,644 of them registers
+(R33), so the L is used less.
 
 The die is the bounding box, and the core is inset 1.08 um (four rows) from
 every die edge and from the notch. The core L is therefore

@@ -356,6 +356,32 @@ read takes the row of the asked context, returns in two cycles on an idle macro,
 look-ahead and the ring, sees a ring write done before it, and leaves the ring's worst wait at
 5 cycles; a copy of the RTL that lets the read take a cycle that the ring wants fails it.
 
+Sign-off's default mutant draw on the sources of 1a17291 caught 26 of 30 over all modules, with
+four survivors in the new logic. Two of them, 10 and 24 above, change a release time by a few rf
+cycles and are caught by realign_leads's last part. The seed 2 probe on 512eda8 left mutant 9,
+``nr_beat_tag[5]`` stuck at 1 in the NR head's context-48 term, which gives contexts 16 to 31 lead
+0 on the NR side; realign_leads's first NR slip now leaves context 28, whose lead exceeds its
+start, at NR's head, and a copy of the RTL with the mutant written in fails the run (11,400 of
+27,000 feed beats). The other two of the default draw are left:
+
+.. list-table:: Survivors in the release-order logic
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Draw, mutant
+     - Place and change
+     - Verdict
+   * - default 0 and 22
+     - ``context_table.v:42`` the next value of ``order_pending`` stuck at 0, and
+       ``context_table.v:39`` ``order_pending`` stuck at 0 in ``order_grant``
+     - The guard keeps one request from taking the macro again while the merge still holds it.
+       Without it the table reads the same row once or twice more, in cycles that the look-ahead
+       and the ring leave free, so neither is delayed. The merge takes the first answer; a later
+       one reloads the held NR word after the decision's first stage has used it, and the last
+       stages then see the same lead unless a ring write to that row lands between the reads,
+       within two core cycles. The interface has a context changed while muted or idle, and no
+       run can place a ring write on a core cycle. No port shows it otherwise.
+
 What is not verified
 --------------------
 

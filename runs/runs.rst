@@ -308,6 +308,17 @@ something are linked in the last column.
      - 0
      - n/a
      - ``r15_reset_align_mends.rst``
+   * - R33
+     - the sources of 1a17291: alignment by release order, the NR head's timing word read from the
+       context table; 40,216 cells, 9,632 scan flops
+     - final (GDS)
+     - +33.2
+     - 0
+     - +38.0 / +13.2 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r16_release_order.rst``
 
 Whole sign-off runs, each with the installed sign-off command:
 
@@ -831,4 +842,48 @@ Whole sign-off runs, each with the installed sign-off command:
      - ea71dbc (after the control bench's shared start-up), clean clone, ``.ci/run`` under
        ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an empty HOME, alone on the machine
      - passed, 13.9 minutes
+     - none
+   * - S39
+     - 1a17291 (realign_leads in its first version), R33, the working build, ``signoff run
+       signoff/gridasm.toml --record`` beside the own scripts (25 minutes)
+     - SIGNOFF FAIL gridasm, 26 passed: power and IR could not run, because ``power.workload``
+       named the run ``test=workload``, which the pairing with realign_leads had renamed.
+       Mutants 26 of 30 with four survivors in the new logic. Its rows were not kept
+     - ``r16_release_order.rst``
+   * - power probe
+     - 1a17291 with ``power.workload = "+test=workload"``, R33, ``--only power,ir``
+     - PARTIAL, both passed: 38.2 mW (estimate), IR 0.74%
+     - ``r16_release_order.rst``
+   * - S40
+     - 512eda8 (realign_leads with its third part, power from the workload case alone), R33,
+       ``signoff run signoff/gridasm.toml --record`` beside the seed 2 probe (27 minutes)
+     - SIGNOFF PASS gridasm, 28 passed; mutants 28 of 30 (survivors 0 and 22), 16 of 20 in control
+       logic; its rows were recorded again by S41
+     - ``r16_release_order.rst``
+   * - mutants, seed 2
+     - 512eda8, R33's sources, ``signoff run signoff/gridasm.toml --only mutants --seed 2``
+     - FAIL, 25 of 30 (bar 26), 18 of 20 in control logic: survivor 9 in the new logic (answered
+       at ec14b46); survivors 6, 14, 16, 25, 97 and 98 at the places of the earlier seed 2
+       survivors (drain check, rf count reset value, look-ahead count)
+     - ``r16_release_order.rst``
+   * - mutants, seed 2
+     - ec14b46, R33's sources, ``signoff run signoff/gridasm.toml --only mutants --seed 2`` beside
+       S41
+     - PASS, 26 of 30 with both benches (25 with the main bench alone, which binds at a release),
+       18 of 20 in control logic; survivor 9 caught, survivors 6, 14, 16, 25, 97 and 98 as above
+     - ``r16_release_order.rst``
+   * - S41
+     - ec14b46, R33, ``signoff run signoff/gridasm.toml --record`` (27 minutes, beside the seed 2
+       probe)
+     - SIGNOFF PASS gridasm, 28 passed; set the gridasm rows of ``runs/signoff.csv``
+     - ``r16_release_order.rst``
+   * - S42
+     - ec14b46, R33, ``signoff run signoff/gridasm_1g25.toml --record``, after S41 (28 minutes,
+       beside CI)
+     - SIGNOFF PASS gridasm_1g25, 28 passed; set the gridasm_1g25 rows of ``runs/signoff.csv``
+     - ``r16_release_order.rst``
+   * - CI
+     - ec14b46, clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an
+       empty HOME, beside S42
+     - passed, 20.2 minutes
      - none

@@ -13,16 +13,16 @@ an L-shaped outline around the IFFT engine. Software can freeze the seven event 
 
 Release 2.0 is one layout (R31) signed off at two speed grades, with `clk_full` at 1.0 GHz and
 at 1.25 GHz, on the outline, pins, macros and floorplan of 1.2, with the function of release 1.3
-and `REVISION` at 0x20 (tag v2.0). Main holds the sources of 2.0 with three faults mended: reset
-pulses that hold no clock edge, the realignment of the two streams after a core reset or a slip,
-and register reads raced by a core reset. Main lays them out as R32, on the same outline, pins,
-macros and floorplan, and R32 passes the whole sign-off under both configurations. Main is not
-a release, and `REVISION` still reads 0x20. The figures of this README come from the runs named
-beside them: S34 and S35 at 1e849aa on the layout inputs of aacbdd5 (R32), the own scripts on
-the same build, S36, the clean `make signoff` at c83e58e, and S37 and S38 at 9f737b7, which gave
-the same sign-off figures on the final benches; figures of R31 are named so.
+and `REVISION` at 0x20 (tag v2.0). Main holds the sources of 2.0 with four faults mended: reset
+pulses that hold no clock edge, the realignment of the two streams after a core reset or a slip
+(now by release order, with each head's own context's lead), and register reads raced by a core
+reset. Main lays them out as R33, on the same outline, pins, macros and floorplan, and R33 passes
+the whole sign-off under both configurations. Main is not a release, and `REVISION` still reads
+0x20. The figures of this README come from the runs named beside them: S41 and S42 at ec14b46 on
+the layout inputs of 1a17291 (R33), and the own scripts on the same build; figures of R32 and R31
+are named so.
 
-![Routed layout R32, the layout of main](doc/layout.png)
+![Routed layout R33, the layout of main](doc/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plans is
@@ -30,43 +30,43 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/verification.rst](doc/verification.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). Every layout and sign-off run is in [runs/](runs/runs.rst);
 the record of R29 to R31, the layout of 2.0, is [runs/r14_release_2_0.rst](runs/r14_release_2_0.rst),
-and that of the mends and R32 is [runs/r15_reset_align_mends.rst](runs/r15_reset_align_mends.rst).
+that of the first three mends and R32 is [runs/r15_reset_align_mends.rst](runs/r15_reset_align_mends.rst),
+and that of the release-order mend and R33 is [runs/r16_release_order.rst](runs/r16_release_order.rst).
+The tools that run each step are named in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The mends, each in one module:
+The mends, each in the module named:
 
-- `rtl/reset_sync.v`: the asynchronous copy of each reset now holds until the synchronous copy
-  has been applied and released. A pulse with no clock edge inside used to unmask the ports of
-  its domain for one cycle on the state from before the reset (`lte_ready`, `nr_ready`,
+- `rtl/reset_sync.v`: the asynchronous copy of each reset holds until the synchronous copy has
+  been applied and released. A pulse with no clock edge inside used to unmask the ports of its
+  domain for one cycle on the state from before the reset (`lte_ready`, `nr_ready`,
   `ifft_valid`, the rf time-base flag, `ring_out_valid`, the switch select).
-- `rtl/prb_merge.v`: the stale head at a symbol start is the one earlier in frame order
-  (14 subframe + symbol, forward across the wrap), and at one symbol time the lower context,
-  instead of the one whose first beat was taken earlier, which back-pressure could get wrong for
-  good. The arrival stamps are gone from the FIFOs (943 flops fewer).
+- `rtl/prb_merge.v` with `rtl/context_table.v` and `rtl/symbol_start.v`: the stale head at a
+  symbol start is the one earlier in release order, each head's release time R computed with its
+  own context's lead and prefix schedule; the NR head's timing word is read from the context
+  table in a cycle that the look-ahead and the ring leave free. Neither the arrival order of the
+  first beats (wrong under back-pressure) nor the frame position (wrong for contexts whose leads
+  lie more than half a frame apart) could tell it. The FIFOs carry no arrival stamps.
 - `rtl/ring_regs.v`: the answer of an access is kept through a core reset, so a raced read is no
   longer answered OK with data 0.
 
-Each fault has tests in the project's own benches (realign, reset_pulses and rf_pulses in the main
-bench, reset_pulses and read_race in the control bench), each seen failing on the RTL of 2.0 and
-passing on main at 1.0 and 0.8 ns ([doc/verification.rst](doc/verification.rst)). The main
-bench keeps twelve runs. The interface states the new alignment rule, the order that the
-schedulers keep for it, and the reset and ring edges as the design has them.
+Each fault has tests in the project's own benches (realign, realign_leads, reset_pulses and
+rf_pulses in the main bench, reset_pulses and read_race in the control bench), each seen failing
+on the RTL before its mend and passing on main at 1.0 and 0.8 ns
+([doc/verification.rst](doc/verification.rst)). realign_leads sends both streams in release
+order over contexts whose leads lie up to 906,600 rf cycles apart, with symbols left out by
+either stream and two in a row, at full rate; on the RTL of R32 it fails with 8 of 20 symbols fed
+and `ALIGN_DROP_COUNT` at 25. The main bench keeps twelve runs. The interface states the alignment
+rule, the release order that the schedulers keep, and the reset and ring edges as the design has
+them.
 
-- S34 and S35, the whole sign-offs of R32 under `signoff/gridasm.toml` and
-  `signoff/gridasm_1g25.toml` with `--record`: `SIGNOFF PASS gridasm: 28 passed` and `SIGNOFF
-  PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their rows.
-- S36, `make signoff` from a clean clone of c83e58e with an empty build folder: exit 0 in 53
-  minutes. R32 rebuilt with the same synthesized netlist, placed and final DEF and final netlist
-  as the working build (the GDS files differ and were not compared further), `SIGNOFF PASS
-  gridasm: 29 passed` and `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check 22
-  of 22; every own script passed with every bad copy caught.
-- S37 and S38, the whole sign-offs of R32 on the final benches (9f737b7, with the realign slips
-  added after S34 to S36), without `--record`: `SIGNOFF PASS gridasm: 29 passed` and `SIGNOFF
-  PASS gridasm_1g25: 29 passed`, each with its record check 22 of 22 against the rows of S34 and
-  S35.
-- CI from a clean clone under `env -i`: passed in 18.5 minutes at 1e849aa beside S34 and S35,
-  in 13.4 minutes at 1300410 and in 13.9 minutes at ea71dbc, both alone on the machine.
+- S41 and S42, the whole sign-offs of R33 under `signoff/gridasm.toml` and
+  `signoff/gridasm_1g25.toml` with `--record` at ec14b46: `SIGNOFF PASS gridasm: 28 passed` and
+  `SIGNOFF PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their
+  rows.
+- CI from a clean clone of ec14b46 under `env -i`: passed in 20.2 minutes, beside S42.
+- The clean `make signoff` of R33 from an empty build folder has not run yet.
 
 ## Releases
 
@@ -78,55 +78,53 @@ schedulers keep for it, and the reset and ring edges as the design has them.
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 | 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
 | 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | f15466f (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
-| main, 2.0 with the three mends, not a release | none | this branch | R32 | S34, S35, S36 | `make signoff` |
+| main, 2.0 with the four mends, not a release | none | this branch | R33 | S41, S42 | `make signoff` |
 
-R32 is a new layout, so main needs no ECO or metal-change script. The functional ECO of 1.1 and
+R33 is a new layout, so main needs no ECO or metal-change script. The functional ECO of 1.1 and
 the metal-only change of 1.3 run at their tags, v1.1 and v1.3, by the commands above; none of
 their scripts is in main, its build or CI.
 
 ## Closed and open
 
-Closed on main (R32):
+Closed on main (R33):
 - short reset pulses: the asynchronous copy holds until the synchronous one has acted, in every
   domain; the control bench's reset_pulses (core pulses in eco mode, ring pulses while an access
   is pending) and the main bench's reset_pulses and rf_pulses fail on the RTL of 2.0 and pass;
-- realignment: the stale head found from frame order, in the RTL, the model and the interface;
-  realign (a core reset with NR resuming about 1,000 cycles after LTE, then symbols that NR or
-  LTE leave out, at full rate) fails on the RTL of 2.0 and passes;
+- realignment by release order: the stale head found from the two heads' release times, each
+  with its own context's lead, in the RTL, the model and the interface; realign (a core reset
+  with NR resuming about 1,000 cycles after LTE, then symbols that NR or LTE leave out, at full
+  rate) fails on the RTL of 2.0, realign_leads (release order over contexts whose leads lie up to
+  906,600 rf cycles apart, symbols left out by either stream and two in a row, at full rate)
+  fails on the RTL of R32, and both pass;
 - register answers kept through a core reset; read_race fails on the RTL of 2.0 and passes;
 - the crossing waivers of both resets and of the register answer, the reset comment of the
-  constraints and the specification's section Crossings and resets say what the design does
-  (sign-off's crossing check passes with the new source listed);
+  constraints and the specification's section Crossings and resets say what the design does;
 - the interface's reset, ring and transfer rules as the design has them: rf frame starts and
-  ring packets sampled at edges 1 to 4 after a release ignored and from edge 5 taken (a sweep on
-  both RTLs, outside the repository), ready counted from the first `clk_full` pulse, both ring
-  bounds counted between named edges with the integration notes' round trip following from them,
-  the first-beat bit, the grant, `clk_full` in eco mode and abandoned accesses;
-- the main bench keeps twelve runs, every run passes at 1.0 and 0.8 ns (`make check` at
-  1e849aa: 32 of 32; CI at the last commit), and `tb/pending` is empty (`signoff lock`: LOCK
+  ring packets sampled at edges 1 to 4 after a release ignored and from edge 5 taken (a sweep
+  outside the repository on the RTLs of R32 and 2.0, not repeated on R33's, whose change touches
+  neither path), ready counted from the first `clk_full`
+  pulse, both ring bounds counted between named edges with the integration notes' round trip
+  following from them (the order read leaves ring latency unchanged), the first-beat bit, the
+  grant, `clk_full` in eco mode and abandoned accesses;
+- the main bench keeps twelve runs, every run passes at 1.0 and 0.8 ns (`make test-bench` at
+  1a17291: 32 of 32; CI at the last commit), and `tb/pending` is empty (`signoff lock`: LOCK
   PASS);
-- R32 at 1.0 GHz: SIGNOFF PASS gridasm (S34, with `--record`), and at 1.25 GHz: SIGNOFF PASS
-  gridasm_1g25 (S35, with `--record`);
-- one `make signoff` from a clean checkout builds R32 once and runs both whole sign-offs with
-  their record checks, the own scripts and the grade comparison (S36 at c83e58e);
-- outline, pins and macro places equal R28's (`make check-floorplan-table`);
-- own scripts on R32: floorplan (56.5% of the L after repair), SLVT 4.73%, clocks at both
-  grades' mode files (insertion 301.5 ps, core skew 30.3 ps, port registers 7.6 ps against 30 ps
-  own, 40 ps and 50 ps), fixed cells and chains (16 chains of 593 or 594 flops), SLVT leakage,
-  the scan shift test, the equivalence check;
-- the hand-off of R32 writes the views and standalone constraints of both grades, and its notch,
-  abstract and route trial checks pass;
-- mutants and coverage: 30 of 30 and 16 of 20, 97.9% and 96.9% (S34, and S37 on the final
-  benches).
+- R33 at 1.0 GHz: SIGNOFF PASS gridasm (S41, with `--record`), and at 1.25 GHz: SIGNOFF PASS
+  gridasm_1g25 (S42, with `--record`);
+- outline, pins and macro places equal R28's (`make check-floorplan-table` on R33);
+- own scripts on R33: floorplan (56.6% of the L after repair), SLVT 4.58%, clocks at both
+  grades' mode files (insertion 292.1 ps, core skew 32.6 ps, port registers 5.4 ps against 30 ps
+  own, 40 ps and 50 ps), fixed cells and chains (16 chains of 602 flops), SLVT leakage, the scan
+  shift test, the equivalence check;
+- the hand-off of R33 writes the views and standalone constraints of both grades, and its notch,
+  abstract and route trial checks pass.
 
 Release 2.0 (R31) closed what its README lists at v2.0; its figures below are those of S30, S31
 and S33.
 
 Open:
-- the realignment is promised only for streams in frame order with rising contexts at one symbol
-  time. Six cases send streams in another order (their context leads order the releases); they
-  never misalign, and no run misaligns such streams. A rule by release time would need the NR
-  context's lead, a second read of the context table;
+- the clean `make signoff` of R33 from an empty build folder, which repeats every result from the
+  committed files, has not run yet;
 - the short reset pulses are tested at a few phases and widths of their clock, not swept over
   the period; the symbol that NR leaves out in realign was seen failing on its own only in a
   copy of the bench outside the repository;
@@ -137,10 +135,17 @@ Open:
 - `make grade-trial` and its table test, which repeat the 1.25 GHz trial, stay in the make files
   but out of `make signoff`;
 - seed 2's mutant probe on main catches 26 of 30 over all modules with both benches, but 25 with
-  the main bench alone, which is what binds at a release (26 needed), as on R31's sources, and
-  18 of 20 in control logic. Its one survivor in the alignment decision (mutant 105) is now
-  caught by realign; the six others lie outside the mended logic, and the earlier ones are
-  argued in [doc/verification.rst](doc/verification.rst);
+  the main bench alone, which is what binds at a release (26 needed), as on R31's and R32's
+  sources, and 18 of 20 in control logic. Its survivor in the release-order logic (mutant 9) is
+  caught by realign_leads; the six others lie outside it and are argued in
+  [doc/verification.rst](doc/verification.rst). Sign-off's default draw leaves two survivors in
+  the new order read's guard (0 and 22), argued there as well;
+- realignment is promised only for streams in release order; no run sends streams out of it, and
+  in every run the two heads' release times lie a few symbol times apart, far inside the F/2
+  that the rule allows;
+- sign-off's figure `bench_cycles` comes from the workload run, which now plays realign_leads
+  after the workload case, so it is no longer the workload's length (power still reads the
+  workload case alone);
 - where the hold takes effect is cycle-exact in the ring unit bench only; the top-level bench
   finds the boundary at the ports, but can place the write's execute cycle only between the ring
   request and the response;
@@ -153,10 +158,10 @@ Open:
   opens and unrouted nets; no DRC deck ran on a merged GDS of its top level;
 - the sign-off command's clock_skew_ns spans every register of a mode across the rf, ring and
   core trees and the lockup latches; the core tree's skew, which the 80 ps target names, is
-  measured by scripts/clock_tree_report.tcl (30.3 ps on R32);
+  measured by scripts/clock_tree_report.tcl (32.6 ps on R33);
 - the ASAP7 switch cells carry no pulse-width limit in Liberty, so their output pulse widths are
-  reported without a slack (root mux low pulse 476.6 ps of 500 and 376.6 ps of 400 at SS in the
-  flow's timing of R32); the registers' pulse-width checks pass at both grades;
+  reported without a slack (root mux low pulse 476.3 ps of 500 and 376.3 ps of 400 at SS in the
+  flow's timing of R33); the registers' pulse-width checks pass at both grades;
 - the fakeram views are typical only, so every figure through a macro is an estimate;
 - the equivalence check in CI passes only with relaxed settings ([tools/README.rst](tools/README.rst));
 - the functional timing views leave out the scan-output bounds;
@@ -166,47 +171,47 @@ Open:
 
 ## Targets and results
 
-R32 at both grades (S34 at 1.0 GHz and S35 at 1.25 GHz, whole sign-offs with `--record`, and the
-own scripts on the same build; S37 and S38 on the final benches gave the same sign-off figures),
-beside R31, the layout of release 2.0 (S30 and S31).
+R33 at both grades (S41 at 1.0 GHz and S42 at 1.25 GHz, whole sign-offs with `--record` at
+ec14b46, and the own scripts on the same build), beside R32, the layout before the release-order
+mend (S34 and S35).
 
-| Target | Limit | R32, 1.0 GHz | R32, 1.25 GHz | R31, 1.0 / 1.25 GHz | Source |
+| Target | Limit | R33, 1.0 GHz | R33, 1.25 GHz | R32, 1.0 / 1.25 GHz | Source |
 |---|---|---|---|---|---|
-| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +137.3 / +327.6 / +408.4 ps | +33.3 / +233.6 / +408.4 ps | +127.5 / +322.6 / +476.3 ps; +23.5 / +228.6 / +476.3 ps | S34; S35 |
-| hold, every mode, SS and FF | 0 ps | +10.2 ps worst (FF), +39.7 ps at SS | the same | +9.8 ps (FF), +24.2 ps at SS | S34; S35 |
+| setup, full / eco / shift, SS | 0 ps, no latch borrowing | +144.2 / +330.9 / +488.8 ps | +38.0 / +236.9 / +488.8 ps | +137.3 / +327.6 / +408.4 ps; +33.3 / +233.6 / +408.4 ps | S41; S42 |
+| hold, every mode, SS and FF | 0 ps | +13.3 ps worst (FF), +37.7 ps at SS | the same | +10.2 ps (FF), +39.7 ps at SS | S41; S42 |
 | throughput, ingress / feed | 1990 REs per 1000 cycles | 2000 / 2000 | 2000 / 2000 | 2000 / 2000 | sign-off's bench at 1.0 / 0.8 ns |
 | latency, last RE to first feed beat | 12 cycles | 5 | 5 | 5 | same |
 | mode switch run | under 50,000 cycles, no RE lost | 21,515 cycles | 22,911 cycles | 21,515 / 22,911 cycles | same |
-| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps; root mux's static low pulse 476.6 ps in timing | shortest 400 ps; root mux 376.6 ps in timing | 500 / 400 ps; 476.0 / 376.0 ps | sign-off's bench; switch pulse bench, seeds 1 to 4; the flow's timing report (no Liberty limit) |
-| registers' pulse width, full, SS | 0 ps | +415.9 ps | +315.9 ps | +425.8 / +325.8 ps | S34; S35 |
-| core insertion from clk_full / clk_eco, SS | 350 ps | 301.5 / 300.7 ps | the same tree | 304.4 / 302.8 ps | scripts/clock_tree_report.tcl |
-| core skew | 80 ps | 30.3 ps (SS), 19.4 ps (FF) | the same tree | 26.7 / 23.1 ps | same |
-| port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 7.6 ps (SS), 5.3 ps (FF) | 7.6 ps against 40 ps | 9.4 / 5.9 ps | same, under each grade's mode files |
-| SLVT share | 28% | 4.73% (1,913 of 40,410 cells) | the same cells | 4.59% | scripts/vt_share.py |
-| SLVT leakage | recorded, no limit | 43.5 of 55.1 uW at TT (39.2 uW over the same cells at LVT); 262.2 of 399.2 uW at SS, 100 C (221.0 uW over LVT) | the same cells | 45.6 of 56.7 uW at TT; 275.3 of 408.2 uW at SS | scripts/vt_leakage.py (Liberty leakage, states equally likely) |
-| utilization of the L | 54% at the start | 56.5% after placement and repair, 56.7% with the spares | the same | 57.9% | scripts/check_floorplan.tcl |
-| die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | the same | S34; make check-floorplan-table |
-| static IR drop per rail | 3% | 0.72% (VDD), 0.71% (VSS) | 0.89% (VDD), 0.88% (VSS) | 0.86% / 1.06% (VDD) | S34; S35 |
-| signal routing | M1 to M7 | M2 to M7, DRC clean in sign-off's windows | the same | the same | S34 |
-| coverage, lines / branches | 90% | 97.9% / 96.9% | 97.9% / 96.9% (bench at 0.8 ns) | 97.9% / 96.9% | S34; S35 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | S34; S35 |
+| switch output pulses | none under half the clk_full period during a switch | shortest 500 ps; root mux's static low pulse 476.3 ps in timing | shortest 400 ps; root mux 376.3 ps in timing | 500 / 400 ps; 476.6 / 376.6 ps | sign-off's bench; switch pulse bench, seeds 1 to 4; the flow's timing report (no Liberty limit) |
+| registers' pulse width, full, SS | 0 ps | +426.2 ps | +326.2 ps | +415.9 / +315.9 ps | S41; S42 |
+| core insertion from clk_full / clk_eco, SS | 350 ps | 292.1 / 291.3 ps | the same tree | 301.5 / 300.7 ps | scripts/clock_tree_report.tcl |
+| core skew | 80 ps | 32.6 ps (SS), 17.1 ps (FF) | the same tree | 30.3 / 19.4 ps | same |
+| port registers from the mean arrival | 5% of the period: 50 ps at 1.0 GHz, 40 ps at 1.25 GHz (own limit 30 ps) | 5.4 ps (SS), 5.0 ps (FF) | 5.4 ps against 40 ps | 7.6 / 5.3 ps | same, under each grade's mode files |
+| SLVT share | 28% | 4.58% (1,842 of 40,216 cells) | the same cells | 4.73% | scripts/vt_share.py |
+| SLVT leakage | recorded, no limit | 43.3 of 53.5 uW at TT (39.0 uW over the same cells at LVT); 261.0 of 384.7 uW at SS, 100 C (220.0 uW over LVT) | the same cells | 43.5 of 55.1 uW at TT; 262.2 of 399.2 uW at SS | scripts/vt_leakage.py (Liberty leakage, states equally likely) |
+| utilization of the L | 54% at the start | 56.6% after placement and repair, 56.8% with the spares | the same | 56.5% | scripts/check_floorplan.tcl |
+| die area, outline, pins, macros | 41,990.5 um2, those of 1.2 | 41,990.4 um2; equal to R28's table | the same | the same | S41; make check-floorplan-table |
+| static IR drop per rail | 3% | 0.72% (VDD), 0.74% (VSS) | 0.89% (VDD), 0.91% (VSS) | 0.72% / 0.89% (VDD) | S41; S42 |
+| signal routing | M1 to M7 | M2 to M7, DRC clean in sign-off's windows | the same | the same | S41 |
+| coverage, lines / branches | 90% | 98.6% / 98.2% | 98.6% / 98.2% (bench at 0.8 ns) | 97.9% / 96.9% | S41; S42 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | 28 of 30 / 16 of 20 | 30 of 30 / 16 of 20 | S41; S42 |
 | feed route trial | every feed net routed, no violation | 82 of 82, 0 violations | the same views | 82 of 82 | make handoff |
-| scan chains | balanced, every flop on a chain | 16 chains of 593 or 594 flops (9,493), 3 lockup latches | the same | 652 or 653 (10,436) | the chain check on the final netlist |
-| placed cells | about 50,000 planned, corrected to about 46,000 | 40,410 logic cells, 13 macros (taps, fill and decap not counted) | the same | 41,879 | scripts/vt_share.py |
-| power, full mode (TT, estimate) | none | 38.1 mW | 46.6 mW | 38.4 / 46.9 mW | S34; S35 |
+| scan chains | balanced, every flop on a chain | 16 chains of 602 flops (9,632), 3 lockup latches | the same | 593 or 594 (9,493) | the chain check on the final netlist |
+| placed cells | about 50,000 planned, corrected to about 46,000 | 40,216 logic cells, 13 macros (taps, fill and decap not counted) | the same | 40,410 | scripts/vt_share.py |
+| power, full mode (TT, estimate) | none | 38.2 mW | 46.7 mW | 38.1 / 46.6 mW | S41; S42 |
 
 ## Exit criteria
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S34 and S35 on R32, and the own scripts; S36 from a clean clone | every target above met at both grades | 1e849aa; c83e58e |
-| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | 1e849aa |
-| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S34's and S35's slack checks on R32 | 75 of 75 slack items at each grade | 1e849aa |
-| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | 1e849aa |
+| 1. full, eco and shift meet every target on one routed layout | S41 and S42 on R33, and the own scripts | every target above met at both grades | ec14b46 |
+| 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | ec14b46 |
+| 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S41's and S42's slack checks on R33 | 75 of 75 slack items at each grade | ec14b46 |
+| 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | 1a17291 (layout inputs) |
 
-## Hand-off of R32
+## Hand-off of R33
 
-`make handoff` writes the views of R32 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
+`make handoff` writes the views of R33 into `build/handoff`: the GDS (`gridasm.gds`, nothing in
 the notch), the L abstract (`gridasm.lef`, the pins and openings of 1.2), twelve timing views
 (`gridasm_{full,eco,shift}_{slow,fast}.lib` at 1.0 GHz and `gridasm_1g25_{full,eco,shift}_{slow,fast}.lib`
 at 1.25 GHz, each written in a session with only its corner loaded), the parasitics
