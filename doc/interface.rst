@@ -200,16 +200,16 @@ is described under Register ring.
   and no beat is lost or repeated.
 
 A symbol is exactly 600 beats on each stream. The first-beat bit is set on
-beat 0. It may take any value on beats 1 to 599, except 0 on the remaining
-beats of a symbol interrupted by a core reset. Symbols may follow each other
-without a gap, and valid may drop anywhere inside a symbol. Both schedulers
-send their symbols in the same order, and the two copies of a symbol carry
-the same context, symbol and subframe. That order is release order: rising
-release time R (section Time base and release), each symbol with its own
-context's lead and prefix schedule, across the wrap of F, and at equal R
-rising context. With one lead for all contexts and no PMCH subframe, release
-order is frame order. The merge lines the streams up again by this order, as
-given under Ingress alignment and look-ahead.
+beat 0. It may take any value on beats 1 to 599, but must be 0 on the
+remaining beats of a symbol interrupted by a core reset. Symbols may follow
+each other without a gap, and valid may drop anywhere inside a symbol. Both
+schedulers send their symbols in the same order, and the two copies of a
+symbol carry the same context, symbol and subframe. That order is release
+order: rising release time R (section Time base and release), each symbol
+with its own context's lead and prefix schedule, across the wrap of F, and
+at equal R rising context. With one lead for all contexts and no PMCH
+subframe, release order is frame order. The merge lines the streams up again
+by this order, as given under Ingress alignment and look-ahead.
 
 A port hunts after a core reset and after each beat 599. While it hunts it
 accepts beats without the first-beat bit and discards them without a count.
@@ -258,8 +258,7 @@ positive-frequency half.
      - beats ``6p`` (the first beat of each PRB)
    * - 15
      - first beat of the symbol, set on beat 0. Any value on beats 1 to 599,
-       except 0 on the remaining beats of a symbol interrupted by a core
-       reset.
+       but 0 on the remaining beats of a symbol interrupted by a core reset.
      - every beat, while hunting
 
 Tag bits that are not read on a beat may hold any value. A symbol field
