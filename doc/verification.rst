@@ -116,13 +116,14 @@ block only through the ring, and compares every fed beat and tag with the model'
      - reads of ID, REVISION and a context word with a core reset of 1 or 100 ns from 30 to
        70 ns after the last request byte: an OK answer carries the register's value
 
-Figures from ``make test-bench`` on the sources of R33 at 1.0 ns: 2000 REs per 1000 cycles each
-way, worst latency 5 cycles, mode_switch in 21,515 core cycles with a shortest clk_core_out phase
-of 500 ps during its switches. The pauses reach 6.0 ns at a switch to eco (bound 8.1 ns) and
-2.9 ns at a switch to full (bound 4 ns). The simulator's wall times of all sixteen runs add up to
-22.8 s at 1.0 ns and 22.7 s at 0.8 ns, of which the twelve runs of the main bench take 20.6 s and
-20.9 s, on a machine shared with a layout run. The sign-off command allows 40 s for the main
-bench's runs.
+Figures from ``make test-bench`` at 1a17291 on the sources of R33 at 1.0 ns: 2000 REs per 1000
+cycles each way, worst latency 5 cycles, mode_switch in 21,515 core cycles with a shortest
+clk_core_out phase of 500 ps during its switches. The pauses reach 6.0 ns at a switch to eco
+(bound 8.1 ns) and 2.9 ns at a switch to full (bound 4 ns). With the final realign_leads, CI at
+ec14b46 (beside a whole sign-off) gave wall times of all sixteen runs of 29.3 s at 1.0 ns and
+30.4 s at 0.8 ns, of which the twelve runs of the main bench took 27.6 s and 27.2 s. The sign-off
+command allows 40 s for the main bench's runs; its own bench took 19.4 s in S41 and 20.8 s in
+S42.
 
 The pulse check was seen to fail in modified copies of the bench outside the repository. A limit
 raised to 501 ps, a 200 ps glitch added to the watched clock, a pause bound of two periods and a
@@ -139,7 +140,7 @@ opened, and on a missing bind. The sign-off command allows no bench to look insi
 its bench runs leave the check out. ``tests/run_bench.sh`` compiles the check's file with each
 bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the end of a run.
 
-.. list-table:: Edges checked by the switch check at 1.0 ns in ``make test-bench`` on the sources of R33
+.. list-table:: Edges checked by the switch check at 1.0 ns in CI at ec14b46, on the sources of R33
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -148,8 +149,8 @@ bench and defines ``SWITCH_CASE_CHECK``, under which the benches call it at the 
      - clk_eco
      - windows
    * - workload, then realign_leads
-     - 71,580
-     - 35,191
+     - 77,350
+     - 38,028
      - 1
    * - latency, then order
      - 77,710

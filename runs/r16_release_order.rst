@@ -56,15 +56,15 @@ that both send must be fed, with one alignment drop for each left out.
   fed within 19600 core cycles over the six contexts``, ``ALIGN_DROP_COUNT`` 25, ``BENCH FAIL``.
   The first version of the case (f7be04d, without the third part) failed there too, 13 of 48
   symbols fed.
-- After it: passes at 1.0 and 0.8 ns (``make test-bench`` at 1a17291 with the first version: 32
-  of 32; the final version's run at both periods).
+- After it: passes at 1.0 and 0.8 ns (``make test-bench`` at 1a17291 with the first version, and
+  in CI at ec14b46 with the final one: 32 of 32 each).
 
 The model follows the rule, and every earlier case's vectors come out unchanged under it (``make
 test-vectors``); ``make test-release-vectors`` lists the new case by its digest. The merge and
 context table unit benches follow the new ports and rule (``doc/verification.rst``, section
 Realignment of streams in release order); copies of the RTL with the decision inverted, with the
 NR lead unmasked for a context of 48 or more, and with the read allowed in a cycle the ring wants
-fail them. The workload run now lasts 71,580 core cycles at 1.0 ns instead of 23,590, which moves
+fail them. The workload run now lasts 77,352 core cycles at 1.0 ns instead of 23,592, which moves
 sign-off's ``bench_cycles`` (taken from that run), so both configurations were recorded again.
 Sign-off's power check had read its workload by the run's name, ``test=workload``, which the
 pairing changed; it now takes the plusargs ``+test=workload``, the workload case alone.
