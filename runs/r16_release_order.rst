@@ -151,6 +151,12 @@ Sign-off
 - S42: ``signoff run signoff/gridasm_1g25.toml --record`` after it (28 minutes, beside CI):
   SIGNOFF PASS gridasm_1g25, 28 passed; set the gridasm_1g25 rows of ``runs/signoff.csv``.
 - CI from a clean clone of ec14b46 under ``env -i``: passed in 20.2 minutes, beside S42.
+- S43: ``make signoff`` from a clean clone of 106174a with an empty build folder: exit 0, 58
+  minutes. R33 rebuilt with the same synthesized netlist (sha256 ecff9f17...), placed DEF
+  (91fecd82...), final DEF (c794bd3b...) and final netlist (7dbf2490...) as the working build;
+  the GDS files differ and were not compared further. SIGNOFF PASS gridasm, 29 passed, and
+  SIGNOFF PASS gridasm_1g25, 29 passed, each with the record check 22 of 22; every own script
+  passed and every bad copy was caught, and the grade comparison passed.
 
 Lines of S41's report (``build/signoff/gridasm``)::
 

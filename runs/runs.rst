@@ -887,3 +887,9 @@ Whole sign-off runs, each with the installed sign-off command:
        empty HOME, beside S42
      - passed, 20.2 minutes
      - none
+   * - S43
+     - 106174a, clean clone with an empty build folder, ``make signoff`` (58 minutes)
+     - exit 0: R33 byte-equal to the working build (synthesized netlist, placed and final DEF,
+       final netlist); SIGNOFF PASS gridasm, 29 passed, and SIGNOFF PASS gridasm_1g25, 29 passed,
+       each with the record check 22 of 22; every own script passed and every bad copy was caught
+     - ``r16_release_order.rst``

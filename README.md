@@ -19,8 +19,8 @@ pulses that hold no clock edge, the realignment of the two streams after a core 
 reset. Main lays them out as R33, on the same outline, pins, macros and floorplan, and R33 passes
 the whole sign-off under both configurations. Main is not a release, and `REVISION` still reads
 0x20. The figures of this README come from the runs named beside them: S41 and S42 at ec14b46 on
-the layout inputs of 1a17291 (R33), and the own scripts on the same build; figures of R32 and R31
-are named so.
+the layout inputs of 1a17291 (R33), the own scripts on the same build, and S43, the clean `make
+signoff` at 106174a; figures of R32 and R31 are named so.
 
 ![Routed layout R33, the layout of main](doc/layout.png)
 
@@ -66,7 +66,11 @@ them.
   `SIGNOFF PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their
   rows.
 - CI from a clean clone of ec14b46 under `env -i`: passed in 20.2 minutes, beside S42.
-- The clean `make signoff` of R33 from an empty build folder has not run yet.
+- S43, `make signoff` from a clean clone of 106174a with an empty build folder: exit 0 in 58
+  minutes. R33 rebuilt with the same synthesized netlist, placed and final DEF and final netlist
+  as the working build (the GDS files differ and were not compared further), `SIGNOFF PASS
+  gridasm: 29 passed` and `SIGNOFF PASS gridasm_1g25: 29 passed`, each with its record check 22
+  of 22; every own script passed with every bad copy caught.
 
 ## Releases
 
@@ -78,7 +82,7 @@ them.
 | 1.3, revision B1, a metal-only change on R26 | v1.3 | 0d4d0a0 | R27 | S19, S23, S24 | `git checkout v1.3 && make signoff` (builds R26, checks it against the released digest, signs it off, makes the metal change and signs off R27) |
 | 2.0 base at 1.0 GHz, not a release | none | 435e4a1 | R28 | S28, S29 | `git checkout 435e4a1 && make signoff` |
 | 2.0, two speed grades (1.0 and 1.25 GHz) | v2.0 | f15466f (sources of 7606f0a) | R31 | S30, S31, S33 and its release runs | `git checkout v2.0 && make signoff` (builds R31, signs it off under both configurations and runs the own checks) |
-| main, 2.0 with the four mends, not a release | none | this branch | R33 | S41, S42 | `make signoff` |
+| main, 2.0 with the four mends, not a release | none | this branch | R33 | S41, S42, S43 | `make signoff` |
 
 R33 is a new layout, so main needs no ECO or metal-change script. The functional ECO of 1.1 and
 the metal-only change of 1.3 run at their tags, v1.1 and v1.3, by the commands above; none of
@@ -111,6 +115,8 @@ Closed on main (R33):
   PASS);
 - R33 at 1.0 GHz: SIGNOFF PASS gridasm (S41, with `--record`), and at 1.25 GHz: SIGNOFF PASS
   gridasm_1g25 (S42, with `--record`);
+- one `make signoff` from a clean checkout builds R33 once and runs both whole sign-offs with
+  their record checks, the own scripts and the grade comparison (S43 at 106174a);
 - outline, pins and macro places equal R28's (`make check-floorplan-table` on R33);
 - own scripts on R33: floorplan (56.6% of the L after repair), SLVT 4.58%, clocks at both
   grades' mode files (insertion 292.1 ps, core skew 32.6 ps, port registers 5.4 ps against 30 ps
@@ -123,8 +129,6 @@ Release 2.0 (R31) closed what its README lists at v2.0; its figures below are th
 and S33.
 
 Open:
-- the clean `make signoff` of R33 from an empty build folder, which repeats every result from the
-  committed files, has not run yet;
 - the short reset pulses are tested at a few phases and widths of their clock, not swept over
   the period; the symbol that NR leaves out in realign was seen failing on its own only in a
   copy of the bench outside the repository;
@@ -204,7 +208,7 @@ mend (S34 and S35).
 
 | Criterion | Evidence | Figure | Commit |
 |---|---|---|---|
-| 1. full, eco and shift meet every target on one routed layout | S41 and S42 on R33, and the own scripts | every target above met at both grades | ec14b46 |
+| 1. full, eco and shift meet every target on one routed layout | S41 and S42 on R33, and the own scripts; S43 from a clean clone | every target above met at both grades | ec14b46; 106174a |
 | 2. full to eco to full between bursts in under 50,000 cycles, no RE lost or duplicated, no switch pulse under half the clk_full period | bench mode_switch (watches clk_core_out during its switches) and the switch pulse bench, at 1.0 and 0.8 ns | 21,515 / 22,911 cycles; shortest pulse 500 / 400 ps | ec14b46 |
 | 3. pulse-width and clock-gating checks on the switch cells clean in both functional modes | S41's and S42's slack checks on R33 | 75 of 75 slack items at each grade | ec14b46 |
 | 4. hand-off: GDS, netlist, three-mode constraints with reasons, ring register map | `make handoff` with its checks and the route trial; [doc/integration.rst](doc/integration.rst); the interface document's register map | GDS with nothing in the notch, L abstract open in front of the feed pins, timing views and standalone constraints of each mode at each grade, SPEF, scan table, spare cell table | 1a17291 (layout inputs) |
@@ -247,6 +251,6 @@ four-state simulation and equivalence checking.
 | `make grade-trial`, `test-grade-trial-tables` | sign-off's timing checks of the final layout at both grades, the trial's own reports at 0.8 ns and the tables of the trial record, and the tables on trial files with one endpoint left out, which must fail |
 | `make check-floorplan-table`, `test-floorplan-table` | the layout's outline, pins and macro places against R28's table `tests/floorplan_r28.txt` (`FLOORPLAN_TABLE_DEF` picks the DEF, the placed one by default), and the same on a copy with one pin moved, which must fail |
 | `make check-grade-design`, `test-grade-design`, `signoff-grade-early` | the 1.25 GHz design file against `design.json`, the same on a copy with `clk_full` at 1.0 ns, and the grade's lock, design and bench checks |
-| `make signoff` | every result from a clean checkout to GDS and the hand-off of both grades, the whole sign-off of `signoff/gridasm.toml` and of `signoff/gridasm_1g25.toml` one after the other, the project's own scripts (at both grades where the figure depends on the clock) and the grade comparison (S33: 57 minutes from a clean clone) |
+| `make signoff` | every result from a clean checkout to GDS and the hand-off of both grades, the whole sign-off of `signoff/gridasm.toml` and of `signoff/gridasm_1g25.toml` one after the other, the project's own scripts (at both grades where the figure depends on the clock) and the grade comparison (S43: 58 minutes from a clean clone) |
 
 `build/` holds every generated file; nothing in it is committed.
