@@ -893,3 +893,8 @@ Whole sign-off runs, each with the installed sign-off command:
        final netlist); SIGNOFF PASS gridasm, 29 passed, and SIGNOFF PASS gridasm_1g25, 29 passed,
        each with the record check 22 of 22; every own script passed and every bad copy was caught
      - ``r16_release_order.rst``
+   * - CI
+     - 4a450ea, clean clone, ``.ci/run`` under ``env -i`` with only ``PATH``, ``PYTHON_EXE`` and an
+       empty HOME, alone on the machine
+     - passed, 17.0 minutes
+     - none

@@ -65,7 +65,9 @@ them.
   `signoff/gridasm_1g25.toml` with `--record` at ec14b46: `SIGNOFF PASS gridasm: 28 passed` and
   `SIGNOFF PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their
   rows.
-- CI from a clean clone of ec14b46 under `env -i`: passed in 20.2 minutes, beside S42.
+- CI from a clean clone under `env -i`: passed in 20.2 minutes at ec14b46 beside S42, and in
+  17.0 minutes at 4a450ea alone on the machine; the last commit adds only this line and its runs
+  row.
 - S43, `make signoff` from a clean clone of 106174a with an empty build folder: exit 0 in 58
   minutes. R33 rebuilt with the same synthesized netlist, placed and final DEF and final netlist
   as the working build (the GDS files differ and were not compared further), `SIGNOFF PASS
@@ -235,7 +237,7 @@ four-state simulation and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 13.9 minutes at ea71dbc alone on the machine) |
+| `make ci` | the test command: documents, model, vectors and their comparison with 1.3's, unit benches, the bench and switch bench at 1.0 and 0.8 ns, the switch case-value and reset checks, the function sign-off checks, the flow to placement with its checks and the floorplan table, the chain check on bad chains, the equivalence check, the early sign-off, and the 1.25 GHz configuration's design file, lock, design and bench checks (the two halves side by side; 17.0 minutes at 4a450ea alone on the machine) |
 | `make test-bench` | the twelve top-level runs and the four control runs at 1.0 and 0.8 ns, each with the switch case-value check; `PERIOD_NS` picks the periods of `tests/run_bench.sh` |
 | `make test-release-vectors` | the cases against release 1.3's vectors, apart from `REVISION`, and the same on a copy with one changed feed beat, which must fail |
 | `make test-switch-case` | the case-value check with its window taken from the mode register, which must fail in the core reset run |
