@@ -1459,12 +1459,9 @@ def realign_leads():
     run = Run("realign_leads", 124)
     block = run.block
     block.time_base_valid = True
+    pmch = {33: dict(mbsfn_mask=1 << 6, pmch_mask=1 << 6, control_symbols=1)}
     for number, lead in list(LEADS_SIX.items()) + list(LEADS_THREE.items()) + list(LEADS_CLOSE.items()):
-        varied_context(run, number).lead = lead
-    run.contexts[33].mbsfn_mask = 1 << 6
-    run.contexts[33].pmch_mask = 1 << 6
-    run.contexts[33].control_symbols = 1
-    block.write_context(33, run.contexts[33])
+        varied_context(run, number, lead=lead, **pmch.get(number, {}))
 
     # The stream sources hold 54 symbols each: four symbol times of six contexts, six of three and
     # three of four
