@@ -66,8 +66,9 @@ them.
   `SIGNOFF PASS gridasm_1g25: 28 passed` (the bench at 0.8 ns); `runs/signoff.csv` holds their
   rows.
 - CI from a clean clone under `env -i`: passed in 20.2 minutes at ec14b46 beside S42, and in
-  17.0 minutes at 4a450ea alone on the machine; the last commit adds only this line and its runs
-  row.
+  17.0 minutes at 4a450ea alone on the machine. The commits after it add this line and its runs
+  row, and simplify how the vector generator sets up realign_leads's contexts, with every case
+  file unchanged (`make test-vectors`).
 - S43, `make signoff` from a clean clone of 106174a with an empty build folder: exit 0 in 58
   minutes. R33 rebuilt with the same synthesized netlist, placed and final DEF and final netlist
   as the working build (the GDS files differ and were not compared further), `SIGNOFF PASS
